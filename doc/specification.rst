@@ -1,0 +1,566 @@
+..
+   ===========================================================================
+   specification.rst    Camden-MRC design specification
+   ===========================================================================
+
+###############################
+Camden-MRC design specification
+###############################
+
+1. Design
+=========
+
+Camden-MRC combines four VDL Mode 2 antenna receivers into one soft-decision
+stream per channel. Channelized baseband for 16 channels from each of four
+antennas arrives over one host link. A shared burst detector finds the
+16-symbol synchronization sequence on every stream. Snapshot buffers hold each
+antenna's burst start. An array of complex multiply-accumulate lanes first
+aligns every antenna in delay to the strongest one that detected the burst,
+and then trains four combining weights by normalized LMS over the
+synchronization sequence. Per-antenna delay lines carry the live burst
+through the frozen weights, and a differential 8PSK detector returns three
+soft bits per symbol per channel on the return stream of the link.
+
+The chip is one flat hardened level, ``camden``, with its pad ring, on IHP
+SG13G2. The top module ``camden`` holds the pads, the clock muxes and the reset
+synchronizers, and instantiates ``camden_core``.
+
+The ports, packets and registers are given in the interface specification.
+The pad list, the power-up sequence and the host protocol are given in the
+integration notes.
+
+2. Rates and formats
+====================
+
+The main rates follow from the core clock, which is 11,520 times the symbol
+rate.
+
+=============================  ===============================================
+Quantity                       Value
+=============================  ===============================================
+Core clock                     120.96 MHz, period 8.267 ns
+Symbol rate                    10.5 ksymbol/s, 11,520 core cycles per symbol
+Samples per symbol             4, so 2,880 core cycles per sample of a stream
+Streams                        64 (16 channels by 4 antennas)
+Link clock                     40.32 MHz, one 16-bit word per link cycle
+Core cycles per link word      3
+Sample instant at link rate    68 words, 204 core cycles
+Real-time sample load          2.856 Mword/s with headers, 7.1% of the link
+=============================  ===============================================
+
+A sample is one link word with I in bits 15:8 and Q in bits 7:0, both two's
+complement. A sample packet carries the 16 channels of one antenna at one
+sample instant. The host sends the four antennas of an instant in antenna
+order, so the instant index ``N`` (8 bits, modulo 256) advances at every
+antenna-0 sample header, and every sample of that packet and of the three
+that follow carries the same ``N``.
+
+The sample path accepts the full link rate, one word per link cycle, which
+is the power-virus rate (14 times real time). Receive credits reflect only
+free space in the receive FIFO, and the sample path always drains it at the
+full rate, so the chip never throttles the host.
+
+3. Units
+========
+
+The core is built from the units below. Cell counts are the estimates of the
+plan with 8 lanes. The measured counts of each synthesis are kept with the run
+records.
+
+==============  ==========  ================================================  =======
+Unit            Clock       Function                                          Cells
+==============  ==========  ================================================  =======
+``link_rx``     link, core  Pad registers, 32-word asynchronous FIFO, credit    1,400
+``link_tx``     core, link  32-word asynchronous FIFO, pad registers, credit    1,300
+``pkt_parse``   core        Sample and configuration packets, sample slots        800
+``cfg_regs``    core        Control, thresholds, step size, counters, ID        1,000
+``pkt_build``   core        Soft-bit packets, read responses and events           900
+``burst_det``   core        Phase, differential symbols, correlation, peak      2,600
+``snap_ctl``    core        Snapshot writes, channel windows, take-up queue     1,800
+``lane_array``  core        ``LANES`` complex multiply-accumulate lanes        13,600
+``lane_seq``    core        Power, alignment and NLMS schedule                  1,800
+``weight_bank`` core        Frozen weights, delays and anchors of 16 channels   2,400
+``delay_ctl``   core        Delay-line writes and aligned reads                 1,000
+``combiner``    core        Four-antenna combine of the live burst              1,300
+``d8psk_det``   core        Differential detection and three soft bits          1,000
+``mbist``       core        March C- controller and one collar per SRAM         1,700
+``jtag_tap``    test        IEEE 1149.1 TAP, instruction and data registers       500
+glue            all         Pads, clock muxes, reset synchronizers                300
+==============  ==========  ================================================  =======
+
+4. Memories
+===========
+
+Eight single-port kit SRAMs are used, each behind a wrapper that registers
+its read data beside the macro and ties ``A_DLY`` high.
+
+================  ===================================  ==================================  ==================================
+Instance          Macro                                Holds                               Address, word
+================  ===================================  ==================================  ==================================
+``u_snap0..3``    RM_IHPSG13_1P_512x64_c2_bm_bist      Antenna a, 128 samples a channel    {channel, t[6:2]}, 4 samples
+``u_dly0``        RM_IHPSG13_1P_512x64_c2_bm_bist      Antennas 0 and 1, 64 samples each   {channel, t[5:1]}, 2 by 2 samples
+``u_dly1``        RM_IHPSG13_1P_512x64_c2_bm_bist      Antennas 2 and 3, 64 samples each   {channel, t[5:1]}, 2 by 2 samples
+``u_hist0``       RM_IHPSG13_1P_512x32_c2_bm_bist      History bits 31:0                   {0, stream, phase}
+``u_hist1``       RM_IHPSG13_1P_512x32_c2_bm_bist      History bits 63:32                  {0, stream, phase}
+================  ===================================  ==================================  ==================================
+
+In a snapshot word, sample ``t`` lies in bits ``16*t[1:0] +: 16``. In a delay
+line word, antenna ``a`` and sample ``t`` lie in bits
+``16*(2*a[0] + t[0]) +: 16``. Samples are written one at a time with the bit
+mask, so no packing registers are needed. The stream number is
+``{antenna, channel}`` and the phase is ``t[1:0]``. The upper half of each
+history macro is spare.
+
+The history word of one stream and phase is laid out as follows.
+
+===========  ========================================================
+Bits         Field
+===========  ========================================================
+7:0          Phase of the previous symbol at this timing phase
+52:8         Last 15 differential symbols, entry j at ``8+3j``, newest j=0
+63:53        Peak-search state of the stream (in ``u_hist1``)
+===========  ========================================================
+
+The peak-search state belongs to the stream, not to one phase. Sample ``t``
+reads it from the word of phase ``t-1`` and writes it into the word of phase
+``t``, together with that phase's history. A sample therefore costs one read
+and one write of ``u_hist0``, and two reads and one write of ``u_hist1``, which
+is exactly one three-cycle sample slot.
+
+The access load at the full link rate is given below, in accesses per core
+cycle while that memory's antenna or stream is on the link.
+
+==================  =======  ======================  =====
+Memory              Writes   Reads                   Total
+==================  =======  ======================  =====
+Snapshot            0.33     up to 0.67 in training  1.00
+Delay line          0.33     0.10                    0.43
+History 0           0.33     0.33                    0.67
+History 1           0.33     0.67                    1.00
+==================  =======  ======================  =====
+
+The SRAM clock-to-output is 6.4 to 6.6 ns at the slow corner, so every read
+data bit goes straight into a register beside the macro, with no logic in
+front of it. Writes from the sample path have priority at every macro. A read
+request from the lane sequencer or the combiner is granted in any cycle
+without a write, and its data is valid two cycles after the grant.
+
+5. Signal processing
+====================
+
+This section defines every computation bit-exactly. The reference model
+implements it, and the testbench compares soft bits against the model.
+Arithmetic is on two's complement integers. ``>>>`` is an arithmetic right
+shift (floor), ``satN`` clamps to the range of N-bit two's complement, and
+indices of instants are modulo 256.
+
+5.1 Constants
+-------------
+
+The synchronization sequence is given as differential symbol indices
+``SYNC[0..15]``. Symbol index k is a phase change of k times 45 degrees, and
+``SYNC[0]`` is the change from the symbol before the sequence.
+
+::
+
+    SYNC = 0 3 2 4 0 1 6 4 1 7 2 5 6 5 7 3
+
+The Gray mapping of a phase change k to bits (b2 b1 b0) is 0:000, 1:001,
+2:011, 3:010, 4:110, 5:111, 6:101, 7:100.
+
+The training constellation point of index j is ``CONST[j]``, (I, Q)::
+
+    CONST = (64,0) (45,45) (0,64) (-45,45) (-64,0) (-45,-45) (0,-64) (45,-45)
+
+The CORDIC angle table, in units of 1/4096 of a turn, is::
+
+    ATAN = 512 302 160 81 41 20 10 5 3 1
+
+5.2 Burst detector
+------------------
+
+Each sample (I, Q) of stream s at instant t and phase p = t[1:0] is handled
+in one sample slot.
+
+Phase. If I < 0, then (x, y) = (-16*I, -16*Q) and base = 2048, else
+(x, y) = (16*I, 16*Q) and base = 0, on 15-bit signed values. z = 0. For
+i = 0 to 9: if y >= 0, then (x, y, z) = (x + (y >>> i), y - (x >>> i),
+z + ATAN[i]), else (x - (y >>> i), y + (x >>> i), z - ATAN[i]). The phase is
+``theta = ((base + z + 8) mod 4096) >> 4``, 8 bits.
+
+Differential symbol. ``d = ((theta - prev + 16) mod 256) >> 5``, where prev
+is bits 7:0 of the history word.
+
+Score. With history entries h[0..14],
+``score = (d == SYNC[15]) + sum over j of (h[j] == SYNC[14-j])``, 0 to 16.
+The new history is h'[0] = d, h'[j] = h[j-1] for j = 1 to 14, and
+prev' = theta.
+
+Peak search. The state read from phase p-1 has fields active (bit 0),
+count (bits 3:1), best (bits 8:4) and pos (bits 10:9).
+
+* Inactive, count > 0: count decrements (hold-off), nothing else.
+* Inactive, count = 0: if score >= THRESHOLD and the detector is enabled,
+  the state becomes active, count 0, best = score, pos 0.
+* Active: c = count + 1. If score > best, then best = score and pos = c.
+  If c = 3, the detector fires with peak instant ``m = t - 3 + pos``, and the
+  state becomes inactive with count 7. Otherwise count = c.
+
+For the first 64 instants after a core reset the detector is blanked: the
+state read is taken as zero and it never fires, so the undefined contents of
+the history macros at power-up cannot raise a detection.
+
+A detection carries (antenna, channel, m). The detector's input queue holds
+four samples, and an assertion holds it within that depth.
+
+5.3 Snapshot windows
+--------------------
+
+Each channel has a state: idle, open, ready, closed, training or live.
+
+* Idle: the first detection on the channel from any antenna opens it. Its
+  peak instant is E, the detection's antenna is marked, and its offset
+  ``o_a = m_a - E + 3`` is kept (6 bits).
+* Open or ready: a detection from an unmarked antenna whose instant of
+  firing is at most E+31 marks that antenna and keeps its offset. Later or
+  repeated detections are ignored.
+* At the end of instant E+32 (when the instant index passes it) the channel
+  becomes ready and joins the take-up queue.
+* A ready channel is closed when the lane sequencer takes it up, or at the
+  end of instant E+48 at the latest. A closed channel's snapshot is not
+  written. At that point the snapshot still holds instants E-79 to E+48.
+* Training: the lane sequencer works on the channel.
+* Live: the weights are frozen and the combiner works on the channel. The
+  snapshot is written again. Detections are ignored until the combiner ends
+  the burst, and the channel then returns to idle.
+
+The take-up queue is served in the order in which channels became ready, and
+channels that become ready at the same instant are queued by channel number.
+The longest queue, counting channels that wait and not the one in training,
+is kept in ``QUEUE_MAX``.
+
+5.4 Reference antenna
+---------------------
+
+For each antenna, the power over its sync window is
+``P_a = sum over n of (I^2 + Q^2)`` with n from m_a-63 to m_a for a marked
+antenna, and from E-63 to E for an unmarked one. The reference r is the
+marked antenna of largest P_a, the lowest index winning a tie. Only antennas
+whose own detector found the sequence can be the reference, and the window
+of the reference places alignment and training. Write ``M = m_r``.
+
+The burst power is ``Pb = (P_0 + P_1 + P_2 + P_3) >> 6`` and
+``pshift = floor(log2(Pb))``, or 0 when Pb = 0.
+
+5.5 Alignment
+-------------
+
+Every antenna b other than r is correlated against r at 33 lags L from -16
+to +16::
+
+    C_b(L) = sum for n = M-63 .. M of conj(x_r[n]) * x_b[n + L]
+
+with 24-bit real and imaginary sums. The metric is ``|Re C| + |Im C|``. The
+delay d_b is the lag of the largest metric, the lowest lag winning a tie.
+The reference has d_r = 0. Delays are kept as 6-bit signed values.
+
+5.6 NLMS training
+-----------------
+
+The training symbols are k = 0 to 15 at instants ``t_k = M - 60 + 4k``. The
+sample of antenna a for symbol k is ``x_a = x_a[t_k + d_a]`` from its
+snapshot. The desired point is ``s_k = CONST[D_k]`` with
+``D_k = (SYNC[0] + ... + SYNC[k]) mod 8``.
+
+The four weights w_a are 16-bit complex and start at zero. For each of
+``PASSES`` passes and each k in order::
+
+    Y   = sum over a of w_a * x_a                       (exact)
+    y   = sat16((Y + 2048) >>> 12)                      (each part)
+    e   = sat16(s_k - y)
+    es  = sat16((e << 16) >>> (STEP + pshift))          (each part)
+    u_a = es * conj(x_a)
+    w_a = sat16(w_a + ((u_a + 8) >>> 4))                (each part)
+
+Each update returns within 7 core cycles, so the next symbol uses the new
+weights. An assertion in the lane sequencer holds every update to 7 cycles.
+The frozen weights are ``W_a = sat12((w_a + 8) >>> 4)``.
+
+5.7 Combining and soft bits
+---------------------------
+
+Data symbol j of a live burst (j = 1 to ``BURST_LEN``) lies at instant
+``M + 4j``, and symbol 0 is the last sync symbol, its differential reference.
+The combined point of symbol j is::
+
+    z_j = sat12((sum over a of W_a * x_a[M + 4j + d_a] + 128) >>> 8)
+
+with samples from the delay lines. The differential product
+``v = z_j * conj(z_{j-1})`` is rotated by 22.5 degrees::
+
+    ar = (Re v * 473 - Im v * 196) >>> 9
+    aq = (Re v * 196 + Im v * 473) >>> 9
+
+and the soft bits, positive for a one, are::
+
+    soft2 = clamp((-aq) >>> 9, -15, 15)
+    soft1 = clamp((-ar) >>> 9, -15, 15)
+    soft0 = clamp((|aq| - |ar|) >>> 9, -15, 15)
+
+Symbol j is ready once every sample it needs has been written, that is when
+``N >= M + 4j + dmax + 1``. A sample at instant t is read only while
+``N - t <= 60``. When the combiner first visits a burst whose weights have
+just been frozen, its first symbol is the least j >= 1 whose oldest sample
+``M + 4(j-1) + dmin`` meets that age, and the symbols before it are lost. A
+burst with lost symbols is reported by one overrun event carrying the count,
+and a burst whose every symbol is lost ends at once. Late bursts are still
+trained and combined, which keeps the combiner and the delay lines at their
+full access rate under overload.
+
+6. Clocks, resets and modes
+===========================
+
+The chip has three clocks, each from its own pad.
+
+============  ==========  ====================  ===================================
+Clock         Frequency   Setup uncertainty     Domain
+============  ==========  ====================  ===================================
+``clk_core``  120.96 MHz  0.248 ns              Datapath, SRAMs, MBIST
+``clk_link``  40.32 MHz   0.744 ns              Pad registers and FIFO sides
+``tck``       20 MHz      1.5 ns                TAP, every register in scan shift
+============  ==========  ====================  ===================================
+
+Hold uncertainty is 50 ps for every clock. The core and link domains are
+asynchronous to each other and to ``tck``. In test mode a clock mux at the root
+of each of the core and link trees selects ``tck``.
+
+Each reset pin asserts asynchronously and is released through a two-stage
+synchronizer in its domain. The resets act as follows.
+
+================  ============================================================
+Reset             Effect
+================  ============================================================
+``rst_core_n``    Resets the core domain, and restarts the link
+``rst_link_n``    Restarts the link, and leaves the core datapath running
+``trst_n``        Resets the TAP, which clears ``test_mode`` and the MBIST enable
+================  ============================================================
+
+A link restart empties both link FIFOs. While ``rst_core_n`` or ``rst_link_n``
+is asserted, receive words are dropped and ``rx_credit`` and ``tx_valid`` are
+held low. At release the transmit credit count is zero, framing restarts at a
+header in ``pkt_parse`` and ``link_tx``, and the full receive credit of 32 words
+is returned as 32 pulses of ``rx_credit``. The first ``rx_credit`` pulse is sent
+only once the transmit credit counter counts, and the host must send no
+``tx_credit`` before it sees that pulse. Samples of a sample packet cut short
+by a link restart are discarded with the rest of the receive FIFO, and the
+core's buffers keep the instants already taken in.
+
+The minimum length of each reset is 8 link cycles (200 ns). This covers the
+two synchronizer stages of the slowest domain that the reset clears and the
+emptying of both FIFOs, which are reset asynchronously on both sides. At
+power-up all three resets must be asserted together, so that ``test_mode`` and
+the MBIST enable start at 0. In test mode the synchronizers are bypassed so
+that the tester controls the resets.
+
+The sign-off modes set ``test_mode``, ``scan_en`` and the MBIST enable by case
+analysis.
+
+===========  =============  ===========  ==============  ===============================
+Mode         ``test_mode``  ``scan_en``  MBIST enable    Clocks
+===========  =============  ===========  ==============  ===============================
+``func``     0              0            0               ``clk_core``, ``clk_link``, ``tck``
+``mbist``    0              0            1               ``clk_core``, ``clk_link``, ``tck``
+``shift``    1              1            0               ``tck`` alone
+``capture``  1              0            0               ``tck`` alone
+===========  =============  ===========  ==============  ===============================
+
+The capture mode times the scan capture cycle, in which ``tck`` drives the core
+and link trees through their muxes and paths between the two trees are
+synchronous.
+
+7. Budgets
+==========
+
+**Host link.** Input and output delays are 16.1 ns of the 24.801 ns link
+period, timed against the ``clk_link`` pad. An output has
+24.801 - 16.1 - 0.744 = 7.957 ns for the clock pad, the tree, clock to output
+and the output pad. The pad takes about 4.1 ns into 10 pF at the slow corner,
+which leaves about 3.4 ns for the clock path. The link clock insertion is
+held to 2.5 ns at the slow corner, and input hold (2 ns) then limits it to
+about 1.9 ns at the fast corner.
+
+**Snapshot window.** The reference may lag or lead the other antennas by up
+to 16 samples, so E <= M <= E+16. Alignment reads instants M-79 to M+16,
+which lie within E-79 to E+32. The snapshot therefore closes no earlier than
+the end of E+32 and no later than the end of E+48, when instant E-79 would
+be overwritten.
+
+**Burst latency.** At 8 lanes a burst finishes alignment and training within
+1,500 core cycles of its snapshot closing. The cycles are spent as follows.
+
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+Power of the four antennas, 64 samples on lanes 0-3      70
+Alignment, 13 passes of 64 samples plus fill             910
+Delays from the peaks, weights cleared                    40
+NLMS, 3 passes of 16 symbols at 7 cycles                 336
+Weights written to ``weight_bank``                         20
+Total                                                  1,376
+=====================================================  ======
+
+The 99 antenna and lag pairs are dealt to the lanes in order of antenna and
+lag, 8 to a pass, with the reference sample broadcast and each antenna's
+samples shifted along the lanes. A pass can span two antennas. At 7 lanes
+alignment takes 15 passes and the total is 1,516 cycles, so ``LANES`` is never
+set below 8.
+
+**Delay lines.** The oldest sample that combining needs is M+dmin >= E-16.
+At the real-time rate every burst is frozen well within 60 instants of it.
+At the full link rate, bursts that wait in the take-up queue lose their first
+symbols by the rule of section 5.7.
+
+8. Floorplan
+============
+
+The core is sized at RTL freeze so that cells and macros fill 53% of it, and
+the outline is then fixed. Utilization counts standard cells (without fill,
+tap or decap) and macros over the core area, on the placed design with scan
+flops and before the clock tree.
+
+Data enters at the south-west and leaves at the north-east. The macros stand
+in four rows, and every macro faces its pins to the logic that uses them. The
+rows are listed from the south edge of the core.
+
+==================  ==========================================================
+Band                Contents
+==================  ==========================================================
+South edge          ``u_hist0``, ``u_hist1``, pins up, right of the south-west corner
+South band          ``link_rx``, ``pkt_parse``, ``burst_det``, ``cfg_regs``, MBIST controller
+Lower snapshot row  ``u_snap2``, ``u_snap3``, pins up
+Lane channel        ``lane_array``, ``lane_seq``, ``snap_ctl``, ``weight_bank``
+Upper snapshot row  ``u_snap0``, ``u_snap1``, pins down
+North band          ``delay_ctl``, ``combiner``, ``d8psk_det``, ``pkt_build``, ``link_tx``
+North edge          ``u_dly0``, ``u_dly1``, pins down
+==================  ==========================================================
+
+The snapshot and delay rows leave a 60 um gap between their two macros. The
+sample stream and the weight writes cross the rows through these gaps, and
+the wide SRAM buses stay beside their macros. Macros keep a 20 um halo, and
+over the macros only Metal5 carries signals.
+
+The core ring and grid are on TopMetal1 (vertical) and TopMetal2
+(horizontal), fed by the 12 core supply pads. Metal1 rails join TopMetal1
+through via stacks. Each SRAM's Metal4 supply pins are strapped on Metal5
+and joined to TopMetal1. Parallel TopMetal2 lines over 5 um wide keep 5 um
+apart.
+
+The ``clk_core`` tree starts at the south pad and runs a trunk to the lane
+channel before branching to the bands. The ``clk_link`` tree starts at the
+west pad and reaches the pad registers on all four edges. ``tck`` enters at the
+north edge beside the TAP.
+
+9. Test
+=======
+
+Full scan uses 16 chains, balanced, with ``rx_data[i]`` as scan input i and
+``tx_data[i]`` as scan output i, and lockup latches where a chain changes
+domain. TAP registers and the first stage of each synchronizer are left out
+of the chains. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with
+``scan_en`` on the test enable. SRAM enables are held off in test mode.
+
+The TAP has IDCODE, BYPASS, SCAN_MODE, MBIST_RUN and MBIST_STATUS, and no
+boundary-scan register. MBIST runs March C- on all eight SRAMs at once at the
+core clock through their BIST ports, in about 5,200 cycles, and reports done
+and one fail flag per SRAM.
+
+10. Unit boundaries
+===================
+
+Every unit runs on the core clock ``clk`` with the core reset ``rst_n`` unless
+stated. ``restart_n`` is the link restart in the core domain. Buses are listed
+with their widths. Pulses are one cycle long.
+
+10.1 Sample bus
+---------------
+
+``pkt_parse`` issues at most one sample every three cycles.
+
+==================  =====  ===================================================
+Signal              Width  Meaning
+==================  =====  ===================================================
+``smp_valid``       1      Pulse, one sample
+``smp_antenna``     2      Antenna
+``smp_channel``     4      Channel
+``smp_instant``     8      Instant index N of the sample
+``smp_i``           8      I
+``smp_q``           8      Q
+``instant``         8      Current instant index, advanced at each antenna-0 header
+``instant_tick``    1      Pulse when ``instant`` advances
+==================  =====  ===================================================
+
+10.2 Unit ports
+---------------
+
+The units connect as listed. A name in the form ``a0..a3`` is four ports.
+
+``burst_det``: sample bus in; history SRAM ports of ``u_hist0`` and
+``u_hist1``; ``cfg_enable``, ``cfg_threshold[4:0]``; out ``det_valid``,
+``det_antenna[1:0]``, ``det_channel[3:0]``, ``det_peak[7:0]``,
+``det_fire[7:0]`` (instant of firing).
+
+``snap_ctl``: sample bus in; detection in; snapshot SRAM ports of
+``u_snap0..3``; read port for the lane sequencer ``snap_rd_req[3:0]``,
+``snap_rd_addr0..3[8:0]``, ``snap_rd_gnt[3:0]``, ``snap_rd_data0..3[63:0]``
+(valid two cycles after the grant); job out ``job_valid``,
+``job_channel[3:0]``, ``job_e[7:0]``, ``job_mask[3:0]``,
+``job_offset0..3[5:0]``, ``job_queued`` (closed before take-up), in
+``job_take``; ``train_done``, ``train_channel[3:0]`` in (training ended,
+channel live); ``burst_end``, ``burst_end_channel[3:0]`` in;
+``queue_max[4:0]`` out.
+
+``lane_seq`` and ``lane_array``: job and snapshot read port as above;
+``cfg_step[2:0]``, ``cfg_passes[2:0]``; out to ``weight_bank``
+``wb_valid``, ``wb_channel[3:0]``, ``wb_weight0..3[23:0]`` ({I, Q}, 12 bits
+each), ``wb_delay0..3[5:0]``, ``wb_anchor[7:0]`` (M), and ``train_done``,
+``train_channel[3:0]``; event out ``ev_frozen``, ``ev_frozen_channel[3:0]``,
+``ev_frozen_cycles[15:0]`` (take-up to freeze), ``ev_frozen_queued``.
+
+``weight_bank``: the write port above; read port for the combiner
+``wb_rd_channel[3:0]`` with the channel's ``live``, weights, delays and
+anchor on the next cycle; ``wb_live[15:0]`` out; ``wb_end``,
+``wb_end_channel[3:0]`` in (burst ended, channel no longer live).
+
+``delay_ctl``: sample bus in; delay SRAM ports of ``u_dly0``, ``u_dly1``;
+read port ``dl_rd_req``, ``dl_rd_antenna[1:0]``, ``dl_rd_channel[3:0]``,
+``dl_rd_instant[7:0]``, ``dl_rd_gnt``, ``dl_rd_data[15:0]`` (valid two
+cycles after the grant).
+
+``combiner``: ``instant``; ``weight_bank`` read port; delay read port;
+``cfg_burst_len[7:0]``; out ``sym_valid``, ``sym_channel[3:0]``,
+``sym_index[7:0]``, ``sym_prev[23:0]``, ``sym_curr[23:0]`` (z_{j-1} and z_j,
+{I, Q} 12 bits each); ``wb_end``, ``wb_end_channel[3:0]``; event out
+``ev_overrun``, ``ev_overrun_channel[3:0]``, ``ev_overrun_lost[7:0]``.
+
+``d8psk_det``: the symbol bus in; out ``soft_valid``,
+``soft_channel[3:0]``, ``soft_index[7:0]``, ``soft_bits[14:0]``.
+
+``pkt_parse``: receive FIFO read side ``rxf_valid``, ``rxf_data[15:0]``,
+``rxf_last``, ``rxf_pop``; sample bus out; configuration out
+``cfg_wr``, ``cfg_rd``, ``cfg_addr[7:0]``, ``cfg_wdata[15:0]``; error event
+out ``ev_error``, ``ev_error_code[7:0]``; ``read_pending`` in.
+
+``cfg_regs``: configuration in; ``cfg_rdata[15:0]``, ``cfg_unknown`` out on
+the cycle after ``cfg_rd``; the control fields out; counter pulses in from
+the units.
+
+``pkt_build``: soft bits, read data and events in; transmit FIFO write side
+``txf_write``, ``txf_data[15:0]``, ``txf_last``, ``txf_free[5:0]``;
+``read_pending`` out; ``soft_dropped`` and ``events_lost`` pulses out.
+
+``mbist``: ``mbist_enable`` (synchronized into the core domain); BIST ports
+of the eight SRAM wrappers; ``mbist_done``, ``mbist_fail[7:0]`` out.
+
+``jtag_tap``: ``tck``, ``tms``, ``tdi``, ``trst_n``; ``tdo``, ``tdo_enable``;
+``test_mode``, ``mbist_enable`` out; ``mbist_done``, ``mbist_fail[7:0]`` in
+(synchronized into ``tck``).

@@ -1,0 +1,12 @@
+# ==============================================================================
+# camden.toml    Camden-MRC sign-off configuration
+# ==============================================================================
+
+include = "signoff/camden.limits.toml"
+design  = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
