@@ -129,7 +129,7 @@ Address  Name              Access  Reset   Function
 0x03     ``STEP``          RW      1       Bits 2:0 NLMS step exponent
 0x04     ``PASSES``        RW      3       Bits 2:0 NLMS passes, 1 to 4
 0x05     ``BURST_LEN``     RW      32      Bits 7:0 data symbols per burst, 1 to 255
-0x06     ``STATUS``        RO      0       Bit 0 ``RX_OVERFLOW`` (sticky; a write to ``STATUS`` clears it)
+0x06     ``STATUS``        RO      0       Bit 0 ``RX_OVERFLOW``, sticky until the next link restart
 0x08     ``BURSTS``        counter 0       Bursts taken up for training
 0x09     ``OVERRUNS``      counter 0       Bursts with lost symbols
 0x0A     ``LOST_SYMBOLS``  counter 0       Symbols lost

@@ -227,8 +227,8 @@ Each channel has a state: idle, open, ready, closed, training or live.
 * At the end of instant E+32 (when the instant index passes it) the channel
   becomes ready and joins the take-up queue.
 * A ready channel is closed when the lane sequencer takes it up, or at the
-  end of instant E+48 at the latest. A closed channel's snapshot is not
-  written. At that point the snapshot still holds instants E-79 to E+48.
+  end of instant E+45 at the latest. A closed channel's snapshot is not
+  written. At that point the snapshot still holds instants E-82 to E+45.
 * Training: the lane sequencer works on the channel.
 * Live: the weights are frozen and the combiner works on the channel. The
   snapshot is written again. Detections are ignored until the combiner ends
@@ -308,7 +308,8 @@ and the soft bits, positive for a one, are::
     soft0 = clamp((|aq| - |ar|) >>> 9, -15, 15)
 
 Symbol j is ready once every sample it needs has been written, that is when
-``N >= M + 4j + dmax + 1``. A sample at instant t is read only while
+``N >= M + 4j + dmax + 1``, where dmin and dmax are the least and the
+largest of the four delays. A sample at instant t is read only while
 ``N - t <= 60``. When the combiner first visits a burst whose weights have
 just been frozen, its first symbol is the least j >= 1 whose oldest sample
 ``M + 4(j-1) + dmin`` meets that age, and the symbols before it are lost. A
@@ -390,10 +391,13 @@ held to 2.5 ns at the slow corner, and input hold (2 ns) then limits it to
 about 1.9 ns at the fast corner.
 
 **Snapshot window.** The reference may lag or lead the other antennas by up
-to 16 samples, so E <= M <= E+16. Alignment reads instants M-79 to M+16,
-which lie within E-79 to E+32. The snapshot therefore closes no earlier than
-the end of E+32 and no later than the end of E+48, when instant E-79 would
-be overwritten.
+to 16 samples. A detection that fires after the first can still peak up to
+3 instants before E, so E-3 <= M <= E+16. Alignment reads instants M-79 to
+M+16, which lie within E-82 to E+32. The snapshot therefore closes no
+earlier than the end of E+32 and no later than the end of E+45, when
+instant E-82 would be overwritten. A reference that peaks outside this range
+lies outside the specified spread of the antennas, and its alignment may
+then use samples older than the window.
 
 **Burst latency.** At 8 lanes a burst finishes alignment and training within
 1,500 core cycles of its snapshot closing. The cycles are spent as follows.
@@ -478,8 +482,14 @@ and one fail flag per SRAM.
 ===================
 
 Every unit runs on the core clock ``clk`` with the core reset ``rst_n`` unless
-stated. ``restart_n`` is the link restart in the core domain. Buses are listed
-with their widths. Pulses are one cycle long.
+stated. ``restart_n`` is the link restart in the core domain. A unit that
+gates clocks also takes ``scan_en``, and a unit that owns SRAM ports takes
+``test_mode``. Buses are listed with their widths. Pulses are one cycle long.
+
+The SRAM wrappers are instantiated in ``camden_core`` under the names of
+section 4. A unit that uses a memory drives its functional port (``men``,
+``wen``, ``ren``, ``addr``, ``din``, ``bm``) and reads ``dout``, which is valid
+two cycles after the access. ``mbist`` drives the BIST port of all eight.
 
 10.1 Sample bus
 ---------------
