@@ -206,9 +206,11 @@ count (bits 3:1), best (bits 8:4) and pos (bits 10:9).
   If c = 3, the detector fires with peak instant ``m = t - 3 + pos``, and the
   state becomes inactive with count 7. Otherwise count = c.
 
-For the first 64 instants after a core reset the detector is blanked: the
-state read is taken as zero and it never fires, so the undefined contents of
-the history macros at power-up cannot raise a detection.
+For the first 64 instants after a core reset (instants 0 to 63, counting
+the first instant after the reset as 0) the detector is blanked: the state
+read is taken as zero, the state written is zero, and it never fires, so the
+undefined contents of the history macros at power-up cannot raise a
+detection.
 
 A detection carries (antenna, channel, m). The detector's input queue holds
 four samples, and an assertion holds it within that depth.
@@ -285,6 +287,12 @@ The four weights w_a are 16-bit complex and start at zero. For each of
 Each update returns within 7 core cycles, so the next symbol uses the new
 weights. An assertion in the lane sequencer holds every update to 7 cycles.
 The frozen weights are ``W_a = sat12((w_a + 8) >>> 4)``.
+
+The step is normalized by ``2^pshift``, which lies between Pb/2 and Pb, so
+the effective step is about 0.6 to 1.25 at ``STEP`` 1. At ``STEP`` 0 it can
+exceed 2 and the loop can diverge, so ``STEP`` must be at least 1. From zero
+weights the error after the second pass is a few LSB on the target of 64,
+and the third pass adds little.
 
 5.7 Combining and soft bits
 ---------------------------

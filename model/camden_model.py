@@ -1,0 +1,610 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# camden_model.py    Bit-exact reference model of the signal path
+# ==============================================================================
+
+import argparse
+import dataclasses
+import sys
+
+# ==============================================================================
+# Constants
+# ==============================================================================
+
+SYNC = (0, 3, 2, 4, 0, 1, 6, 4, 1, 7, 2, 5, 6, 5, 7, 3)
+GRAY = (0b000, 0b001, 0b011, 0b010, 0b110, 0b111, 0b101, 0b100)
+CONST = ((64, 0), (45, 45), (0, 64), (-45, 45),
+         (-64, 0), (-45, -45), (0, -64), (45, -45))
+ATAN = (512, 302, 160, 81, 41, 20, 10, 5, 3, 1)
+
+ANTENNAS = 4
+CHANNELS = 16
+WORDS_PER_INSTANT = 68
+CYCLES_PER_WORD = 3
+CYCLES_PER_INSTANT = WORDS_PER_INSTANT * CYCLES_PER_WORD
+
+BLANK_INSTANTS = 64
+HOLD_OFF = 7
+MARK_LIMIT = 31
+READY_AFTER = 32
+CLOSE_LIMIT = 45
+MAX_LAG = 16
+LAGS = tuple(range(-MAX_LAG, MAX_LAG + 1))
+DELAY_AGE = 60
+TRAIN_CYCLES = 1376
+
+REG_CONTROL = 0x01
+REG_THRESHOLD = 0x02
+REG_STEP = 0x03
+REG_PASSES = 0x04
+REG_BURST_LEN = 0x05
+
+# ==============================================================================
+# Integer helpers
+# ==============================================================================
+
+
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def cmul_conj(a, b):
+    # a * conj(b)
+    return (a[0] * b[0] + a[1] * b[1], a[1] * b[0] - a[0] * b[1])
+
+
+def to_signed8(value):
+    return value - 256 if value & 0x80 else value
+
+
+# ==============================================================================
+# Configuration
+# ==============================================================================
+
+
+@dataclasses.dataclass
+class Config:
+    control: int = 0x0001
+    threshold: int = 14
+    step: int = 1
+    passes: int = 3
+    burst_len: int = 32
+
+    def write(self, address, value):
+        value &= 0xFFFF
+        if address == REG_CONTROL:
+            self.control = value
+        elif address == REG_THRESHOLD:
+            self.threshold = value
+        elif address == REG_STEP:
+            self.step = value
+        elif address == REG_PASSES:
+            self.passes = value
+        elif address == REG_BURST_LEN:
+            self.burst_len = value
+
+    def writes(self):
+        return [(REG_BURST_LEN, self.burst_len), (REG_PASSES, self.passes),
+                (REG_STEP, self.step), (REG_THRESHOLD, self.threshold),
+                (REG_CONTROL, self.control)]
+
+    @property
+    def enable(self):
+        return self.control & 1
+
+    @property
+    def threshold_value(self):
+        return max(1, self.threshold & 0x1F)
+
+    @property
+    def step_value(self):
+        return self.step & 0x7
+
+    @property
+    def passes_value(self):
+        return max(1, self.passes & 0x7)
+
+    @property
+    def burst_len_value(self):
+        return max(1, self.burst_len & 0xFF)
+
+
+# ==============================================================================
+# Burst detector
+# ==============================================================================
+
+_phase_table = {}
+
+
+def phase(i, q):
+    key = (i, q)
+    if key in _phase_table:
+        return _phase_table[key]
+    if i < 0:
+        x, y, base = -16 * i, -16 * q, 2048
+    else:
+        x, y, base = 16 * i, 16 * q, 0
+    z = 0
+    for k, angle in enumerate(ATAN):
+        if y >= 0:
+            x, y, z = x + (y >> k), y - (x >> k), z + angle
+        else:
+            x, y, z = x - (y >> k), y + (x >> k), z - angle
+        assert -16384 <= x < 16384 and -16384 <= y < 16384
+    theta = ((base + z + 8) % 4096) >> 4
+    _phase_table[key] = theta
+    return theta
+
+
+@dataclasses.dataclass
+class Detection:
+    fire: int
+    antenna: int
+    channel: int
+    peak: int
+    score: int
+
+
+def detect_stream(stream, antenna, channel, config, trace=None):
+    detections = []
+    prev = [0] * 4
+    history = [[0] * 15 for _ in range(4)]
+    active = count = best = pos = 0
+    threshold = config.threshold_value
+
+    for t, (i, q) in enumerate(stream):
+        p = t & 3
+        theta = phase(i, q)
+        d = ((theta - prev[p] + 16) % 256) >> 5
+        h = history[p]
+        score = int(d == SYNC[15])
+        for j in range(15):
+            score += h[j] == SYNC[14 - j]
+        history[p] = [d] + h[:14]
+        prev[p] = theta
+        if trace is not None:
+            trace.append(score)
+
+        # The state written during blanking is zero as well as the state
+        # read, so that no activation from garbage history leaks past it.
+        if t < BLANK_INSTANTS:
+            active = count = best = pos = 0
+            continue
+
+        if not active:
+            if count > 0:
+                count -= 1
+            elif score >= threshold and config.enable:
+                active, count, best, pos = 1, 0, score, 0
+        else:
+            c = count + 1
+            if score > best:
+                best, pos = score, c
+            if c == 3:
+                detections.append(Detection(t, antenna, channel, t - 3 + pos, best))
+                active, count = 0, HOLD_OFF
+            else:
+                count = c
+    return detections
+
+
+def detect(samples, config, traces=None):
+    detections = []
+    for antenna in range(ANTENNAS):
+        for channel in range(CHANNELS):
+            stream = [samples[t][antenna][channel] for t in range(len(samples))]
+            trace = None
+            if traces is not None:
+                trace = traces.setdefault((antenna, channel), [])
+            detections += detect_stream(stream, antenna, channel, config, trace)
+    detections.sort(key=lambda det: (det.fire, det.antenna, det.channel))
+    return detections
+
+
+# ==============================================================================
+# Snapshot windows
+# ==============================================================================
+
+
+@dataclasses.dataclass
+class Burst:
+    channel: int
+    e: int
+    mask: int = 0
+    peaks: dict = dataclasses.field(default_factory=dict)
+    fires: dict = dataclasses.field(default_factory=dict)
+    scores: dict = dataclasses.field(default_factory=dict)
+    offsets: dict = dataclasses.field(default_factory=dict)
+    ignored: list = dataclasses.field(default_factory=list)
+    stray: list = dataclasses.field(default_factory=list)
+    powers: list = None
+    reference: int = 0
+    m: int = 0
+    pb: int = 0
+    pshift: int = 0
+    metrics: dict = None
+    delays: list = None
+    training: list = None
+    passes: list = None
+    weights: list = None
+    frozen: list = None
+    z: list = None
+    soft: list = None
+    window_ok: bool = True
+    ready_instant: int = 0
+    takeup_cycle: int = 0
+    freeze_cycle: int = 0
+    freeze_instant: int = 0
+    queued: bool = False
+    lost: int = 0
+
+    @property
+    def dmin(self):
+        return min(self.delays)
+
+    @property
+    def dmax(self):
+        return max(self.delays)
+
+    def packed(self):
+        words = []
+        for s2, s1, s0 in self.soft:
+            words.append(((s2 & 31) << 10) | ((s1 & 31) << 5) | (s0 & 31))
+        return words
+
+    def hard_bits(self):
+        # A soft value of zero stands for [0, 512) before the floor, so the
+        # hard bit is the inverted sign bit.
+        return [(int(s2 >= 0) << 2) | (int(s1 >= 0) << 1) | int(s0 >= 0)
+                for s2, s1, s0 in self.soft]
+
+
+def open_windows(detections):
+    bursts = {}
+    for det in detections:
+        burst = bursts.get(det.channel)
+        if burst is None:
+            burst = Burst(det.channel, det.peak)
+            bursts[det.channel] = burst
+        elif det.fire > burst.e + MARK_LIMIT + MAX_LAG:
+            # The chip opens a new window only once the burst has ended, which
+            # the model does not follow, so late detections are only listed.
+            burst.stray.append(det)
+            continue
+        elif (burst.mask >> det.antenna) & 1 or det.fire > burst.e + MARK_LIMIT:
+            burst.ignored.append(det)
+            continue
+        burst.mask |= 1 << det.antenna
+        burst.peaks[det.antenna] = det.peak
+        burst.fires[det.antenna] = det.fire
+        burst.scores[det.antenna] = det.score
+        burst.offsets[det.antenna] = (det.peak - burst.e + 3) & 0x3F
+    return [bursts[channel] for channel in sorted(bursts)]
+
+
+# ==============================================================================
+# Power, alignment and training
+# ==============================================================================
+
+
+def train(samples, burst, config):
+    channel = burst.channel
+
+    def x(antenna, t):
+        assert 0 <= t < len(samples), "sample instant outside the stream"
+        return samples[t][antenna][channel]
+
+    # powers and reference
+    powers = []
+    for a in range(ANTENNAS):
+        end = burst.peaks.get(a, burst.e)
+        total = 0
+        for n in range(end - 63, end + 1):
+            i, q = x(a, n)
+            total += i * i + q * q
+        powers.append(total)
+    marked = [a for a in range(ANTENNAS) if (burst.mask >> a) & 1]
+    r = max(marked, key=lambda a: (powers[a], -a))
+    m = burst.peaks[r]
+    pb = sum(powers) >> 6
+    pshift = pb.bit_length() - 1 if pb > 0 else 0
+    burst.powers, burst.reference, burst.m = powers, r, m
+    burst.pb, burst.pshift = pb, pshift
+    burst.window_ok = burst.e - 3 <= m <= burst.e + MAX_LAG
+
+    # alignment
+    delays = [0] * ANTENNAS
+    metrics = {}
+    for b in range(ANTENNAS):
+        if b == r:
+            continue
+        row = []
+        for lag in LAGS:
+            re = im = 0
+            for n in range(m - 63, m + 1):
+                pr, pi = cmul_conj(x(b, n + lag), x(r, n))
+                re, im = wrap(re + pr, 24), wrap(im + pi, 24)
+            row.append(abs(re) + abs(im))
+        metrics[b] = row
+        delays[b] = LAGS[row.index(max(row))]
+    burst.metrics, burst.delays = metrics, delays
+
+    # nlms
+    shift = config.step_value + pshift
+    w = [(0, 0)] * ANTENNAS
+    passes = []
+    training = []
+    for pass_index in range(config.passes_value):
+        for k in range(16):
+            t_k = m - 60 + 4 * k
+            xs = [x(a, t_k + delays[a]) for a in range(ANTENNAS)]
+            s = CONST[sum(SYNC[:k + 1]) % 8]
+            yr = yi = 0
+            for a in range(ANTENNAS):
+                pr, pi = cmul(w[a], xs[a])
+                yr, yi = yr + pr, yi + pi
+            y = (sat((yr + 2048) >> 12, 16), sat((yi + 2048) >> 12, 16))
+            e = (sat(s[0] - y[0], 16), sat(s[1] - y[1], 16))
+            es = (sat((e[0] << 16) >> shift, 16), sat((e[1] << 16) >> shift, 16))
+            new = []
+            for a in range(ANTENNAS):
+                ur, ui = cmul_conj(es, xs[a])
+                new.append((sat(w[a][0] + ((ur + 8) >> 4), 16),
+                            sat(w[a][1] + ((ui + 8) >> 4), 16)))
+            w = new
+            training.append((pass_index, k, t_k, xs, s, y, e, es, list(w)))
+        passes.append(list(w))
+    burst.training, burst.passes, burst.weights = training, passes, w
+    burst.frozen = [(sat((wr + 8) >> 4, 12), sat((wi + 8) >> 4, 12)) for wr, wi in w]
+    return burst
+
+
+# ==============================================================================
+# Combining and soft bits
+# ==============================================================================
+
+
+def soft_bits(curr, prev):
+    vr, vi = cmul_conj(curr, prev)
+    ar = (vr * 473 - vi * 196) >> 9
+    aq = (vr * 196 + vi * 473) >> 9
+    soft2 = clamp((-aq) >> 9, -15, 15)
+    soft1 = clamp((-ar) >> 9, -15, 15)
+    soft0 = clamp((abs(aq) - abs(ar)) >> 9, -15, 15)
+    return soft2, soft1, soft0
+
+
+def combine(samples, burst, config):
+    z = []
+    for j in range(config.burst_len_value + 1):
+        zr = zi = 0
+        for a in range(ANTENNAS):
+            t = burst.m + 4 * j + burst.delays[a]
+            assert 0 <= t < len(samples), "symbol instant outside the stream"
+            pr, pi = cmul(burst.frozen[a], samples[t][a][burst.channel])
+            zr, zi = zr + pr, zi + pi
+        z.append((sat((zr + 128) >> 8, 12), sat((zi + 128) >> 8, 12)))
+    burst.z = z
+    burst.soft = [soft_bits(z[j], z[j - 1]) for j in range(1, len(z))]
+    return burst
+
+
+# ==============================================================================
+# Take-up schedule
+# ==============================================================================
+
+
+def schedule(bursts, config, instants, start_cycle=0, train_cycles=TRAIN_CYCLES):
+    # Cycle-level timing is not part of the bit-exact definition, so the lost
+    # symbol counts here are estimates from the nominal training time.
+    queue = sorted(bursts, key=lambda burst: (burst.e + READY_AFTER + 1, burst.channel))
+    free_cycle = 0
+    for burst in queue:
+        burst.ready_instant = burst.e + READY_AFTER + 1
+        ready_cycle = start_cycle + burst.ready_instant * CYCLES_PER_INSTANT
+        burst.takeup_cycle = max(ready_cycle, free_cycle)
+        burst.queued = burst.takeup_cycle >= start_cycle + (burst.e + CLOSE_LIMIT + 1) * CYCLES_PER_INSTANT
+        burst.freeze_cycle = burst.takeup_cycle + train_cycles
+        free_cycle = burst.freeze_cycle
+        burst.freeze_instant = min((burst.freeze_cycle - start_cycle) // CYCLES_PER_INSTANT,
+                                   instants - 1)
+        first = 1
+        while first <= config.burst_len_value and \
+                burst.freeze_instant - (burst.m + 4 * (first - 1) + burst.dmin) > DELAY_AGE:
+            first += 1
+        burst.lost = first - 1
+    return queue
+
+
+# ==============================================================================
+# Link words
+# ==============================================================================
+
+
+def parse_link(words):
+    config = Config()
+    samples = []
+    state = "header"
+    antenna = channel = address = 0
+    leading = None
+    for index, (valid, last, data) in enumerate(words):
+        if not valid:
+            continue
+        if state == "header":
+            kind = data >> 14
+            if kind == 0:
+                if leading is None:
+                    leading = index
+                antenna = (data >> 12) & 3
+                if antenna == 0:
+                    samples.append([[(0, 0)] * CHANNELS for _ in range(ANTENNAS)])
+                channel = 0
+                state = "sample"
+            elif kind == 1:
+                address = data & 0xFF
+                state = "header" if last else "write"
+            else:
+                state = "header" if last else "drop"
+        elif state == "sample":
+            if channel < CHANNELS and samples:
+                samples[-1][antenna][channel] = (to_signed8(data >> 8), to_signed8(data & 0xFF))
+            channel += 1
+            if last:
+                state = "header"
+        elif state == "write":
+            config.write(address, data)
+            state = "header" if last else "drop"
+        elif last:
+            state = "header"
+    return samples, config, leading
+
+
+def sample_words(samples, config):
+    words = []
+    for address, value in config.writes():
+        words.append((1, 0, 0x4000 | address))
+        words.append((1, 1, value & 0xFFFF))
+    for instant in samples:
+        for antenna in range(ANTENNAS):
+            words.append((1, 0, antenna << 12))
+            for channel in range(CHANNELS):
+                i, q = instant[antenna][channel]
+                words.append((1, int(channel == CHANNELS - 1), ((i & 0xFF) << 8) | (q & 0xFF)))
+    return words
+
+
+def read_stim(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            value = int(line, 16)
+            if value == 0xFFFFF:
+                break
+            words.append(((value >> 17) & 1, (value >> 16) & 1, value & 0xFFFF))
+    return words
+
+
+# ==============================================================================
+# Top level
+# ==============================================================================
+
+
+def run(samples, config, start_cycle=0, traces=None):
+    detections = detect(samples, config, traces)
+    bursts = open_windows(detections)
+    for burst in bursts:
+        train(samples, burst, config)
+        combine(samples, burst, config)
+    schedule(bursts, config, len(samples), start_cycle)
+    return bursts, detections
+
+
+def describe(burst):
+    lines = []
+    chan = burst.channel
+    lines.append(f"burst channel {chan}")
+    lines.append(f"  E {burst.e} (N {burst.e & 0xFF})  mask {burst.mask:04b}  "
+                 f"window {'ok' if burst.window_ok else 'VIOLATED'}")
+    for a in range(ANTENNAS):
+        if (burst.mask >> a) & 1:
+            lines.append(f"  antenna {a}  peak {burst.peaks[a]:4d}  fire {burst.fires[a]:4d}  "
+                         f"score {burst.scores[a]:2d}  offset {burst.offsets[a]:2d}")
+        else:
+            lines.append(f"  antenna {a}  unmarked")
+    for det in burst.ignored:
+        lines.append(f"  ignored  antenna {det.antenna}  peak {det.peak}  fire {det.fire}  score {det.score}")
+    lines.append(f"  powers {' '.join(str(p) for p in burst.powers)}")
+    lines.append(f"  reference {burst.reference}  M {burst.m} (N {burst.m & 0xFF})  "
+                 f"Pb {burst.pb}  pshift {burst.pshift}")
+    for b, row in burst.metrics.items():
+        lines.append(f"  metric antenna {b}, lags -16..16")
+        for start in range(0, len(row), 11):
+            lines.append("    " + " ".join(f"{value:7d}" for value in row[start:start + 11]))
+    lines.append(f"  delays {' '.join(str(d) for d in burst.delays)}  dmin {burst.dmin}  dmax {burst.dmax}")
+    lines.append("  nlms updates (pass k t_k y e es w0..w3)")
+    for pass_index, k, t_k, xs, s, y, e, es, w in burst.training:
+        weights = " ".join(f"{wr},{wi}" for wr, wi in w)
+        lines.append(f"    {pass_index} {k:2d} {t_k:4d}  y {y[0]},{y[1]}  e {e[0]},{e[1]}  "
+                     f"es {es[0]},{es[1]}  w {weights}")
+    for pass_index, w in enumerate(burst.passes):
+        lines.append(f"  weights after pass {pass_index + 1}  "
+                     + " ".join(f"{wr},{wi}" for wr, wi in w))
+    lines.append("  frozen " + " ".join(f"{wr},{wi}" for wr, wi in burst.frozen))
+    lines.append(f"  schedule  ready N {burst.ready_instant}  take-up cycle {burst.takeup_cycle}  "
+                 f"freeze cycle {burst.freeze_cycle}  freeze N {burst.freeze_instant}  "
+                 f"queued {int(burst.queued)}  lost {burst.lost} (estimate)")
+    lines.append("  symbols (j z_j soft2 soft1 soft0 word)")
+    packed = burst.packed()
+    lines.append(f"    0 {burst.z[0][0]:6d} {burst.z[0][1]:6d}")
+    for j in range(1, len(burst.z)):
+        s2, s1, s0 = burst.soft[j - 1]
+        lines.append(f"    {j} {burst.z[j][0]:6d} {burst.z[j][1]:6d}  {s2:3d} {s1:3d} {s0:3d}  "
+                     f"{(chan << 28) | (j << 20) | packed[j - 1]:08X}")
+    return lines
+
+
+def read_expect(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            value = int(line, 16)
+            if value == 0xFFFFFFFF:
+                break
+            values[(value >> 28, (value >> 20) & 0xFF)] = value & 0x7FFF
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the Camden-MRC model on a stimulus file.")
+    parser.add_argument("stim", help="stimulus file (<run>.stim.hex)")
+    parser.add_argument("--expect", help="expectation file to compare against")
+    parser.add_argument("--debug", action="store_true", help="print every intermediate value")
+    args = parser.parse_args()
+
+    words = read_stim(args.stim)
+    samples, config, leading = parse_link(words)
+    bursts, _ = run(samples, config, leading * CYCLES_PER_WORD)
+    print(f"{len(words)} link words, {len(samples)} instants, {len(bursts)} bursts")
+    for burst in bursts:
+        if args.debug:
+            print("\n".join(describe(burst)))
+        else:
+            print(f"channel {burst.channel:2d}  E {burst.e}  mask {burst.mask:04b}  "
+                  f"reference {burst.reference}  M {burst.m}  delays {burst.delays}  "
+                  f"lost {burst.lost}")
+
+    if args.expect:
+        expected = read_expect(args.expect)
+        mismatches = 0
+        for burst in bursts:
+            for j, word in enumerate(burst.packed(), start=1):
+                if expected.get((burst.channel, j)) != word:
+                    mismatches += 1
+        count = sum(len(burst.soft) for burst in bursts)
+        print(f"{count} symbols, {len(expected)} expected, {mismatches} mismatches")
+        return 1 if mismatches or count != len(expected) else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
