@@ -1,0 +1,531 @@
+// ============================================================================
+// combiner.v    Four-antenna combine of the live bursts
+// ============================================================================
+
+module combiner (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [7:0]  instant,
+
+    // weight_bank read port
+    output wire [3:0]  wb_rd_channel,
+    input  wire        wb_rd_live,
+    input  wire [23:0] wb_rd_weight0,
+    input  wire [23:0] wb_rd_weight1,
+    input  wire [23:0] wb_rd_weight2,
+    input  wire [23:0] wb_rd_weight3,
+    input  wire [5:0]  wb_rd_delay0,
+    input  wire [5:0]  wb_rd_delay1,
+    input  wire [5:0]  wb_rd_delay2,
+    input  wire [5:0]  wb_rd_delay3,
+    input  wire [7:0]  wb_rd_anchor,
+    input  wire [15:0] wb_live,
+    output reg         wb_end,
+    output reg  [3:0]  wb_end_channel,
+
+    // delay read port
+    output reg         dl_rd_req,
+    output reg  [1:0]  dl_rd_antenna,
+    output wire [3:0]  dl_rd_channel,
+    output reg  [7:0]  dl_rd_instant,
+    input  wire        dl_rd_gnt,
+    input  wire [15:0] dl_rd_data,
+
+    input  wire [7:0]  cfg_burst_len,
+
+    // symbol bus
+    output reg         sym_valid,
+    output reg  [3:0]  sym_channel,
+    output reg  [7:0]  sym_index,
+    output reg  [23:0] sym_prev,
+    output reg  [23:0] sym_curr,
+
+    // overrun event
+    output reg         ev_overrun,
+    output reg  [3:0]  ev_overrun_channel,
+    output reg  [7:0]  ev_overrun_lost
+);
+
+    localparam [1:0] FETCH   = 2'd0;
+    localparam [1:0] LOOK    = 2'd1;
+    localparam [1:0] DECIDE  = 2'd2;
+    localparam [1:0] COMBINE = 2'd3;
+
+    // Age of the oldest sample allowed at the first visit
+    localparam [7:0] AGE_LIMIT = 8'd60;
+
+    reg  [1:0]  state;
+    reg  [3:0]  visit_channel;
+    reg  [15:0] active;
+    reg  [7:0]  j_look;
+    reg         active_look;
+    reg         live_look;
+    reg  [7:0]  newest_look;
+    reg  [7:0]  oldest_look;
+    reg  [7:0]  read_base;
+
+    wire        finish;
+    wire        end_now;
+
+    assign wb_rd_channel = visit_channel;
+    assign dl_rd_channel = visit_channel;
+
+    // ------------------------------------------------------------------------
+    // Newly frozen channels
+    // ------------------------------------------------------------------------
+
+    // The instant of the freeze is held until the channel's first visit, so
+    // the lost count depends on the freeze alone and not on the scan.
+    wire [15:0] fresh;
+    wire        fresh_any;
+    reg         fresh_seen;
+    reg  [7:0]  freeze_instant;
+    reg  [3:0]  fresh_channel;
+    integer     k;
+
+    assign fresh     = wb_live & ~active;
+    assign fresh_any = |fresh;
+
+    always @(*) begin
+        fresh_channel = 4'd0;
+        for (k = 15; k >= 0; k = k - 1) begin
+            if (fresh[k]) begin
+                fresh_channel = k[3:0];
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh_seen     <= 1'b0;
+            freeze_instant <= 8'd0;
+        end else begin
+            fresh_seen <= fresh_any;
+            if (!fresh_seen) begin
+                freeze_instant <= instant;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Visit pipeline
+    // ------------------------------------------------------------------------
+
+    wire [5:0] delay [0:3];
+    wire [5:0] low01;
+    wire [5:0] low23;
+    wire [5:0] high01;
+    wire [5:0] high23;
+    wire [5:0] dmin;
+    wire [5:0] dmax;
+
+    assign delay[0] = wb_rd_delay0;
+    assign delay[1] = wb_rd_delay1;
+    assign delay[2] = wb_rd_delay2;
+    assign delay[3] = wb_rd_delay3;
+
+    assign low01  = ($signed(delay[0]) < $signed(delay[1])) ? delay[0] : delay[1];
+    assign low23  = ($signed(delay[2]) < $signed(delay[3])) ? delay[2] : delay[3];
+    assign high01 = ($signed(delay[0]) > $signed(delay[1])) ? delay[0] : delay[1];
+    assign high23 = ($signed(delay[2]) > $signed(delay[3])) ? delay[2] : delay[3];
+    assign dmin   = ($signed(low01) < $signed(low23)) ? low01 : low23;
+    assign dmax   = ($signed(high01) > $signed(high23)) ? high01 : high23;
+
+    // j bank and active flags, read in FETCH
+    wire [7:0] j_bank [0:15];
+
+    always @(posedge clk) begin
+        if (state == FETCH) begin
+            j_look      <= j_bank[visit_channel];
+            active_look <= active[visit_channel];
+        end
+    end
+
+    // weights and anchor are valid from LOOK and stay so for the visit
+    always @(posedge clk) begin
+        if (state == LOOK) begin
+            live_look   <= wb_rd_live;
+            newest_look <= wb_rd_anchor + {j_look[5:0], 2'b00} + {{2{dmax[5]}}, dmax};
+            oldest_look <= wb_rd_anchor + {{2{dmin[5]}}, dmin};
+            read_base   <= wb_rd_anchor + {j_look[5:0] - 6'd1, 2'b00};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Decision
+    // ------------------------------------------------------------------------
+
+    // Ages are taken modulo 256, and an age with bit 7 set is a future
+    // instant, so a symbol is ready for ages 1 to 127.
+    wire [7:0] newest_age;
+    wire       ready;
+    wire [7:0] first_age;
+    wire       late;
+    wire [7:0] lost;
+    wire       all_lost;
+    wire       first_visit;
+    wire       running;
+    wire       start;
+
+    assign newest_age   = instant - newest_look;
+    assign ready        = (newest_age != 8'd0) & ~newest_age[7];
+    assign first_age    = freeze_instant - oldest_look;
+    assign late         = first_age > AGE_LIMIT;
+    assign lost         = late ? (first_age - AGE_LIMIT + 8'd3) >> 2 : 8'd0;
+    assign all_lost     = lost >= cfg_burst_len;
+
+    assign first_visit = (state == DECIDE) & live_look & ~active_look;
+    assign running     = live_look & active_look & (j_look != 8'd0);
+    assign start       = (state == DECIDE) & running & ready;
+
+    // ------------------------------------------------------------------------
+    // j bank
+    // ------------------------------------------------------------------------
+
+    wire       j_write;
+    wire [7:0] j_value;
+
+    assign j_write = first_visit | finish;
+    assign j_value = first_visit ? (all_lost ? 8'd0 : lost + 8'd1) :
+                                   (end_now ? 8'd0 : j_look + 8'd1);
+
+    // One gated bank per channel, since a channel's j changes once a symbol.
+    genvar c;
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : g_j
+            wire       j_clock;
+            reg  [7:0] j_store;
+
+            localparam [3:0] CHANNEL = c;
+
+            camden_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (j_write & (visit_channel == CHANNEL)),
+                .scan_en (scan_en),
+                .gclk    (j_clock)
+            );
+
+            always @(posedge j_clock) begin
+                j_store <= j_value;
+            end
+
+            assign j_bank[c] = j_store;
+        end
+    endgenerate
+
+    // active follows wb_live down once the burst has ended
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 16'd0;
+        end else begin
+            active <= (active | ({15'd0, first_visit} << visit_channel)) & wb_live;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Scan
+    // ------------------------------------------------------------------------
+
+    // A channel is visited again after each symbol until it has none ready,
+    // which clears the backlog of a late burst in one run. A newly frozen
+    // channel goes first.
+    wire       leave;
+    wire       stay;
+    wire [3:0] next_channel;
+
+    assign leave = ((state == DECIDE) & ~start) | finish;
+    assign stay  = (first_visit & ~all_lost) | (finish & ~end_now);
+
+    assign next_channel = fresh_any ? fresh_channel :
+                          stay      ? visit_channel :
+                                      visit_channel + 4'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= FETCH;
+            visit_channel <= 4'd0;
+        end else begin
+            case (state)
+                FETCH:   state <= LOOK;
+                LOOK:    state <= DECIDE;
+                DECIDE:  state <= start ? COMBINE : FETCH;
+                default: state <= finish ? FETCH : COMBINE;
+            endcase
+            if (leave) begin
+                visit_channel <= next_channel;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Delay reads
+    // ------------------------------------------------------------------------
+
+    // One read is in flight at a time, and it is issued only when the
+    // buffer will be free for its data.
+    reg  [3:0]  read_index;
+    reg         read_d1;
+    reg         read_d2;
+    reg  [15:0] buffer;
+    reg         buffer_full;
+    reg  [15:0] sample;
+    reg         sample_valid;
+    reg  [2:0]  sample_index;
+    reg  [1:0]  step;
+    wire        take;
+    wire        issue;
+    wire [5:0]  read_delay;
+
+    assign take  = buffer_full & (~sample_valid | (step == 2'd3));
+    assign issue = (state == COMBINE) & ~read_index[3] & ~dl_rd_req & ~read_d1 & ~read_d2 &
+                   (~buffer_full | take);
+
+    assign read_delay = delay[read_index[1:0]];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dl_rd_req   <= 1'b0;
+            read_d1     <= 1'b0;
+            read_d2     <= 1'b0;
+            buffer_full <= 1'b0;
+        end else begin
+            if (issue) begin
+                dl_rd_req <= 1'b1;
+            end else if (dl_rd_gnt) begin
+                dl_rd_req <= 1'b0;
+            end
+            read_d1 <= dl_rd_req & dl_rd_gnt;
+            read_d2 <= read_d1;
+            if (read_d2) begin
+                buffer_full <= 1'b1;
+            end else if (take) begin
+                buffer_full <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start) begin
+            read_index <= 4'd0;
+        end else if (issue) begin
+            read_index <= read_index + 4'd1;
+        end
+        if (issue) begin
+            dl_rd_antenna <= read_index[1:0];
+            dl_rd_instant <= read_base + {{2{read_delay[5]}}, read_delay} + {5'd0, read_index[2], 2'b00};
+        end
+        if (read_d2) begin
+            buffer <= dl_rd_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiply schedule
+    // ------------------------------------------------------------------------
+
+    // Four steps per sample on one real multiplier:
+    // Re += WI*xI, Re -= WQ*xQ, Im += WI*xQ, Im += WQ*xI.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_valid <= 1'b0;
+        end else begin
+            sample_valid <= take | (sample_valid & (step != 2'd3));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            sample <= buffer;
+        end
+        if (start) begin
+            sample_index <= 3'd0;
+        end else if (sample_valid & (step == 2'd3)) begin
+            sample_index <= sample_index + 3'd1;
+        end
+        if (take) begin
+            step <= 2'd0;
+        end else if (sample_valid) begin
+            step <= step + 2'd1;
+        end
+    end
+
+    reg  [23:0] weight;
+
+    always @(*) begin
+        case (sample_index[1:0])
+            2'd0:    weight = wb_rd_weight0;
+            2'd1:    weight = wb_rd_weight1;
+            2'd2:    weight = wb_rd_weight2;
+            default: weight = wb_rd_weight3;
+        endcase
+    end
+
+    // operand stage
+    reg  [11:0] mul_weight;
+    reg  [7:0]  mul_sample;
+    reg         op1_valid;
+    reg         op1_imag;
+    reg         op1_sub;
+    reg         op1_first;
+    reg         op1_last;
+    reg         op1_curr;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op1_valid <= 1'b0;
+        end else begin
+            op1_valid <= sample_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        mul_weight <= step[0] ? weight[11:0] : weight[23:12];
+        mul_sample <= (step == 2'd1 || step == 2'd2) ? sample[7:0] : sample[15:8];
+        op1_imag   <= step[1];
+        op1_sub    <= (step == 2'd1);
+        op1_first  <= ~step[0] & (sample_index[1:0] == 2'd0);
+        op1_last   <= (step == 2'd3) & (sample_index[1:0] == 2'd3);
+        op1_curr   <= sample_index[2];
+    end
+
+    // product stage
+    reg  [19:0] product;
+    reg         op2_valid;
+    reg         op2_imag;
+    reg         op2_sub;
+    reg         op2_first;
+    reg         op2_last;
+    reg         op2_curr;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op2_valid <= 1'b0;
+        end else begin
+            op2_valid <= op1_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        product   <= $signed(mul_weight) * $signed(mul_sample);
+        op2_imag  <= op1_imag;
+        op2_sub   <= op1_sub;
+        op2_first <= op1_first;
+        op2_last  <= op1_last;
+        op2_curr  <= op1_curr;
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulation and rounding
+    // ------------------------------------------------------------------------
+
+    // Each sum starts at 128, which is the rounding constant of the >>> 8.
+    reg  [22:0] acc_re;
+    reg  [22:0] acc_im;
+    wire [22:0] acc_base;
+    wire [22:0] acc_term;
+    wire [22:0] acc_sum;
+    reg         op3_last;
+    reg         op3_curr;
+
+    assign acc_base = op2_first ? 23'd128 : (op2_imag ? acc_im : acc_re);
+    assign acc_term = {{3{product[19]}}, product};
+    assign acc_sum  = op2_sub ? acc_base - acc_term : acc_base + acc_term;
+
+    always @(posedge clk) begin
+        if (op2_valid & ~op2_imag) begin
+            acc_re <= acc_sum;
+        end
+        if (op2_valid & op2_imag) begin
+            acc_im <= acc_sum;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            op3_last <= 1'b0;
+            op3_curr <= 1'b0;
+        end else begin
+            op3_last <= op2_valid & op2_last;
+            op3_curr <= op2_curr;
+        end
+    end
+
+    function [11:0] sat12;
+        input [14:0] value;
+        begin
+            if (~value[14] & (value[13:11] != 3'b000)) begin
+                sat12 = 12'h7FF;
+            end else if (value[14] & (value[13:11] != 3'b111)) begin
+                sat12 = 12'h800;
+            end else begin
+                sat12 = value[11:0];
+            end
+        end
+    endfunction
+
+    wire [23:0] z;
+
+    assign z = {sat12(acc_re[22:8]), sat12(acc_im[22:8])};
+
+    assign finish  = op3_last & op3_curr;
+    assign end_now = j_look >= cfg_burst_len;
+
+    // ------------------------------------------------------------------------
+    // Symbol bus
+    // ------------------------------------------------------------------------
+
+    wire prev_clock;
+    wire curr_clock;
+
+    camden_clock_gate u_prev_gate (
+        .clk     (clk),
+        .enable  (op3_last & ~op3_curr),
+        .scan_en (scan_en),
+        .gclk    (prev_clock)
+    );
+
+    camden_clock_gate u_curr_gate (
+        .clk     (clk),
+        .enable  (finish),
+        .scan_en (scan_en),
+        .gclk    (curr_clock)
+    );
+
+    always @(posedge prev_clock) begin
+        sym_prev <= z;
+    end
+
+    always @(posedge curr_clock) begin
+        sym_curr    <= z;
+        sym_channel <= visit_channel;
+        sym_index   <= j_look;
+    end
+
+    // ------------------------------------------------------------------------
+    // Burst end and overrun event
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sym_valid          <= 1'b0;
+            wb_end             <= 1'b0;
+            wb_end_channel     <= 4'd0;
+            ev_overrun         <= 1'b0;
+            ev_overrun_channel <= 4'd0;
+            ev_overrun_lost    <= 8'd0;
+        end else begin
+            sym_valid  <= finish;
+            wb_end     <= (first_visit & all_lost) | (finish & end_now);
+            ev_overrun <= first_visit & late;
+            if (first_visit | finish) begin
+                wb_end_channel <= visit_channel;
+            end
+            if (first_visit) begin
+                ev_overrun_channel <= visit_channel;
+                ev_overrun_lost    <= all_lost ? cfg_burst_len : lost;
+            end
+        end
+    end
+
+endmodule

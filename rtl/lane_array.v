@@ -1,0 +1,146 @@
+// ============================================================================
+// lane_array.v    Multiply-accumulate lanes with sample chains
+// ============================================================================
+
+module lane_array #(
+    parameter LANES = 8
+) (
+    input  wire        clk,
+    input  wire        scan_en,
+
+    // sample chains and reference broadcast
+    input  wire        shift,
+    input  wire [3:0]  inject_lane,
+    input  wire [15:0] feed_low,
+    input  wire [15:0] feed_high,
+    input  wire [15:0] reference_feed,
+
+    // training lanes
+    input  wire        direct_load,
+    input  wire [63:0] direct,
+    input  wire [1:0]  operand_mode,
+    input  wire        operand_load,
+    input  wire        operand_error,
+    input  wire [31:0] error,
+    input  wire        weight_clear,
+    input  wire        weight_update,
+
+    // accumulators
+    input  wire        acc_enable,
+    input  wire        acc_align,
+    input  wire        acc_first,
+    input  wire        acc_round,
+    input  wire [1:0]  acc_mode,
+
+    // results
+    input  wire [3:0]  read_lane,
+    output wire [23:0] read_re,
+    output wire [23:0] read_im,
+    output wire [95:0] train_re,
+    output wire [95:0] train_im
+);
+
+    reg  [15:0]          reference;
+    // the sample of lane 0 leaves the chain
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [16*LANES-1:0]  samples;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [24*LANES-1:0]  lane_re;
+    wire [24*LANES-1:0]  lane_im;
+
+    // ------------------------------------------------------------------------
+    // Reference broadcast
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (shift) begin
+            reference <= reference_feed;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+
+    genvar j;
+    generate
+        for (j = 0; j < LANES; j = j + 1) begin : g_lane
+
+            // each lane takes its neighbour above, the top lane the upper feed
+            wire [15:0] chain_in;
+
+            if (j == LANES - 1) begin : g_top
+                assign chain_in = feed_high;
+            end else begin : g_inner
+                assign chain_in = samples[16*j+16 +: 16];
+            end
+
+            if (j < 4) begin : g_train
+                lane #(
+                    .TRAIN (1)
+                ) u_lane (
+                    .clk           (clk),
+                    .scan_en       (scan_en),
+                    .shift         (shift),
+                    .inject        (inject_lane == j),
+                    .chain_in      (chain_in),
+                    .feed          (feed_low),
+                    .direct_load   (direct_load),
+                    .direct        (direct[16*j +: 16]),
+                    .sample        (samples[16*j +: 16]),
+                    .reference     (reference),
+                    .operand_mode  (operand_mode),
+                    .operand_load  (operand_load),
+                    .operand_error (operand_error),
+                    .error         (error),
+                    .acc_enable    (acc_enable),
+                    .acc_first     (acc_first),
+                    .acc_round     (acc_round),
+                    .acc_mode      (acc_mode),
+                    .weight_clear  (weight_clear),
+                    .weight_update (weight_update),
+                    .acc_re        (lane_re[24*j +: 24]),
+                    .acc_im        (lane_im[24*j +: 24])
+                );
+            end else begin : g_align
+                lane #(
+                    .TRAIN (0)
+                ) u_lane (
+                    .clk           (clk),
+                    .scan_en       (1'b0),
+                    .shift         (shift),
+                    .inject        (inject_lane == j),
+                    .chain_in      (chain_in),
+                    .feed          (feed_low),
+                    .direct_load   (1'b0),
+                    .direct        (16'd0),
+                    .sample        (samples[16*j +: 16]),
+                    .reference     (reference),
+                    .operand_mode  (2'd0),
+                    .operand_load  (1'b0),
+                    .operand_error (1'b0),
+                    .error         (32'd0),
+                    .acc_enable    (acc_align),
+                    .acc_first     (acc_first),
+                    .acc_round     (1'b0),
+                    .acc_mode      (2'd0),
+                    .weight_clear  (1'b0),
+                    .weight_update (1'b0),
+                    .acc_re        (lane_re[24*j +: 24]),
+                    .acc_im        (lane_im[24*j +: 24])
+                );
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Results
+    // ------------------------------------------------------------------------
+
+    assign read_re  = lane_re[24*read_lane +: 24];
+    assign read_im  = lane_im[24*read_lane +: 24];
+
+    assign train_re = lane_re[95:0];
+    assign train_im = lane_im[95:0];
+
+endmodule

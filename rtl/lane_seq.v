@@ -1,0 +1,1071 @@
+// ============================================================================
+// lane_seq.v    Power, alignment and NLMS schedule of the lanes
+// ============================================================================
+
+module lane_seq #(
+    parameter LANES = 8
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    // job from snap_ctl
+    input  wire        job_valid,
+    input  wire [3:0]  job_channel,
+    input  wire [7:0]  job_e,
+    input  wire [3:0]  job_mask,
+    input  wire [5:0]  job_offset0,
+    input  wire [5:0]  job_offset1,
+    input  wire [5:0]  job_offset2,
+    input  wire [5:0]  job_offset3,
+    input  wire        job_queued,
+    output wire        job_take,
+
+    // snapshot read port
+    output wire [3:0]  snap_rd_req,
+    output wire [8:0]  snap_rd_addr0,
+    output wire [8:0]  snap_rd_addr1,
+    output wire [8:0]  snap_rd_addr2,
+    output wire [8:0]  snap_rd_addr3,
+    input  wire [3:0]  snap_rd_gnt,
+    input  wire [63:0] snap_rd_data0,
+    input  wire [63:0] snap_rd_data1,
+    input  wire [63:0] snap_rd_data2,
+    input  wire [63:0] snap_rd_data3,
+
+    // configuration
+    input  wire [2:0]  cfg_step,
+    input  wire [2:0]  cfg_passes,
+
+    // weight bank write
+    output wire        wb_valid,
+    output wire [3:0]  wb_channel,
+    output wire [23:0] wb_weight0,
+    output wire [23:0] wb_weight1,
+    output wire [23:0] wb_weight2,
+    output wire [23:0] wb_weight3,
+    output wire [5:0]  wb_delay0,
+    output wire [5:0]  wb_delay1,
+    output wire [5:0]  wb_delay2,
+    output wire [5:0]  wb_delay3,
+    output wire [7:0]  wb_anchor,
+
+    // training end
+    output wire        train_done,
+    output wire [3:0]  train_channel,
+
+    // frozen event
+    output wire        ev_frozen,
+    output wire [3:0]  ev_frozen_channel,
+    output wire [15:0] ev_frozen_cycles,
+    output wire        ev_frozen_queued
+);
+
+    localparam integer PASS_END  = LANES + 62;
+    localparam integer FILL_END  = LANES - 1;
+
+    localparam [6:0] LAST_STEP   = PASS_END[6:0];
+    localparam [6:0] FILL_STEPS  = FILL_END[6:0];
+    localparam [6:0] LANE_STEPS  = LANES[6:0];
+    localparam [5:0] LANE_LAG    = LANES[5:0];
+    localparam [3:0] LANE_COUNT  = LANES[3:0];
+    localparam [3:0] LAST_LANE   = FILL_END[3:0];
+
+    localparam S_IDLE       = 3'd0;
+    localparam S_POWER      = 3'd1;
+    localparam S_REFERENCE  = 3'd2;
+    localparam S_ALIGN      = 3'd3;
+    localparam S_DELAYS     = 3'd4;
+    localparam S_LOAD       = 3'd5;
+    localparam S_UPDATE     = 3'd6;
+    localparam S_FREEZE     = 3'd7;
+
+    localparam F_IDLE       = 3'd0;
+    localparam F_POWER      = 3'd1;
+    localparam F_HOLD       = 3'd2;
+    localparam F_ALIGN      = 3'd3;
+    localparam F_NLMS       = 3'd4;
+
+    localparam OPERAND_REF  = 2'd0;
+    localparam OPERAND_SELF = 2'd1;
+    localparam OPERAND_REG  = 2'd2;
+
+    localparam MODE_CONJ    = 2'd0;
+    localparam MODE_MULT    = 2'd1;
+    localparam MODE_UPDATE  = 2'd2;
+
+    // ------------------------------------------------------------------------
+    // Declarations
+    // ------------------------------------------------------------------------
+
+    // job bank
+    reg  [3:0]   channel;
+    reg  [7:0]   burst_e;
+    reg  [3:0]   mask;
+    reg  [23:0]  offsets;
+    reg          queued;
+    reg  [2:0]   step;
+    reg  [2:0]   passes;
+    wire         job_clk;
+
+    // sequencer
+    reg  [2:0]   state;
+    reg  [6:0]   step_count;
+    reg  [1:0]   low_group;
+    reg  [5:0]   low_lag;
+    reg  [2:0]   phase;
+    reg  [3:0]   symbol;
+    reg  [2:0]   pass;
+    reg  [15:0]  cycles;
+
+    // burst results
+    reg  [1:0]   reference;
+    reg  [7:0]   anchor;
+    reg  [4:0]   shift_total;
+    reg  [23:0]  delays;
+
+    // fetch schedule
+    reg  [2:0]   fetch_state;
+    reg  [3:0]   fetch_done;
+    reg  [1:0]   fetch_group;
+    reg  [5:0]   fetch_lag;
+    reg  [3:0]   fetch_symbol;
+    reg  [2:0]   fetch_pass;
+
+    // stream buffers
+    wire [3:0]   offer;
+    wire [3:0]   accept;
+    wire [3:0]   avail;
+    wire [3:0]   pop;
+    wire [31:0]  offer_start;
+    wire [27:0]  offer_len;
+    wire [63:0]  stream;
+    wire [255:0] snap_data;
+    wire [35:0]  snap_addr;
+
+    // accumulator pipeline
+    reg          step_valid_d1;
+    reg          step_valid_d2;
+    reg          step_first_d1;
+    reg          step_first_d2;
+    reg          step_align_d1;
+    reg          step_align_d2;
+    reg          pass_end_d1;
+    reg          pass_end_d2;
+    reg          power_end_d1;
+    reg          power_end_d2;
+
+    // readout and peak search
+    reg          read_active;
+    reg          read_power;
+    reg  [3:0]   read_lane;
+    reg  [1:0]   pair_group;
+    reg  [5:0]   pair_lag;
+    reg          tag_active;
+    reg          tag_valid;
+    reg          tag_first;
+    reg          tag_last;
+    reg          tag_power;
+    reg          tag_end;
+    reg  [5:0]   tag_lag;
+    reg  [1:0]   tag_antenna;
+    reg  [22:0]  metric;
+    reg  [22:0]  best;
+    reg  [5:0]   best_lag;
+    reg          found;
+    reg          reference_ready;
+    reg          delays_ready;
+
+    // NLMS error
+    reg  [19:0]  sum_re;
+    reg  [13:0]  sum_im;
+
+    // lane array
+    wire         shift;
+    wire [3:0]   inject_lane;
+    wire [15:0]  feed_low;
+    wire [15:0]  feed_high;
+    wire [15:0]  reference_feed;
+    wire         direct_load;
+    wire [63:0]  direct;
+    wire [1:0]   operand_mode;
+    wire         operand_load;
+    wire         operand_error;
+    wire [31:0]  error;
+    wire         weight_clear;
+    wire         weight_update;
+    wire         acc_enable;
+    wire         acc_align;
+    wire         acc_first;
+    wire         acc_round;
+    wire [1:0]   acc_mode;
+    wire [23:0]  read_re;
+    wire [23:0]  read_im;
+    wire [95:0]  train_re;
+    wire [95:0]  train_im;
+
+    // ------------------------------------------------------------------------
+    // Helpers
+    // ------------------------------------------------------------------------
+
+    // antenna of alignment group g, the antennas other than r in order
+    function [1:0] group_antenna;
+        input [1:0] group;
+        input [1:0] ref_antenna;
+        begin
+            group_antenna = (group >= ref_antenna) ? group + 2'd1 : group;
+        end
+    endfunction
+
+    // lanes of a pass left in the group that starts it
+    function [3:0] low_lanes;
+        input [5:0] lag;
+        reg   [5:0] left;
+        begin
+            left      = 6'd33 - lag;
+            low_lanes = (left < LANE_LAG) ? left[3:0] : LANE_COUNT;
+        end
+    endfunction
+
+    // cumulative training symbol index D_k
+    function [2:0] training_index;
+        input [3:0] k;
+        begin
+            case (k)
+                4'd0:    training_index = 3'd0;
+                4'd1:    training_index = 3'd3;
+                4'd2:    training_index = 3'd5;
+                4'd3:    training_index = 3'd1;
+                4'd4:    training_index = 3'd1;
+                4'd5:    training_index = 3'd2;
+                4'd6:    training_index = 3'd0;
+                4'd7:    training_index = 3'd4;
+                4'd8:    training_index = 3'd5;
+                4'd9:    training_index = 3'd4;
+                4'd10:   training_index = 3'd6;
+                4'd11:   training_index = 3'd3;
+                4'd12:   training_index = 3'd1;
+                4'd13:   training_index = 3'd6;
+                4'd14:   training_index = 3'd5;
+                default: training_index = 3'd0;
+            endcase
+        end
+    endfunction
+
+    // training constellation point {I, Q}
+    function [15:0] training_point;
+        input [2:0] index;
+        begin
+            case (index)
+                3'd0:    training_point = {8'sd64,  8'sd0};
+                3'd1:    training_point = {8'sd45,  8'sd45};
+                3'd2:    training_point = {8'sd0,   8'sd64};
+                3'd3:    training_point = {-8'sd45, 8'sd45};
+                3'd4:    training_point = {-8'sd64, 8'sd0};
+                3'd5:    training_point = {-8'sd45, -8'sd45};
+                3'd6:    training_point = {8'sd0,   -8'sd64};
+                default: training_point = {8'sd45,  -8'sd45};
+            endcase
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Job bank
+    // ------------------------------------------------------------------------
+
+    assign job_take = (state == S_IDLE) & job_valid;
+
+    camden_clock_gate u_job_gate (
+        .clk     (clk),
+        .enable  (job_take),
+        .scan_en (scan_en),
+        .gclk    (job_clk)
+    );
+
+    // step and passes are held from take-up to freeze
+    always @(posedge job_clk) begin
+        channel <= job_channel;
+        burst_e <= job_e;
+        mask    <= job_mask;
+        offsets <= {job_offset3, job_offset2, job_offset1, job_offset0};
+        queued  <= job_queued;
+        step    <= cfg_step;
+        passes  <= cfg_passes;
+    end
+
+    // ------------------------------------------------------------------------
+    // Pass geometry
+    // ------------------------------------------------------------------------
+
+    wire [3:0]  low_count;
+    wire [3:0]  high_count;
+    wire [1:0]  low_antenna;
+    wire [1:0]  high_antenna;
+    wire        last_pass;
+    wire [3:0]  fetch_low_count;
+    wire [3:0]  fetch_high_count;
+    wire [1:0]  fetch_low_antenna;
+    wire [1:0]  fetch_high_antenna;
+    wire        fetch_last_pass;
+
+    assign low_count          = low_lanes(low_lag);
+    assign high_count         = (low_group == 2'd2) ? 4'd0 : LANE_COUNT - low_count;
+    assign low_antenna        = group_antenna(low_group, reference);
+    assign high_antenna       = group_antenna(low_group + 2'd1, reference);
+    assign last_pass          = (low_group == 2'd2) & ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33);
+
+    assign fetch_low_count    = low_lanes(fetch_lag);
+    assign fetch_high_count   = (fetch_group == 2'd2) ? 4'd0 : LANE_COUNT - fetch_low_count;
+    assign fetch_low_antenna  = group_antenna(fetch_group, reference);
+    assign fetch_high_antenna = group_antenna(fetch_group + 2'd1, reference);
+    assign fetch_last_pass    = (fetch_group == 2'd2) & ({1'b0, fetch_lag} + {1'b0, LANE_LAG} >= 7'd33);
+
+    // ------------------------------------------------------------------------
+    // Fetch schedule
+    // ------------------------------------------------------------------------
+
+    wire [3:0]  fetch_need;
+    wire [3:0]  fetch_align_need;
+    wire        fetch_all;
+    wire        fetch_last_symbol;
+
+    assign fetch_align_need  = (4'd1 << reference)
+                             | (4'd1 << fetch_low_antenna)
+                             | ((fetch_high_count != 4'd0) ? (4'd1 << fetch_high_antenna) : 4'd0);
+
+    assign fetch_need        = (fetch_state == F_POWER) ? 4'b1111 :
+                               (fetch_state == F_ALIGN) ? fetch_align_need :
+                               (fetch_state == F_NLMS)  ? 4'b1111 :
+                                                          4'b0000;
+
+    assign offer             = fetch_need & ~fetch_done;
+    assign fetch_all         = ((fetch_done | accept) & fetch_need) == fetch_need;
+    assign fetch_last_symbol = (fetch_symbol == 4'd15) & ({1'b0, fetch_pass} + 4'd1 >= {1'b0, passes});
+
+    genvar a;
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_offer
+
+            wire [7:0] window_end;
+            wire [7:0] align_start;
+            wire [6:0] align_len;
+            wire [7:0] delay_wide;
+
+            // peak instant m_a of a marked antenna, E for the others
+            assign window_end  = mask[a] ? burst_e + {2'd0, offsets[6*a +: 6]} - 8'd3 : burst_e;
+
+            assign align_start = (a == reference)         ? anchor - 8'd63 :
+                                 (a == fetch_low_antenna) ? anchor - 8'd79 + {2'd0, fetch_lag} :
+                                                            anchor - 8'd79;
+            assign align_len   = (a == reference)         ? 7'd64 :
+                                 (a == fetch_low_antenna) ? 7'd63 + {3'd0, fetch_low_count} :
+                                                            7'd63 + {3'd0, fetch_high_count};
+
+            assign delay_wide  = {{2{delays[6*a+5]}}, delays[6*a +: 6]};
+
+            assign offer_start[8*a +: 8] = (fetch_state == F_POWER) ? window_end - 8'd63 :
+                                           (fetch_state == F_ALIGN) ? align_start :
+                                                                      anchor - 8'd60 + {2'd0, fetch_symbol, 2'd0} + delay_wide;
+            assign offer_len[7*a +: 7]   = (fetch_state == F_POWER) ? 7'd64 :
+                                           (fetch_state == F_ALIGN) ? align_len :
+                                                                      7'd1;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_state  <= F_IDLE;
+            fetch_done   <= 4'd0;
+            fetch_group  <= 2'd0;
+            fetch_lag    <= 6'd0;
+            fetch_symbol <= 4'd0;
+            fetch_pass   <= 3'd0;
+        end else begin
+            case (fetch_state)
+                F_IDLE: begin
+                    if (job_take) begin
+                        fetch_state <= F_POWER;
+                        fetch_done  <= 4'd0;
+                    end
+                end
+                F_POWER: begin
+                    fetch_done <= fetch_done | accept;
+                    if (fetch_all) begin
+                        fetch_state <= F_HOLD;
+                        fetch_done  <= 4'd0;
+                    end
+                end
+                F_HOLD: begin
+                    if (reference_ready) begin
+                        fetch_state <= F_ALIGN;
+                        fetch_group <= 2'd0;
+                        fetch_lag   <= 6'd0;
+                    end
+                    if (delays_ready) begin
+                        fetch_state  <= F_NLMS;
+                        fetch_symbol <= 4'd0;
+                        fetch_pass   <= 3'd0;
+                    end
+                end
+                F_ALIGN: begin
+                    fetch_done <= fetch_done | accept;
+                    if (fetch_all) begin
+                        fetch_done <= 4'd0;
+                        if ({1'b0, fetch_lag} + {1'b0, LANE_LAG} >= 7'd33) begin
+                            fetch_group <= fetch_group + 2'd1;
+                            fetch_lag   <= fetch_lag + LANE_LAG - 6'd33;
+                        end else begin
+                            fetch_lag   <= fetch_lag + LANE_LAG;
+                        end
+                        if (fetch_last_pass) begin
+                            fetch_state <= F_HOLD;
+                        end
+                    end
+                end
+                F_NLMS: begin
+                    fetch_done <= fetch_done | accept;
+                    if (fetch_all) begin
+                        fetch_done   <= 4'd0;
+                        fetch_symbol <= fetch_symbol + 4'd1;
+                        if (fetch_symbol == 4'd15) begin
+                            fetch_pass <= fetch_pass + 3'd1;
+                        end
+                        if (fetch_last_symbol) begin
+                            fetch_state <= F_IDLE;
+                        end
+                    end
+                end
+                default: begin
+                    fetch_state <= F_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stream buffers, one per snapshot macro
+    // ------------------------------------------------------------------------
+
+    assign snap_data = {snap_rd_data3, snap_rd_data2, snap_rd_data1, snap_rd_data0};
+
+    assign snap_rd_addr0 = snap_addr[8:0];
+    assign snap_rd_addr1 = snap_addr[17:9];
+    assign snap_rd_addr2 = snap_addr[26:18];
+    assign snap_rd_addr3 = snap_addr[35:27];
+
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_stream
+
+            reg  [7:0]  fetch_index;
+            reg  [6:0]  fetch_left;
+            reg         granted;
+            reg         arriving;
+            reg  [3:0]  granted_range;
+            reg  [3:0]  arriving_range;
+            reg  [63:0] slot0;
+            reg  [63:0] slot1;
+            reg  [1:0]  ptr0;
+            reg  [1:0]  ptr1;
+            reg  [1:0]  end0;
+            reg  [1:0]  end1;
+            reg         valid0;
+            reg         valid1;
+            reg         head;
+            wire [1:0]  held;
+            wire [2:0]  span;
+            wire [2:0]  take;
+            wire        tail;
+            wire        fill0;
+            wire        fill1;
+            wire        slot0_clk;
+            wire        slot1_clk;
+
+            assign held = {1'b0, valid0} + {1'b0, valid1} + {1'b0, granted} + {1'b0, arriving};
+            assign span = 3'd4 - {1'b0, fetch_index[1:0]};
+            assign take = (fetch_left < {4'd0, span}) ? fetch_left[2:0] : span;
+
+            // A word is requested only while a slot is sure to be free when it lands.
+            assign snap_rd_req[a]      = (fetch_left != 7'd0) & (held <= 2'd1);
+            assign snap_addr[9*a +: 9] = {channel, fetch_index[6:2]};
+            assign accept[a]           = offer[a] & (fetch_left == 7'd0);
+            assign avail[a]            = head ? valid1 : valid0;
+            assign stream[16*a +: 16]  = head ? slot1[16*ptr1 +: 16] : slot0[16*ptr0 +: 16];
+
+            assign tail  = avail[a] ? ~head : head;
+            assign fill0 = arriving & ~tail;
+            assign fill1 = arriving & tail;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    fetch_index    <= 8'd0;
+                    fetch_left     <= 7'd0;
+                    granted        <= 1'b0;
+                    arriving       <= 1'b0;
+                    granted_range  <= 4'd0;
+                    arriving_range <= 4'd0;
+                    ptr0           <= 2'd0;
+                    ptr1           <= 2'd0;
+                    end0           <= 2'd0;
+                    end1           <= 2'd0;
+                    valid0         <= 1'b0;
+                    valid1         <= 1'b0;
+                    head           <= 1'b0;
+                end else begin
+
+                    // fetch
+                    granted        <= snap_rd_req[a] & snap_rd_gnt[a];
+                    granted_range  <= {fetch_index[1:0], fetch_index[1:0] + take[1:0] - 2'd1};
+                    arriving       <= granted;
+                    arriving_range <= granted_range;
+
+                    if (accept[a]) begin
+                        fetch_index <= offer_start[8*a +: 8];
+                        fetch_left  <= offer_len[7*a +: 7];
+                    end else if (snap_rd_req[a] & snap_rd_gnt[a]) begin
+                        fetch_index <= fetch_index + {5'd0, take};
+                        fetch_left  <= fetch_left - {4'd0, take};
+                    end
+
+                    // consume from the head slot
+                    if (pop[a]) begin
+                        if (head) begin
+                            ptr1 <= ptr1 + 2'd1;
+                            if (ptr1 == end1) begin
+                                valid1 <= 1'b0;
+                                head   <= 1'b0;
+                            end
+                        end else begin
+                            ptr0 <= ptr0 + 2'd1;
+                            if (ptr0 == end0) begin
+                                valid0 <= 1'b0;
+                                head   <= 1'b1;
+                            end
+                        end
+                    end
+
+                    // land in the free slot
+                    if (fill0) begin
+                        ptr0   <= arriving_range[3:2];
+                        end0   <= arriving_range[1:0];
+                        valid0 <= 1'b1;
+                    end
+                    if (fill1) begin
+                        ptr1   <= arriving_range[3:2];
+                        end1   <= arriving_range[1:0];
+                        valid1 <= 1'b1;
+                    end
+                end
+            end
+
+            camden_clock_gate u_slot0_gate (
+                .clk     (clk),
+                .enable  (fill0),
+                .scan_en (scan_en),
+                .gclk    (slot0_clk)
+            );
+
+            camden_clock_gate u_slot1_gate (
+                .clk     (clk),
+                .enable  (fill1),
+                .scan_en (scan_en),
+                .gclk    (slot1_clk)
+            );
+
+            always @(posedge slot0_clk) begin
+                slot0 <= snap_data[64*a +: 64];
+            end
+
+            always @(posedge slot1_clk) begin
+                slot1 <= snap_data[64*a +: 64];
+            end
+
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+
+    wire        advance_power;
+    wire        reference_need;
+    wire        low_need;
+    wire        high_need;
+    wire        advance_align;
+    wire        last_symbol;
+    wire        symbol_load;
+    wire        freeze_load;
+    wire        nlms_acc;
+
+    assign advance_power  = (state == S_POWER) & (&avail);
+
+    // A feed is popped only once its samples reach a lane that keeps them, so a
+    // segment of n lanes takes 63 + n samples and the reference takes 64.
+    assign reference_need = (step_count >= FILL_STEPS);
+    assign low_need       = (step_count >= LANE_STEPS - {3'd0, low_count});
+    assign high_need      = (high_count != 4'd0) & (step_count >= {3'd0, low_count});
+    assign advance_align  = (state == S_ALIGN)
+                          & (~reference_need | avail[reference])
+                          & (~low_need | avail[low_antenna])
+                          & (~high_need | avail[high_antenna]);
+
+    assign last_symbol    = (symbol == 4'd15) & ({1'b0, pass} + 4'd1 >= {1'b0, passes});
+    assign symbol_load    = (&avail) & ((state == S_LOAD) | ((state == S_UPDATE) & (phase == 3'd6) & ~last_symbol));
+    assign freeze_load    = (state == S_UPDATE) & (phase == 3'd6) & last_symbol;
+    assign nlms_acc       = ((state == S_UPDATE) & ((phase == 3'd1) | (phase == 3'd5)))
+                          | ((state == S_FREEZE) & (phase == 3'd1));
+
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_pop
+            assign pop[a] = advance_power
+                          | symbol_load
+                          | (advance_align & reference_need & (reference == a))
+                          | (advance_align & low_need & (low_antenna == a))
+                          | (advance_align & high_need & (high_antenna == a));
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state      <= S_IDLE;
+            step_count <= 7'd0;
+            low_group  <= 2'd0;
+            low_lag    <= 6'd0;
+            phase      <= 3'd0;
+            symbol     <= 4'd0;
+            pass       <= 3'd0;
+            cycles     <= 16'd0;
+        end else begin
+            cycles <= job_take ? 16'd1 : cycles + 16'd1;
+
+            case (state)
+                S_IDLE: begin
+                    if (job_take) begin
+                        state      <= S_POWER;
+                        step_count <= 7'd0;
+                    end
+                end
+                S_POWER: begin
+                    if (advance_power) begin
+                        step_count <= step_count + 7'd1;
+                        if (step_count == 7'd63) begin
+                            state <= S_REFERENCE;
+                        end
+                    end
+                end
+                S_REFERENCE: begin
+                    if (reference_ready) begin
+                        state      <= S_ALIGN;
+                        step_count <= 7'd0;
+                        low_group  <= 2'd0;
+                        low_lag    <= 6'd0;
+                    end
+                end
+                S_ALIGN: begin
+                    if (advance_align) begin
+                        step_count <= step_count + 7'd1;
+                        if (step_count == LAST_STEP) begin
+                            step_count <= 7'd0;
+                            if ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33) begin
+                                low_group <= low_group + 2'd1;
+                                low_lag   <= low_lag + LANE_LAG - 6'd33;
+                            end else begin
+                                low_lag   <= low_lag + LANE_LAG;
+                            end
+                            if (last_pass) begin
+                                state <= S_DELAYS;
+                            end
+                        end
+                    end
+                end
+                S_DELAYS: begin
+                    if (delays_ready) begin
+                        state  <= S_LOAD;
+                        symbol <= 4'd0;
+                        pass   <= 3'd0;
+                    end
+                end
+                S_LOAD: begin
+                    if (symbol_load) begin
+                        state <= S_UPDATE;
+                        phase <= 3'd0;
+                    end
+                end
+                S_UPDATE: begin
+                    phase <= phase + 3'd1;
+                    if (phase == 3'd6) begin
+                        phase  <= 3'd0;
+                        symbol <= symbol + 4'd1;
+                        if (symbol == 4'd15) begin
+                            pass <= pass + 3'd1;
+                        end
+                        if (last_symbol) begin
+                            state <= S_FREEZE;
+                        end else if (!symbol_load) begin
+                            state <= S_LOAD;
+                        end
+                    end
+                end
+                default: begin
+                    phase <= phase + 3'd1;
+                    if (phase == 3'd2) begin
+                        state <= S_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulator pipeline
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_valid_d1 <= 1'b0;
+            step_valid_d2 <= 1'b0;
+            step_first_d1 <= 1'b0;
+            step_first_d2 <= 1'b0;
+            step_align_d1 <= 1'b0;
+            step_align_d2 <= 1'b0;
+            pass_end_d1   <= 1'b0;
+            pass_end_d2   <= 1'b0;
+            power_end_d1  <= 1'b0;
+            power_end_d2  <= 1'b0;
+        end else begin
+            step_valid_d1 <= advance_power | (advance_align & reference_need);
+            step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == FILL_STEPS));
+            step_align_d1 <= advance_align & reference_need;
+            pass_end_d1   <= advance_align & (step_count == LAST_STEP);
+            power_end_d1  <= advance_power & (step_count == 7'd63);
+            step_valid_d2 <= step_valid_d1;
+            step_first_d2 <= step_first_d1;
+            step_align_d2 <= step_align_d1;
+            pass_end_d2   <= pass_end_d1;
+            power_end_d2  <= power_end_d1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lane controls
+    // ------------------------------------------------------------------------
+
+    assign shift          = advance_align;
+    assign inject_lane    = low_count - 4'd1;
+    assign feed_low       = stream[16*low_antenna +: 16];
+    assign feed_high      = stream[16*high_antenna +: 16];
+    assign reference_feed = stream[16*reference +: 16];
+
+    // The final rounding reuses the lanes: sample (1, 0) and base 8 give w + 8.
+    assign direct_load    = advance_power | symbol_load | freeze_load;
+    assign direct         = freeze_load ? {4{16'h0100}} : stream;
+
+    assign operand_mode   = ((state == S_POWER) | (state == S_REFERENCE)) ? OPERAND_SELF :
+                            ((state == S_ALIGN) | (state == S_DELAYS))    ? OPERAND_REF :
+                                                                            OPERAND_REG;
+    assign operand_load   = symbol_load | freeze_load | ((state == S_UPDATE) & (phase == 3'd3));
+    assign operand_error  = (state == S_UPDATE) & (phase == 3'd3);
+
+    assign weight_clear   = (state == S_DELAYS) & delays_ready;
+    assign weight_update  = (state == S_UPDATE) & (phase == 3'd6);
+
+    assign acc_enable     = step_valid_d2 | nlms_acc;
+    assign acc_align      = step_align_d2;
+    assign acc_first      = step_first_d2 | nlms_acc;
+    assign acc_round      = ((state == S_UPDATE) & (phase == 3'd5)) | (state == S_FREEZE);
+    assign acc_mode       = ((state == S_UPDATE) & (phase == 3'd5))    ? MODE_UPDATE :
+                            ((state == S_UPDATE) | (state == S_FREEZE)) ? MODE_MULT :
+                                                                          MODE_CONJ;
+
+    lane_array #(
+        .LANES (LANES)
+    ) u_array (
+        .clk            (clk),
+        .scan_en        (scan_en),
+        .shift          (shift),
+        .inject_lane    (inject_lane),
+        .feed_low       (feed_low),
+        .feed_high      (feed_high),
+        .reference_feed (reference_feed),
+        .direct_load    (direct_load),
+        .direct         (direct),
+        .operand_mode   (operand_mode),
+        .operand_load   (operand_load),
+        .operand_error  (operand_error),
+        .error          (error),
+        .weight_clear   (weight_clear),
+        .weight_update  (weight_update),
+        .acc_enable     (acc_enable),
+        .acc_align      (acc_align),
+        .acc_first      (acc_first),
+        .acc_round      (acc_round),
+        .acc_mode       (acc_mode),
+        .read_lane      (read_lane),
+        .read_re        (read_re),
+        .read_im        (read_im),
+        .train_re       (train_re),
+        .train_im       (train_im)
+    );
+
+    // ------------------------------------------------------------------------
+    // Readout and peak search
+    // ------------------------------------------------------------------------
+
+    wire [22:0] flipped_re;
+    wire [22:0] flipped_im;
+    wire        better;
+    wire        take_peak;
+
+    // |Re| + |Im| as one sum, the two negations become carry-ins
+    assign flipped_re = read_re[22:0] ^ {23{read_re[23]}};
+    assign flipped_im = read_im[22:0] ^ {23{read_im[23]}};
+
+    assign better    = (metric > best);
+    assign take_peak = tag_valid & (tag_first | (tag_power & ~found) | better);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_active     <= 1'b0;
+            read_power      <= 1'b0;
+            read_lane       <= 4'd0;
+            pair_group      <= 2'd0;
+            pair_lag        <= 6'd0;
+            tag_active      <= 1'b0;
+            tag_valid       <= 1'b0;
+            tag_first       <= 1'b0;
+            tag_last        <= 1'b0;
+            tag_power       <= 1'b0;
+            tag_end         <= 1'b0;
+            tag_lag         <= 6'd0;
+            tag_antenna     <= 2'd0;
+            found           <= 1'b0;
+            reference       <= 2'd0;
+            delays          <= 24'd0;
+            reference_ready <= 1'b0;
+            delays_ready    <= 1'b0;
+        end else begin
+
+            // The lanes are read during the next pass's fill. The first accumulate
+            // of that pass comes no earlier than the cycle after the last read.
+            if (pass_end_d2 | power_end_d2) begin
+                read_active <= 1'b1;
+                read_power  <= power_end_d2;
+                read_lane   <= 4'd0;
+            end else if (read_active) begin
+                read_lane <= read_lane + 4'd1;
+                if (read_lane == (read_power ? 4'd3 : LAST_LANE)) begin
+                    read_active <= 1'b0;
+                end
+            end
+
+            // metric stage tags
+            tag_active  <= read_active;
+            tag_power   <= read_power;
+            tag_valid   <= read_power ? mask[read_lane[1:0]] : (pair_group != 2'd3);
+            tag_first   <= ~read_power & (pair_lag == 6'd0);
+            tag_last    <= ~read_power & (pair_lag == 6'd32);
+            tag_lag     <= pair_lag - 6'd16;
+            tag_antenna <= read_power ? read_lane[1:0] : group_antenna(pair_group, reference);
+            tag_end     <= read_active & (read_lane == (read_power ? 4'd3 : LAST_LANE));
+
+            if (state == S_REFERENCE) begin
+                pair_group <= 2'd0;
+                pair_lag   <= 6'd0;
+            end else if (read_active & (pair_group != 2'd3)) begin
+                pair_lag <= pair_lag + 6'd1;
+                if (pair_lag == 6'd32) begin
+                    pair_lag   <= 6'd0;
+                    pair_group <= pair_group + 2'd1;
+                end
+            end
+
+            // compare stage
+            if (job_take) begin
+                found <= 1'b0;
+            end else if (tag_active & take_peak & tag_power) begin
+                found     <= 1'b1;
+                reference <= tag_antenna;
+            end
+
+            if (reference_ready) begin
+                delays <= 24'd0;
+            end else if (tag_active & tag_valid & tag_last) begin
+                delays[6*tag_antenna +: 6] <= take_peak ? tag_lag : best_lag;
+            end
+
+            reference_ready <= tag_active & tag_end & tag_power;
+            delays_ready    <= tag_active & tag_end & ~tag_power & (state == S_DELAYS);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_active) begin
+            metric <= flipped_re + flipped_im + {22'd0, read_re[23]} + {22'd0, read_im[23]};
+        end
+        if (tag_active & take_peak) begin
+            best     <= metric;
+            best_lag <= tag_lag;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Anchor and step shift
+    // ------------------------------------------------------------------------
+
+    reg  [4:0]  power_shift;
+    integer     bit_index;
+
+    // floor(log2(Pb)) with Pb = sum >> 6, 0 for Pb = 0
+    always @(*) begin
+        power_shift = 5'd0;
+        for (bit_index = 7; bit_index < 24; bit_index = bit_index + 1) begin
+            if (sum_re[bit_index-6]) begin
+                power_shift = bit_index[4:0] - 5'd6;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reference_ready) begin
+            anchor      <= burst_e + {2'd0, offsets[6*reference +: 6]} - 8'd3;
+            shift_total <= {2'd0, step} + power_shift;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // NLMS error
+    // ------------------------------------------------------------------------
+
+    // the low bits of the sums only carry into the kept ones
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [25:0]        total_re;
+    wire [25:0]        total_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [15:0]        desired;
+    wire [14:0]        error_re;
+    wire [14:0]        error_im;
+    wire signed [30:0] wide_re;
+    wire signed [30:0] wide_im;
+    wire signed [30:0] scaled_re;
+    wire signed [30:0] scaled_im;
+    wire [15:0]        step_re;
+    wire [15:0]        step_im;
+    wire               sum_load;
+    wire               sum_round;
+
+    assign sum_round = (state == S_UPDATE);
+    assign sum_load  = (read_active & read_power & (read_lane == 4'd0)) | ((state == S_UPDATE) & (phase == 3'd2));
+
+    assign total_re  = {{2{train_re[23]}}, train_re[23:0]}
+                     + {{2{train_re[47]}}, train_re[47:24]}
+                     + {{2{train_re[71]}}, train_re[71:48]}
+                     + {{2{train_re[95]}}, train_re[95:72]}
+                     + {14'd0, sum_round, 11'd0};
+    assign total_im  = {{2{train_im[23]}}, train_im[23:0]}
+                     + {{2{train_im[47]}}, train_im[47:24]}
+                     + {{2{train_im[71]}}, train_im[71:48]}
+                     + {{2{train_im[95]}}, train_im[95:72]}
+                     + {14'd0, sum_round, 11'd0};
+
+    always @(posedge clk) begin
+        if (sum_load) begin
+            sum_re <= total_re[25:6];
+            sum_im <= total_im[25:12];
+        end
+    end
+
+    // |Y| < 2^25, so y and e never reach the 16-bit clamps.
+    assign desired   = training_point(training_index(symbol));
+    assign error_re  = {{7{desired[15]}}, desired[15:8]} - {sum_re[19], sum_re[19:6]};
+    assign error_im  = {{7{desired[7]}}, desired[7:0]} - {sum_im[13], sum_im};
+
+    assign wide_re   = {error_re, 16'd0};
+    assign wide_im   = {error_im, 16'd0};
+    assign scaled_re = wide_re >>> shift_total;
+    assign scaled_im = wide_im >>> shift_total;
+
+    assign step_re   = (scaled_re[30:15] == {16{scaled_re[30]}}) ? scaled_re[15:0] : {scaled_re[30], {15{~scaled_re[30]}}};
+    assign step_im   = (scaled_im[30:15] == {16{scaled_im[30]}}) ? scaled_im[15:0] : {scaled_im[30], {15{~scaled_im[30]}}};
+
+    assign error     = {step_re, step_im};
+
+    // ------------------------------------------------------------------------
+    // Update loop check
+    // ------------------------------------------------------------------------
+
+    reg        product_start;
+    reg        update_pending;
+    reg [2:0]  update_age;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_start  <= 1'b0;
+            update_pending <= 1'b0;
+            update_age     <= 3'd0;
+        end else begin
+            product_start <= symbol_load;
+            if (product_start) begin
+                update_pending <= 1'b1;
+                update_age     <= 3'd1;
+            end else begin
+                if (weight_update) begin
+                    update_pending <= 1'b0;
+                end
+                if (update_age != 3'd7) begin
+                    update_age <= update_age + 3'd1;
+                end
+            end
+        end
+    end
+
+    // Every weight write-back lands 7 cycles after its products start, and
+    // the next symbol never loads before it.
+    always @(posedge clk) begin
+        if (weight_update) begin
+            assert (update_pending && (update_age == 3'd6));
+        end
+        if (symbol_load & update_pending) begin
+            assert (weight_update);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Weight bank write and events
+    // ------------------------------------------------------------------------
+
+    wire [95:0] frozen;
+
+    // sat12((w + 8) >>> 4) from the accumulators holding w + 8
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_frozen
+            wire [16:4] rounded_re;
+            wire [16:4] rounded_im;
+
+            assign rounded_re = train_re[24*a+4 +: 13];
+            assign rounded_im = train_im[24*a+4 +: 13];
+
+            assign frozen[24*a+12 +: 12] = (~rounded_re[16] & rounded_re[15]) ? 12'h7ff : rounded_re[15:4];
+            assign frozen[24*a +: 12]    = (~rounded_im[16] & rounded_im[15]) ? 12'h7ff : rounded_im[15:4];
+        end
+    endgenerate
+
+    assign wb_valid          = (state == S_FREEZE) & (phase == 3'd2);
+    assign wb_channel        = channel;
+    assign wb_weight0        = frozen[23:0];
+    assign wb_weight1        = frozen[47:24];
+    assign wb_weight2        = frozen[71:48];
+    assign wb_weight3        = frozen[95:72];
+    assign wb_delay0         = delays[5:0];
+    assign wb_delay1         = delays[11:6];
+    assign wb_delay2         = delays[17:12];
+    assign wb_delay3         = delays[23:18];
+    assign wb_anchor         = anchor;
+
+    assign train_done        = wb_valid;
+    assign train_channel     = channel;
+
+    assign ev_frozen         = wb_valid;
+    assign ev_frozen_channel = channel;
+    assign ev_frozen_cycles  = cycles;
+    assign ev_frozen_queued  = queued;
+
+endmodule

@@ -1,0 +1,406 @@
+// ============================================================================
+// snap_ctl.v    Snapshot writes, channel windows and take-up queue
+// ============================================================================
+
+module snap_ctl (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    // sample bus
+    input  wire        smp_valid,
+    input  wire [1:0]  smp_antenna,
+    input  wire [3:0]  smp_channel,
+    input  wire [7:0]  smp_instant,
+    input  wire [7:0]  smp_i,
+    input  wire [7:0]  smp_q,
+    input  wire [7:0]  instant,
+    input  wire        instant_tick,
+
+    // detection
+    input  wire        det_valid,
+    input  wire [1:0]  det_antenna,
+    input  wire [3:0]  det_channel,
+    input  wire [7:0]  det_peak,
+    input  wire [7:0]  det_fire,
+
+    // snapshot of antenna 0
+    output wire        snap0_men,
+    output wire        snap0_wen,
+    output wire        snap0_ren,
+    output wire [8:0]  snap0_addr,
+    output wire [63:0] snap0_din,
+    output wire [63:0] snap0_bm,
+    input  wire [63:0] snap0_dout,
+
+    // snapshot of antenna 1
+    output wire        snap1_men,
+    output wire        snap1_wen,
+    output wire        snap1_ren,
+    output wire [8:0]  snap1_addr,
+    output wire [63:0] snap1_din,
+    output wire [63:0] snap1_bm,
+    input  wire [63:0] snap1_dout,
+
+    // snapshot of antenna 2
+    output wire        snap2_men,
+    output wire        snap2_wen,
+    output wire        snap2_ren,
+    output wire [8:0]  snap2_addr,
+    output wire [63:0] snap2_din,
+    output wire [63:0] snap2_bm,
+    input  wire [63:0] snap2_dout,
+
+    // snapshot of antenna 3
+    output wire        snap3_men,
+    output wire        snap3_wen,
+    output wire        snap3_ren,
+    output wire [8:0]  snap3_addr,
+    output wire [63:0] snap3_din,
+    output wire [63:0] snap3_bm,
+    input  wire [63:0] snap3_dout,
+
+    // lane sequencer reads
+    input  wire [3:0]  snap_rd_req,
+    input  wire [8:0]  snap_rd_addr0,
+    input  wire [8:0]  snap_rd_addr1,
+    input  wire [8:0]  snap_rd_addr2,
+    input  wire [8:0]  snap_rd_addr3,
+    output wire [3:0]  snap_rd_gnt,
+    output wire [63:0] snap_rd_data0,
+    output wire [63:0] snap_rd_data1,
+    output wire [63:0] snap_rd_data2,
+    output wire [63:0] snap_rd_data3,
+
+    // job
+    output wire        job_valid,
+    output wire [3:0]  job_channel,
+    output wire [7:0]  job_e,
+    output wire [3:0]  job_mask,
+    output wire [5:0]  job_offset0,
+    output wire [5:0]  job_offset1,
+    output wire [5:0]  job_offset2,
+    output wire [5:0]  job_offset3,
+    output wire        job_queued,
+    input  wire        job_take,
+
+    // burst progress
+    input  wire        train_done,
+    input  wire [3:0]  train_channel,
+    input  wire        burst_end,
+    input  wire [3:0]  burst_end_channel,
+
+    output wire [4:0]  queue_max
+);
+
+    // Channel states. OPEN and READY share bit 0, and a closed or training
+    // channel has bit 1 set with bit 0 clear, so each bit has a short update.
+    localparam [2:0] IDLE     = 3'b000;
+    localparam [2:0] OPEN     = 3'b001;
+    localparam [2:0] READY    = 3'b011;
+    localparam [2:0] CLOSED   = 3'b010;
+    localparam [2:0] TRAINING = 3'b110;
+    localparam [2:0] LIVE     = 3'b100;
+
+    // Per-channel fields are gathered into banks with power-of-two strides,
+    // so that every selection below is a plain multiplexer tree.
+    wire [63:0]  state_bank;
+    wire [15:0]  blocked_bank;
+    wire [127:0] peak_bank;
+    wire [63:0]  mask_bank;
+    wire [511:0] offset_bank;
+
+    wire         take;
+    wire         scan_ready;
+    wire         scan_close;
+    reg          scan_active;
+    reg  [3:0]   scan_channel;
+
+    // ------------------------------------------------------------------------
+    // Channel lookup
+    // ------------------------------------------------------------------------
+
+    // Detections and the instant scan share one lookup. A detection takes
+    // it, and the scan then waits a cycle.
+
+    wire [3:0]  look_channel = det_valid ? det_channel : scan_channel;
+    wire [2:0]  look_state   = state_bank[4*look_channel +: 3];
+    wire [7:0]  look_e       = peak_bank[8*look_channel +: 8];
+    wire [7:0]  look_age     = (det_valid ? det_fire : instant) - look_e;
+
+    // ------------------------------------------------------------------------
+    // Detections
+    // ------------------------------------------------------------------------
+
+    wire        det_marked  = mask_bank[{det_channel, det_antenna}];
+    wire        open_accept = det_valid && (look_state == IDLE);
+    wire        mark_accept = det_valid && look_state[0] && !det_marked && (look_age <= 8'd31);
+
+    // An opening detection sets every offset to 3 (m = E), which also places
+    // the window of an unmarked antenna.
+    wire [5:0]  offset_data = open_accept ? 6'd3 : det_peak[5:0] - look_e[5:0] + 6'd3;
+
+    wire [3:0]  antenna_load;
+
+    assign antenna_load[0] = open_accept || (mark_accept && det_antenna == 2'd0);
+    assign antenna_load[1] = open_accept || (mark_accept && det_antenna == 2'd1);
+    assign antenna_load[2] = open_accept || (mark_accept && det_antenna == 2'd2);
+    assign antenna_load[3] = open_accept || (mark_accept && det_antenna == 2'd3);
+
+    // ------------------------------------------------------------------------
+    // Instant boundaries
+    // ------------------------------------------------------------------------
+
+    // The 16 channels are visited in order from the cycle of instant_tick,
+    // in which instant already holds the new index, so the instant that
+    // ended is instant - 1. Channel 0 is visited in the tick cycle because
+    // its first sample of the new instant can follow one cycle later.
+
+    wire        scan_on   = instant_tick || scan_active;
+    wire        scan_step = scan_on && !det_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_active  <= 1'b0;
+            scan_channel <= 4'd0;
+        end else if (scan_step) begin
+            scan_active  <= (scan_channel != 4'd15);
+            scan_channel <= scan_channel + 4'd1;
+        end else begin
+            scan_active  <= scan_on;
+        end
+    end
+
+    assign scan_ready = scan_step && (look_state == OPEN) && (look_age == 8'd33);
+    assign scan_close = scan_step && (look_state == READY) && (look_age == 8'd46);
+
+    // ------------------------------------------------------------------------
+    // Channel state and burst fields
+    // ------------------------------------------------------------------------
+
+    genvar channel;
+    genvar antenna;
+    generate
+        for (channel = 0; channel < 16; channel = channel + 1) begin : g_channel
+            reg  [2:0] state;
+            reg  [7:0] peak;
+            wire       peak_clk;
+            wire       det_here   = (det_channel == channel);
+            wire       scan_here  = (scan_channel == channel);
+            wire       open_here  = open_accept && det_here;
+            wire       ready_here = scan_ready && scan_here;
+            wire       close_here = scan_close && scan_here;
+            wire       take_here  = take && (job_channel == channel);
+            wire       done_here  = train_done && (train_channel == channel) && (state == TRAINING);
+            wire       end_here   = burst_end && (burst_end_channel == channel) && (state == LIVE);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    state <= IDLE;
+                end else begin
+                    state[0] <= open_here || (state[0] && !close_here && !take_here);
+                    state[1] <= ready_here || (state[1] && !done_here);
+                    state[2] <= take_here || (state[2] && !end_here);
+                end
+            end
+
+            assign state_bank[4*channel +: 4] = {1'b0, state};
+            assign blocked_bank[channel]      = (state == CLOSED) || (state == TRAINING);
+
+            // peak instant E
+            camden_clock_gate u_peak_gate (
+                .clk     (clk),
+                .enable  (open_here),
+                .scan_en (scan_en),
+                .gclk    (peak_clk)
+            );
+
+            always @(posedge peak_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    peak <= 8'd0;
+                end else begin
+                    peak <= det_peak;
+                end
+            end
+
+            assign peak_bank[8*channel +: 8] = peak;
+
+            // mark and offset of each antenna
+            for (antenna = 0; antenna < 4; antenna = antenna + 1) begin : g_antenna
+                reg        mark;
+                reg  [5:0] offset;
+                wire       mark_clk;
+
+                camden_clock_gate u_mark_gate (
+                    .clk     (clk),
+                    .enable  (det_here && antenna_load[antenna]),
+                    .scan_en (scan_en),
+                    .gclk    (mark_clk)
+                );
+
+                always @(posedge mark_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        mark   <= 1'b0;
+                        offset <= 6'd3;
+                    end else begin
+                        mark   <= !open_accept || (det_antenna == antenna);
+                        offset <= offset_data;
+                    end
+                end
+
+                assign mask_bank[4*channel + antenna]            = mark;
+                assign offset_bank[8*(4*channel + antenna) +: 8] = {2'd0, offset};
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Take-up queue
+    // ------------------------------------------------------------------------
+
+    wire [63:0] queue_bank;
+    reg  [3:0]  queue_write;
+    reg  [3:0]  queue_read;
+    reg  [4:0]  queue_count;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_queue
+            reg  [3:0] value;
+            wire       entry_clk;
+
+            camden_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (scan_ready && queue_write == entry),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    value <= 4'd0;
+                end else begin
+                    value <= scan_channel;
+                end
+            end
+
+            assign queue_bank[4*entry +: 4] = value;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_write <= 4'd0;
+            queue_read  <= 4'd0;
+            queue_count <= 5'd0;
+        end else begin
+            if (scan_ready) begin
+                queue_write <= queue_write + 4'd1;
+            end
+            if (take) begin
+                queue_read <= queue_read + 4'd1;
+            end
+            queue_count <= queue_count + {4'd0, scan_ready} - {4'd0, take};
+        end
+    end
+
+    // The configuration registers keep the longest value since their clear.
+    assign queue_max = queue_count;
+
+    // ------------------------------------------------------------------------
+    // Job port
+    // ------------------------------------------------------------------------
+
+    assign job_valid   = (queue_count != 5'd0);
+    assign job_channel = queue_bank[4*queue_read +: 4];
+    assign job_e       = peak_bank[8*job_channel +: 8];
+    assign job_mask    = mask_bank[4*job_channel +: 4];
+    assign job_offset0 = offset_bank[32*job_channel      +: 6];
+    assign job_offset1 = offset_bank[32*job_channel + 8  +: 6];
+    assign job_offset2 = offset_bank[32*job_channel + 16 +: 6];
+    assign job_offset3 = offset_bank[32*job_channel + 24 +: 6];
+    assign job_queued  = (state_bank[4*job_channel +: 3] == CLOSED);
+
+    assign take = job_take && job_valid;
+
+    // ------------------------------------------------------------------------
+    // Sample writes
+    // ------------------------------------------------------------------------
+
+    reg         write_valid;
+    reg  [1:0]  write_antenna;
+    reg  [3:0]  write_channel;
+    reg  [6:0]  write_instant;
+    reg  [15:0] write_sample;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid   <= 1'b0;
+            write_antenna <= 2'd0;
+            write_channel <= 4'd0;
+            write_instant <= 7'd0;
+            write_sample  <= 16'd0;
+        end else begin
+            write_valid   <= smp_valid;
+            write_antenna <= smp_antenna;
+            write_channel <= smp_channel;
+            write_instant <= smp_instant[6:0];
+            write_sample  <= {smp_i, smp_q};
+        end
+    end
+
+    wire        write_enable  = write_valid && !blocked_bank[write_channel];
+    wire [8:0]  write_address = {write_channel, write_instant[6:2]};
+    wire [3:0]  write_here;
+
+    assign write_here[0] = write_enable && (write_antenna == 2'd0);
+    assign write_here[1] = write_enable && (write_antenna == 2'd1);
+    assign write_here[2] = write_enable && (write_antenna == 2'd2);
+    assign write_here[3] = write_enable && (write_antenna == 2'd3);
+
+    wire [63:0] write_data = {4{write_sample}};
+    wire [63:0] write_mask = {{16{write_instant[1:0] == 2'd3}},
+                              {16{write_instant[1:0] == 2'd2}},
+                              {16{write_instant[1:0] == 2'd1}},
+                              {16{write_instant[1:0] == 2'd0}}};
+
+    // ------------------------------------------------------------------------
+    // Snapshot ports
+    // ------------------------------------------------------------------------
+
+    assign snap_rd_gnt = snap_rd_req & ~write_here;
+
+    assign snap0_men  = write_here[0] || snap_rd_gnt[0];
+    assign snap0_wen  = write_here[0];
+    assign snap0_ren  = snap_rd_gnt[0];
+    assign snap0_addr = write_here[0] ? write_address : snap_rd_addr0;
+    assign snap0_din  = write_data;
+    assign snap0_bm   = write_mask;
+
+    assign snap1_men  = write_here[1] || snap_rd_gnt[1];
+    assign snap1_wen  = write_here[1];
+    assign snap1_ren  = snap_rd_gnt[1];
+    assign snap1_addr = write_here[1] ? write_address : snap_rd_addr1;
+    assign snap1_din  = write_data;
+    assign snap1_bm   = write_mask;
+
+    assign snap2_men  = write_here[2] || snap_rd_gnt[2];
+    assign snap2_wen  = write_here[2];
+    assign snap2_ren  = snap_rd_gnt[2];
+    assign snap2_addr = write_here[2] ? write_address : snap_rd_addr2;
+    assign snap2_din  = write_data;
+    assign snap2_bm   = write_mask;
+
+    assign snap3_men  = write_here[3] || snap_rd_gnt[3];
+    assign snap3_wen  = write_here[3];
+    assign snap3_ren  = snap_rd_gnt[3];
+    assign snap3_addr = write_here[3] ? write_address : snap_rd_addr3;
+    assign snap3_din  = write_data;
+    assign snap3_bm   = write_mask;
+
+    assign snap_rd_data0 = snap0_dout;
+    assign snap_rd_data1 = snap1_dout;
+    assign snap_rd_data2 = snap2_dout;
+    assign snap_rd_data3 = snap3_dout;
+
+endmodule
