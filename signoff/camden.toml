@@ -10,3 +10,128 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Scan capture times the link pins against tck, as scan shift does.
+[[timing.port]]
+name      = ["rx_*", "tx_*"]
+modes     = ["capture"]
+input_ns  = [2.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.macro_pin]]
+name   = ["u_pad_tx_data_*/pad", "u_pad_tx_valid/pad", "u_pad_tx_last/pad",
+          "u_pad_rx_credit/pad", "u_pad_tdo/pad"]
+reason = "The output pads' Liberty capacitance limit lies below the 10 pF board load, which their delay tables cover."
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["tx_data"]
+stage  = "layout"
+reason = "Scan flops and chains are inserted after synthesis. The chain ends drive tx_data through the test mux, so tx_data differs from the RTL whenever test_mode is set."
+
+[[allow]]
+what   = "latch"
+names  = ["u_scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from the core tree to the link tree."
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_link_rx/u_fifo/write_gray", "u_core/u_link_rx/u_fifo/read_gray",
+          "u_core/u_link_tx/u_fifo/write_gray", "u_core/u_link_tx/u_fifo/read_gray"]
+reason = "Gray-coded pointers of the two link FIFOs, each bit into its own two-stage synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core/u_link_rx/u_fifo/gen_word*", "u_core/u_link_tx/u_fifo/gen_word*"]
+reason = "FIFO words are read only after the write pointer that covers them has passed the read side's synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_link_rx/overflow"]
+reason = "Sticky receive overflow flag, a level held until the next link restart."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_jtag_tap/mbist_enable_q"]
+reason = "MBIST enable from the TAP, a level synchronized into the core domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core/u_mbist/*"]
+to     = ["u_core/u_jtag_tap/*"]
+reason = "MBIST done and fail flags, levels synchronized into tck before the TAP captures them."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_link_n"]
+modes  = ["func", "mbist"]
+reason = "Core and link resets assert asynchronously and are released through two-stage synchronizers."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_link_n", "trst_n"]
+modes  = ["shift", "capture"]
+reason = "In test mode the synchronizers are bypassed and the tester drives the register resets directly."
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "The TAP reset reaches the TAP registers directly, as IEEE 1149.1 allows. The TAP stays in Test-Logic-Reset at release because tms is high or tck is stopped."
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# The kit's corners, with the pads' Liberty beside the cells'.
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]

@@ -1,0 +1,6 @@
+# ==============================================================================
+# shift.sdc    Scan shift mode timing constraints
+# ==============================================================================
+
+set camden_mode shift
+source constraints/camden.sdc

@@ -1,0 +1,134 @@
+# ==============================================================================
+# settings.tcl    Paths, libraries and floorplan figures for every stage
+# ==============================================================================
+
+set flow_dir     [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization  0.53
+
+# Repair at placement buffers every net beyond the kit's fanout limit of 8,
+# which added 5.8% to the cell area of the first placed run.
+set repair_allowance 1.06
+
+# Outline fixed at RTL freeze, in um; empty while it is derived from synthesis.
+set core_side_fixed [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : ""}]
+
+set sealring_offset 70.0
+set bondpad_size    70.0
+set io_length       180.0
+set core_margin     50.0
+set ring_depth      [expr {$sealring_offset + $bondpad_size + $io_length}]
+
+set macro_halo      20.0
+set macro_gap       60.0
+
+# Bands between the macro rows, as shares of the height that the rows leave.
+set band_shares     {south 300 lane 550 north 250}
+
+# ------------------------------------------------------------------------------
+# Pads by side
+# ------------------------------------------------------------------------------
+
+# South and north run west to east, west and east run south to north.
+set pads(south) {
+    rx_data_0 rx_data_1 rx_data_2 rx_data_3 rx_data_4 iovdd_s0 tx_credit iovss_s0
+    vdd_s0 vss_s0 rst_core_n rst_link_n scan_en iovdd_s1 clk_core vdd_s1 vss_s1 iovss_s1
+}
+set pads(west) {
+    iovdd_w0 rx_data_5 rx_data_6 rx_data_7 rx_data_8 rx_data_9 rx_data_10 rx_data_11
+    vdd_w0 vss_w0 clk_link rx_data_12 rx_data_13 rx_data_14 rx_data_15 rx_valid rx_last iovss_w0
+}
+set pads(east) {
+    iovdd_e0 tx_valid tx_last tx_data_15 iovss_e0 tx_data_14 tx_data_13 tx_data_12
+    vdd_e0 vss_e0 tx_data_11 tx_data_10 iovdd_e1 tx_data_9 tx_data_8 tx_data_7 tx_data_6 iovss_e1
+}
+set pads(north) {
+    trst_n tms tdi tck tdo vdd_n1 vss_n1 iovdd_n0
+    vdd_n0 vss_n0 rx_credit iovss_n0 tx_data_0 tx_data_1 tx_data_2 tx_data_3 tx_data_4 tx_data_5
+}
+
+# ------------------------------------------------------------------------------
+# Macro rows, south to north
+# ------------------------------------------------------------------------------
+
+# Orientation R0 keeps the SRAM pins on the bottom edge (pins down) and MX
+# turns them to the top edge (pins up).
+set macro_rows {
+    hist  {u_core/u_hist0/u_macro  u_core/u_hist1/u_macro}  MX
+    lower {u_core/u_snap2/u_macro  u_core/u_snap3/u_macro}  MX
+    upper {u_core/u_snap0/u_macro  u_core/u_snap1/u_macro}  R0
+    delay {u_core/u_dly0/u_macro   u_core/u_dly1/u_macro}   R0
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains   16
+set scan_swap     {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_lockup   sg13g2_dllrq_1
+
+# TAP registers and the first stage of every synchronizer stay out of the chains.
+set scan_excluded {u_core/u_jtag_tap/* */stage1*}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set signal_layers  {Metal2 Metal5}
+set macro_blocked  {Metal1 Metal2 Metal3 Metal4}
+
+# ------------------------------------------------------------------------------
+# Shared procedures
+# ------------------------------------------------------------------------------
+
+proc stage_db {name} {
+    global flow_dir
+    return [file join $flow_dir $name.odb]
+}
+
+proc read_timing_libraries {} {
+    global kit_dir
+    set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+    define_corners slow fast
+    foreach {corner cells pads sram} {
+        slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+        fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+    } {
+        read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $corner $kit_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
+        foreach macro $srams {
+            read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${macro}_$sram.lib
+        }
+    }
+}
+
+proc read_parasitic_settings {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+    return [ord::microns_to_dbu $value]
+}
