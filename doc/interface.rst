@@ -62,15 +62,19 @@ Type     Packet        Header fields and words
 ``11``   Reserved      Dropped to its last word, error 3
 =======  ============  ==========================================================
 
-Bits not named are zero. ``rx_last`` marks the last word of each packet. The
-cases of a malformed packet are handled as follows, and each raises an error
-event with the code given and increments ``ERRORS``.
+Bits not named are zero, and the chip ignores them. ``rx_last`` marks the
+last word of each packet. The instant index is 0 for the first sample packet
+after a core reset, and a link restart keeps it. The cases of a malformed
+packet are handled as follows, and each raises an error event with the code
+given and increments ``ERRORS``. A packet with two faults raises both events
+in the order of its words. A sample header that carries ``last`` gives (0, 0)
+on all 16 channels.
 
 =============================================  =========================================  ====
 Case                                           Outcome                                    Code
 =============================================  =========================================  ====
 Sample packet with ``last`` before channel 15  Remaining channels of the instant get (0, 0)  1
-Packet longer than its type allows             Extra words dropped up to ``last``          2
+Packet longer than its type allows             Performed, extra words dropped to ``last``  2
 Reserved type                                  Packet dropped                             3
 Write with ``last`` on its header              Ignored                                    4
 Write to an unknown or read-only address       Ignored                                    5
@@ -108,7 +112,12 @@ FIFO in that order of priority. Two words of the FIFO are reserved for the
 one response that may be pending. An event waits in a four-entry queue until
 it fits, and an event that finds that queue full is lost and counted in
 ``EVENTS_LOST``. A soft-bit packet that finds fewer than four free words is
-dropped whole and counted in ``SOFT_DROPPED``. Packets are never interleaved.
+dropped whole and counted in ``SOFT_DROPPED``. Two soft-bit packets can wait
+for their turn, and a third that arrives while two wait is dropped and
+counted the same way. Events that arrive in one cycle enter the queue in the
+order frozen, overrun, error. Packets are never interleaved. The transmit
+credit count saturates at 255, so a host buffer of more than 255 words is
+only partly used.
 
 3. Registers
 ============
@@ -176,6 +185,10 @@ MBIST_RUN    0011    1            Update sets the MBIST enable; a rise starts Ma
 MBIST_STATUS 0100    9            Capture {fail[7:0], done}
 BYPASS       1111    1            Bypass; every other code selects it too
 ===========  ======  ===========  ================================================
+
+Test-Logic-Reset also clears ``test_mode`` and the MBIST enable. A March
+run's results are kept until the next rise of the MBIST enable, and a fall
+of the enable in mid-run aborts the run with done left at 0.
 
 The fail bits are in SRAM order ``u_snap0..3``, ``u_dly0``, ``u_dly1``,
 ``u_hist0``, ``u_hist1`` from bit 1 of the captured value. A March run reads

@@ -318,9 +318,11 @@ and the soft bits, positive for a one, are::
 Symbol j is ready once every sample it needs has been written, that is when
 ``N >= M + 4j + dmax + 1``, where dmin and dmax are the least and the
 largest of the four delays. A sample at instant t is read only while
-``N - t <= 60``. When the combiner first visits a burst whose weights have
-just been frozen, its first symbol is the least j >= 1 whose oldest sample
-``M + 4(j-1) + dmin`` meets that age, and the symbols before it are lost. A
+``N - t <= 60``. The age of a burst is judged at the instant N in which its
+weights are frozen. Its first symbol is the least j >= 1 whose oldest sample
+``M + 4(j-1) + dmin`` meets that age, and the symbols before it are lost.
+Ages and readiness are differences of 8-bit instant indices, and a symbol is
+ready only while ``N - (M + 4j + dmax)`` lies between 1 and 127. A
 burst with lost symbols is reported by one overrun event carrying the count,
 and a burst whose every symbol is lost ends at once. Late bursts are still
 trained and combined, which keeps the combiner and the delay lines at their

@@ -256,10 +256,10 @@ def cochannel_plans(rng):
                  interferer=(14.0, 16.0, 15.0, 96.0))]
 
 
-# The workload stream stops near 50,000 core cycles, so its last bursts are
+# The workload stream stops near 46,000 core cycles, so its last bursts are
 # frozen after the final instant and lose the symbols that age past 60.
 CASES = {
-    "workload": dict(seed=1101, plans=workload_plans, noise=3.0, instants=232,
+    "workload": dict(seed=1101, plans=workload_plans, noise=3.0, instants=222,
                      config=model.Config(burst_len=24), clean=True, overload=True, idle=False),
     "staggered": dict(seed=1202, plans=staggered_plans, noise=3.0, instants=None,
                       config=model.Config(burst_len=8), clean=True, overload=False, idle=True),
