@@ -548,7 +548,7 @@ each), ``wb_delay0..3[5:0]``, ``wb_anchor[7:0]`` (M), and ``train_done``,
 
 ``weight_bank``: the write port above; read port for the combiner
 ``wb_rd_channel[3:0]`` with the channel's ``live``, weights, delays and
-anchor on the next cycle; ``wb_live[15:0]`` out; ``wb_end``,
+anchor two cycles later, from flops; ``wb_live[15:0]`` out; ``wb_end``,
 ``wb_end_channel[3:0]`` in (burst ended, channel no longer live).
 
 ``delay_ctl``: sample bus in; delay SRAM ports of ``u_dly0``, ``u_dly1``;

@@ -47,26 +47,32 @@ module combiner (
     output reg  [7:0]  ev_overrun_lost
 );
 
-    localparam [1:0] FETCH   = 2'd0;
-    localparam [1:0] LOOK    = 2'd1;
-    localparam [1:0] DECIDE  = 2'd2;
-    localparam [1:0] COMBINE = 2'd3;
+    localparam [2:0] FETCH   = 3'd0;
+    localparam [2:0] READ    = 3'd1;
+    localparam [2:0] LOOK    = 3'd2;
+    localparam [2:0] SUM     = 3'd3;
+    localparam [2:0] DECIDE  = 3'd4;
+    localparam [2:0] COMBINE = 3'd5;
 
     // Age of the oldest sample allowed at the first visit
     localparam [7:0] AGE_LIMIT = 8'd60;
 
-    reg  [1:0]  state;
+    reg  [2:0]  state;
     reg  [3:0]  visit_channel;
     reg  [15:0] active;
     reg  [7:0]  j_look;
     reg         active_look;
     reg         live_look;
+    reg  [5:0]  dmin_look;
+    reg  [5:0]  dmax_look;
+    reg  [7:0]  read_base;
     reg  [7:0]  newest_look;
     reg  [7:0]  oldest_look;
-    reg  [7:0]  read_base;
+    reg  [7:0]  antenna_base [0:3];
+    reg         again;
+    reg         final_symbol;
 
     wire        finish;
-    wire        end_now;
 
     assign wb_rd_channel = visit_channel;
     assign dl_rd_channel = visit_channel;
@@ -142,13 +148,26 @@ module combiner (
         end
     end
 
-    // weights and anchor are valid from LOOK and stay so for the visit
+    // The bank word arrives from flops in LOOK and stays valid for the
+    // visit, because the read channel follows visit_channel.
     always @(posedge clk) begin
         if (state == LOOK) begin
-            live_look   <= wb_rd_live;
-            newest_look <= wb_rd_anchor + {j_look[5:0], 2'b00} + {{2{dmax[5]}}, dmax};
-            oldest_look <= wb_rd_anchor + {{2{dmin[5]}}, dmin};
-            read_base   <= wb_rd_anchor + {j_look[5:0] - 6'd1, 2'b00};
+            live_look <= wb_rd_live;
+            dmin_look <= dmin;
+            dmax_look <= dmax;
+            read_base <= wb_rd_anchor + {j_look[5:0] - 6'd1, 2'b00};
+        end
+    end
+
+    // newest and oldest sample instants, and each antenna's first read
+    always @(posedge clk) begin
+        if (state == SUM) begin
+            newest_look     <= read_base + {{2{dmax_look[5]}}, dmax_look} + 8'd4;
+            oldest_look     <= wb_rd_anchor + {{2{dmin_look[5]}}, dmin_look};
+            antenna_base[0] <= read_base + {{2{delay[0][5]}}, delay[0]};
+            antenna_base[1] <= read_base + {{2{delay[1][5]}}, delay[1]};
+            antenna_base[2] <= read_base + {{2{delay[2][5]}}, delay[2]};
+            antenna_base[3] <= read_base + {{2{delay[3][5]}}, delay[3]};
         end
     end
 
@@ -160,6 +179,8 @@ module combiner (
     // instant, so a symbol is ready for ages 1 to 127.
     wire [7:0] newest_age;
     wire       ready;
+    wire [5:0] next_age;
+    wire       next_ready;
     wire [7:0] first_age;
     wire       late;
     wire [7:0] lost;
@@ -170,6 +191,8 @@ module combiner (
 
     assign newest_age   = instant - newest_look;
     assign ready        = (newest_age != 8'd0) & ~newest_age[7];
+    assign next_age     = newest_age[7:2] - 6'd1;
+    assign next_ready   = ((next_age != 6'd0) | (newest_age[1:0] != 2'b00)) & ~next_age[5];
     assign first_age    = freeze_instant - oldest_look;
     assign late         = first_age > AGE_LIMIT;
     assign lost         = late ? (first_age - AGE_LIMIT + 8'd3) >> 2 : 8'd0;
@@ -188,7 +211,7 @@ module combiner (
 
     assign j_write = first_visit | finish;
     assign j_value = first_visit ? (all_lost ? 8'd0 : lost + 8'd1) :
-                                   (end_now ? 8'd0 : j_look + 8'd1);
+                                   (final_symbol ? 8'd0 : j_look + 8'd1);
 
     // One gated bank per channel, since a channel's j changes once a symbol.
     genvar c;
@@ -227,15 +250,16 @@ module combiner (
     // Scan
     // ------------------------------------------------------------------------
 
-    // A channel is visited again after each symbol until it has none ready,
-    // which clears the backlog of a late burst in one run. A newly frozen
-    // channel goes first.
+    // A channel is visited again after a symbol when the next one was
+    // already ready at the decision, which clears the backlog of a late
+    // burst in one run. Otherwise the scan moves on, since a revisit that
+    // finds nothing costs a whole visit. A newly frozen channel goes first.
     wire       leave;
     wire       stay;
     wire [3:0] next_channel;
 
     assign leave = ((state == DECIDE) & ~start) | finish;
-    assign stay  = (first_visit & ~all_lost) | (finish & ~end_now);
+    assign stay  = (first_visit & ~all_lost) | (finish & ~final_symbol & again);
 
     assign next_channel = fresh_any ? fresh_channel :
                           stay      ? visit_channel :
@@ -247,14 +271,24 @@ module combiner (
             visit_channel <= 4'd0;
         end else begin
             case (state)
-                FETCH:   state <= LOOK;
-                LOOK:    state <= DECIDE;
+                FETCH:   state <= READ;
+                READ:    state <= LOOK;
+                LOOK:    state <= SUM;
+                SUM:     state <= DECIDE;
                 DECIDE:  state <= start ? COMBINE : FETCH;
                 default: state <= finish ? FETCH : COMBINE;
             endcase
             if (leave) begin
                 visit_channel <= next_channel;
             end
+        end
+    end
+
+    // symbol flags held for the finish
+    always @(posedge clk) begin
+        if (start) begin
+            again        <= next_ready;
+            final_symbol <= j_look >= cfg_burst_len;
         end
     end
 
@@ -275,13 +309,13 @@ module combiner (
     reg  [1:0]  step;
     wire        take;
     wire        issue;
-    wire [5:0]  read_delay;
+    wire [7:0]  read_start;
 
     assign take  = buffer_full & (~sample_valid | (step == 2'd3));
     assign issue = (state == COMBINE) & ~read_index[3] & ~dl_rd_req & ~read_d1 & ~read_d2 &
                    (~buffer_full | take);
 
-    assign read_delay = delay[read_index[1:0]];
+    assign read_start = antenna_base[read_index[1:0]];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -313,7 +347,7 @@ module combiner (
         end
         if (issue) begin
             dl_rd_antenna <= read_index[1:0];
-            dl_rd_instant <= read_base + {{2{read_delay[5]}}, read_delay} + {5'd0, read_index[2], 2'b00};
+            dl_rd_instant <= read_start + {5'd0, read_index[2], 2'b00};
         end
         if (read_d2) begin
             buffer <= dl_rd_data;
@@ -326,6 +360,8 @@ module combiner (
 
     // Four steps per sample on one real multiplier:
     // Re += WI*xI, Re -= WQ*xQ, Im += WI*xQ, Im += WQ*xI.
+    // The sample is negated for the second step so that the accumulator
+    // only adds, and it takes nine bits because -(-128) does not fit in eight.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
@@ -363,10 +399,9 @@ module combiner (
 
     // operand stage
     reg  [11:0] mul_weight;
-    reg  [7:0]  mul_sample;
+    reg  [8:0]  mul_sample;
     reg         op1_valid;
     reg         op1_imag;
-    reg         op1_sub;
     reg         op1_first;
     reg         op1_last;
     reg         op1_curr;
@@ -381,19 +416,19 @@ module combiner (
 
     always @(posedge clk) begin
         mul_weight <= step[0] ? weight[11:0] : weight[23:12];
-        mul_sample <= (step == 2'd1 || step == 2'd2) ? sample[7:0] : sample[15:8];
+        mul_sample <= (step == 2'd1) ? -{sample[7], sample[7:0]} :
+                      (step == 2'd2) ? {sample[7], sample[7:0]} :
+                                       {sample[15], sample[15:8]};
         op1_imag   <= step[1];
-        op1_sub    <= (step == 2'd1);
         op1_first  <= ~step[0] & (sample_index[1:0] == 2'd0);
         op1_last   <= (step == 2'd3) & (sample_index[1:0] == 2'd3);
         op1_curr   <= sample_index[2];
     end
 
     // product stage
-    reg  [19:0] product;
+    reg  [20:0] product;
     reg         op2_valid;
     reg         op2_imag;
-    reg         op2_sub;
     reg         op2_first;
     reg         op2_last;
     reg         op2_curr;
@@ -409,7 +444,6 @@ module combiner (
     always @(posedge clk) begin
         product   <= $signed(mul_weight) * $signed(mul_sample);
         op2_imag  <= op1_imag;
-        op2_sub   <= op1_sub;
         op2_first <= op1_first;
         op2_last  <= op1_last;
         op2_curr  <= op1_curr;
@@ -424,13 +458,23 @@ module combiner (
     reg  [22:0] acc_im;
     wire [22:0] acc_base;
     wire [22:0] acc_term;
+    wire [13:0] sum_low;
+    wire [9:0]  sum_high0;
+    wire [9:0]  sum_high1;
     wire [22:0] acc_sum;
     reg         op3_last;
     reg         op3_curr;
 
     assign acc_base = op2_first ? 23'd128 : (op2_imag ? acc_im : acc_re);
-    assign acc_term = {{3{product[19]}}, product};
-    assign acc_sum  = op2_sub ? acc_base - acc_term : acc_base + acc_term;
+    assign acc_term = {{2{product[20]}}, product};
+
+    // Carry select at bit 13, because the ripple from the base select takes
+    // most of the period at the slow corner. The sum with a carry in is
+    // written as a - ~b so that synthesis keeps the two upper adders apart.
+    assign sum_low   = {1'b0, acc_base[12:0]} + {1'b0, acc_term[12:0]};
+    assign sum_high0 = acc_base[22:13] + acc_term[22:13];
+    assign sum_high1 = acc_base[22:13] - ~acc_term[22:13];
+    assign acc_sum   = {({10{sum_low[13]}} & sum_high1) | ({10{~sum_low[13]}} & sum_high0), sum_low[12:0]};
 
     always @(posedge clk) begin
         if (op2_valid & ~op2_imag) begin
@@ -468,8 +512,7 @@ module combiner (
 
     assign z = {sat12(acc_re[22:8]), sat12(acc_im[22:8])};
 
-    assign finish  = op3_last & op3_curr;
-    assign end_now = j_look >= cfg_burst_len;
+    assign finish = op3_last & op3_curr;
 
     // ------------------------------------------------------------------------
     // Symbol bus
@@ -516,7 +559,7 @@ module combiner (
             ev_overrun_lost    <= 8'd0;
         end else begin
             sym_valid  <= finish;
-            wb_end     <= (first_visit & all_lost) | (finish & end_now);
+            wb_end     <= (first_visit & all_lost) | (finish & final_symbol);
             ev_overrun <= first_visit & late;
             if (first_visit | finish) begin
                 wb_end_channel <= visit_channel;

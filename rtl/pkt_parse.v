@@ -53,27 +53,58 @@ module pkt_parse (
     localparam [7:0] ERROR_ADDRESS  = 8'd5;
     localparam [7:0] ERROR_BUSY     = 8'd6;
 
-    reg  [2:0] state;
-    reg  [3:0] channel;
-    reg  [1:0] antenna;
-    reg  [1:0] slot_wait;
+    reg  [2:0]  state;
+    reg  [3:0]  channel;
+    reg  [1:0]  antenna;
+    reg  [1:0]  slot_wait;
+    reg         word_valid;
+    reg  [15:0] word_data;
+    reg         word_last;
 
     // ------------------------------------------------------------------------
-    // Pop and sample slots
+    // Word register
     // ------------------------------------------------------------------------
 
-    // A pop never depends on the word itself, which keeps the FIFO read
-    // mux out of the pop and empty-flag path.
-    wire slot_free;
+    // The decode works on a registered copy of the FIFO head, because the
+    // FIFO read mux sits in link_rx at the pads. The copy is refilled in the
+    // cycle it is taken, so a word can still be decoded every cycle.
+    wire ready;
     wire take;
+
+    assign rxf_pop = rxf_valid & (~word_valid | ready);
+
+    always @(posedge clk or negedge restart_n) begin
+        if (!restart_n) begin
+            word_valid <= 1'b0;
+        end else if (rxf_pop) begin
+            word_valid <= 1'b1;
+        end else if (take) begin
+            word_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rxf_pop) begin
+            word_data <= rxf_data;
+            word_last <= rxf_last;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Take and sample slots
+    // ------------------------------------------------------------------------
+
+    // A take never depends on the word itself, which keeps the decode out of
+    // the pop and empty-flag path.
+    wire slot_free;
     wire sample_issue;
-    wire header_pop;
+    wire header_take;
 
     assign slot_free    = (slot_wait == 2'd0);
-    assign take         = (state == SAMPLE) ? slot_free : (state != FILL);
-    assign rxf_pop      = rxf_valid & take;
-    assign sample_issue = (state == SAMPLE) ? rxf_pop : ((state == FILL) & slot_free);
-    assign header_pop   = rxf_pop & (state == HEADER);
+    assign ready        = (state == SAMPLE) ? slot_free : (state != FILL);
+    assign take         = word_valid & ready;
+    assign sample_issue = (state == SAMPLE) ? take : ((state == FILL) & slot_free);
+    assign header_take  = take & (state == HEADER);
 
     always @(posedge clk or negedge restart_n) begin
         if (!restart_n) begin
@@ -93,7 +124,7 @@ module pkt_parse (
     wire       read_busy;
     wire       writable;
 
-    assign header_type = rxf_data[15:14];
+    assign header_type = word_data[15:14];
     assign read_busy   = read_pending | cfg_rd;
     assign writable    = (cfg_addr[7:4] == 4'd0) & (cfg_addr[3] | ((cfg_addr[2:0] != 3'd0) & (cfg_addr[2:0] <= 3'd5)));
 
@@ -112,10 +143,10 @@ module pkt_parse (
 
         case (state)
             HEADER: begin
-                if (rxf_pop) begin
+                if (take) begin
                     case (header_type)
                         TYPE_SAMPLE: begin
-                            if (rxf_last) begin
+                            if (word_last) begin
                                 state_next = FILL;
                                 error_next = 1'b1;
                             end else begin
@@ -123,7 +154,7 @@ module pkt_parse (
                             end
                         end
                         TYPE_WRITE: begin
-                            if (rxf_last) begin
+                            if (word_last) begin
                                 error_next      = 1'b1;
                                 error_code_next = ERROR_NO_DATA;
                             end else begin
@@ -137,14 +168,14 @@ module pkt_parse (
                             end else begin
                                 read_next = 1'b1;
                             end
-                            if (!rxf_last) begin
+                            if (!word_last) begin
                                 state_next = DROP_LONG;
                             end
                         end
                         default: begin
                             error_next      = 1'b1;
                             error_code_next = ERROR_RESERVED;
-                            if (!rxf_last) begin
+                            if (!word_last) begin
                                 state_next = DROP;
                             end
                         end
@@ -153,10 +184,10 @@ module pkt_parse (
             end
 
             SAMPLE: begin
-                if (rxf_pop) begin
+                if (take) begin
                     if (channel == 4'd15) begin
-                        state_next = rxf_last ? HEADER : DROP_LONG;
-                    end else if (rxf_last) begin
+                        state_next = word_last ? HEADER : DROP_LONG;
+                    end else if (word_last) begin
                         state_next = FILL;
                         error_next = 1'b1;
                     end
@@ -170,27 +201,27 @@ module pkt_parse (
             end
 
             WRITE: begin
-                if (rxf_pop) begin
+                if (take) begin
                     if (writable) begin
                         write_next = 1'b1;
                     end else begin
                         error_next      = 1'b1;
                         error_code_next = ERROR_ADDRESS;
                     end
-                    state_next = rxf_last ? HEADER : DROP_LONG;
+                    state_next = word_last ? HEADER : DROP_LONG;
                 end
             end
 
             DROP_LONG: begin
-                if (rxf_pop) begin
+                if (take) begin
                     error_next      = 1'b1;
                     error_code_next = ERROR_LONG;
-                    state_next      = rxf_last ? HEADER : DROP;
+                    state_next      = word_last ? HEADER : DROP;
                 end
             end
 
             default: begin
-                if (rxf_pop & rxf_last) begin
+                if (take & word_last) begin
                     state_next = HEADER;
                 end
             end
@@ -213,10 +244,10 @@ module pkt_parse (
             cfg_rd        <= read_next;
             ev_error      <= error_next;
             ev_error_code <= error_code_next;
-            if (header_pop) begin
+            if (header_take) begin
                 channel  <= 4'd0;
-                antenna  <= rxf_data[13:12];
-                cfg_addr <= rxf_data[7:0];
+                antenna  <= word_data[13:12];
+                cfg_addr <= word_data[7:0];
             end else if (sample_issue) begin
                 channel <= channel + 4'd1;
             end
@@ -224,7 +255,7 @@ module pkt_parse (
     end
 
     always @(posedge clk) begin
-        cfg_wdata <= rxf_data;
+        cfg_wdata <= word_data;
     end
 
     // ------------------------------------------------------------------------
@@ -234,7 +265,7 @@ module pkt_parse (
     // The index starts at 255, so the samples of the first instant carry 0.
     wire instant_advance;
 
-    assign instant_advance = header_pop & (header_type == TYPE_SAMPLE) & (rxf_data[13:12] == 2'd0);
+    assign instant_advance = header_take & (header_type == TYPE_SAMPLE) & (word_data[13:12] == 2'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -269,8 +300,8 @@ module pkt_parse (
             smp_i <= 8'd0;
             smp_q <= 8'd0;
         end else begin
-            smp_i <= rxf_data[15:8];
-            smp_q <= rxf_data[7:0];
+            smp_i <= word_data[15:8];
+            smp_q <= word_data[7:0];
         end
     end
 

@@ -41,9 +41,10 @@ module weight_bank (
 
     wire [127:0]  write_word;
     wire [2047:0] banks;
-    wire [127:0]  read_word;
-    reg  [3:0]    read_channel;
     reg  [15:0]   live;
+    reg  [3:0]    read_channel;
+    reg           read_live;
+    reg  [127:0]  read_word;
 
     assign write_word = {wb_anchor,
                          wb_delay3, wb_delay2, wb_delay1, wb_delay0,
@@ -100,17 +101,24 @@ module weight_bank (
     // Read port
     // ------------------------------------------------------------------------
 
+    // The channel and the selected word are both registered, so the word
+    // leaves the bank from flops two cycles after the request. The mux spans
+    // the whole bank and the combiner sits across the upper snapshot row.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_channel <= 4'd0;
+            read_live    <= 1'b0;
         end else begin
             read_channel <= wb_rd_channel;
+            read_live    <= live[read_channel];
         end
     end
 
-    assign read_word     = banks[128*read_channel +: 128];
+    always @(posedge clk) begin
+        read_word <= banks[128*read_channel +: 128];
+    end
 
-    assign wb_rd_live    = live[read_channel];
+    assign wb_rd_live    = read_live;
     assign wb_rd_weight0 = read_word[23:0];
     assign wb_rd_weight1 = read_word[47:24];
     assign wb_rd_weight2 = read_word[71:48];
