@@ -11,16 +11,16 @@ module lane_array #(
     // sample chains and reference broadcast
     input  wire        shift,
     input  wire [3:0]  inject_lane,
-    input  wire [15:0] feed_low,
-    input  wire [15:0] feed_high,
-    input  wire [15:0] reference_feed,
+    input  wire [63:0] stream,
+    input  wire [1:0]  low_antenna,
+    input  wire [1:0]  high_antenna,
+    input  wire [1:0]  reference_antenna,
 
     // training lanes
     input  wire        direct_load,
-    input  wire [63:0] direct,
-    input  wire [1:0]  operand_mode,
+    input  wire        direct_unit,
     input  wire        operand_load,
-    input  wire        operand_error,
+    input  wire [1:0]  operand_source,
     input  wire [31:0] error,
     input  wire        weight_clear,
     input  wire        weight_update,
@@ -30,17 +30,24 @@ module lane_array #(
     input  wire        acc_align,
     input  wire        acc_first,
     input  wire        acc_round,
-    input  wire [1:0]  acc_mode,
+    input  wire        acc_mult,
 
     // results
     input  wire [3:0]  read_lane,
-    output wire [23:0] read_re,
-    output wire [23:0] read_im,
+    output reg  [23:0] read_re,
+    output reg  [23:0] read_im,
     output wire [95:0] train_re,
     output wire [95:0] train_im
 );
 
-    reg  [15:0]          reference;
+    reg  [63:0]          stream_q;
+    reg  [1:0]           low_q;
+    reg  [1:0]           high_q;
+    reg  [1:0]           reference_q;
+    reg                  unit_q;
+    wire [15:0]          feed_low;
+    wire [15:0]          feed_high;
+    wire [15:0]          reference;
     // the sample of lane 0 leaves the chain
     /* verilator lint_off UNUSEDSIGNAL */
     wire [16*LANES-1:0]  samples;
@@ -49,14 +56,22 @@ module lane_array #(
     wire [24*LANES-1:0]  lane_im;
 
     // ------------------------------------------------------------------------
-    // Reference broadcast
+    // Input stage
     // ------------------------------------------------------------------------
 
+    // The stream words are registered with the lane controls, which the lanes
+    // register themselves, so the whole array runs one cycle behind lane_seq.
     always @(posedge clk) begin
-        if (shift) begin
-            reference <= reference_feed;
-        end
+        stream_q    <= stream;
+        low_q       <= low_antenna;
+        high_q      <= high_antenna;
+        reference_q <= reference_antenna;
+        unit_q      <= direct_unit;
     end
+
+    assign feed_low  = stream_q[16*low_q +: 16];
+    assign feed_high = stream_q[16*high_q +: 16];
+    assign reference = stream_q[16*reference_q +: 16];
 
     // ------------------------------------------------------------------------
     // Lanes
@@ -77,57 +92,55 @@ module lane_array #(
 
             if (j < 4) begin : g_train
                 lane #(
-                    .TRAIN (1)
+                    .TRAIN          (1)
                 ) u_lane (
-                    .clk           (clk),
-                    .scan_en       (scan_en),
-                    .shift         (shift),
-                    .inject        (inject_lane == j),
-                    .chain_in      (chain_in),
-                    .feed          (feed_low),
-                    .direct_load   (direct_load),
-                    .direct        (direct[16*j +: 16]),
-                    .sample        (samples[16*j +: 16]),
-                    .reference     (reference),
-                    .operand_mode  (operand_mode),
-                    .operand_load  (operand_load),
-                    .operand_error (operand_error),
-                    .error         (error),
-                    .acc_enable    (acc_enable),
-                    .acc_first     (acc_first),
-                    .acc_round     (acc_round),
-                    .acc_mode      (acc_mode),
-                    .weight_clear  (weight_clear),
-                    .weight_update (weight_update),
-                    .acc_re        (lane_re[24*j +: 24]),
-                    .acc_im        (lane_im[24*j +: 24])
+                    .clk            (clk),
+                    .scan_en        (scan_en),
+                    .shift          (shift),
+                    .inject         (inject_lane == j),
+                    .chain_in       (chain_in),
+                    .feed           (feed_low),
+                    .direct_load    (direct_load),
+                    .direct         (unit_q ? 16'h0100 : stream_q[16*j +: 16]),
+                    .sample         (samples[16*j +: 16]),
+                    .reference      (reference),
+                    .operand_load   (operand_load),
+                    .operand_source (operand_source),
+                    .error          (error),
+                    .acc_enable     (acc_enable),
+                    .acc_first      (acc_first),
+                    .acc_round      (acc_round),
+                    .acc_mult       (acc_mult),
+                    .weight_clear   (weight_clear),
+                    .weight_update  (weight_update),
+                    .acc_re         (lane_re[24*j +: 24]),
+                    .acc_im         (lane_im[24*j +: 24])
                 );
             end else begin : g_align
                 lane #(
-                    .TRAIN (0)
+                    .TRAIN          (0)
                 ) u_lane (
-                    .clk           (clk),
-                    .scan_en       (1'b0),
-                    .shift         (shift),
-                    .inject        (inject_lane == j),
-                    .chain_in      (chain_in),
-                    .feed          (feed_low),
-                    .direct_load   (1'b0),
-                    .direct        (16'd0),
-                    .sample        (samples[16*j +: 16]),
-                    .reference     (reference),
-                    .operand_mode  (2'd0),
-                    .operand_load  (1'b0),
-                    .operand_error (1'b0),
-                    .error         (32'd0),
-                    .acc_enable    (acc_align),
-                    .acc_first     (acc_first),
-                    .acc_round     (1'b0),
-                    .acc_mode      (2'd0),
-                    .weight_clear  (1'b0),
-                    .weight_update (1'b0),
-                    .acc_re        (lane_re[24*j +: 24]),
-                    .acc_im        (lane_im[24*j +: 24])
+                    .clk            (clk),
+                    .scan_en        (1'b0),
+                    .shift          (shift),
+                    .inject         (inject_lane == j),
+                    .chain_in       (chain_in),
+                    .feed           (feed_low),
+                    .direct_load    (1'b0),
+                    .direct         (16'd0),
+                    .sample         (samples[16*j +: 16]),
+                    .reference      (reference),
+                    .operand_load   (1'b0),
+                    .operand_source (2'd0),
+                    .error          (32'd0),
+                    .acc_enable     (acc_align),
+                    .acc_first      (acc_first),
+                    .acc_round      (1'b0),
+                    .acc_mult       (1'b0),
+                    .weight_clear   (1'b0),
+                    .weight_update  (1'b0),
+                    .acc_re         (lane_re[24*j +: 24]),
+                    .acc_im         (lane_im[24*j +: 24])
                 );
             end
         end
@@ -137,8 +150,11 @@ module lane_array #(
     // Results
     // ------------------------------------------------------------------------
 
-    assign read_re  = lane_re[24*read_lane +: 24];
-    assign read_im  = lane_im[24*read_lane +: 24];
+    // registered read port, the metric is formed on the next cycle
+    always @(posedge clk) begin
+        read_re <= lane_re[24*read_lane +: 24];
+        read_im <= lane_im[24*read_lane +: 24];
+    end
 
     assign train_re = lane_re[95:0];
     assign train_im = lane_im[95:0];

@@ -86,13 +86,10 @@ module lane_seq #(
     localparam F_ALIGN      = 3'd3;
     localparam F_NLMS       = 3'd4;
 
-    localparam OPERAND_REF  = 2'd0;
-    localparam OPERAND_SELF = 2'd1;
-    localparam OPERAND_REG  = 2'd2;
-
-    localparam MODE_CONJ    = 2'd0;
-    localparam MODE_MULT    = 2'd1;
-    localparam MODE_UPDATE  = 2'd2;
+    localparam SOURCE_REF    = 2'd0;
+    localparam SOURCE_SAMPLE = 2'd1;
+    localparam SOURCE_WEIGHT = 2'd2;
+    localparam SOURCE_ERROR  = 2'd3;
 
     // ------------------------------------------------------------------------
     // Declarations
@@ -152,13 +149,19 @@ module lane_seq #(
     reg          step_align_d2;
     reg          pass_end_d1;
     reg          pass_end_d2;
+    reg          pass_end_d3;
     reg          power_end_d1;
     reg          power_end_d2;
+    reg          power_end_d3;
+    reg          power_end_d4;
 
     // readout and peak search
     reg          read_active;
     reg          read_power;
     reg  [3:0]   read_lane;
+    reg          pick_active;
+    reg          pick_power;
+    reg  [3:0]   pick_lane;
     reg  [1:0]   pair_group;
     reg  [5:0]   pair_lag;
     reg          tag_active;
@@ -179,26 +182,23 @@ module lane_seq #(
     // NLMS error
     reg  [19:0]  sum_re;
     reg  [13:0]  sum_im;
+    reg  [31:0]  error;
 
     // lane array
     wire         shift;
     wire [3:0]   inject_lane;
-    wire [15:0]  feed_low;
-    wire [15:0]  feed_high;
-    wire [15:0]  reference_feed;
     wire         direct_load;
-    wire [63:0]  direct;
-    wire [1:0]   operand_mode;
+    wire         direct_unit;
     wire         operand_load;
-    wire         operand_error;
-    wire [31:0]  error;
+    wire [1:0]   operand_source;
+    wire         error_load;
     wire         weight_clear;
     wire         weight_update;
     wire         acc_enable;
     wire         acc_align;
     wire         acc_first;
     wire         acc_round;
-    wire [1:0]   acc_mode;
+    wire         acc_mult;
     wire [23:0]  read_re;
     wire [23:0]  read_im;
     wire [95:0]  train_re;
@@ -611,8 +611,7 @@ module lane_seq #(
     assign last_symbol    = (symbol == 4'd15) & ({1'b0, pass} + 4'd1 >= {1'b0, passes});
     assign symbol_load    = (&avail) & ((state == S_LOAD) | ((state == S_UPDATE) & (phase == 3'd6) & ~last_symbol));
     assign freeze_load    = (state == S_UPDATE) & (phase == 3'd6) & last_symbol;
-    assign nlms_acc       = ((state == S_UPDATE) & ((phase == 3'd1) | (phase == 3'd5)))
-                          | ((state == S_FREEZE) & (phase == 3'd1));
+    assign nlms_acc       = ((state == S_UPDATE) | (state == S_FREEZE)) & (phase == 3'd1);
 
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_pop
@@ -707,7 +706,7 @@ module lane_seq #(
                 end
                 default: begin
                     phase <= phase + 3'd1;
-                    if (phase == 3'd2) begin
+                    if (phase == 3'd3) begin
                         state <= S_IDLE;
                     end
                 end
@@ -729,8 +728,11 @@ module lane_seq #(
             step_align_d2 <= 1'b0;
             pass_end_d1   <= 1'b0;
             pass_end_d2   <= 1'b0;
+            pass_end_d3   <= 1'b0;
             power_end_d1  <= 1'b0;
             power_end_d2  <= 1'b0;
+            power_end_d3  <= 1'b0;
+            power_end_d4  <= 1'b0;
         end else begin
             step_valid_d1 <= advance_power | (advance_align & reference_need);
             step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == FILL_STEPS));
@@ -741,7 +743,10 @@ module lane_seq #(
             step_first_d2 <= step_first_d1;
             step_align_d2 <= step_align_d1;
             pass_end_d2   <= pass_end_d1;
+            pass_end_d3   <= pass_end_d2;
             power_end_d2  <= power_end_d1;
+            power_end_d3  <= power_end_d2;
+            power_end_d4  <= power_end_d3;
         end
     end
 
@@ -749,21 +754,21 @@ module lane_seq #(
     // Lane controls
     // ------------------------------------------------------------------------
 
+    // Every control below is decoded one cycle ahead of the lane stage that
+    // uses it, because the array registers its inputs.
     assign shift          = advance_align;
     assign inject_lane    = low_count - 4'd1;
-    assign feed_low       = stream[16*low_antenna +: 16];
-    assign feed_high      = stream[16*high_antenna +: 16];
-    assign reference_feed = stream[16*reference +: 16];
 
     // The final rounding reuses the lanes: sample (1, 0) and base 8 give w + 8.
     assign direct_load    = advance_power | symbol_load | freeze_load;
-    assign direct         = freeze_load ? {4{16'h0100}} : stream;
+    assign direct_unit    = freeze_load;
 
-    assign operand_mode   = ((state == S_POWER) | (state == S_REFERENCE)) ? OPERAND_SELF :
-                            ((state == S_ALIGN) | (state == S_DELAYS))    ? OPERAND_REF :
-                                                                            OPERAND_REG;
-    assign operand_load   = symbol_load | freeze_load | ((state == S_UPDATE) & (phase == 3'd3));
-    assign operand_error  = (state == S_UPDATE) & (phase == 3'd3);
+    assign error_load     = (state == S_UPDATE) & (phase == 3'd4);
+    assign operand_load   = advance_align | direct_load | error_load;
+    assign operand_source = advance_align ? SOURCE_REF :
+                            advance_power ? SOURCE_SAMPLE :
+                            error_load    ? SOURCE_ERROR :
+                                            SOURCE_WEIGHT;
 
     assign weight_clear   = (state == S_DELAYS) & delays_ready;
     assign weight_update  = (state == S_UPDATE) & (phase == 3'd6);
@@ -771,39 +776,37 @@ module lane_seq #(
     assign acc_enable     = step_valid_d2 | nlms_acc;
     assign acc_align      = step_align_d2;
     assign acc_first      = step_first_d2 | nlms_acc;
-    assign acc_round      = ((state == S_UPDATE) & (phase == 3'd5)) | (state == S_FREEZE);
-    assign acc_mode       = ((state == S_UPDATE) & (phase == 3'd5))    ? MODE_UPDATE :
-                            ((state == S_UPDATE) | (state == S_FREEZE)) ? MODE_MULT :
-                                                                          MODE_CONJ;
+    assign acc_round      = (state == S_FREEZE);
+    assign acc_mult       = (state == S_UPDATE) | (state == S_FREEZE);
 
     lane_array #(
         .LANES (LANES)
     ) u_array (
-        .clk            (clk),
-        .scan_en        (scan_en),
-        .shift          (shift),
-        .inject_lane    (inject_lane),
-        .feed_low       (feed_low),
-        .feed_high      (feed_high),
-        .reference_feed (reference_feed),
-        .direct_load    (direct_load),
-        .direct         (direct),
-        .operand_mode   (operand_mode),
-        .operand_load   (operand_load),
-        .operand_error  (operand_error),
-        .error          (error),
-        .weight_clear   (weight_clear),
-        .weight_update  (weight_update),
-        .acc_enable     (acc_enable),
-        .acc_align      (acc_align),
-        .acc_first      (acc_first),
-        .acc_round      (acc_round),
-        .acc_mode       (acc_mode),
-        .read_lane      (read_lane),
-        .read_re        (read_re),
-        .read_im        (read_im),
-        .train_re       (train_re),
-        .train_im       (train_im)
+        .clk               (clk),
+        .scan_en           (scan_en),
+        .shift             (shift),
+        .inject_lane       (inject_lane),
+        .stream            (stream),
+        .low_antenna       (low_antenna),
+        .high_antenna      (high_antenna),
+        .reference_antenna (reference),
+        .direct_load       (direct_load),
+        .direct_unit       (direct_unit),
+        .operand_load      (operand_load),
+        .operand_source    (operand_source),
+        .error             (error),
+        .weight_clear      (weight_clear),
+        .weight_update     (weight_update),
+        .acc_enable        (acc_enable),
+        .acc_align         (acc_align),
+        .acc_first         (acc_first),
+        .acc_round         (acc_round),
+        .acc_mult          (acc_mult),
+        .read_lane         (read_lane),
+        .read_re           (read_re),
+        .read_im           (read_im),
+        .train_re          (train_re),
+        .train_im          (train_im)
     );
 
     // ------------------------------------------------------------------------
@@ -827,6 +830,9 @@ module lane_seq #(
             read_active     <= 1'b0;
             read_power      <= 1'b0;
             read_lane       <= 4'd0;
+            pick_active     <= 1'b0;
+            pick_power      <= 1'b0;
+            pick_lane       <= 4'd0;
             pair_group      <= 2'd0;
             pair_lag        <= 6'd0;
             tag_active      <= 1'b0;
@@ -846,9 +852,9 @@ module lane_seq #(
 
             // The lanes are read during the next pass's fill. The first accumulate
             // of that pass comes no earlier than the cycle after the last read.
-            if (pass_end_d2 | power_end_d2) begin
+            if (pass_end_d3 | power_end_d3) begin
                 read_active <= 1'b1;
-                read_power  <= power_end_d2;
+                read_power  <= power_end_d3;
                 read_lane   <= 4'd0;
             end else if (read_active) begin
                 read_lane <= read_lane + 4'd1;
@@ -857,20 +863,25 @@ module lane_seq #(
                 end
             end
 
+            // read port stage
+            pick_active <= read_active;
+            pick_power  <= read_power;
+            pick_lane   <= read_lane;
+
             // metric stage tags
-            tag_active  <= read_active;
-            tag_power   <= read_power;
-            tag_valid   <= read_power ? mask[read_lane[1:0]] : (pair_group != 2'd3);
-            tag_first   <= ~read_power & (pair_lag == 6'd0);
-            tag_last    <= ~read_power & (pair_lag == 6'd32);
+            tag_active  <= pick_active;
+            tag_power   <= pick_power;
+            tag_valid   <= pick_power ? mask[pick_lane[1:0]] : (pair_group != 2'd3);
+            tag_first   <= ~pick_power & (pair_lag == 6'd0);
+            tag_last    <= ~pick_power & (pair_lag == 6'd32);
             tag_lag     <= pair_lag - 6'd16;
-            tag_antenna <= read_power ? read_lane[1:0] : group_antenna(pair_group, reference);
-            tag_end     <= read_active & (read_lane == (read_power ? 4'd3 : LAST_LANE));
+            tag_antenna <= pick_power ? pick_lane[1:0] : group_antenna(pair_group, reference);
+            tag_end     <= pick_active & (pick_lane == (pick_power ? 4'd3 : LAST_LANE));
 
             if (state == S_REFERENCE) begin
                 pair_group <= 2'd0;
                 pair_lag   <= 6'd0;
-            end else if (read_active & (pair_group != 2'd3)) begin
+            end else if (pick_active & (pair_group != 2'd3)) begin
                 pair_lag <= pair_lag + 6'd1;
                 if (pair_lag == 6'd32) begin
                     pair_lag   <= 6'd0;
@@ -898,7 +909,7 @@ module lane_seq #(
     end
 
     always @(posedge clk) begin
-        if (read_active) begin
+        if (pick_active) begin
             metric <= flipped_re + flipped_im + {22'd0, read_re[23]} + {22'd0, read_im[23]};
         end
         if (tag_active & take_peak) begin
@@ -953,7 +964,8 @@ module lane_seq #(
     wire               sum_round;
 
     assign sum_round = (state == S_UPDATE);
-    assign sum_load  = (read_active & read_power & (read_lane == 4'd0)) | ((state == S_UPDATE) & (phase == 3'd2));
+    // the power sums are taken on the first power read, kept off read_lane
+    assign sum_load  = power_end_d4 | ((state == S_UPDATE) & (phase == 3'd3));
 
     assign total_re  = {{2{train_re[23]}}, train_re[23:0]}
                      + {{2{train_re[47]}}, train_re[47:24]}
@@ -986,7 +998,10 @@ module lane_seq #(
     assign step_re   = (scaled_re[30:15] == {16{scaled_re[30]}}) ? scaled_re[15:0] : {scaled_re[30], {15{~scaled_re[30]}}};
     assign step_im   = (scaled_im[30:15] == {16{scaled_im[30]}}) ? scaled_im[15:0] : {scaled_im[30], {15{~scaled_im[30]}}};
 
-    assign error     = {step_re, step_im};
+    // registered at the source, so the lanes see a plain broadcast
+    always @(posedge clk) begin
+        error <= {step_re, step_im};
+    end
 
     // ------------------------------------------------------------------------
     // Update loop check
@@ -1048,7 +1063,7 @@ module lane_seq #(
         end
     endgenerate
 
-    assign wb_valid          = (state == S_FREEZE) & (phase == 3'd2);
+    assign wb_valid          = (state == S_FREEZE) & (phase == 3'd3);
     assign wb_channel        = channel;
     assign wb_weight0        = frozen[23:0];
     assign wb_weight1        = frozen[47:24];
