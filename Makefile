@@ -21,10 +21,21 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all synth floorplan macros scan pdn global_place scan_chains place repair units \
+.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair units \
         check-constraints check-floorplan check-floorplan-fault early images ci-flow clean-flow
 
 all: place
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+
+# The project's test command: lock, design and every bench run on the RTL.
+test:
+	signoff run signoff/camden.toml --only lock,design,bench
+
+cases:
+	python3 model/gen_cases.py
 
 # ------------------------------------------------------------------------------
 # Synthesis

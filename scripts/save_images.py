@@ -9,6 +9,7 @@ import klayout.lay as lay
 
 boxes = sys.argv[1] if len(sys.argv) > 1 else "build/flow/8_place_boxes.txt"
 picture = sys.argv[2] if len(sys.argv) > 2 else boxes.replace("_boxes.txt", ".png")
+size = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -61,5 +62,5 @@ for name, (number, fill, frame, hollow) in styles.items():
     view.insert_layer(view.end_layers(), node)
 view.set_config("inst-visible", "false")
 view.zoom_fit()
-view.save_image(picture, 1600, 1600)
+view.save_image(picture, size, size)
 print("wrote", picture)
