@@ -150,11 +150,17 @@ module delay_ctl (
     // A sample is overwritten 64 instants after its own write. A sample not
     // yet written shows an age near 255, so it fails the check as well.
     wire [7:0] read_age;
+    wire       read_checked;
 
     assign read_age = instant - dl_rd_instant;
 
+    // Judge only granted reads out of reset and outside test mode. Until the
+    // first clock edge under reset the request flops hold power-up values, and
+    // in test mode the macros are disabled.
+    assign read_checked = rst_n & ~test_mode & dl_rd_gnt;
+
     always @(posedge clk) begin
-        if (dl_rd_gnt) begin
+        if (read_checked) begin
             assert (read_age <= 8'd63);
         end
     end
