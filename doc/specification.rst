@@ -532,7 +532,9 @@ The units connect as listed. A name in the form ``a0..a3`` is four ports.
 ``snap_ctl``: sample bus in; detection in; snapshot SRAM ports of
 ``u_snap0..3``; read port for the lane sequencer ``snap_rd_req[3:0]``,
 ``snap_rd_addr0..3[8:0]``, ``snap_rd_gnt[3:0]``, ``snap_rd_data0..3[63:0]``
-(valid two cycles after the grant); job out ``job_valid``,
+(a read is taken in a cycle with both request and grant high, and its data
+is valid two cycles later; the grant comes from a flop and is high in every
+cycle without a write to that macro); job out ``job_valid``,
 ``job_channel[3:0]``, ``job_e[7:0]``, ``job_mask[3:0]``,
 ``job_offset0..3[5:0]``, ``job_queued`` (closed before take-up), in
 ``job_take``; ``train_done``, ``train_channel[3:0]`` in (training ended,

@@ -215,7 +215,6 @@ module burst_det (
     cordic_phase u_cordic (
         .clk      (clk),
         .rst_n    (rst_n),
-        .slot     (slot),
         .sample_i (stage0_i),
         .sample_q (stage0_q),
         .theta    (theta)

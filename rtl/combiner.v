@@ -66,8 +66,8 @@ module combiner (
     reg  [5:0]  dmin_look;
     reg  [5:0]  dmax_look;
     reg  [7:0]  read_base;
-    reg  [7:0]  newest_look;
-    reg  [7:0]  oldest_look;
+    reg  [7:0]  newest_age;
+    reg  [7:0]  first_age;
     reg  [7:0]  antenna_base [0:3];
     reg         again;
     reg         final_symbol;
@@ -159,11 +159,13 @@ module combiner (
         end
     end
 
-    // newest and oldest sample instants, and each antenna's first read
+    // Ages of the newest and oldest samples, and each antenna's first read.
+    // The age is taken one cycle before the decision, which only delays a
+    // symbol that becomes ready in that cycle to the next visit.
     always @(posedge clk) begin
         if (state == SUM) begin
-            newest_look     <= read_base + {{2{dmax_look[5]}}, dmax_look} + 8'd4;
-            oldest_look     <= wb_rd_anchor + {{2{dmin_look[5]}}, dmin_look};
+            newest_age      <= instant - (read_base + {{2{dmax_look[5]}}, dmax_look} + 8'd4);
+            first_age       <= freeze_instant - (wb_rd_anchor + {{2{dmin_look[5]}}, dmin_look});
             antenna_base[0] <= read_base + {{2{delay[0][5]}}, delay[0]};
             antenna_base[1] <= read_base + {{2{delay[1][5]}}, delay[1]};
             antenna_base[2] <= read_base + {{2{delay[2][5]}}, delay[2]};
@@ -177,11 +179,9 @@ module combiner (
 
     // Ages are taken modulo 256, and an age with bit 7 set is a future
     // instant, so a symbol is ready for ages 1 to 127.
-    wire [7:0] newest_age;
     wire       ready;
     wire [5:0] next_age;
     wire       next_ready;
-    wire [7:0] first_age;
     wire       late;
     wire [7:0] lost;
     wire       all_lost;
@@ -189,11 +189,9 @@ module combiner (
     wire       running;
     wire       start;
 
-    assign newest_age   = instant - newest_look;
     assign ready        = (newest_age != 8'd0) & ~newest_age[7];
     assign next_age     = newest_age[7:2] - 6'd1;
     assign next_ready   = ((next_age != 6'd0) | (newest_age[1:0] != 2'b00)) & ~next_age[5];
-    assign first_age    = freeze_instant - oldest_look;
     assign late         = first_age > AGE_LIMIT;
     assign lost         = late ? (first_age - AGE_LIMIT + 8'd3) >> 2 : 8'd0;
     assign all_lost     = lost >= cfg_burst_len;

@@ -106,6 +106,7 @@ module snap_ctl (
     // so that every selection below is a plain multiplexer tree.
     wire [63:0]  state_bank;
     wire [15:0]  blocked_bank;
+    wire [15:0]  training_bank;
     wire [127:0] peak_bank;
     wire [63:0]  mask_bank;
     wire [511:0] offset_bank;
@@ -117,35 +118,86 @@ module snap_ctl (
     reg  [3:0]   scan_channel;
 
     // ------------------------------------------------------------------------
+    // Detection register
+    // ------------------------------------------------------------------------
+
+    // A detection is registered as it arrives, looked up in the next cycle
+    // and written into the channel fields in the cycle after. Detections
+    // come at least three cycles apart, so every lookup sees the fields of
+    // the detection before.
+    reg         found_valid;
+    reg  [1:0]  found_antenna;
+    reg  [3:0]  found_channel;
+    reg  [7:0]  found_peak;
+    reg  [7:0]  found_fire;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            found_valid   <= 1'b0;
+            found_antenna <= 2'd0;
+            found_channel <= 4'd0;
+            found_peak    <= 8'd0;
+            found_fire    <= 8'd0;
+        end else begin
+            found_valid   <= det_valid;
+            found_antenna <= det_antenna;
+            found_channel <= det_channel;
+            found_peak    <= det_peak;
+            found_fire    <= det_fire;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Channel lookup
     // ------------------------------------------------------------------------
 
     // Detections and the instant scan share one lookup. A detection takes
     // it, and the scan then waits a cycle.
 
-    wire [3:0]  look_channel = det_valid ? det_channel : scan_channel;
+    wire [3:0]  look_channel = found_valid ? found_channel : scan_channel;
     wire [2:0]  look_state   = state_bank[4*look_channel +: 3];
     wire [7:0]  look_e       = peak_bank[8*look_channel +: 8];
-    wire [7:0]  look_age     = (det_valid ? det_fire : instant) - look_e;
+    wire [7:0]  look_age     = (found_valid ? found_fire : instant) - look_e;
 
     // ------------------------------------------------------------------------
     // Detections
     // ------------------------------------------------------------------------
 
-    wire        det_marked  = mask_bank[{det_channel, det_antenna}];
-    wire        open_accept = det_valid && (look_state == IDLE);
-    wire        mark_accept = det_valid && look_state[0] && !det_marked && (look_age <= 8'd31);
+    wire        det_marked  = mask_bank[{found_channel, found_antenna}];
+    wire        open_accept = found_valid && (look_state == IDLE);
+    wire        mark_accept = found_valid && look_state[0] && !det_marked && (look_age <= 8'd31);
 
     // An opening detection sets every offset to 3 (m = E), which also places
     // the window of an unmarked antenna.
-    wire [5:0]  offset_data = open_accept ? 6'd3 : det_peak[5:0] - look_e[5:0] + 6'd3;
+    wire [5:0]  offset_data = open_accept ? 6'd3 : found_peak[5:0] - look_e[5:0] + 6'd3;
 
-    wire [3:0]  antenna_load;
+    // decision register
+    wire [3:0]  found_antennas = 4'd1 << found_antenna;
 
-    assign antenna_load[0] = open_accept || (mark_accept && det_antenna == 2'd0);
-    assign antenna_load[1] = open_accept || (mark_accept && det_antenna == 2'd1);
-    assign antenna_load[2] = open_accept || (mark_accept && det_antenna == 2'd2);
-    assign antenna_load[3] = open_accept || (mark_accept && det_antenna == 2'd3);
+    reg         accept_open;
+    reg  [3:0]  accept_load;
+    reg  [3:0]  accept_marks;
+    reg  [5:0]  accept_offset;
+    reg  [7:0]  accept_peak;
+    reg  [15:0] accept_channels;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accept_open     <= 1'b0;
+            accept_load     <= 4'd0;
+            accept_marks    <= 4'd0;
+            accept_offset   <= 6'd3;
+            accept_peak     <= 8'd0;
+            accept_channels <= 16'd0;
+        end else begin
+            accept_open     <= open_accept;
+            accept_load     <= {4{open_accept}} | ({4{mark_accept}} & found_antennas);
+            accept_marks    <= open_accept ? found_antennas : 4'hF;
+            accept_offset   <= offset_data;
+            accept_peak     <= found_peak;
+            accept_channels <= {16{found_valid}} & (16'd1 << found_channel);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Instant boundaries
@@ -157,7 +209,7 @@ module snap_ctl (
     // its first sample of the new instant can follow one cycle later.
 
     wire        scan_on   = instant_tick || scan_active;
-    wire        scan_step = scan_on && !det_valid;
+    wire        scan_step = scan_on && !found_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -185,9 +237,9 @@ module snap_ctl (
             reg  [2:0] state;
             reg  [7:0] peak;
             wire       peak_clk;
-            wire       det_here   = (det_channel == channel);
+            wire       det_here   = accept_channels[channel];
             wire       scan_here  = (scan_channel == channel);
-            wire       open_here  = open_accept && det_here;
+            wire       open_here  = accept_open && det_here;
             wire       ready_here = scan_ready && scan_here;
             wire       close_here = scan_close && scan_here;
             wire       take_here  = take && (job_channel == channel);
@@ -206,6 +258,7 @@ module snap_ctl (
 
             assign state_bank[4*channel +: 4] = {1'b0, state};
             assign blocked_bank[channel]      = (state == CLOSED) || (state == TRAINING);
+            assign training_bank[channel]     = (state == TRAINING);
 
             // peak instant E
             camden_clock_gate u_peak_gate (
@@ -219,7 +272,7 @@ module snap_ctl (
                 if (!rst_n) begin
                     peak <= 8'd0;
                 end else begin
-                    peak <= det_peak;
+                    peak <= accept_peak;
                 end
             end
 
@@ -233,7 +286,7 @@ module snap_ctl (
 
                 camden_clock_gate u_mark_gate (
                     .clk     (clk),
-                    .enable  (det_here && antenna_load[antenna]),
+                    .enable  (det_here && accept_load[antenna]),
                     .scan_en (scan_en),
                     .gclk    (mark_clk)
                 );
@@ -243,8 +296,8 @@ module snap_ctl (
                         mark   <= 1'b0;
                         offset <= 6'd3;
                     end else begin
-                        mark   <= !open_accept || (det_antenna == antenna);
-                        offset <= offset_data;
+                        mark   <= accept_marks[antenna];
+                        offset <= accept_offset;
                     end
                 end
 
@@ -327,73 +380,81 @@ module snap_ctl (
     // Sample writes
     // ------------------------------------------------------------------------
 
-    reg         write_valid;
-    reg  [1:0]  write_antenna;
+    // The write is decided in the cycle of the sample, one cycle ahead of
+    // the macro access, so the channel state is taken as it will be in the
+    // access cycle. Only a forced close, a take-up or the end of training
+    // can change whether a channel is blocked, and these are bypassed here.
+    wire        close_match    = scan_close && (scan_channel == smp_channel);
+    wire        take_match     = take && (job_channel == smp_channel);
+    wire        done_match     = train_done && (train_channel == smp_channel) && training_bank[smp_channel];
+    wire        sample_blocked = (blocked_bank[smp_channel] && !done_match) || close_match || take_match;
+    wire        sample_enable  = smp_valid && !sample_blocked;
+
+    reg  [3:0]  write_here;
+    reg  [3:0]  read_free;
     reg  [3:0]  write_channel;
     reg  [6:0]  write_instant;
     reg  [15:0] write_sample;
+    wire [3:0]  write_next = {4{sample_enable}} & (4'd1 << smp_antenna);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_valid   <= 1'b0;
-            write_antenna <= 2'd0;
+            write_here    <= 4'd0;
+            read_free     <= 4'hF;
             write_channel <= 4'd0;
             write_instant <= 7'd0;
             write_sample  <= 16'd0;
         end else begin
-            write_valid   <= smp_valid;
-            write_antenna <= smp_antenna;
+            write_here    <= write_next;
+            read_free     <= ~write_next;
             write_channel <= smp_channel;
             write_instant <= smp_instant[6:0];
             write_sample  <= {smp_i, smp_q};
         end
     end
 
-    wire        write_enable  = write_valid && !blocked_bank[write_channel];
     wire [8:0]  write_address = {write_channel, write_instant[6:2]};
-    wire [3:0]  write_here;
-
-    assign write_here[0] = write_enable && (write_antenna == 2'd0);
-    assign write_here[1] = write_enable && (write_antenna == 2'd1);
-    assign write_here[2] = write_enable && (write_antenna == 2'd2);
-    assign write_here[3] = write_enable && (write_antenna == 2'd3);
-
-    wire [63:0] write_data = {4{write_sample}};
-    wire [63:0] write_mask = {{16{write_instant[1:0] == 2'd3}},
-                              {16{write_instant[1:0] == 2'd2}},
-                              {16{write_instant[1:0] == 2'd1}},
-                              {16{write_instant[1:0] == 2'd0}}};
+    wire [63:0] write_data    = {4{write_sample}};
+    wire [63:0] write_mask    = {{16{write_instant[1:0] == 2'd3}},
+                                 {16{write_instant[1:0] == 2'd2}},
+                                 {16{write_instant[1:0] == 2'd1}},
+                                 {16{write_instant[1:0] == 2'd0}}};
 
     // ------------------------------------------------------------------------
     // Snapshot ports
     // ------------------------------------------------------------------------
 
-    assign snap_rd_gnt = snap_rd_req & ~write_here;
+    // The grant is a register that is set in every cycle without a write, so
+    // it can also be asserted while no read is requested. A read takes place
+    // only where the request meets it.
+    wire [3:0]  read_here = snap_rd_req & read_free;
 
-    assign snap0_men  = write_here[0] || snap_rd_gnt[0];
+    assign snap_rd_gnt = read_free;
+
+    assign snap0_men  = write_here[0] || read_here[0];
     assign snap0_wen  = write_here[0];
-    assign snap0_ren  = snap_rd_gnt[0];
+    assign snap0_ren  = read_here[0];
     assign snap0_addr = write_here[0] ? write_address : snap_rd_addr0;
     assign snap0_din  = write_data;
     assign snap0_bm   = write_mask;
 
-    assign snap1_men  = write_here[1] || snap_rd_gnt[1];
+    assign snap1_men  = write_here[1] || read_here[1];
     assign snap1_wen  = write_here[1];
-    assign snap1_ren  = snap_rd_gnt[1];
+    assign snap1_ren  = read_here[1];
     assign snap1_addr = write_here[1] ? write_address : snap_rd_addr1;
     assign snap1_din  = write_data;
     assign snap1_bm   = write_mask;
 
-    assign snap2_men  = write_here[2] || snap_rd_gnt[2];
+    assign snap2_men  = write_here[2] || read_here[2];
     assign snap2_wen  = write_here[2];
-    assign snap2_ren  = snap_rd_gnt[2];
+    assign snap2_ren  = read_here[2];
     assign snap2_addr = write_here[2] ? write_address : snap_rd_addr2;
     assign snap2_din  = write_data;
     assign snap2_bm   = write_mask;
 
-    assign snap3_men  = write_here[3] || snap_rd_gnt[3];
+    assign snap3_men  = write_here[3] || read_here[3];
     assign snap3_wen  = write_here[3];
-    assign snap3_ren  = snap_rd_gnt[3];
+    assign snap3_ren  = read_here[3];
     assign snap3_addr = write_here[3] ? write_address : snap_rd_addr3;
     assign snap3_din  = write_data;
     assign snap3_bm   = write_mask;

@@ -319,6 +319,14 @@ module camden_tb;
         send_queue.push_back(word_entry(16'hC000, 1'b1));
     endtask
 
+    // Returns once every word queued so far has left the host.
+    task automatic wait_queue_sent();
+        longint target;
+        target = queue_pops + longint'(send_queue.size());
+        while (queue_pops < target)
+            @(posedge clk_link);
+    endtask
+
     // ------------------------------------------------------------------------
     // Host link model
     // ------------------------------------------------------------------------
@@ -704,6 +712,13 @@ module camden_tb;
     task automatic power_up();
         link_down  = 1'b1;
         down_edges = 0;
+
+        // A falling edge on every reset, so that registers with an
+        // asynchronous reset leave their random start state in simulation.
+        rst_core_n = 1'b1;
+        rst_link_n = 1'b1;
+        trst_n     = 1'b1;
+        #(1.0);
         rst_core_n = 1'b0;
         rst_link_n = 1'b0;
         trst_n     = 1'b0;
@@ -1339,6 +1354,10 @@ module camden_tb;
             link_wait(3);
         end
         errors += 5;
+
+        // The reserved packets queue behind a full instant of traffic, so
+        // the hold must last until they have reached the chip.
+        wait_queue_sent();
         link_wait(30);
         check_equal("packets received with no transmit credit", packet_log.size() - first_packet, 0);
         check_equal("credit stalls while streaming", credit_stalls, 0);
