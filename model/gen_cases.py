@@ -21,7 +21,7 @@ SPS = 4
 ROLLOFF = 0.6
 PULSE_SPAN = 3
 PREAMBLE = 4
-MIN_E = 100
+MIN_E = 88
 ERROR_MARGIN = 2
 
 # ==============================================================================
@@ -224,7 +224,7 @@ def workload_plans(rng):
     for channel in range(model.CHANNELS):
         delays = tuple(int(d) for d in rng.integers(0, 4, model.ANTENNAS))
         gains = tuple(float(g) for g in rng.uniform(96.0, 108.0, model.ANTENNAS))
-        anchor = 102 + int(rng.integers(0, 3)) - min(delays)
+        anchor = 90 + int(rng.integers(0, 3)) - min(delays)
         plans.append(Plan(channel, anchor, gains, delays, payload=40))
     return plans
 
@@ -256,10 +256,10 @@ def cochannel_plans(rng):
                  interferer=(14.0, 16.0, 15.0, 96.0))]
 
 
-# The workload stream stops near 46,000 core cycles, so its last bursts are
+# The workload stream stops near 43,000 core cycles, so its last bursts are
 # frozen after the final instant and lose the symbols that age past 60.
 CASES = {
-    "workload": dict(seed=1101, plans=workload_plans, noise=3.0, instants=222,
+    "workload": dict(seed=1101, plans=workload_plans, noise=3.0, instants=210,
                      config=model.Config(burst_len=24), clean=True, overload=True, idle=False),
     "staggered": dict(seed=1202, plans=staggered_plans, noise=3.0, instants=None,
                       config=model.Config(burst_len=8), clean=True, overload=False, idle=True),
