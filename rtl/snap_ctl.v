@@ -382,12 +382,14 @@ module snap_ctl (
 
     // The write is decided in the cycle of the sample, one cycle ahead of
     // the macro access, so the channel state is taken as it will be in the
-    // access cycle. Only a forced close, a take-up or the end of training
-    // can change whether a channel is blocked, and these are bypassed here.
+    // access cycle. A forced close and the end of training are bypassed
+    // here. A take-up in the same cycle is not, because the take comes back
+    // from lane_seq through the queue state and made the longest path of
+    // the chip. Such a sample belongs to instant E+33 or later, and its slot
+    // (E-95 modulo 128) lies outside the alignment window.
     wire        close_match    = scan_close && (scan_channel == smp_channel);
-    wire        take_match     = take && (job_channel == smp_channel);
     wire        done_match     = train_done && (train_channel == smp_channel) && training_bank[smp_channel];
-    wire        sample_blocked = (blocked_bank[smp_channel] && !done_match) || close_match || take_match;
+    wire        sample_blocked = (blocked_bank[smp_channel] && !done_match) || close_match;
     wire        sample_enable  = smp_valid && !sample_blocked;
 
     reg  [3:0]  write_here;
