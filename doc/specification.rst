@@ -63,30 +63,39 @@ full rate, so the chip never throttles the host.
 3. Units
 ========
 
-The core is built from the units below. Cell counts are the estimates of the
-plan with 8 lanes. The measured counts of each synthesis are kept with the run
-records.
+The core is built from the units below. The plan's cell counts were
+estimates with 8 lanes, and the last column gives the synthesized counts of
+run 04, without the synthesis buffers and before scan. ``lane_seq`` holds
+the lane array.
 
-==============  ==========  ================================================  =======
-Unit            Clock       Function                                          Cells
-==============  ==========  ================================================  =======
-``link_rx``     link, core  Pad registers, 32-word asynchronous FIFO, credit    1,400
-``link_tx``     core, link  32-word asynchronous FIFO, pad registers, credit    1,300
-``pkt_parse``   core        Sample and configuration packets, sample slots        800
-``cfg_regs``    core        Control, thresholds, step size, counters, ID        1,000
-``pkt_build``   core        Soft-bit packets, read responses and events           900
-``burst_det``   core        Phase, differential symbols, correlation, peak      2,600
-``snap_ctl``    core        Snapshot writes, channel windows, take-up queue     1,800
-``lane_array``  core        ``LANES`` complex multiply-accumulate lanes        13,600
-``lane_seq``    core        Power, alignment and NLMS schedule                  1,800
-``weight_bank`` core        Frozen weights, delays and anchors of 16 channels   2,400
-``delay_ctl``   core        Delay-line writes and aligned reads                 1,000
-``combiner``    core        Four-antenna combine of the live burst              1,300
-``d8psk_det``   core        Differential detection and three soft bits          1,000
-``mbist``       core        March C- controller and one collar per SRAM         1,700
-``jtag_tap``    test        IEEE 1149.1 TAP, instruction and data registers       500
-glue            all         Pads, clock muxes, reset synchronizers                300
-==============  ==========  ================================================  =======
+===============  ==========  =====================================================  ======  =============
+Unit             Clock       Function                                               Plan    Run 04
+===============  ==========  =====================================================  ======  =============
+``link_rx``      link, core  Pad registers, 32-word asynchronous FIFO, credit       1,400   1,827
+``link_tx``      core, link  32-word asynchronous FIFO, pad registers, credit       1,300   1,901
+``pkt_parse``    core        Sample and configuration packets, sample slots         800     351
+``cfg_regs``     core        Control, thresholds, step size, counters, ID           1,000   864
+``pkt_build``    core        Soft-bit packets, read responses and events            900     849
+``burst_det``    core        Phase, differential symbols, correlation, peak         2,600   3,074
+``snap_ctl``     core        Snapshot writes, channel windows, take-up queue        1,800   2,829
+``lane_array``   core        ``LANES`` complex multiply-accumulate lanes            13,600  with lane_seq
+``lane_seq``     core        Power, alignment and NLMS schedule                     1,800   38,292
+``weight_bank``  core        Frozen weights, delays and anchors of 16 channels      2,400   6,928
+``delay_ctl``    core        Delay-line writes and aligned reads                    1,000   481
+``combiner``     core        Four-antenna combine of the live burst                 1,300   3,100
+``d8psk_det``    core        Differential detection and three soft bits             1,000   2,430
+``mbist``        core        March C- controller and one collar per SRAM            1,700   1,236
+``jtag_tap``     test        IEEE 1149.1 TAP, instruction and data registers        500     287
+glue             all         Pads, clock muxes, reset synchronizers, SRAM wrappers  300     570
+Total                                                                               33,400  65,019
+===============  ==========  =====================================================  ======  =============
+
+The kit has no full-adder cell, and its signed 16x8 multiplier takes about
+590 cells and its 8x8 about 290. A training lane is therefore about 3,500
+cells and an alignment lane about 1,700, so the design is about 65,000
+cells rather than the 33,000 of the plan. That lies within the locked
+ceiling of 66,000. ``LANES`` stays at 8, the least that meets the burst
+latency (section 7).
 
 4. Memories
 ===========
@@ -423,6 +432,9 @@ Weights written to ``weight_bank``                         20
 Total                                                  1,376
 =====================================================  ======
 
+The measured time from take-up to frozen weights is 1,370 to 1,382 cycles at
+8 lanes and 3 passes, and 1,379 is the largest in the ``staggered`` run.
+
 The 99 antenna and lag pairs are dealt to the lanes in order of antenna and
 lag, 8 to a pass, with the reference sample broadcast and each antenna's
 samples shifted along the lanes. A pass can span two antennas. At 7 lanes
@@ -441,6 +453,17 @@ The core is sized at RTL freeze so that cells and macros fill 53% of it, and
 the outline is then fixed. Utilization counts standard cells (without fill,
 tap or decap) and macros over the core area, on the placed design with scan
 flops and before the clock tree.
+
+The outline is derived from synthesis as follows, with the figures of run
+04. The macros take 1,060,054 um2. The standard cells take 976,987 um2
+after synthesis, and scan flops, tie cells and the buffers that the kit's
+fanout limit of 8 needs bring them to about 1,218,000 um2 at placement. The
+floorplan stage adds 6% to the synthesized area with scan for these
+buffers. At 53% the core needs 4,334,000 um2, a square of 2,082 um. Each
+side of the die adds a core margin of 50 um, 180 um of pad, 70 um of bond
+pad and 70 um to the seal ring, so the die is 2,822 um square. The placed
+utilization is 52.6%. The outline is fixed at RTL freeze and has not been
+frozen yet.
 
 Data enters at the south-west and leaves at the north-east. The macros stand
 in four rows, and every macro faces its pins to the logic that uses them. The

@@ -1,0 +1,103 @@
+# Camden-MRC
+
+Camden-MRC is a four-antenna VDL Mode 2 diversity combiner for aeronautical
+VHF ground stations, on IHP SG13G2 at 120.96 MHz. It takes channelized
+baseband of 16 channels from four antenna receivers over one host link,
+detects each burst's synchronization sequence, aligns the antennas in delay,
+trains four combining weights by normalized LMS, combines the live burst and
+returns three soft bits per symbol per channel. The chip is one flat level,
+`camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
+JTAG TAP.
+
+![Placed layout, run 04](runs/04_placement.png)
+
+The layout above is the placed design of run 04 (commit e292dbb): pads in
+grey, SRAMs in yellow, cells in blue and flops in red, with the TopMetal
+grid over them.
+
+## Status
+
+The design is not signed off. The RTL, the reference model, the testbench,
+the constraints of four modes and the flow through placement are complete
+at full size. The clock trees, routing, GDS and the full sign-off run are
+still open, so no figure below comes from a routed or extracted layout.
+RTL freeze has not been declared, and the outline is not yet fixed.
+
+The table gives the specification's targets against the measured results.
+Every figure names the run that made it: `make test` is the bench run of
+commit 3a7eaa6 and later, and runs 01 to 04 are described in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | WNS -0.064 ns, 10 endpoints, placed and repaired, ideal clocks | run 04 |
+| Hold at fast corner | 0 ns or better | -0.208 ns at SRAM inputs, before the clock tree | run 04 |
+| Link clock | 40.32 MHz | WNS +1.168 ns, placed | run 04 |
+| Test clock | 20 MHz | WNS +3.147 ns, placed | run 04 |
+| Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
+| Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
+| Size | about 33,000 cells, ceiling 66,000 | 65,019 cells after synthesis | run 04 |
+| Core utilization | 53% | 52.6% | run 04 |
+| Die | square, 72 pads | 2,822 um square, 72 pads by side as planned | run 04 |
+| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops, 9,132 scan flops | run 04 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines | run 04 |
+| Modes | func, shift, mbist | SDCs for func, mbist, shift and capture; early sign-off passes | CI |
+| Static IR drop | 1.6% at the virus power | not run | none |
+| Layers | signals on Metal1 to Metal5 | not routed | none |
+| DRC and LVS | clean, no waiver | not run | none |
+| MBIST on the final netlist | pass on every SRAM | passes on the RTL (`mbist` run) | `make test` |
+
+## Tools
+
+The project needs the sign-off command `signoff` (version 1.6d), which is
+the project's sign-off, together with OpenROAD, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Use
+
+The test command is `make test`, which runs the lock, design and bench
+checks of `signoff` on the RTL. CI runs `.ci/run`: it checks that the
+committed cases are what the model writes, runs `make test`, builds the flow
+through placement, checks the constraints of every mode, holds the placed
+design to the floorplan and scan targets, shows that the floorplan check
+fails on a broken input, and runs the early sign-off on the placed database.
+
+| Target | Result |
+|---|---|
+| `make test` | Sign-off lock, design and bench |
+| `make cases` | Rewrites `tests/cases` from the reference model |
+| `make synth` .. `make place` | ORFS synthesis, then the project's stages to `build/flow/8_place.odb` |
+| `make repair` | Timing repair on the placed database |
+| `make check-floorplan`, `make check-constraints`, `make early` | Floorplan and scan targets, constraints by mode, early sign-off |
+
+`build/` may be a link to a cache folder, and every result rebuilds from
+the committed files.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | Specification, interface, integration notes and design review |
+| `rtl/` | Verilog, one module per file; `camden` is the top |
+| `model/` | Bit-exact reference model and the case generator |
+| `tb/` | Self-checking top-level testbench with eight runs |
+| `tests/cases/` | Generated stimulus and expectations, and the floorplan fault input |
+| `constraints/` | SDC for the func, mbist, shift and capture modes |
+| `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
+| `scripts/` | The project's own checks and reports |
+| `signoff/` | Sign-off configuration and the locked limits |
+| `runs/` | Run table and records |
+
+## Open items
+
+- Clock trees, routing, antenna repair, fill, GDS with seal ring and metal fill.
+- The full sign-off run in every mode and corner, IR drop on the virus run, DRC and LVS.
+- The mutants check stops before drawing mutants: the RTL as Yosys reads it
+  gives soft bits that differ by one or a few LSB from the Verilator reading
+  in the `workload` run. The cause is being traced.
+- Coverage, the four-state simulation, the scan shift simulation and the
+  gate-level MBIST run.
+- RTL freeze and the fixed outline.
+- The cell count is about twice the plan's estimate, because the kit's
+  multipliers are larger than planned. `LANES` stays at 8, the least that
+  meets the burst latency.
