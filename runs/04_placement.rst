@@ -77,11 +77,16 @@ the sum, rounding and saturation into the weight register, has 0.654 ns::
 Hold misses of up to 0.21 ns are all at SRAM input pins and are left to the
 clock-tree stage. The floorplan check passed every item: utilization 0.526,
 the macro rows, orientations, halos and blockages, the 72 pads by side, 16
-chains of 570 to 571 flops with 9,132 stitched scan flops, and no TopMetal2
-spacing fault among 149 lines.
+chains of 570 to 571 flops with 9,132 stitched scan flops, no TopMetal2
+spacing fault among 149 lines, and the placed density of each band between
+the macro rows below the bar of 0.80::
+
+    ok    south band 357 um high, placed density 0.34
+    ok    lane band 655 um high, placed density 0.47
+    ok    north band 300 um high, placed density 0.34
 
 4. Not checked
 ==============
 
 No clock tree, routing, parasitic extraction or sign-off timing was run on
-this database. Placed density by band was read from the picture only.
+this database.

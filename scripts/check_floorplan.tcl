@@ -173,6 +173,42 @@ foreach inst $cells {
 }
 result [expr {$intruders == 0}] "$intruders cells within $target_halo um of a macro"
 
+# ------------------------------------------------------------------------------
+# Bands
+# ------------------------------------------------------------------------------
+
+# Placed density of the bands between the macro rows, against a bar above
+# which the detailed router has been seen to struggle.
+set band_limit 0.80
+set row_spans {}
+foreach {row names orientation} $macro_rows {
+    set low {}
+    set high {}
+    foreach name $names {
+        set box [[[block] findInst $name] getBBox]
+        if {$low eq "" || [$box yMin] < $low} { set low [$box yMin] }
+        if {$high eq "" || [$box yMax] > $high} { set high [$box yMax] }
+    }
+    lappend row_spans [list $row $low $high]
+}
+set core_width [microns [$core dx]]
+foreach {band lower upper} {south hist lower lane lower upper north upper delay} {
+    set bottom [lindex [lsearch -inline -index 0 $row_spans $lower] 2]
+    set top    [lindex [lsearch -inline -index 0 $row_spans $upper] 1]
+    set band_cells 0.0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$middle < $bottom || $middle >= $top} continue
+        set master [$inst getMaster]
+        set band_cells [expr {$band_cells + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set band_area [expr {$core_width * ([microns $top] - [microns $bottom])}]
+    set density [expr {$band_area > 0 ? $band_cells / $band_area : 1.0}]
+    result [expr {$band_area > 0 && $density <= $band_limit}] \
+        [format "%s band %.0f um high, placed density %.2f" $band [expr {[microns $top] - [microns $bottom]}] $density]
+}
+
 set unplaced 0
 foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
