@@ -817,6 +817,7 @@ module lane_seq #(
     wire [22:0] flipped_im;
     wire        better;
     wire        take_peak;
+    integer     antenna;
 
     // |Re| + |Im| as one sum, the two negations become carry-ins
     assign flipped_re = read_re[22:0] ^ {23{read_re[23]}};
@@ -900,7 +901,13 @@ module lane_seq #(
             if (reference_ready) begin
                 delays <= 24'd0;
             end else if (tag_active & tag_valid & tag_last) begin
-                delays[6*tag_antenna +: 6] <= take_peak ? tag_lag : best_lag;
+                // Each field is written under its own compare. Yosys turns a write at
+                // 6*tag_antenna into a negative-offset select, which Verilator reads as 0.
+                for (antenna = 0; antenna < 4; antenna = antenna + 1) begin
+                    if (tag_antenna == antenna[1:0]) begin
+                        delays[6*antenna +: 6] <= take_peak ? tag_lag : best_lag;
+                    end
+                end
             end
 
             reference_ready <= tag_active & tag_end & tag_power;
