@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile    Camden-MRC build from synthesis to placement
+# Makefile    Camden-MRC build from synthesis to GDS
 # ==============================================================================
 
 SHELL    := /bin/bash
@@ -21,7 +21,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair units \
+.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair cts global_route route finish gds units \
         check-constraints check-floorplan check-floorplan-fault early images ci-flow clean-flow
 
 all: place
@@ -30,9 +30,10 @@ all: place
 # Tests
 # ------------------------------------------------------------------------------
 
-# The project's test command: lock, design and every bench run on the RTL.
+# The project's test command: lock, design, every bench run on the RTL and
+# the mutants.
 test:
-	signoff run signoff/camden.toml --only lock,design,bench
+	signoff run signoff/camden.toml --only lock,design,bench,mutants
 
 cases:
 	python3 model/gen_cases.py
@@ -68,8 +69,14 @@ $(eval $(call stage,6_global_place,$(FLOW_DIR)/5_pdn.odb))
 $(eval $(call stage,7_scan_chains,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call stage,8_place,$(FLOW_DIR)/7_scan_chains.odb))
 $(eval $(call stage,9_repair_timing,$(FLOW_DIR)/8_place.odb))
+$(eval $(call stage,10_cts,$(FLOW_DIR)/9_repair_timing.odb))
+$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.odb))
+$(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.odb))
+$(eval $(call stage,13_finish,$(FLOW_DIR)/12_detail_route.odb))
 
 $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/8_place.odb $(FLOW_DIR)/9_repair_timing.odb: $(SDC) flow/report_timing.tcl
+$(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/11_global_route.odb $(FLOW_DIR)/13_finish.odb: $(SDC) flow/report_timing.tcl
+$(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/13_finish.odb: flow/clock_report.tcl
 
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
 macros:       $(FLOW_DIR)/3_macros.odb
@@ -79,6 +86,18 @@ global_place: $(FLOW_DIR)/6_global_place.odb
 scan_chains:  $(FLOW_DIR)/7_scan_chains.odb
 place:        $(FLOW_DIR)/8_place.odb
 repair:       $(FLOW_DIR)/9_repair_timing.odb
+cts:          $(FLOW_DIR)/10_cts.odb
+route:        $(FLOW_DIR)/12_detail_route.odb
+finish:       $(FLOW_DIR)/13_finish.odb
+gds:          $(FLOW_DIR)/final.gds
+
+global_route: $(FLOW_DIR)/11_global_route.odb
+
+# The stream step writes final.gds beside final.def, whose folder the
+# technology file's LEF paths count from.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_finish.odb flow/14_gds.py
+	klayout -n sg13g2 -zz -rd flow_dir=$(FLOW_DIR) -r flow/14_gds.py 2>&1 | tee $(FLOW_DIR)/14_gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -122,3 +141,39 @@ units: $(FLOW_DIR)/2_floorplan.odb
 	    sed -n '/^unit /,$$p' | tee $(FLOW_DIR)/units.txt
 
 ci-flow: place check-constraints check-floorplan check-floorplan-fault early
+
+# ------------------------------------------------------------------------------
+# Own simulation checks
+# ------------------------------------------------------------------------------
+
+OWN_DIR := build/owncheck
+
+.PHONY: four-state four-state-fault scan-shift scan-shift-fault
+
+four-state:
+	scripts/four_state.sh
+
+# Without its reset, tx_valid is unknown while the resets are held, and
+# tx_data stays unknown after release because it loads only on a send.
+four-state-fault:
+	@mkdir -p $(OWN_DIR)
+	! scripts/four_state.sh --fault rtl/link_tx.v tests/cases/four_state_tx_valid.sed \
+	    > $(OWN_DIR)/four_state_tx_valid.log 2>&1
+	grep "^FAIL  tx_valid X or Z during reset" $(OWN_DIR)/four_state_tx_valid.log
+	! scripts/four_state.sh --fault rtl/link_tx.v tests/cases/four_state_tx_data.sed \
+	    > $(OWN_DIR)/four_state_tx_data.log 2>&1
+	grep "^FAIL  tx_data X or Z after release" $(OWN_DIR)/four_state_tx_data.log
+
+# The database is a file, not a prerequisite, so a missing one fails the check
+# and never starts the flow.
+scan-shift:
+	python3 scripts/scan_shift.py $(FLOW_DIR)/8_place.odb
+
+# Chain 5 cut at its 200th flop must fail on chain 5 alone.
+scan-shift-fault:
+	@mkdir -p $(OWN_DIR)
+	! python3 scripts/scan_shift.py $(FLOW_DIR)/8_place.odb --fault tests/cases/scan_shift_fault.tcl \
+	    --work $(OWN_DIR)/scan_shift_fault > $(OWN_DIR)/scan_shift_fault.log 2>&1
+	grep "^FAIL  chain 5 trace" $(OWN_DIR)/scan_shift_fault.log
+	grep "^FAIL  chain 5 pattern never reaches tx_data" $(OWN_DIR)/scan_shift_fault.log
+	! grep -E "^FAIL  chain ([0-46-9]|1[0-5]) " $(OWN_DIR)/scan_shift_fault.log

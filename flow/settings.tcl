@@ -92,6 +92,51 @@ set signal_layers  {Metal2 Metal5}
 set macro_blocked  {Metal1 Metal2 Metal3 Metal4}
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets, so leaf clusters stop at 8.
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# SRAM clock pins hang on the register tree this far ahead of the register
+# mean, to give the read path time. Write paths have several ns to spare.
+set sram_clock_early     0.2
+set sram_clock_early_max 0.3
+set sram_clock_reach     300.0
+
+set pad_buffer           sg13g2_buf_8
+set hold_margin          0.05
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+set clock_layers  {Metal2 Metal5}
+set antenna_diode sg13g2_antennanp
+
+# Metal2 is held back hardest because crowding it slows detailed routing most.
+# At 0.65 and 0.5 on Metal2 and Metal3 the router had not cleared overflow
+# after 36 extra iterations.
+set route_adjustments {
+    Metal2 0.45
+    Metal3 0.35
+    Metal4 0.15
+    Metal5 0.15
+}
+set route_congestion_iterations 30
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# Decap cells break M1.b in the kit's deck, so rows are filled with fill alone.
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+
+# ------------------------------------------------------------------------------
 # Shared procedures
 # ------------------------------------------------------------------------------
 

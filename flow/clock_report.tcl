@@ -1,0 +1,125 @@
+# ==============================================================================
+# clock_report.tcl    Clock insertion, spread and SRAM offset figures
+# ==============================================================================
+
+proc clock_sink_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc pin_arrivals {pins side} {
+    set values {}
+    foreach pin $pins {
+        lappend values [get_property $pin arrival_${side}_rise]
+    }
+    return $values
+}
+
+proc spread {values} {
+    set total 0.0
+    foreach value $values { set total [expr {$total + $value}] }
+    set mean [expr {$total / max(1, [llength $values])}]
+    set sorted [lsort -real $values]
+    return [list $mean [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# Link port registers are the first or last registers behind each link pad,
+# found through at most three gates or buffers.
+proc pad_registers {net upstream} {
+    set found {}
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net depth]
+        if {$upstream} {
+            set iterms [list [$net getFirstOutput]]
+        } else {
+            set iterms [lmap item [$net getITerms] {
+                expr {[$item isInputSignal] ? $item : [continue]}
+            }]
+        }
+        foreach iterm $iterms {
+            if {$iterm eq "NULL"} continue
+            set inst [$iterm getInst]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found [$inst getName]/CLK
+                continue
+            }
+            if {$depth >= 3 || ![string match sg13g2_* [[$inst getMaster] getName]]} continue
+            if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+            foreach pin [$inst getITerms] {
+                set next [$pin getNet]
+                if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+                if {($upstream && [$pin isInputSignal]) || (!$upstream && [$pin isOutputSignal])} {
+                    lappend pending $next [expr {$depth + 1}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc link_port_registers {} {
+    set names {}
+    foreach {pattern upstream} {rx_data_* 0 rx_valid 0 rx_last 0 tx_credit 0
+                                tx_data_* 1 tx_valid 1 tx_last 1 rx_credit 1} {
+        foreach inst [[block] getInsts] {
+            if {![string match u_pad_$pattern [$inst getName]]} continue
+            set pin [$inst findITerm [expr {$upstream ? "c2p" : "p2c"}]]
+            if {[$pin getNet] eq "NULL"} continue
+            lappend names {*}[pad_registers [$pin getNet] $upstream]
+        }
+    }
+    set link [lmap pin [clock_sink_pins clk_link] {get_full_name $pin}]
+    set pins {}
+    foreach name [lsort -unique $names] {
+        if {$name in $link} { lappend pins [get_pins $name] }
+    }
+    return $pins
+}
+
+proc report_clock_tree {file_name} {
+    set lines {}
+    lappend lines [format "%-10s %-6s %7s %9s %9s %9s %9s" \
+        clock corner sinks mean_ns min_ns max_ns spread_ns]
+    foreach clock {clk_core clk_link tck} {
+        set pins [clock_sink_pins $clock]
+        foreach {corner side} {slow max fast min} {
+            lassign [spread [pin_arrivals $pins $side]] mean low high
+            lappend lines [format "%-10s %-6s %7d %9.3f %9.3f %9.3f %9.3f" \
+                $clock $corner [llength $pins] $mean $low $high [expr {$high - $low}]]
+        }
+    }
+
+    lappend lines "" [format "%-10s %-6s %7s %9s %9s %9s %9s" \
+        ports corner sinks mean_ns min_ns max_ns worst_ns]
+    set ports [link_port_registers]
+    foreach {corner side} {slow max fast min} {
+        lassign [spread [pin_arrivals $ports $side]] mean low high
+        set worst [expr {max($high - $mean, $mean - $low)}]
+        lappend lines [format "%-10s %-6s %7d %9.3f %9.3f %9.3f %9.3f" \
+            clk_link $corner [llength $ports] $mean $low $high $worst]
+    }
+
+    lappend lines "" [format "%-28s %-6s %9s %9s" sram corner clock_ns early_ns]
+    set registers [clock_sink_pins clk_core]
+    foreach {corner side} {slow max fast min} {
+        set mean [lindex [spread [pin_arrivals $registers $side]] 0]
+        foreach inst [lsort [lmap item [[block] getInsts] {
+            expr {[[$item getMaster] isBlock] ? [$item getName] : [continue]}
+        }]] {
+            set arrival [get_property [get_pins $inst/A_CLK] arrival_${side}_rise]
+            lappend lines [format "%-28s %-6s %9.3f %9.3f" $inst $corner $arrival \
+                [expr {$mean - $arrival}]]
+        }
+    }
+
+    set channel [open $file_name w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}

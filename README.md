@@ -41,6 +41,8 @@ commit 3a7eaa6 and later, and runs 01 to 04 are described in `runs/`.
 | Scan | full scan, 16 chains | 16 chains of 570 to 571 flops, 9,132 scan flops | run 04 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines | run 04 |
 | Modes | func, shift, mbist | SDCs for func, mbist, shift and capture; early sign-off passes | CI |
+| Four-state start | no control output unknown after reset | all known | `make four-state` |
+| Scan shift | every chain | 16 chains flushed, 570 to 571 flops | `make scan-shift` on run 04 |
 | Static IR drop | 1.6% at the virus power | not run | none |
 | Layers | signals on Metal1 to Metal5 | not routed | none |
 | DRC and LVS | clean, no waiver | not run | none |
@@ -55,16 +57,17 @@ Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
-The test command is `make test`, which runs the lock, design and bench
-checks of `signoff` on the RTL. CI runs `.ci/run`: it checks that the
+The test command is `make test`, which runs the lock, design, bench and
+mutants checks of `signoff` on the RTL. CI runs `.ci/run`: it checks that the
 committed cases are what the model writes, runs `make test`, builds the flow
 through placement, checks the constraints of every mode, holds the placed
 design to the floorplan and scan targets, shows that the floorplan check
-fails on a broken input, and runs the early sign-off on the placed database.
+fails on a broken input, runs the early sign-off on the placed database, and
+runs the four-state and scan shift simulations with their fault inputs.
 
 | Target | Result |
 |---|---|
-| `make test` | Sign-off lock, design and bench |
+| `make test` | Sign-off lock, design, bench and mutants |
 | `make cases` | Rewrites `tests/cases` from the reference model |
 | `make synth` .. `make place` | ORFS synthesis, then the project's stages to `build/flow/8_place.odb` |
 | `make repair` | Timing repair on the placed database |
@@ -90,14 +93,29 @@ the committed files.
 
 ## Open items
 
-- Clock trees, routing, antenna repair, fill, GDS with seal ring and metal fill.
-- The full sign-off run in every mode and corner, IR drop on the virus run, DRC and LVS.
-- The mutants check stops before drawing mutants: the RTL as Yosys reads it
-  gives soft bits that differ by one or a few LSB from the Verilator reading
-  in the `workload` run. The cause is being traced.
-- Coverage, the four-state simulation, the scan shift simulation and the
-  gate-level MBIST run.
+- Clock trees, routing, antenna repair, fill, GDS with seal ring and metal
+  fill. The stage scripts exist up to global routing, which has not yet
+  reached zero overflow.
+- The full sign-off run in every mode and corner, including the timing of
+  the `capture` mode, IR drop on the virus run, DRC and LVS.
+- Mutants: 23 of 30 caught in the draw over all modules, against a bar of
+  26; the control draw passes with 17 of 20. The survivors need test-mode
+  and protocol-violation runs (`runs/05_mutants.rst`), and the item stands
+  in `tb/pending`.
+- Coverage and the gate-level MBIST run.
 - RTL freeze and the fixed outline.
 - The cell count is about twice the plan's estimate, because the kit's
   multipliers are larger than planned. `LANES` stays at 8, the least that
   meets the burst latency.
+
+## Own checks
+
+Beyond `signoff`, the project runs its own checks of what the
+specification lists. `make check-floorplan` holds the placed design to the
+utilization, macro rows, halos, blockages, pad sides, supply pads, band
+density, scan chains and TopMetal2 spacing. `make four-state` runs the RTL
+in Icarus from an all-X start and requires every control output and
+`tx_data` to be known during and after the power-up reset. `make
+scan-shift` flushes a pattern through all 16 chains of the placed netlist
+in test mode. Each has a `-fault` target that must see it fail on a broken
+input, and CI runs all of them.
