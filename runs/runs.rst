@@ -9,21 +9,26 @@ Camden-MRC runs
 
 Every run below is at the full design size with ``LANES`` = 8, in mode
 ``func``, at the slow corner for setup and the fast corner for hold, with
-ideal clocks. Runs that decided something have a record of their own. No
-run has reached global routing yet, so overflow and DRC counts do not exist.
+ideal clocks up to the ``repair`` stage. Runs that decided something have a
+record of their own, and run 05, the first mutant run, is recorded in
+``05_mutants.rst``. No
+run has reached detailed routing yet, so no DRC count exists.
 
-===  =======  =============  ========  ========  =========  ========  =======  ======  ================
+===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cells   Record
-===  =======  =============  ========  ========  =========  ========  =======  ======  ================
+===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 01   b2b3f91  8_place        -5.730    -3,770.6  -0.201     not run   not run  63,027  01_placement.rst
 02   9421938  8_place        -3.891    -1,119.1  -0.203     not run   not run  64,552  none
 03   7dc493d  9_repair       -0.174    -0.590    -0.202     not run   not run  65,040  none
 04   e292dbb  9_repair       -0.064    -0.340    -0.208     not run   not run  65,019  04_placement.rst
-===  =======  =============  ========  ========  =========  ========  =======  ======  ================
+06   e292dbb  11_groute      -2.499    -66.1     -0.127     0         not run  65,019  06_cts_global_route.rst
+===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
 the detector and snapshot fixes as well. Run 03's worst path ran from the
 snapshot queue count through the take-up in ``lane_seq`` back into the
 snapshot write decision (-3.45 ns before repair), which run 04 removed.
-Runs 01 and 02 stopped before the ``repair`` stage. Cell area with scan at
+Run 06 built the clock trees and routed globally on run 04's database, and
+its timing is with propagated clocks and global-route parasitics. Runs 01
+and 02 stopped before the ``repair`` stage. Cell area with scan at
 run 04 is 1,218,344 um2 in a core of 4,327,979 um2.

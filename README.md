@@ -19,8 +19,10 @@ grid over them.
 
 The design is not signed off. The RTL, the reference model, the testbench,
 the constraints of four modes and the flow through placement are complete
-at full size. The clock trees, routing, GDS and the full sign-off run are
-still open, so no figure below comes from a routed or extracted layout.
+at full size. The clock trees and global routing have run once (run 06,
+no overflow, clk_core -2.50 ns), while detailed routing, GDS and the full
+sign-off run are still open, so no figure below comes from a routed or
+extracted layout.
 RTL freeze has not been declared, and the outline is not yet fixed.
 
 The table gives the specification's targets against the measured results.
@@ -30,7 +32,7 @@ commit 3a7eaa6 and later, and runs 01 to 04 are described in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | WNS -0.064 ns, 10 endpoints, placed and repaired, ideal clocks | run 04 |
-| Hold at fast corner | 0 ns or better | -0.208 ns at SRAM inputs, before the clock tree | run 04 |
+| Hold at fast corner | 0 ns or better | -0.208 ns at SRAM inputs before the tree; -0.127 ns after tree and global route | runs 04, 06 |
 | Link clock | 40.32 MHz | WNS +1.168 ns, placed | run 04 |
 | Test clock | 20 MHz | WNS +3.147 ns, placed | run 04 |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
@@ -93,9 +95,10 @@ the committed files.
 
 ## Open items
 
-- Clock trees, routing, antenna repair, fill, GDS with seal ring and metal
-  fill. The stage scripts exist up to global routing, which has not yet
-  reached zero overflow.
+- Timing after the clock tree and global route (run 06: clk_core -2.50 ns,
+  clk_link -0.71 ns on the transmit outputs, link tree 0.15 ns over its
+  insertion budget), then detailed routing, fill and GDS with seal ring and
+  metal fill, whose scripts are written but not yet run.
 - The full sign-off run in every mode and corner, including the timing of
   the `capture` mode, IR drop on the virus run, DRC and LVS.
 - Mutants: 23 of 30 caught in the draw over all modules, against a bar of
