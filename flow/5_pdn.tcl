@@ -28,10 +28,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Ring lines are 10 um wide, so the two TopMetal2 rings keep 6 um apart to
-# stay clear of the 5 um rule for wide parallel TopMetal2 lines.
+# stay clear of the 5 um rule for wide parallel TopMetal2 lines. The rings
+# sit 12 um off the core, because a strap that ends on the core edge came
+# within 4.8 um of the inner ring for a core of 2,084 um.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-    -widths 10.0 -spacings 6.0 -core_offsets 6.0 -connect_to_pads
+    -widths 10.0 -spacings 6.0 -core_offsets 12.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 8.0 -pitch 100.0 -offset 30.0 \

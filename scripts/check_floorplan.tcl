@@ -414,6 +414,11 @@ foreach a $lines {
         set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
         set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
         if {($overlap_x > $run && $gap_y > 0 && $gap_y < $wide) || ($overlap_y > $run && $gap_x > 0 && $gap_x < $wide)} {
+            if {$close < 10} {
+                puts [format "      TopMetal2 (%.2f %.2f %.2f %.2f) near (%.2f %.2f %.2f %.2f)" \
+                    [microns $ax0] [microns $ay0] [microns $ax1] [microns $ay1] \
+                    [microns $bx0] [microns $by0] [microns $bx1] [microns $by1]]
+            }
             incr close
         }
     }
