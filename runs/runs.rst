@@ -36,5 +36,5 @@ run 04 is 1,218,344 um2 in a core of 4,327,979 um2.
 A clean CI run at commit 2b6db30 derived a core of 2,084 um from the latest
 synthesis, and one TopMetal2 strap that ended on the core edge came 4.78 um
 from the inner ring, so the floorplan check failed. The rings have since sat
-12 um off the core (commit after 2b6db30), and the check then finds no fault
+12 um off the core (commit 5955db9), and the check then finds no fault
 for either outline.
