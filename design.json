@@ -55,7 +55,9 @@
       "+test=config",
       "+test=resets",
       "+test=mbist",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=corners",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

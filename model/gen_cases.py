@@ -61,6 +61,7 @@ class Plan:
     payload: int = 0
     interferer: tuple = None
     gap: int = None
+    craft: str = None
 
 
 def synthesize(rng, plans, config, instants, noise):
@@ -69,6 +70,8 @@ def synthesize(rng, plans, config, instants, noise):
     burst_len = config.burst_len_value
 
     for plan in plans:
+        if plan.craft is not None:
+            continue
         data = rng.integers(0, 8, max(plan.payload, burst_len))
         changes = np.concatenate([rng.integers(0, 8, PREAMBLE), model.SYNC, data])
         symbols = d8psk(rng, changes)
@@ -94,7 +97,166 @@ def synthesize(rng, plans, config, instants, noise):
     q = np.clip(np.rint(field.imag), -128, 127).astype(int)
     samples = [[[(int(i[t, a, c]), int(q[t, a, c])) for c in range(model.CHANNELS)]
                 for a in range(model.ANTENNAS)] for t in range(instants)]
+    for plan in plans:
+        if plan.craft is not None:
+            truth[plan.channel] = CRAFTS[plan.craft](rng, plan, samples, config)
     return samples, truth
+
+
+# ==============================================================================
+# Crafted bursts
+# ==============================================================================
+
+# Both crafted bursts hold each symbol for all four samples and carry no
+# noise, so every timing phase of a stream sees the same values.
+EDGE_SYNC = (2, 6, 10, 14)
+EDGE_STEP = 3
+EDGE_ERROR = 4
+TIE_LAGS = (2, 6)
+TIE_LIMIT = 4000
+
+
+def cordic(i, q, error=0):
+    # The model's CORDIC, with an optional error added to the angle of every
+    # clockwise rotation at EDGE_STEP.
+    if i < 0:
+        x, y, z = -16 * i, -16 * q, 2048
+    else:
+        x, y, z = 16 * i, 16 * q, 0
+    turn = False
+    for k, angle in enumerate(model.ATAN):
+        if k == EDGE_STEP:
+            turn = y < 0
+        if y >= 0:
+            x, y, z = x + (y >> k), y - (x >> k), z + angle
+        elif k == EDGE_STEP:
+            x, y, z = x - (y >> k), y + (x >> k), z - angle - error
+        else:
+            x, y, z = x - (y >> k), y + (x >> k), z - angle
+    return ((z + 8) % 4096) >> 4, (z + 8) % 16, turn
+
+
+def point_tables():
+    # Points of magnitude 80 to 100 by phase: edge points lie within 2 units
+    # of a rounding step of the phase and turn clockwise at EDGE_STEP, middle
+    # points lie well clear of one.
+    edge = [[] for _ in range(256)]
+    middle = [[] for _ in range(256)]
+    for i in range(-128, 128):
+        for q in range(-128, 128):
+            if not 80 <= abs(complex(i, q)) <= 100:
+                continue
+            theta, residue, turn = cordic(i, q)
+            assert theta == model.phase(i, q)
+            if residue < 2 and turn:
+                edge[theta].append((i, q))
+            elif 6 <= residue <= 10:
+                middle[theta].append((i, q))
+    return edge, middle
+
+
+def rect_channel(samples, plan, antenna, points, delay=0):
+    first = plan.anchor - SPS * (PREAMBLE + 15) + delay
+    for t in range(len(samples)):
+        n = (t - first) // SPS
+        samples[t][antenna][plan.channel] = points[n] if 0 <= n < len(points) else (0, 0)
+
+
+def phase_edge_burst(rng, plan, samples, config):
+    # Four sync changes sit on the lower edge of their bin, each into an edge
+    # point from a middle one, so a phase one unit low gives the wrong symbol.
+    burst_len = config.burst_len_value
+    data = [int(d) for d in rng.integers(0, 8, burst_len)]
+    changes = [int(d) for d in rng.integers(0, 8, PREAMBLE)] + list(model.SYNC) + data
+    edges = {PREAMBLE + e for e in EDGE_SYNC}
+    edge, middle = point_tables()
+    for start in range(256):
+        thetas = []
+        theta = start
+        for n, change in enumerate(changes):
+            theta = (theta + 32 * change - (16 if n in edges else 0)) % 256
+            thetas.append(theta)
+        if all(edge[thetas[n]] for n in edges):
+            break
+    else:
+        raise SystemExit("no phase start puts every edge on an edge point")
+    points = []
+    for n, theta in enumerate(thetas):
+        table = edge[theta] if n in edges else middle[theta]
+        points.append(table[int(rng.integers(0, len(table)))])
+    for a in range(model.ANTENNAS):
+        rect_channel(samples, plan, a, points)
+    return [model.GRAY[k] for k in data]
+
+
+def lag_metrics(samples, channel, reference, antenna, m, fault=False):
+    # |Re C| + |Im C| over the alignment lags. With fault set, bit 7 of every
+    # Im C reads as one.
+    row = []
+    for lag in model.LAGS:
+        re = im = 0
+        for n in range(m - 63, m + 1):
+            pr, pi = model.cmul_conj(samples[n + lag][antenna][channel], samples[n][reference][channel])
+            re, im = model.wrap(re + pr, 24), model.wrap(im + pi, 24)
+        if fault:
+            im = model.wrap(im | 0x80, 24)
+        row.append(abs(re) + abs(im))
+    return row
+
+
+def best_lag(row):
+    return model.LAGS[row.index(max(row))]
+
+
+def lag_tie_burst(rng, plan, samples, config):
+    # Antenna 1 hears the burst over two equal paths, TIE_LAGS apart, and its
+    # samples are nudged until the two best lags lie so close that bit 7 of
+    # Im C decides between them. The other antennas are plain copies.
+    burst_len = config.burst_len_value
+    data = [int(d) for d in rng.integers(0, 8, burst_len)]
+    changes = [int(d) for d in rng.integers(0, 8, PREAMBLE)] + list(model.SYNC) + data
+    _, middle = point_tables()
+    theta = int(rng.integers(0, 256))
+    points = []
+    for change in changes:
+        theta = (theta + 32 * change) % 256
+        table = middle[theta]
+        points.append(table[int(rng.integers(0, len(table)))])
+    for a in range(model.ANTENNAS):
+        if a != 1:
+            scale = plan.gains[a] / 100.0
+            rect_channel(samples, plan, a, [(round(scale * i), round(scale * q)) for i, q in points],
+                         plan.delays[a])
+    reference = 0
+    for t in range(len(samples)):
+        pair = [samples[t - lag][reference][plan.channel] if t >= lag else (0, 0) for lag in TIE_LAGS]
+        samples[t][1][plan.channel] = ((pair[0][0] + pair[1][0]) // 2, (pair[0][1] + pair[1][1]) // 2)
+
+    bursts, _ = model.run(samples, config)
+    burst = next(burst for burst in bursts if burst.channel == plan.channel)
+    m = burst.m
+    for _ in range(TIE_LIMIT):
+        row = lag_metrics(samples, plan.channel, reference, 1, m)
+        if best_lag(row) != best_lag(lag_metrics(samples, plan.channel, reference, 1, m, True)):
+            break
+        ranked = sorted(range(len(row)), key=lambda index: -row[index])
+        gap = row[ranked[0]] - row[ranked[1]]
+        n = m - 63 + model.LAGS[ranked[0]] + int(rng.integers(0, 64))
+        i, q = samples[n][1][plan.channel]
+        part = int(rng.integers(0, 2))
+        step = int(rng.choice((-1, 1)))
+        trial = (model.clamp(i + step * (1 - part), -128, 127), model.clamp(q + step * part, -128, 127))
+        samples[n][1][plan.channel] = trial
+        row = lag_metrics(samples, plan.channel, reference, 1, m)
+        ranked = sorted(range(len(row)), key=lambda index: -row[index])
+        if row[ranked[0]] - row[ranked[1]] > gap:
+            samples[n][1][plan.channel] = (i, q)
+    else:
+        raise SystemExit("antenna 1 lags never came close enough")
+    return [model.GRAY[k] for k in data]
+
+
+CRAFTS = {"phase_edges": phase_edge_burst, "lag_tie": lag_tie_burst}
 
 
 # ==============================================================================
@@ -179,6 +341,61 @@ def case_problems(case, plans, bursts, config, instants, errors):
     return found
 
 
+def soft_with_delays(samples, burst, config, delays):
+    # The model's NLMS and combining, rerun with the delays given.
+    def x(antenna, t):
+        return samples[t][antenna][burst.channel]
+
+    shift = config.step_value + burst.pshift
+    w = [(0, 0)] * model.ANTENNAS
+    for _ in range(config.passes_value):
+        for k in range(16):
+            t_k = burst.m - 60 + 4 * k
+            xs = [x(a, t_k + delays[a]) for a in range(model.ANTENNAS)]
+            s = model.CONST[sum(model.SYNC[:k + 1]) % 8]
+            yr = yi = 0
+            for a in range(model.ANTENNAS):
+                pr, pi = model.cmul(w[a], xs[a])
+                yr, yi = yr + pr, yi + pi
+            y = (model.sat((yr + 2048) >> 12, 16), model.sat((yi + 2048) >> 12, 16))
+            e = (model.sat(s[0] - y[0], 16), model.sat(s[1] - y[1], 16))
+            es = (model.sat((e[0] << 16) >> shift, 16), model.sat((e[1] << 16) >> shift, 16))
+            w = [(model.sat(w[a][0] + ((model.cmul_conj(es, xs[a])[0] + 8) >> 4), 16),
+                  model.sat(w[a][1] + ((model.cmul_conj(es, xs[a])[1] + 8) >> 4), 16))
+                 for a in range(model.ANTENNAS)]
+    twin = dataclasses.replace(burst, delays=list(delays))
+    twin.frozen = [(model.sat((wr + 8) >> 4, 12), model.sat((wi + 8) >> 4, 12)) for wr, wi in w]
+    return model.combine(samples, twin, config).soft
+
+
+def craft_problems(plans, samples, bursts, config):
+    found = []
+    burst_of = {burst.channel: burst for burst in bursts}
+    for plan in plans:
+        burst = burst_of.get(plan.channel)
+        if plan.craft is None:
+            continue
+        if burst is None:
+            found.append(f"channel {plan.channel} crafted burst not detected")
+            continue
+        if plan.craft == "phase_edges":
+            if burst.mask != 15 or any(score != 16 for score in burst.scores.values()):
+                found.append(f"channel {plan.channel} mask {burst.mask:04b} scores {burst.scores}")
+            model.phase, exact = (lambda i, q: cordic(i, q, EDGE_ERROR)[0]), model.phase
+            missed = [det for det in model.detect(samples, config) if det.channel == plan.channel]
+            model.phase = exact
+            if missed:
+                found.append(f"channel {plan.channel} still detected with a phase error")
+        elif plan.craft == "lag_tie":
+            delays = list(burst.delays)
+            delays[1] = best_lag(lag_metrics(samples, plan.channel, burst.reference, 1, burst.m, True))
+            if burst.reference != 0 or delays == burst.delays:
+                found.append(f"channel {plan.channel} delays {burst.delays} stand with Im bit 7 set")
+            elif soft_with_delays(samples, burst, config, delays) == burst.soft:
+                found.append(f"channel {plan.channel} soft bits do not depend on antenna 1's delay")
+    return found
+
+
 # ==============================================================================
 # Case files
 # ==============================================================================
@@ -249,6 +466,11 @@ def edges_plans(rng):
     return plans
 
 
+def corners_plans(rng):
+    return [Plan(4, 112, (100.0, 100.0, 100.0, 100.0), (0, 0, 0, 0), craft="phase_edges"),
+            Plan(9, 124, (100.0, 100.0, 70.0, 60.0), (0, 0, 1, -2), craft="lag_tie")]
+
+
 def cochannel_plans(rng):
     return [Plan(5, 101, (85.0, 25.0, 75.0, 70.0), (0, 1, 0, 2),
                  interferer=(15.0, 100.0, 15.0, 14.0)),
@@ -267,6 +489,8 @@ CASES = {
                   config=model.Config(burst_len=8), clean=True, overload=False, idle=False),
     "cochannel": dict(seed=1404, plans=cochannel_plans, noise=3.0, instants=None,
                       config=model.Config(burst_len=24), clean=False, overload=False, idle=False),
+    "corners": dict(seed=1505, plans=corners_plans, noise=3.0, instants=None,
+                    config=model.Config(burst_len=8), clean=False, overload=False, idle=False),
 }
 
 
@@ -379,6 +603,7 @@ def main():
 
         streams = sum(bin(burst.mask).count("1") for burst in bursts)
         found = case_problems(case, plans, bursts, config, len(samples), errors)
+        found += craft_problems(plans, samples, bursts, config)
         worst = max(errors.values())
         allowed = worst + ERROR_MARGIN
         write_case(name, words, config, bursts, truth, allowed)

@@ -177,6 +177,7 @@ module camden_tb;
     logic [17:0] force_queue [$];
 
     bit     monitors_on        = 1'b0;
+    bit     tck_host           = 1'b0;
     bit     link_down          = 1'b0;
     int     down_edges         = 0;
     longint link_cycle         = 0;
@@ -494,7 +495,9 @@ module camden_tb;
             down_edges++;
         if (link_cycle > watchdog_cycles)
             fail($sformatf("watchdog after %0d link cycles", link_cycle));
-        if (monitors_on) begin
+        if (tck_host) begin
+            // pins belong to the test-mode host
+        end else if (monitors_on) begin
             host_credit_in();
             host_receive();
             host_grant();
@@ -848,6 +851,95 @@ module camden_tb;
         logic [63:0] shifted;
         tap_shift_dr(9, 64'h0, shifted);
         status = shifted[8:0];
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test-mode host
+    // ------------------------------------------------------------------------
+
+    // Test mode runs the link pads on tck, so this host takes over the pins
+    // from the link-clock host and moves one word per tck cycle.
+    logic [17:0] tck_queue [$];
+    bit          credit_ignored = 1'b0;
+
+    always @(negedge tck) begin : test_mode_host
+        logic [17:0] entry;
+        if (tck_host) begin
+            host_credit_in();
+            if (tx_valid !== 1'b0)
+                fail("chip transmitted in test mode with nothing to send or no credit");
+
+            rx_valid  = 1'b0;
+            rx_last   = 1'b0;
+            rx_data   = 16'h0000;
+            tx_credit = 1'b0;
+            if (!link_down && tck_queue.size() > 0) begin
+                entry = tck_queue[0];
+                if (!entry[17]) begin
+                    void'(tck_queue.pop_front());
+                end else if (credit_ignored || rx_credit_count > 0) begin
+                    void'(tck_queue.pop_front());
+                    rx_valid = 1'b1;
+                    rx_last  = entry[16];
+                    rx_data  = entry[15:0];
+                    rx_credit_count--;
+                    words_sent++;
+                end
+            end
+        end
+    end
+
+    task automatic tck_wait(input int cycles);
+        repeat (cycles) @(negedge tck);
+    endtask
+
+    task automatic wait_tck_queue(input string where);
+        int waited;
+        waited = 0;
+        while (tck_queue.size() > 0) begin
+            @(negedge tck);
+            waited++;
+            if (waited > 4000)
+                fail($sformatf("%s: test-mode words never left the host", where));
+        end
+    endtask
+
+    task automatic wait_tck_credit(input string where);
+        int waited;
+        waited = 0;
+        while (rx_credit_count < RX_CREDITS) begin
+            @(negedge tck);
+            waited++;
+            if (waited > 400)
+                fail($sformatf("%s: only %0d receive credits in test mode", where, rx_credit_count));
+        end
+        tck_wait(40);
+        check_equal({where, ": receive credits in test mode"}, rx_credit_count, RX_CREDITS);
+    endtask
+
+    // The link-clock host stops with its credit home and its grants made,
+    // so no word or credit pulse straddles the clock switch.
+    task automatic enter_test_mode(input string where);
+        int waited;
+        traffic_on = 1'b0;
+        wait_send_empty();
+        wait_transmit_quiet(30, 3000);
+        waited = 0;
+        while (rx_credit_count < RX_CREDITS || tx_to_grant > 0) begin
+            @(posedge clk_link);
+            waited++;
+            if (waited > 400)
+                fail($sformatf("%s: link host never settled", where));
+        end
+        link_wait(4);
+        tck_host = 1'b1;
+        check_scan_mode(1'b0, 1'b1, where);
+    endtask
+
+    task automatic leave_test_mode(input string where);
+        check_scan_mode(1'b1, 1'b0, where);
+        link_wait(4);
+        tck_host = 1'b0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -1802,6 +1894,144 @@ module camden_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test-mode run
+    // ------------------------------------------------------------------------
+
+    localparam int GAP_SYMBOL    = 8;
+    localparam int GAP_INSTANTS  = 4;
+    localparam int OVERRUN_WORDS = 63;
+
+    task automatic push_test_mode_instant();
+        for (int antenna = 0; antenna < 4; antenna++) begin
+            tck_queue.push_back(word_entry(sample_header(antenna), 1'b0));
+            if (antenna == 0)
+                host_instant++;
+            for (int channel = 0; channel < 16; channel++)
+                tck_queue.push_back(word_entry(16'h0000, channel == 15));
+        end
+    endtask
+
+    task automatic test_testmode();
+        int          burst_len;
+        int          gap_instant;
+        int          event_instant;
+        int          dropped;
+        int          frozen;
+        int          channel;
+        int          j;
+        logic [31:0] packet;
+
+        watchdog_cycles = 60000;
+        power_up();
+        wait_full_credit("power-up");
+        tap_move(1'b0);
+
+        burst_len = 6;
+        write_register(REG_THRESHOLD, 16'd16);
+        write_register(REG_BURST_LEN, 16'(burst_len));
+
+        // Burst on channel 0 of every antenna. It starts after instant 128, so
+        // the snapshot words that test mode skips still hold written samples.
+        make_burst_phases();
+        burst_start      = 140;
+        gap_instant      = burst_start + 4 * GAP_SYMBOL;
+        traffic_mode     = 1;
+        traffic_antennas = 4;
+        traffic_padding  = 0;
+        strict_rate      = 1'b1;
+        traffic_on       = 1'b1;
+        wait (host_instant >= gap_instant);
+        traffic_on = 1'b0;
+
+        // Zero samples in test mode. The history SRAMs are held off, so
+        // the detector sees the sync sequence unbroken once the burst
+        // resumes where it stopped.
+        strict_rate = 1'b0;
+        enter_test_mode("sync gap");
+        for (int instant = 0; instant < GAP_INSTANTS; instant++)
+            push_test_mode_instant();
+        wait_tck_queue("sync gap");
+        wait_tck_credit("sync gap");
+        leave_test_mode("sync gap");
+
+        burst_start   = burst_start + GAP_INSTANTS;
+        event_instant = burst_start + 64;
+        strict_rate   = 1'b1;
+        traffic_on    = 1'b1;
+        while (host_instant < event_instant + 4 * burst_len + 48)
+            @(posedge clk_link);
+        traffic_on  = 1'b0;
+        strict_rate = 1'b0;
+        wait_send_empty();
+        wait_transmit_quiet(200, 20000);
+
+        // One burst, trained and combined in full
+        frozen = 0;
+        foreach (event_log[i]) begin
+            packet = event_log[i];
+            if (packet[31:24] != 8'h80)
+                fail($sformatf("event %08h after the sync gap", packet));
+            else if (packet[15])
+                fail("burst after the sync gap froze marked queued");
+            frozen++;
+        end
+        check_equal("frozen events after the sync gap", frozen, 1);
+        event_pending.delete();
+        check_equal("soft-bit packets after the sync gap", soft_log.size(), burst_len);
+        foreach (soft_log[i]) begin
+            channel = int'(soft_log[i][31:28]);
+            j       = int'(soft_log[i][27:20]);
+            if (channel != 0 || j != i + 1)
+                fail($sformatf("soft-bit packet %0d is channel %0d symbol %0d", i, channel, j));
+        end
+        check_register(REG_BURSTS,   16'd1,    "after the sync gap");
+        check_register(REG_OVERRUNS, 16'd0,    "after the sync gap");
+        check_register(REG_ERRORS,   16'd0,    "after the sync gap");
+        check_register(REG_STATUS,   16'h0000, "after the sync gap");
+
+        // Link restart in test mode, straight through the bypassed synchronizers
+        enter_test_mode("test-mode restart");
+        assert_resets(1'b0, 1'b1, 1'b0);
+        tck_wait(RESET_CYCLES);
+        release_resets(1'b0, 1'b1, 1'b0);
+        wait_tck_credit("test-mode restart");
+
+        // Words past the credit overflow the receive FIFO, which drains at
+        // one sample every three tck cycles. The last word follows once it
+        // has drained, so the packet is one long sample packet.
+        credit_ignored = 1'b1;
+        tck_queue.push_back(word_entry(sample_header(0), 1'b0));
+        host_instant++;
+        for (int word = 0; word < OVERRUN_WORDS - 1; word++)
+            tck_queue.push_back(word_entry(16'h0101, 1'b0));
+        wait_tck_queue("overflow");
+        tck_wait(200);
+        tck_queue.push_back(word_entry(16'h0101, 1'b1));
+        wait_tck_queue("overflow");
+        tck_wait(40);
+        credit_ignored = 1'b0;
+        dropped = RX_CREDITS - rx_credit_count;
+        if (dropped < 1 || dropped >= RX_CREDITS)
+            fail($sformatf("%0d words dropped of %0d sent past the credit", dropped, OVERRUN_WORDS - RX_CREDITS));
+        leave_test_mode("overflow");
+
+        // Error 2 and RX_OVERFLOW, which holds until the next link restart
+        expect_error_event(2, "overflowed sample packet");
+        check_register(REG_STATUS, 16'h0001, "after the overflow");
+        check_register(REG_ERRORS, 16'd1,    "after the overflow");
+        check_register(REG_STATUS, 16'h0001, "second read after the overflow");
+        pulse_resets(1'b0, 1'b1, 1'b0);
+        wait_full_credit("link restart after the overflow");
+        check_register(REG_STATUS, 16'h0000, "after the link restart");
+        check_register(REG_ERRORS, 16'd1,    "after the link restart");
+        check_register(REG_BURSTS, 16'd1,    "after the link restart");
+        check_credit_settled("end of run");
+        check_no_events("end of run");
+        $display("testmode: burst across a %0d-instant gap, %0d words dropped past the credit",
+                 GAP_INSTANTS, dropped);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
 
@@ -1817,10 +2047,12 @@ module camden_tb;
             "staggered": test_case("staggered", 1'b0, 1'b1);
             "edges":     test_case("edges",     1'b0, 1'b0);
             "cochannel": test_case("cochannel", 1'b0, 1'b0);
+            "corners":   test_case("corners",   1'b0, 1'b0);
             "config":    test_config();
             "resets":    test_resets();
             "mbist":     test_mbist();
             "jtag":      test_jtag();
+            "testmode":  test_testmode();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
         finish_test();
