@@ -30,10 +30,10 @@ all: place
 # Tests
 # ------------------------------------------------------------------------------
 
-# The project's test command: lock, design, every bench run on the RTL and
-# the mutants.
+# The project's test command: lock, design, every bench run on the RTL,
+# coverage and the mutants.
 test:
-	signoff run signoff/camden.toml --only lock,design,bench,mutants
+	signoff run signoff/camden.toml --only lock,design,bench,coverage,mutants
 
 cases:
 	python3 model/gen_cases.py
@@ -177,3 +177,72 @@ scan-shift-fault:
 	grep "^FAIL  chain 5 trace" $(OWN_DIR)/scan_shift_fault.log
 	grep "^FAIL  chain 5 pattern never reaches tx_data" $(OWN_DIR)/scan_shift_fault.log
 	! grep -E "^FAIL  chain ([0-46-9]|1[0-5]) " $(OWN_DIR)/scan_shift_fault.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR := build/views
+FINAL_DB  := $(FLOW_DIR)/final.odb
+CORNERS   := slow typ fast
+
+NETLISTS     := $(VIEWS_DIR)/camden.v $(VIEWS_DIR)/camden_power.v
+CORNER_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/camden_$(corner).spef)
+CORNER_LIBS  := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/camden_$(corner).lib)
+MODE_SDCS    := $(foreach mode,$(MODES),$(VIEWS_DIR)/camden_$(mode).sdc)
+
+export VIEWS_DIR
+
+.PHONY: views
+
+# final.odb and final.gds are read as plain files, so the views never start the
+# flow. The GDS copy keeps the stream's time stamp and is renewed whenever
+# final.gds is newer.
+views: $(VIEWS_DIR)/camden.lef $(NETLISTS) $(CORNER_SPEFS) $(CORNER_LIBS) $(MODE_SDCS)
+	cp --preserve=timestamps --update $(FLOW_DIR)/final.gds $(VIEWS_DIR)/camden.gds
+
+$(VIEWS_DIR)/camden.lef $(NETLISTS) &: $(FINAL_DB) scripts/write_views.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/write_views.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(CORNER_SPEFS) &: $(FINAL_DB) scripts/write_spef.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(OPENROAD) scripts/write_spef.tcl 2>&1 | tee $(VIEWS_DIR)/logs/write_spef.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Each corner's model is written in an OpenROAD session of its own.
+$(CORNER_LIBS): $(VIEWS_DIR)/camden_%.lib: $(VIEWS_DIR)/camden_%.spef $(FINAL_DB) scripts/write_timing_model.tcl $(SDC)
+	@mkdir -p $(VIEWS_DIR)/logs
+	CORNER=$* PARASITICS=$< $(OPENROAD) scripts/write_timing_model.tcl 2>&1 | \
+	    tee $(VIEWS_DIR)/logs/timing_model_$*.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(MODE_SDCS): $(VIEWS_DIR)/camden_%.sdc: $(FINAL_DB) scripts/write_mode_sdc.tcl $(SDC)
+	@mkdir -p $(VIEWS_DIR)/logs
+	MODE=$* $(OPENROAD) scripts/write_mode_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$*.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff signoff-run check-floorplan-final scan-shift-final
+
+# The second make keeps going past a failed goal and exits non-zero at the end,
+# so every own check runs even after the sign-off command has failed.
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory --keep-going signoff-run four-state check-floorplan \
+	    check-floorplan-final scan-shift-final views
+
+signoff-run:
+	signoff run signoff/camden.toml
+
+check-floorplan-final:
+	CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/check_floorplan_final.log | grep -E "^(ok|FAIL|note|check_)"; \
+	test $${PIPESTATUS[0]} -eq 0
+
+scan-shift-final:
+	python3 scripts/scan_shift.py $(FINAL_DB) --work $(OWN_DIR)/scan_shift_final

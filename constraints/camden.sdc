@@ -51,6 +51,14 @@ if {!$test} {
     set_disable_timing -from A1 -to X [get_cells {u_core_clock_mux/u_mux u_link_clock_mux/u_mux}]
 }
 
+# The link port registers' tree starts at a copy of the link clock mux that
+# the clock tree stage adds beside the clk_link pad, so it exists only from
+# then on.
+set port_clock_mux [get_cells -quiet u_link_port_clock_mux]
+if {!$test && [llength $port_clock_mux]} {
+    set_disable_timing -from A1 -to X $port_clock_mux
+}
+
 # scan_en is held by the tester for the whole of a shift or capture sequence.
 set_case_analysis [dict get $values scan_en] [get_ports scan_en]
 

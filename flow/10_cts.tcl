@@ -8,9 +8,65 @@ read_db [stage_db 9_repair_timing]
 read_timing_libraries
 read_sdc constraints/func.sdc
 read_parasitic_settings
+source flow/clock_report.tcl
 
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+# ------------------------------------------------------------------------------
+# Link port registers beside their pads
+# ------------------------------------------------------------------------------
+
+# An output leaves 3.4 ns of the link period for the tree, the register, the
+# test mux and the wire to the pad. Each output register and the gates behind
+# it, and each input register behind its pad, are moved to the pad, so the
+# long wire falls on the register's side inside the link domain.
+set core [[block] getCoreArea]
+set edge_margin [dbu 2.0]
+
+proc pad_point {iterm} {
+    global core edge_margin
+    set box [$iterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_margin), [$core xMax] - $edge_margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_margin), [$core yMax] - $edge_margin)}]
+    return [list $x $y]
+}
+
+set moved 0
+set port_registers {}
+foreach inst [[block] getInsts] {
+    if {![regexp {^u_pad_(rx_data_[0-9]+|rx_valid|rx_last|tx_credit|tx_data_[0-9]+|tx_valid|tx_last|rx_credit)$} \
+            [$inst getName] -> port]} continue
+    set upstream [expr {[string match tx_* $port] && $port ne "tx_credit" || $port eq "rx_credit"}]
+    set iterm [$inst findITerm [expr {$upstream ? "c2p" : "p2c"}]]
+    lassign [pad_point $iterm] x y
+    foreach cell [link_port_cells [$iterm getNet] $upstream] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr moved
+        if {[$cell findITerm CLK] ne "NULL"} { lappend port_registers $cell }
+    }
+}
+puts "link port cells moved to their pads $moved, [llength $port_registers] registers"
+
+# ------------------------------------------------------------------------------
+# Link port register clock pins
+# ------------------------------------------------------------------------------
+
+# Port registers beside the pads of all four edges would make the balanced
+# link tree late everywhere. They are taken off it and get a tree of their
+# own from the link mux once the main trees are built. Only those on the
+# ungated root are taken.
+set link_mux [[block] findInst u_link_clock_mux/u_mux]
+set link_root_net [[$link_mux findITerm X] getNet]
+set port_clock_pins {}
+foreach inst $port_registers {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne $link_root_net} continue
+    lappend port_clock_pins $iterm
+    $iterm disconnect
+}
+puts "link port clock pins taken off the tree [llength $port_clock_pins]"
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -43,14 +99,118 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# ------------------------------------------------------------------------------
+# Link port tree
+# ------------------------------------------------------------------------------
+
+# The tree builder clones the link mux and roots its trees in the middle of
+# the die, 1.85 ns from the pad. The port registers get a copy of the mux
+# beside the pad instead, with the same inputs and select, and one leaf
+# buffer for each group of at most eight along a pad side. Each leaf is
+# reached from the mux by its own chain of buf_16 repeaters along the lane
+# channel and then the core edge, and short chains are padded to the longest
+# one's stage count to keep the leaves within the port skew bar.
+proc add_buffer {name master x y input_net} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create [block] ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+set port_sides [dict create]
+foreach iterm $port_clock_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set distances [list \
+        west  [expr {$x - [$core xMin]}] east  [expr {[$core xMax] - $x}] \
+        south [expr {$y - [$core yMin]}] north [expr {[$core yMax] - $y}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    set along [expr {$side in {west east} ? $y : $x}]
+    dict lappend port_sides $side [list $along $iterm $x $y]
+}
+
+set leaves {}
+dict for {side members} $port_sides {
+    set members [lsort -index 0 -integer $members]
+    for {set first 0} {$first < [llength $members]} {incr first $cts_cluster_size} {
+        set group [lrange $members $first [expr {$first + $cts_cluster_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            incr sum_x [lindex $member 2]
+            incr sum_y [lindex $member 3]
+        }
+        lappend leaves [list ${side}_$first [expr {$sum_x / [llength $group]}] \
+            [expr {$sum_y / [llength $group]}] [lmap member $group {lindex $member 1}]]
+    }
+}
+
+set port_mux [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_mux2_2] u_link_port_clock_mux]
+set link_pad_pin [[[block] findInst u_pad_clk_link] findITerm p2c]
+lassign [pad_point $link_pad_pin] mux_x mux_y
+$port_mux setLocation $mux_x $mux_y
+$port_mux setPlacementStatus PLACED
+[$port_mux findITerm A0] connect [$link_pad_pin getNet]
+foreach pin {A1 S} {
+    [$port_mux findITerm $pin] connect [[$link_mux findITerm $pin] getNet]
+}
+set port_mux_net [odb::dbNet_create [block] link_port_mux_clock]
+$port_mux_net setSigType CLOCK
+[$port_mux findITerm X] connect $port_mux_net
+set port_root_net [add_buffer link_port_root sg13g2_buf_16 $mux_x $mux_y $port_mux_net]
+
+set step [dbu $port_repeater_distance]
+set stages [dict create]
+foreach leaf $leaves {
+    lassign $leaf name x y
+    set length [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    dict set stages $name [expr {max(1, int(ceil(double($length) / $step)))}]
+}
+set most [tcl::mathfunc::max {*}[dict values $stages]]
+
+foreach leaf $leaves {
+    lassign $leaf name leaf_x leaf_y pins
+    set count [dict get $stages $name]
+    set net $port_root_net
+    for {set stage 0} {$stage < $most - $count} {incr stage} {
+        set net [add_buffer link_port_${name}_pad_$stage sg13g2_buf_16 $mux_x $mux_y $net]
+    }
+
+    # Along the channel first, then along the edge
+    set length_x [expr {$leaf_x - $mux_x}]
+    set length_y [expr {$leaf_y - $mux_y}]
+    set length [expr {abs($length_x) + abs($length_y)}]
+    for {set stage 1} {$stage < $count} {incr stage} {
+        set run [expr {double($length) * $stage / $count}]
+        if {$run <= abs($length_x)} {
+            set x [expr {$mux_x + ($length_x < 0 ? -$run : $run)}]
+            set y $mux_y
+        } else {
+            set x $leaf_x
+            set rest [expr {$run - abs($length_x)}]
+            set y [expr {$mux_y + ($length_y < 0 ? -$rest : $rest)}]
+        }
+        set net [add_buffer link_port_${name}_$stage sg13g2_buf_16 $x $y $net]
+    }
+
+    set net [add_buffer link_port_${name}_leaf $port_leaf_buffer $leaf_x $leaf_y $net]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+}
+puts "link port tree: [llength $leaves] leaves, $most stages"
+global_connect
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
-
-source flow/clock_report.tcl
 
 set registers [clock_sink_pins clk_core]
 set register_mean [lindex [spread [pin_arrivals $registers max]] 0]
@@ -123,21 +283,18 @@ repair_design -slew_margin 20 -cap_margin 20
 # Output pad drivers
 # ------------------------------------------------------------------------------
 
-set core [[block] getCoreArea]
-set edge_margin [dbu 2.0]
-
 # An output pad's delay into the board load grows by over a nanosecond with
-# a slow edge on c2p, which no Liberty limit flags. Each link and JTAG output
-# net gets one buffer at its driver for the long wire and one beside the pad.
+# a slow edge on c2p, which no Liberty limit flags. Each output net gets a
+# buffer beside its pad. The TDO register stays in the TAP, so its net also
+# gets one at the register for the long wire.
 foreach inst [[block] getInsts] {
     if {![regexp {^u_pad_(tx_data_[0-9]+|tx_valid|tx_last|rx_credit|tdo)$} [$inst getName] -> port]} continue
     set iterm [$inst findITerm c2p]
-    set box [$iterm getBBox]
     set net [[$iterm getNet] getName]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_margin), [$core xMax] - $edge_margin)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_margin), [$core yMax] - $edge_margin)}]
+    lassign [pad_point $iterm] x y
     insert_buffer -buffer_cell $pad_buffer -net $net -location [list [microns $x] [microns $y]] \
         -buffer_name ${port}_pad_buffer -net_name ${port}_pad
+    if {$port ne "tdo"} continue
     lassign [[[[[block] findNet $net] getFirstOutput] getInst] getLocation] x y
     insert_buffer -buffer_cell $pad_buffer -net $net -location [list [microns $x] [microns $y]] \
         -buffer_name ${port}_drive_buffer -net_name ${port}_drive

@@ -81,6 +81,15 @@ foreach {row names orient} $macro_rows {
 # Rows under each macro and its halo are cut, so no cell is placed there.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# A row piece narrower than the TopMetal1 strap pitch can miss every strap.
+# The 20 um pieces between the two SRAMs of a row did, for a 2,062 um core.
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[microns [expr {[$box xMax] - [$box xMin]}]] < $core_strap_pitch} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Only Metal5 carries signals over the SRAMs.
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

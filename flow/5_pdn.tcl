@@ -36,9 +36,9 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
     -widths 10.0 -spacings 6.0 -core_offsets 12.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 8.0 -pitch 100.0 -offset 30.0 \
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 8.0 -pitch $core_strap_pitch -offset 30.0 \
     -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -pitch 100.0 -offset 30.0 \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -pitch $core_strap_pitch -offset 30.0 \
     -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}

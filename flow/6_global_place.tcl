@@ -11,8 +11,8 @@ read_parasitic_settings
 
 set_routing_layers -signal [join $signal_layers -]
 
-# Placement is routability driven only. Timing repair has its own stage once
-# the chains are stitched and the cells legal.
-global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
+# Timing-driven placement keeps the lane multiplier nets short. Without it the
+# multipliers lost 2 ns between placement and global route.
+global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 write_db [stage_db 6_global_place]

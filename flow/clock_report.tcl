@@ -28,39 +28,42 @@ proc spread {values} {
     return [list $mean [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# Link port registers are the first or last registers behind each link pad,
-# found through at most three gates or buffers.
-proc pad_registers {net upstream} {
-    set found {}
+# The cells between a link pad and its link register: buffers, the test mux
+# and the register itself. Shared nets such as test_mode are not followed.
+proc link_port_cells {net upstream} {
+    set cells {}
     set pending [list $net 0]
     while {[llength $pending]} {
         set pending [lassign $pending net depth]
         if {$upstream} {
             set iterms [list [$net getFirstOutput]]
         } else {
-            set iterms [lmap item [$net getITerms] {
-                expr {[$item isInputSignal] ? $item : [continue]}
-            }]
+            set iterms [lmap item [$net getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}]
         }
         foreach iterm $iterms {
             if {$iterm eq "NULL"} continue
             set inst [$iterm getInst]
-            if {[$inst findITerm CLK] ne "NULL"} {
-                lappend found [$inst getName]/CLK
-                continue
-            }
-            if {$depth >= 3 || ![string match sg13g2_* [[$inst getMaster] getName]]} continue
-            if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_* $master] || [string match sg13g2_IOPad* $master]} continue
+            if {$inst in $cells} continue
+            set register [expr {[$inst findITerm CLK] ne "NULL"}]
+            # Scan chains also join the pads to FIFO words, which stay with their clock gates
+            if {$register && ([string match */u_fifo/* [$inst getName]] ||
+                              ![string match u_core/u_link_?x/* [$inst getName]])} continue
+            lappend cells $inst
+            if {$register || $depth >= 4} continue
+            if {!$upstream && ![string match sg13g2_buf_* $master]} continue
             foreach pin [$inst getITerms] {
                 set next [$pin getNet]
-                if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+                if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} continue
+                if {[llength [$next getITerms]] > 4} continue
                 if {($upstream && [$pin isInputSignal]) || (!$upstream && [$pin isOutputSignal])} {
                     lappend pending $next [expr {$depth + 1}]
                 }
             }
         }
     }
-    return $found
+    return $cells
 }
 
 proc link_port_registers {} {
@@ -71,13 +74,20 @@ proc link_port_registers {} {
             if {![string match u_pad_$pattern [$inst getName]]} continue
             set pin [$inst findITerm [expr {$upstream ? "c2p" : "p2c"}]]
             if {[$pin getNet] eq "NULL"} continue
-            lappend names {*}[pad_registers [$pin getNet] $upstream]
+            foreach cell [link_port_cells [$pin getNet] $upstream] {
+                if {[$cell findITerm CLK] ne "NULL"} { lappend names [$cell getName]/CLK }
+            }
         }
     }
-    set link [lmap pin [clock_sink_pins clk_link] {get_full_name $pin}]
+    # The database escapes the brackets of bus bits and the timer does not.
+    set link [dict create]
+    foreach pin [clock_sink_pins clk_link] {
+        dict set link [get_full_name $pin] $pin
+    }
     set pins {}
     foreach name [lsort -unique $names] {
-        if {$name in $link} { lappend pins [get_pins $name] }
+        set name [string map {\\ ""} $name]
+        if {[dict exists $link $name]} { lappend pins [dict get $link $name] }
     }
     return $pins
 }

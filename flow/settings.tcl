@@ -30,6 +30,9 @@ set ring_depth      [expr {$sealring_offset + $bondpad_size + $io_length}]
 set macro_halo      20.0
 set macro_gap       60.0
 
+# TopMetal1 straps over the core, also the narrowest row piece kept
+set core_strap_pitch 100.0
+
 # Bands between the macro rows, as shares of the height that the rows leave.
 set band_shares     {south 300 lane 550 north 250}
 
@@ -98,7 +101,9 @@ set macro_blocked  {Metal1 Metal2 Metal3 Metal4}
 # Liberty's fanout limit of 8 holds on clock nets, so leaf clusters stop at 8.
 set cts_cluster_size     8
 set cts_cluster_diameter 60
-set cts_buffer_distance  100
+# At 100 um the root was a chain of 17 buf_16 stages (3.9 ns). At 200 um the
+# register mean came 0.37 ns earlier with 0.19 ns less spread.
+set cts_buffer_distance  200
 set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # SRAM clock pins hang on the register tree this far ahead of the register
@@ -106,6 +111,11 @@ set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_early     0.2
 set sram_clock_early_max 0.3
 set sram_clock_reach     300.0
+
+# Link port registers sit at the pads of all four edges and get a tree of
+# their own, with a repeater at least this often, in um.
+set port_repeater_distance 400.0
+set port_leaf_buffer       sg13g2_buf_8
 
 set pad_buffer           sg13g2_buf_8
 set hold_margin          0.05

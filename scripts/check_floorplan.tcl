@@ -62,9 +62,16 @@ foreach inst [[block] getInsts] {
     }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-result [expr {abs($placed_utilization - $target_utilization) <= $utilization_slack}] \
-    [format "utilization %.3f of the core (%.0f um2 cells, %.0f um2 macros, %.0f um2 core)" \
-        $placed_utilization $cell_area $macro_area $core_area]
+set utilization_text [format "utilization %.3f of the core (%.0f um2 cells, %.0f um2 macros, %.0f um2 core)" \
+    $placed_utilization $cell_area $macro_area $core_area]
+
+# Utilization is defined on the placed design before the clock tree, so a
+# later database only reports it.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+    puts "note  $utilization_text, after the tree and repairs; the target is held at placement"
+} else {
+    result [expr {abs($placed_utilization - $target_utilization) <= $utilization_slack}] $utilization_text
+}
 
 set die [[block] getDieArea]
 result [expr {[$die dx] == [$die dy]}] [format "square die %.1f um" [microns [$die dx]]]
@@ -294,9 +301,12 @@ foreach inst $cells {
     }
 }
 
-# Repair may have put buffers between two chain elements, so the search goes
-# through buffers.
+# Repair may have put buffers and hold delay cells between two chain
+# elements, so the search goes through both.
+set buffer_pattern {^sg13g2_(buf_[0-9]+|dlygate4sd[123]_1)$}
+
 proc next_scan_load {net} {
+    global buffer_pattern
     set nets [list $net]
     for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
         set further {}
@@ -309,7 +319,7 @@ proc next_scan_load {net} {
                 if {$pin eq "SCD"} { return $iterm }
                 if {$pin eq "D" && [string match u_scan_lockup_* $name]} { return $iterm }
                 if {$pin eq "A" && [string match u_scan_out_* $name]} { return $iterm }
-                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                if {[regexp $buffer_pattern [[$inst getMaster] getName]]} {
                     set output [[$inst findITerm X] getNet]
                     if {$output ne "NULL"} { lappend further $output }
                 }
@@ -321,6 +331,7 @@ proc next_scan_load {net} {
 }
 
 proc driver_of {net} {
+    global buffer_pattern
     for {set depth 0} {$depth < 12} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -328,7 +339,7 @@ proc driver_of {net} {
         }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $inst }
+        if {![regexp $buffer_pattern [[$inst getMaster] getName]]} { return $inst }
         set net [[$inst findITerm A] getNet]
     }
     return ""

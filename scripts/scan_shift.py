@@ -15,7 +15,8 @@ CHAINS = 16
 MAX_CYCLES = 4096
 SCAN_MASTERS = re.compile(r"sg13g2_sdfrbpq?_[12]$")
 LOCKUP_MASTER = re.compile(r"sg13g2_dllrq_1$")
-BUFFER_MASTER = re.compile(r"sg13g2_buf_\d+$")
+# Hold repair puts delay cells into scan paths beside buffers.
+BUFFER_MASTER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd[123]_1)$")
 PHYSICAL_CELLS = "sg13g2_Filler* sg13g2_Corner bondpad_*"
 SRAM_MODELS = [
     "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
