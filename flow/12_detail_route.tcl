@@ -21,9 +21,8 @@ check_placement -verbose
 
 set drc_file [file join $flow_dir reports 12_drc.rpt]
 
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer    [lindex $signal_layers end] \
     -droute_end_iter      $route_end_iteration \
     -output_drc           $drc_file \
     -save_guide_updates \
