@@ -70,12 +70,13 @@ $(eval $(call stage,7_scan_chains,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call stage,8_place,$(FLOW_DIR)/7_scan_chains.odb))
 $(eval $(call stage,9_repair_timing,$(FLOW_DIR)/8_place.odb))
 $(eval $(call stage,10_cts,$(FLOW_DIR)/9_repair_timing.odb))
-$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_cts.odb))
+$(eval $(call stage,10_test_hold,$(FLOW_DIR)/10_cts.odb))
+$(eval $(call stage,11_global_route,$(FLOW_DIR)/10_test_hold.odb))
 $(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.odb))
 $(eval $(call stage,13_finish,$(FLOW_DIR)/12_detail_route.odb))
 
 $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/8_place.odb $(FLOW_DIR)/9_repair_timing.odb: $(SDC) flow/report_timing.tcl
-$(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/11_global_route.odb $(FLOW_DIR)/13_finish.odb: $(SDC) flow/report_timing.tcl
+$(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/10_test_hold.odb $(FLOW_DIR)/11_global_route.odb $(FLOW_DIR)/13_finish.odb: $(SDC) flow/report_timing.tcl
 $(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/13_finish.odb: flow/clock_report.tcl
 
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
@@ -108,9 +109,12 @@ clean-flow:
 
 MODES := func mbist shift capture
 
+# The flow's own hold mode is checked with the sign-off modes.
+CHECK_MODES := $(MODES) scan
+
 # A name that matches nothing only warns in OpenSTA, so the log is searched.
 check-constraints: $(FLOW_DIR)/8_place.odb
-	@for mode in $(MODES); do \
+	@for mode in $(CHECK_MODES); do \
 	    MODE=$$mode $(OPENROAD) scripts/check_constraints.tcl > $(FLOW_DIR)/check_$$mode.log 2>&1; \
 	    status=$$?; \
 	    grep -E "check_constraints|not found|STA-03[0-9][0-9]" $(FLOW_DIR)/check_$$mode.log; \
@@ -227,14 +231,14 @@ $(MODE_SDCS): $(VIEWS_DIR)/camden_%.sdc: $(FINAL_DB) scripts/write_mode_sdc.tcl 
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run check-floorplan-final scan-shift-final
+.PHONY: signoff signoff-run check-floorplan-final scan-shift-final check-layers check-layers-fault
 
 # The second make keeps going past a failed goal and exits non-zero at the end,
 # so every own check runs even after the sign-off command has failed.
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory --keep-going signoff-run four-state check-floorplan \
-	    check-floorplan-final scan-shift-final views
+	    check-floorplan-final scan-shift-final check-layers check-layers-fault views
 
 signoff-run:
 	signoff run signoff/camden.toml
@@ -246,3 +250,15 @@ check-floorplan-final:
 
 scan-shift-final:
 	python3 scripts/scan_shift.py $(FINAL_DB) --work $(OWN_DIR)/scan_shift_final
+
+# Routed signal wires and vias stay on Metal1 to Metal5. The fault input has a
+# net lifted to TopMetal1 through a generated via and must fail.
+check-layers:
+	python3 scripts/check_signal_layers.py $(FLOW_DIR)/final.def
+
+check-layers-fault:
+	@mkdir -p $(OWN_DIR)
+	! python3 scripts/check_signal_layers.py tests/cases/signal_layers_fault.def \
+	    > $(OWN_DIR)/signal_layers_fault.log 2>&1
+	grep "^FAIL  2 signal segments above Metal5 on 1 nets, first lifted on TopMetal1" \
+	    $(OWN_DIR)/signal_layers_fault.log

@@ -2,8 +2,10 @@
 # camden.sdc    Clocks, ports and crossings shared by every mode
 # ==============================================================================
 
-# The mode file sets camden_mode to func, mbist, shift or capture.
-set test_modes {shift capture}
+# The mode file sets camden_mode to func, mbist, shift or capture. The flow
+# also repairs hold in mode scan, which is test mode with scan_en left free,
+# so that shift and capture paths are timed together.
+set test_modes {shift capture scan}
 set test       [expr {$camden_mode in $test_modes}]
 
 # ------------------------------------------------------------------------------
@@ -38,7 +40,8 @@ set mode_values [dict create \
     func    {test_mode 0 scan_en 0 mbist 0} \
     mbist   {test_mode 0 scan_en 0 mbist 1} \
     shift   {test_mode 1 scan_en 1 mbist 0} \
-    capture {test_mode 1 scan_en 0 mbist 0}]
+    capture {test_mode 1 scan_en 0 mbist 0} \
+    scan    {test_mode 1 scan_en free mbist 0}]
 set values [dict get $mode_values $camden_mode]
 
 # The TAP register test_mode selects tck at both clock muxes and bypasses the
@@ -60,7 +63,16 @@ if {!$test && [llength $port_clock_mux]} {
 }
 
 # scan_en is held by the tester for the whole of a shift or capture sequence.
-set_case_analysis [dict get $values scan_en] [get_ports scan_en]
+if {[dict get $values scan_en] ne "free"} {
+    set_case_analysis [dict get $values scan_en] [get_ports scan_en]
+} else {
+    # The tester changes scan_en only while tck is stopped, so in the flow's
+    # scan mode its paths are bounded by the tck period and have no hold
+    # relation.
+    set_input_delay 0.0 -clock tck [get_ports scan_en]
+    set_max_delay $tck_period -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
 
 # The tester holds the functional clock pins low while tck runs both trees.
 if {$test} {
@@ -156,7 +168,7 @@ if {!$test} {
 # Scan data
 # ------------------------------------------------------------------------------
 
-if {$camden_mode ne "shift"} {
+if {$camden_mode ni {shift scan}} {
     # With scan_en low every scan flop takes D, so nothing that reaches SCD is
     # captured. The kit's Liberty gives the SCD checks no scan enable condition,
     # so case analysis alone does not remove them. Some of these paths start on

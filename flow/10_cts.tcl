@@ -11,7 +11,7 @@ read_parasitic_settings
 source flow/clock_report.tcl
 
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_dont_use [get_lib_cells $repair_dont_use]
 
 # ------------------------------------------------------------------------------
 # Link port registers beside their pads
@@ -206,6 +206,78 @@ global_connect
 detailed_placement
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A padding stage beside the mux is faster than a stage with its wire, so
+# the leaves are measured and an early one gets another buf_16 at the head
+# of its chain, up to three rounds.
+proc leaf_arrival {name} {
+    set latest 0.0
+    set net [[[[block] findInst link_port_${name}_leaf] findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set arrivals [dict create]
+    foreach leaf $leaves {
+        dict set arrivals [lindex $leaf 0] [leaf_arrival [lindex $leaf 0]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set padded 0
+    dict for {name arrival} $arrivals {
+        if {$latest - $arrival < $port_balance_tolerance} continue
+        foreach iterm [$port_root_net getITerms] {
+            set head [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match link_port_${name}_* [$head getName]]} continue
+            set net [add_buffer link_port_${name}_balance_$round sg13g2_buf_16 $mux_x $mux_y $port_root_net]
+            $iterm disconnect
+            $iterm connect $net
+            incr padded
+            break
+        }
+    }
+    puts [format "link port leaves %.3f to %.3f ns, %d padded" \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $padded]
+    if {$padded == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The tree builder roots a tree of up to 16 sinks in one buffer, over the
+# kit's fanout limit of 8. Such a buffer gets a twin beside it, which takes
+# the loads on one side of the load centre.
+set split 0
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $cts_buffers} continue
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set keyed [lmap iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        list [expr {$x + $y}] $iterm
+    }]
+    set moved [lrange [lsort -integer -index 0 $keyed] [expr {[llength $loads] / 2}] end]
+    lassign [$inst getLocation] x y
+    set net [add_buffer [$inst getName]_twin $master $x $y [[$inst findITerm A] getNet]]
+    foreach item $moved {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr split
+}
+puts "clock buffers split for fanout $split"
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

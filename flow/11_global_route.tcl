@@ -4,14 +4,14 @@
 
 source flow/settings.tcl
 
-read_db [stage_db 10_cts]
+read_db [stage_db 10_test_hold]
 read_timing_libraries
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_parasitic_settings
 
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_dont_use [get_lib_cells $repair_dont_use]
 file mkdir [file join $flow_dir reports]
 
 # ------------------------------------------------------------------------------

@@ -10,7 +10,7 @@ read_sdc constraints/func.sdc
 read_parasitic_settings
 
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_dont_use [get_lib_cells $repair_dont_use]
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -88,6 +88,16 @@ set scan_lockup   sg13g2_dllrq_1
 set scan_excluded {u_core/u_jtag_tap/* */stage1*}
 
 # ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Cells that no repair may add. Fanout repair with buf_1 left SRAM inputs
+# with 1.8 ns slew behind 900 um wires in run 07.
+set repair_dont_use {
+    sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1
+}
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
@@ -104,7 +114,9 @@ set cts_cluster_diameter 60
 # At 100 um the root was a chain of 17 buf_16 stages (3.9 ns). At 200 um the
 # register mean came 0.37 ns earlier with 0.19 ns less spread.
 set cts_buffer_distance  200
-set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# With buf_2 and buf_4 in the list, 305 register clock pins of run 07 had
+# more than the 150 ps slew allowed at the typical corner.
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 
 # SRAM clock pins hang on the register tree this far ahead of the register
 # mean, to give the read path time. Write paths have several ns to spare.
@@ -116,9 +128,14 @@ set sram_clock_reach     300.0
 # their own, with a repeater at least this often, in um.
 set port_repeater_distance 400.0
 set port_leaf_buffer       sg13g2_buf_8
+set port_balance_tolerance 0.1
 
 set pad_buffer           sg13g2_buf_8
 set hold_margin          0.05
+
+# Test-mode hold is repaired once, before global route, so it keeps more
+# margin for the routed wires.
+set test_hold_margin     0.15
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -145,6 +162,7 @@ set route_congestion_iterations 30
 # Decap cells break M1.b in the kit's deck, so rows are filled with fill alone.
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
+set antenna_rounds      3
 
 # ------------------------------------------------------------------------------
 # Shared procedures

@@ -28,6 +28,8 @@ foreach inst [[block] getInsts] {
         set kind pad
     } elseif {[$master getName] in $scan_masters} {
         set kind flop
+    } elseif {[string match sg13g2_fill_* [$master getName]]} {
+        continue
     } elseif {[$master isCore]} {
         set kind cell
     } else {

@@ -5,6 +5,10 @@
 include = "signoff/camden.limits.toml"
 design  = "design.json"
 
+# A flat chip of 90,000 cells with a 2.8 mm die; every tool gets three times
+# the standard time.
+patience = 3
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -91,10 +95,9 @@ scheme = "synchroniser"
 from   = ["u_core/u_link_rx/overflow"]
 reason = "Sticky receive overflow flag, a level held until the next link restart."
 
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core/u_jtag_tap/mbist_enable_q"]
-reason = "MBIST enable from the TAP, a level synchronized into the core domain."
+# The MBIST enable from the TAP is held by case analysis in every mode, so
+# it starts no crossing that the timer sees. Its two-stage synchronizer into
+# the core domain is exercised by the bench's mbist run.
 
 [[crossing]]
 scheme = "synchroniser"
