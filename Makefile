@@ -21,7 +21,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair cts global_route route finish gds units \
+.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair cts global_route route eco finish gds units \
         check-constraints check-floorplan check-floorplan-fault early images ci-flow clean-flow
 
 all: place
@@ -73,7 +73,15 @@ $(eval $(call stage,10_cts,$(FLOW_DIR)/9_repair_timing.odb))
 $(eval $(call stage,10_test_hold,$(FLOW_DIR)/10_cts.odb))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_test_hold.odb))
 $(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.odb))
-$(eval $(call stage,13_finish,$(FLOW_DIR)/12_detail_route.odb))
+$(eval $(call stage,12_eco,$(FLOW_DIR)/12_detail_route.odb))
+$(eval $(call stage,13_finish,$(FLOW_DIR)/12_eco.odb))
+
+# The ECO reads the extraction of the routed chip, made in a session of its own.
+$(FLOW_DIR)/12_detail_route.spef: $(FLOW_DIR)/12_detail_route.odb flow/extract.tcl $(SETTINGS)
+	EXTRACT_STAGE=12_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/12_extract.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_detail_route.spef $(SDC)
 
 $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/8_place.odb $(FLOW_DIR)/9_repair_timing.odb: $(SDC) flow/report_timing.tcl
 $(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/10_test_hold.odb $(FLOW_DIR)/11_global_route.odb $(FLOW_DIR)/13_finish.odb: $(SDC) flow/report_timing.tcl
@@ -89,6 +97,7 @@ place:        $(FLOW_DIR)/8_place.odb
 repair:       $(FLOW_DIR)/9_repair_timing.odb
 cts:          $(FLOW_DIR)/10_cts.odb
 route:        $(FLOW_DIR)/12_detail_route.odb
+eco:          $(FLOW_DIR)/12_eco.odb
 finish:       $(FLOW_DIR)/13_finish.odb
 gds:          $(FLOW_DIR)/final.gds
 

@@ -65,37 +65,39 @@ full rate, so the chip never throttles the host.
 
 The core is built from the units below. The plan's cell counts were
 estimates with 8 lanes, and the last column gives the synthesized counts of
-run 04, without the synthesis buffers and before scan. ``lane_seq`` holds
+run 07, without the synthesis buffers and before scan. ``lane_seq`` holds
 the lane array.
 
 ===============  ==========  =====================================================  ======  =============
-Unit             Clock       Function                                               Plan    Run 04
+Unit             Clock       Function                                               Plan    Run 07
 ===============  ==========  =====================================================  ======  =============
-``link_rx``      link, core  Pad registers, 32-word asynchronous FIFO, credit       1,400   1,827
-``link_tx``      core, link  32-word asynchronous FIFO, pad registers, credit       1,300   1,901
-``pkt_parse``    core        Sample and configuration packets, sample slots         800     351
+``link_rx``      link, core  Pad registers, 32-word asynchronous FIFO, credit       1,400   1,835
+``link_tx``      core, link  32-word asynchronous FIFO, pad registers, credit       1,300   1,898
+``pkt_parse``    core        Sample and configuration packets, sample slots         800     339
 ``cfg_regs``     core        Control, thresholds, step size, counters, ID           1,000   864
-``pkt_build``    core        Soft-bit packets, read responses and events            900     849
+``pkt_build``    core        Soft-bit packets, read responses and events            900     859
 ``burst_det``    core        Phase, differential symbols, correlation, peak         2,600   3,074
-``snap_ctl``     core        Snapshot writes, channel windows, take-up queue        1,800   2,829
+``snap_ctl``     core        Snapshot writes, channel windows, take-up queue        1,800   2,814
 ``lane_array``   core        ``LANES`` complex multiply-accumulate lanes            13,600  with lane_seq
-``lane_seq``     core        Power, alignment and NLMS schedule                     1,800   38,292
-``weight_bank``  core        Frozen weights, delays and anchors of 16 channels      2,400   6,928
+``lane_seq``     core        Power, alignment and NLMS schedule                     1,800   34,128
+``weight_bank``  core        Frozen weights, delays and anchors of 16 channels      2,400   6,917
 ``delay_ctl``    core        Delay-line writes and aligned reads                    1,000   481
-``combiner``     core        Four-antenna combine of the live burst                 1,300   3,100
-``d8psk_det``    core        Differential detection and three soft bits             1,000   2,430
-``mbist``        core        March C- controller and one collar per SRAM            1,700   1,236
+``combiner``     core        Four-antenna combine of the live burst                 1,300   3,065
+``d8psk_det``    core        Differential detection and three soft bits             1,000   2,208
+``mbist``        core        March C- controller and one collar per SRAM            1,700   1,241
 ``jtag_tap``     test        IEEE 1149.1 TAP, instruction and data registers        500     287
 glue             all         Pads, clock muxes, reset synchronizers, SRAM wrappers  300     570
-Total                                                                               33,400  65,019
+Total                                                                               33,400  60,580
 ===============  ==========  =====================================================  ======  =============
 
-The kit has no full-adder cell, and its signed 16x8 multiplier takes about
-590 cells and its 8x8 about 290. A training lane is therefore about 3,500
-cells and an alignment lane about 1,700, so the design is about 65,000
-cells rather than the 33,000 of the plan. That lies within the locked
-ceiling of 66,000. ``LANES`` stays at 8, the least that meets the burst
-latency (section 7).
+The kit has no full-adder cell, so its multipliers are large. Synthesis
+maps them with Booth encoding and a Kogge-Stone final adder, which took the
+16x8 product of a training lane from 6.59 to 4.94 ns at the slow corner and
+took 4,164 cells off ``lane_seq``. The design is about 61,000 cells rather
+than the 33,000 of the plan, within the locked ceiling of 66,000 (the
+sign-off count of the synthesized netlist, synthesis buffers included, is
+66,393). ``LANES`` stays at 8, the least that meets the burst latency
+(section 7).
 
 4. Memories
 ===========
@@ -454,16 +456,23 @@ the outline is then fixed. Utilization counts standard cells (without fill,
 tap or decap) and macros over the core area, on the placed design with scan
 flops and before the clock tree.
 
-The outline is derived from synthesis as follows, with the figures of run
-04. The macros take 1,060,054 um2. The standard cells take 976,987 um2
-after synthesis, and scan flops, tie cells and the buffers that the kit's
-fanout limit of 8 needs bring them to about 1,218,000 um2 at placement. The
-floorplan stage adds 6% to the synthesized area with scan for these
-buffers. At 53% the core needs 4,334,000 um2, a square of 2,082 um. Each
-side of the die adds a core margin of 50 um, 180 um of pad, 70 um of bond
-pad and 70 um to the seal ring, so the die is 2,822 um square. The placed
-utilization is 52.6%. The outline is fixed at RTL freeze and has not been
-frozen yet.
+The outline is derived from the synthesis of run 07 and is fixed at RTL
+freeze. The macros take 1,060,054 um2. The standard cells take 934,991 um2
+after synthesis. Scan flops add 134,338 um2 and the tie cells that
+placement gives every tied pin add 55,535 um2, and the buffers that the
+kit's fanout limit of 8 needs are allowed for by 6% on the sum, which gives
+1,192,356 um2 at placement. At 53% the core needs 4,249,831 um2, a square of
+2,062 um. Each side of the die adds a core margin of 50 um, 180 um of pad,
+70 um of bond pad and 70 um to the seal ring, so the die is 2,802 um square.
+The placed utilization of run 07 is 52.4%. The outline below is fixed from
+RTL freeze on and does not grow.
+
+==================  ==========  ===========================================
+Outline             Side (um)   Corners (um)
+==================  ==========  ===========================================
+Die                 2,802       (0, 0) to (2,802, 2,802)
+Core                2,062       (370, 370) to (2,432, 2,432), on the row grid
+==================  ==========  ===========================================
 
 Data enters at the south-west and leaves at the north-east. The macros stand
 in four rows, and every macro faces its pins to the logic that uses them. The
@@ -493,9 +502,20 @@ and joined to TopMetal1. Parallel TopMetal2 lines over 5 um wide keep 5 um
 apart.
 
 The ``clk_core`` tree starts at the south pad and runs a trunk to the lane
-channel before branching to the bands. The ``clk_link`` tree starts at the
-west pad and reaches the pad registers on all four edges. ``tck`` enters at the
-north edge beside the TAP.
+channel before branching to the bands. SRAM clock pins are hung on the
+register tree 0.1 to 0.3 ns ahead of the register mean, to help the read
+path. ``tck`` enters at the north edge beside the TAP.
+
+Each link port register and its test mux are placed beside their pad, so
+the long wire lies inside the link domain. A balanced tree for all four
+edges would make every link register late, so the 38 port registers have a
+tree of their own. It starts at a copy of the link clock mux (same inputs
+and select) beside the ``clk_link`` pad and reaches one leaf buffer per
+group of at most eight registers along a pad side, each through its own
+chain of buf_16 repeaters at most 400 um apart. Shorter chains are padded
+to the stage count of the longest, which keeps the port registers within
+the skew bar of their mean. The rest of the link domain has the tree
+builder's tree from the original mux.
 
 9. Test
 =======

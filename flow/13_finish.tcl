@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-read_db [stage_db 12_detail_route]
+read_db [stage_db 12_eco]
 read_timing_libraries
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

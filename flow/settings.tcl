@@ -18,8 +18,10 @@ set utilization  0.53
 # which added 5.8% to the cell area of the first placed run.
 set repair_allowance 1.06
 
-# Outline fixed at RTL freeze, in um; empty while it is derived from synthesis.
-set core_side_fixed [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : ""}]
+# Outline fixed at RTL freeze, in um: the core side that 53% gave for the
+# frozen RTL (run 07). CORE_SIDE overrides it, and an empty value derives the
+# side from synthesis again.
+set core_side_fixed [expr {[info exists ::env(CORE_SIDE)] ? $::env(CORE_SIDE) : 2062.0}]
 
 set sealring_offset 70.0
 set bondpad_size    70.0
@@ -187,6 +189,41 @@ proc read_timing_libraries {} {
             read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${macro}_$sram.lib
         }
     }
+}
+
+# Every marker in a router report starts with its rule.
+proc drc_markers {file_name} {
+    set markers 0
+    if {[file exists $file_name]} {
+        set channel [open $file_name]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" [string trim $line]]} { incr markers }
+        }
+        close $channel
+    }
+    return $markers
+}
+
+# Routed wires break antenna rules that the global route did not show (60
+# nets in run 07). Diodes need free sites, so the fill comes out for each
+# round and the router then mends only what changed.
+proc route_with_antenna_repair {drc_file} {
+    global route_end_iteration antenna_rounds antenna_diode fill_cells
+    set route_args [list -droute_end_iter $route_end_iteration -output_drc $drc_file \
+        -save_guide_updates -verbose 1]
+    detailed_route {*}$route_args
+    puts "DRC markers [drc_markers $drc_file]"
+    for {set round 0} {$round < $antenna_rounds} {incr round} {
+        set violations [check_antennas]
+        puts "antenna round $round: $violations nets"
+        if {$violations == 0} break
+        remove_fillers
+        repair_antennas $antenna_diode -iterations 1
+        filler_placement $fill_cells
+        global_connect
+        detailed_route {*}$route_args
+    }
+    puts "DRC markers after antenna repair [drc_markers $drc_file]"
 }
 
 proc read_parasitic_settings {} {
