@@ -124,18 +124,30 @@ top.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans()))
 # ------------------------------------------------------------------------------
 
 # The kit's filler.py took most of an hour on its Activ and poly step at this
-# die size, so fill is drawn here in tiles with fill_region. Each entry gives
-# layer number, fill width, fill step and keep-out from drawn shapes, in um.
+# die size, so fill is drawn here in tiles with fill_region. Run 07's single
+# pass of 2 um squares on a 3 um step left Metal2 at 25.8% of the die (35%
+# needed) and windows of 800 um under 25% on Metal2 to Metal5, and it had no
+# GatPoly fill (12.7% of the die, 15% needed). Metal fill is now drawn in two
+# passes, large squares and then 1 um squares in what they leave, with
+# larger squares on Metal2. Metal5 also fills over the SRAMs, which block
+# only the lower layers. Each entry gives layer number, fill width and step
+# of each pass, and keep-out from drawn shapes, in um.
 fill_rules = [
-    ("Metal1",    8,   2.0, 3.0,  0.42),
-    ("Metal2",    10,  2.0, 3.0,  0.42),
-    ("Metal3",    30,  2.0, 3.0,  0.42),
-    ("Metal4",    50,  2.0, 3.0,  0.42),
-    ("Metal5",    67,  2.0, 3.0,  0.42),
-    ("TopMetal1", 126, 5.0, 8.05, 3.0),
-    ("TopMetal2", 134, 5.0, 8.05, 3.0),
+    ("Metal1",    8,   2.0, 3.0,  1.0, 1.5,  0.42),
+    ("Metal2",    10,  3.0, 3.5,  1.0, 1.5,  0.42),
+    ("Metal3",    30,  2.0, 3.0,  1.0, 1.5,  0.42),
+    ("Metal4",    50,  2.0, 3.0,  1.0, 1.5,  0.42),
+    ("Metal5",    67,  2.0, 3.0,  1.0, 1.5,  0.42),
+    ("TopMetal1", 126, 5.0, 8.05, 5.0, 8.05, 3.0),
+    ("TopMetal2", 134, 5.0, 8.05, 5.0, 8.05, 3.0),
 ]
-activ_fill = ("Activ", 1, 3.4, 5.0, 1.1)
+
+# Activ fill squares of 3.4 um on a 5 um step, each crossed by a GatPoly
+# strip of 4.2 by 1.4 um, as the kit's own fill pattern does. The strip ends
+# 0.4 um beyond the square (0.18 needed) and 0.8 um from the next strip. Both
+# keep 1.1 um from drawn Activ, GatPoly, Cont, implants and wells, which
+# covers the kit's Activ and GatPoly fill spacings.
+activ_step = 5.0
 
 
 def microns(value):
@@ -146,19 +158,23 @@ seal_layer = chip.find_layer(39, 0)
 inside = pya.Region(top.begin_shapes_rec(seal_layer)).holes()
 inside.merge()
 
-# Pads, bond pads and SRAMs are kept free of fill whole. Their metal and the
-# standard cells' are never flattened, which took too long at this size.
-# Cell outlines keep Metal1 and Activ fill out of every cell, since filler
-# cells close the rows.
+# Pads, bond pads and SRAMs are kept free of fill whole, but for Metal5, which
+# crosses the SRAMs. Their metal and the standard cells' are never flattened,
+# which took too long at this size. Cell outlines keep Metal1, Activ and
+# GatPoly fill out of every cell, since filler cells close the rows.
+pad_outlines = pya.Region()
 macro_outlines = pya.Region()
 cell_outlines = pya.Region()
 for instance in top.each_inst():
     name = chip.cell(instance.cell_index).name
     if name.startswith("VIA_") or name == seal_top.name:
         continue
-    if name.startswith(("sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler", "bondpad", "RM_IHPSG13")):
+    if name.startswith(("sg13g2_IO", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        pad_outlines.insert(instance.bbox())
+    elif name.startswith("RM_IHPSG13"):
         macro_outlines.insert(instance.bbox())
     cell_outlines.insert(instance.bbox())
+pad_outlines.merge()
 macro_outlines.merge()
 cell_outlines.merge()
 
@@ -172,24 +188,47 @@ def drawn_shapes(number):
     return region
 
 
-def draw_fill(name, number, width, step, blocked):
-    fill_cell = chip.create_cell(f"{name}_FILL")
-    fill_cell.shapes(chip.layer(number, 22)).insert(pya.Box(0, 0, microns(width), microns(width)))
-    region = inside - blocked
-    region.merge()
-    top.fill_region(region, fill_cell.cell_index(),
-                    pya.Box(0, 0, microns(step), microns(step)), pya.Point(0, 0))
-    print(f"[INFO] fill {name}")
+def fill_cell(name, number, width, height=None):
+    cell = chip.create_cell(name)
+    cell.shapes(chip.layer(number, 22)).insert(
+        pya.Box(0, 0, microns(width), microns(height if height else width)))
+    return cell
 
 
-for name, number, width, step, keep_out in fill_rules:
-    blocked = drawn_shapes(number) + macro_outlines
+def draw_fill(cell, region, step, margin=0.0):
+    footprint = pya.Box(microns(-margin), microns(-margin),
+                        microns(step - margin), microns(step - margin))
+    top.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0))
+    print(f"[INFO] fill {cell.name}")
+
+
+for name, number, width, step, small, small_step, keep_out in fill_rules:
+    blocked = drawn_shapes(number) + pad_outlines
+    if name != "Metal5":
+        blocked += macro_outlines
     if name == "Metal1":
         blocked += cell_outlines
-    draw_fill(name, number, width, step, blocked.sized(microns(keep_out)))
+    region = inside - blocked.sized(microns(keep_out))
+    region.merge()
+    draw_fill(fill_cell(f"{name}_FILL", number, width), region, step)
+    if small == width:
+        continue
+    placed = pya.Region(top.begin_shapes_rec(chip.layer(number, 22)))
+    rest = region - placed.sized(microns(keep_out))
+    rest.merge()
+    draw_fill(fill_cell(f"{name}_FILL_SMALL", number, small), rest, small_step)
 
-name, number, width, step, keep_out = activ_fill
-draw_fill(name, number, width, step, cell_outlines.sized(microns(keep_out)))
+# The footprint reaches 0.8 um beyond the Activ square on every side, so the
+# strips' ends stay inside it.
+activ_cell = fill_cell("Activ_FILL", 1, 3.4)
+strips = chip.layer(5, 22)
+activ_cell.shapes(strips).insert(pya.Box(microns(-0.4), microns(1.0), microns(3.8), microns(2.4)))
+blocked = cell_outlines.sized(microns(1.1)) + pad_outlines + macro_outlines
+for number in (1, 5, 6, 14, 28, 31):
+    blocked += drawn_shapes(number).sized(microns(1.1))
+region = inside - blocked
+region.merge()
+draw_fill(activ_cell, region, activ_step, 0.8)
 
 # ------------------------------------------------------------------------------
 # Output

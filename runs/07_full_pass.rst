@@ -17,8 +17,7 @@ Booth multipliers, the project's stages to ``12_detail_route``, then
 route and 12 from detailed routing on (``make route THREADS=12``,
 ``make gds THREADS=12``). The sign-off command then ran whole on that
 database, ``signoff run signoff/camden.toml -j 12``, in every mode and at
-the slow, typical and fast corners. Its first pass took about 50 minutes
-of which DRC was the longest part.
+the slow, typical and fast corners.
 
 2. Flow results
 ===============
@@ -46,7 +45,8 @@ transmit outputs missed by 0.71 ns at global route; here they met with
 3. Sign-off
 ===========
 
-The checks that passed are lock, design, size, bench, placement,
+The run took 76.5 minutes, DRC the longest part at 76 minutes. The checks
+that passed are lock, design, size, bench, placement,
 structure, grid, equiv, parasitics, corners, coverage, macros, exceptions,
 constrained, sdc, gatesim (every bench run, the ``mbist`` run included, on
 the synthesized and on the final netlist), power, mutants, ir, rtl and lvs.
@@ -85,7 +85,21 @@ VSS at 68 mW, against 1.6%. The failures are quoted below::
           fail top_layer: 48 nets above Metal5: clk_core on TopMetal2 at
           2050.000 105.000 um, ...
 
-The DRC result is given in section 5.
+    FAIL  drc          3 of 10 items passed, 4583 s
+          fail rule/AFil.c1: 4 of 'Min. Activ:filler space to Activ is
+          0.42 um' at (44.90, 46.78) in camden ...
+          fail rule/GFil.g: 1 of 'Min. global GatPoly density [%]: 15.00.'
+          fail rule/M2.j: 1 of 'Min. global Metal2 density [%]: 35.00.'
+          fail rule/M2Fil.h: 23 of 'Min. Metal2 and Metal2:filler coverage
+          ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+          fail rule/M3Fil.h: 8 ...; rule/M4Fil.h: 1 ...; rule/M5Fil.h: 15 ...
+    FAIL  record
+          error run: runs/signoff.csv has no row for camden: run once with
+          --record, and commit it
+
+The density report gave GatPoly 12.69% and Metal2 25.77% of the die, with
+Activ at 38.65% and Metal1, Metal3, Metal4 and Metal5 at 35.05%, 42.21%,
+44.63% and 41.16%. The router's own check found no marker.
 
 4. Diagnosis
 ============
@@ -133,8 +147,19 @@ wire or via lies above Metal5: the project's own check
 (``make check-layers``) reads the routed DEF and finds 1,860,967 segments
 and vias on Metal1 to Metal5 and none above.
 
+**Fill.** The fill of 2 um squares on a 3 um step could not reach 35% of
+Metal2 between the routes, nor 25% of the windows over dense routing or
+over the SRAM rows, where Metal5 was not filled at all. There was no
+GatPoly fill, and the Activ fill came within 0.42 um of the seal ring's
+Activ at its corners. The GDS step now fills metal in two passes (larger
+squares, then 1 um squares in what they leave, with 3 um squares on
+Metal2), fills Metal5 over the SRAMs, crosses each Activ fill square with
+a GatPoly strip as the kit's fill pattern does, and keeps the Activ and
+GatPoly fill 1.1 um from every drawn Activ, GatPoly, Cont, implant and
+well shape, the seal ring's included.
+
 5. Not checked
 ==============
 
-The DRC result of this run is not yet in this record. The hand-off views
-were not written from this database.
+The hand-off views were not written from this database. The run was not
+recorded in ``runs/signoff.csv``, so its ``record`` check failed.

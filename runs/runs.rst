@@ -11,8 +11,8 @@ Every run below is at the full design size with ``LANES`` = 8, in mode
 ``func``, at the slow corner for setup and the fast corner for hold, with
 ideal clocks up to the ``repair`` stage. Runs that decided something have a
 record of their own, and run 05, the first mutant run, is recorded in
-``05_mutants.rst``. No
-run has reached detailed routing yet, so no DRC count exists.
+``05_mutants.rst``. Run 07 is the first routed chip, and its figures are the
+sign-off command's, in every mode and corner.
 
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cells   Record
@@ -22,6 +22,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 03   7dc493d  9_repair       -0.174    -0.590    -0.202     not run   not run  65,040  none
 04   e292dbb  9_repair       -0.064    -0.340    -0.208     not run   not run  65,019  04_placement.rst
 06   e292dbb  11_groute      -2.499    -66.1     -0.127     0         not run  65,019  06_cts_global_route.rst
+07   63e3bbb  sign-off       -1.685    -58.0     -2.074     0         7 rules  66,393  07_full_pass.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -38,3 +39,8 @@ synthesis, and one TopMetal2 strap that ended on the core edge came 4.78 um
 from the inner ring, so the floorplan check failed. The rings have since sat
 12 um off the core (commit 5955db9), and the check then finds no fault
 for either outline.
+
+Run 07's hold figure is the worst over every mode (shift and capture, at
+the slow corner); in mode ``func`` its hold was -0.183 ns at the fast
+corner. Its DRC column counts the rules that failed, all of them fill and
+density rules (``07_full_pass.rst``), and its router reported no marker.
