@@ -127,19 +127,20 @@ top.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans()))
 # die size, so fill is drawn here in tiles with fill_region. Run 07's single
 # pass of 2 um squares on a 3 um step left Metal2 at 25.8% of the die (35%
 # needed) and windows of 800 um under 25% on Metal2 to Metal5, and it had no
-# GatPoly fill (12.7% of the die, 15% needed). Metal fill is now drawn in two
-# passes, large squares and then 1 um squares in what they leave, with
-# larger squares on Metal2. Metal5 also fills over the SRAMs, which block
-# only the lower layers. Each entry gives layer number, fill width and step
-# of each pass, and keep-out from drawn shapes, in um.
+# GatPoly fill (12.7% of the die, 15% needed). Metal fill is now drawn in
+# passes, each in what the one before leaves, with smaller squares each
+# time, and Metal5 also fills over the SRAMs, which block only the lower
+# layers. Two passes brought Metal2 to 32.7% only, so Metal1 and Metal2 get
+# three at the 0.42 um fill spacing. Each entry gives layer number, the
+# width and step of each pass, and keep-out from drawn shapes, in um.
 fill_rules = [
-    ("Metal1",    8,   2.0, 3.0,  1.0, 1.5,  0.42),
-    ("Metal2",    10,  3.0, 3.5,  1.0, 1.5,  0.42),
-    ("Metal3",    30,  2.0, 3.0,  1.0, 1.5,  0.42),
-    ("Metal4",    50,  2.0, 3.0,  1.0, 1.5,  0.42),
-    ("Metal5",    67,  2.0, 3.0,  1.0, 1.5,  0.42),
-    ("TopMetal1", 126, 5.0, 8.05, 5.0, 8.05, 3.0),
-    ("TopMetal2", 134, 5.0, 8.05, 5.0, 8.05, 3.0),
+    ("Metal1",    8,   [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42)], 0.42),
+    ("Metal2",    10,  [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42)], 0.42),
+    ("Metal3",    30,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
+    ("Metal4",    50,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
+    ("Metal5",    67,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
+    ("TopMetal1", 126, [(5.0, 8.05)],                           3.0),
+    ("TopMetal2", 134, [(5.0, 8.05)],                           3.0),
 ]
 
 # Activ fill squares of 3.4 um on a 5 um step, each crossed by a GatPoly
@@ -202,7 +203,7 @@ def draw_fill(cell, region, step, margin=0.0):
     print(f"[INFO] fill {cell.name}")
 
 
-for name, number, width, step, small, small_step, keep_out in fill_rules:
+for name, number, passes, keep_out in fill_rules:
     blocked = drawn_shapes(number) + pad_outlines
     if name != "Metal5":
         blocked += macro_outlines
@@ -210,13 +211,11 @@ for name, number, width, step, small, small_step, keep_out in fill_rules:
         blocked += cell_outlines
     region = inside - blocked.sized(microns(keep_out))
     region.merge()
-    draw_fill(fill_cell(f"{name}_FILL", number, width), region, step)
-    if small == width:
-        continue
-    placed = pya.Region(top.begin_shapes_rec(chip.layer(number, 22)))
-    rest = region - placed.sized(microns(keep_out))
-    rest.merge()
-    draw_fill(fill_cell(f"{name}_FILL_SMALL", number, small), rest, small_step)
+    for index, (width, step) in enumerate(passes):
+        placed = pya.Region(top.begin_shapes_rec(chip.layer(number, 22)))
+        rest = region - placed.sized(microns(keep_out))
+        rest.merge()
+        draw_fill(fill_cell(f"{name}_FILL_{index}", number, width), rest, step)
 
 # The footprint reaches 0.8 um beyond the Activ square on every side, so the
 # strips' ends stay inside it.
