@@ -54,21 +54,17 @@ proc add_diode {net x y} {
     incr diode_count
 }
 
-foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [$box xMin] [$box yMin]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach sink [$net getITerms] {
-                if {$sink eq $iterm || ![$sink isInputSignal]} continue
-                if {[[[$sink getInst] getMaster] isBlock]} continue
-                lassign [[$sink getInst] getLocation] x y
-                add_diode $net $x $y
-            }
+foreach iterm [sram_signal_pins] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+            if {$sink eq $iterm || ![$sink isInputSignal]} continue
+            if {[[[$sink getInst] getMaster] isBlock]} continue
+            lassign [[$sink getInst] getLocation] x y
+            add_diode $net $x $y
         }
     }
 }

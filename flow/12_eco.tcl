@@ -79,16 +79,11 @@ dict for {name pins} [net_signatures] {
 # The router reaches the SRAMs' off-grid pins with short diagonal wires,
 # which it refuses to read back (DRT-1010), so the SRAM nets are routed again
 # as well.
-foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        incr changed
-    }
+foreach iterm [sram_signal_pins] {
+    set wire [[$iterm getNet] getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr changed
 }
 puts "ECO nets to route again $changed"
 global_route -end_incremental

@@ -226,6 +226,20 @@ proc route_with_antenna_repair {drc_file} {
     puts "DRC markers after antenna repair [drc_markers $drc_file]"
 }
 
+# Signal pins of the SRAMs that are connected to a net
+proc sram_signal_pins {} {
+    set pins {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
 proc read_parasitic_settings {} {
     global platform_dir
     source $platform_dir/setRC.tcl

@@ -23,6 +23,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 04   e292dbb  9_repair       -0.064    -0.340    -0.208     not run   not run  65,019  04_placement.rst
 06   e292dbb  11_groute      -2.499    -66.1     -0.127     0         not run  65,019  06_cts_global_route.rst
 07   63e3bbb  sign-off       -1.685    -58.0     -2.074     0         7 rules  66,393  07_full_pass.rst
+08   41263e8  sign-off       -2.311    -31.9     -0.558     0         3 rules  66,393  08_second_pass.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -40,7 +41,9 @@ from the inner ring, so the floorplan check failed. The rings have since sat
 12 um off the core (commit 5955db9), and the check then finds no fault
 for either outline.
 
-Run 07's hold figure is the worst over every mode (shift and capture, at
-the slow corner); in mode ``func`` its hold was -0.183 ns at the fast
-corner. Its DRC column counts the rules that failed, all of them fill and
-density rules (``07_full_pass.rst``), and its router reported no marker.
+The hold figures of runs 07 and 08 are the worst over every mode, in shift
+mode at the slow corner; in mode ``func`` run 07's hold was -0.183 ns at
+the fast corner and run 08's was met. Their DRC columns count the rules
+that failed, all of them fill and density rules, and the router reported
+no marker in either. Run 08's figures are also in ``signoff.csv``, which
+the sign-off command wrote.

@@ -11,18 +11,22 @@ JTAG TAP.
 
 ![Routed chip, run 07](runs/07_layout.png)
 
-The picture is the routed chip of run 07: pads in grey, SRAMs in yellow,
-cells in blue and flops in red, with the TopMetal grid over them.
+The picture is the routed chip of run 07 (run 08 looks the same at this
+scale): pads in grey, SRAMs in yellow, cells in blue and flops in red, with
+the TopMetal grid over them.
 
 ## Status
 
 The design is not signed off. Run 07 took the chip from synthesis to a GDS
 with seal ring and fill, and the whole sign-off command ran on it in every
-mode and corner (`runs/07_full_pass.rst`). Function, equivalence, gate-level
-simulation (the MBIST run through the TAP included), LVS, the power grid
-and IR drop pass there. Setup, hold, clock slew and port skew, electrical
-limits, antennas and one routing item are open, and each stands in
-`signoff/pending` with its figure.
+mode and corner (`runs/07_full_pass.rst`). Run 08 rebuilt it from placement
+with the fixes that run 07 called for, a test-mode hold stage and a timing
+ECO on the routed chip, and the whole command ran again
+(`runs/08_second_pass.rst`). Function, equivalence, crossings, gate-level
+simulation (the MBIST run through the TAP included), LVS, antennas, the
+power grid and IR drop pass. Setup, hold in shift mode, clock-pin slew,
+test-mode port skew, electrical limits, fill density and one routing item
+are open, and each stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -31,25 +35,25 @@ the bench. The outline that 53% utilization gives at freeze is a core of
 and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 07 (flow at commit 63e3bbb, RTL of 5154cd2) and of `make test`.
+of run 08 (flow of commit 41263e8, RTL of 5154cd2) and of `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -1.685 ns, 147 endpoints, lane multipliers | run 07 sign-off |
-| Hold, every corner | 0 ns or better | func -0.183 ns (15 endpoints); shift -2.07 ns (495 to 949) | run 07 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist | run 07 sign-off |
-| Test clock | 20 MHz | setup met; hold in shift and capture open | run 07 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -2.311 ns, 67 endpoints (TNS -31.9 ns), lane multipliers | run 08 sign-off |
+| Hold, every corner | 0 ns or better | met in func, mbist and capture; shift -0.558 ns, 43 endpoints | run 08 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within the skew bar | run 08 sign-off |
+| Test clock | 20 MHz | setup met; port skew in shift 2.70 ns against 1.5 | run 08 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
 | Size | about 33,000 cells, ceiling 66,000 | 66,393 cells after synthesis (60,580 without buffers) | run 07 |
-| Core utilization | 53% | 52.4% placed | run 07 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square, 72 pads by side as planned | run 07 |
-| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops, flushed on the final netlist | run 07 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 07 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines | run 07 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.45% VDD, 0.36% VSS at 68 mW | run 07 sign-off |
-| DRC and LVS | clean, no waiver | LVS passes; DRC in `runs/07_full_pass.rst` | run 07 sign-off |
-| MBIST on the final netlist | pass on every SRAM | passes through the TAP (gatesim) | run 07 sign-off |
+| Core utilization | 53% | 52.5% placed | run 08 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square, 72 pads by side as planned | run 08 |
+| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops, flushed on the final netlist | run 08 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 08 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines | run 08 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.45% VDD, 0.36% VSS at 68.6 mW | run 08 sign-off |
+| DRC and LVS | clean, no waiver | LVS passes; DRC fails Metal2 density only (34.37% of 35%, and 11 windows on Metal2 and Metal3) | run 08 sign-off |
+| MBIST on the final netlist | pass on every SRAM | passes through the TAP (gatesim) | run 08 sign-off |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
@@ -102,18 +106,23 @@ the committed files.
 
 ## Open items
 
-Every item below stands in `signoff/pending`, with its figure from run 07.
+Every item below stands in `signoff/pending`, with its figure from run 08.
 
-- Setup at the slow corner, -1.685 ns on the 16 by 8 products of training
-  lane 1.
-- Hold in shift and capture, where `tck` runs three trees that were never
-  balanced against each other; a test-mode hold stage has been added to
-  the flow and has not yet been through a whole sign-off run.
-- Antennas on 60 routed nets, clock-pin slew at the typical corner, clock
-  buffers over the fanout limit, SRAM input slew and port skew, each with
-  a flow change made after run 07 that still needs a sign-off run.
-- Port skew of `tck` in shift mode (2.60 ns against 1.5 ns), which needs the
-  scan chains to start and end on the link port registers.
+- Setup at the slow corner, -2.311 ns on the 16 by 8 products of training
+  lane 1. The routed-chip ECO recovers about 1 ns by resizing but cannot
+  rebuffer these nets.
+- Clock-pin slew at the typical corner (329 pins, 530 ps against 150 ps):
+  leaf buffers were legalized to the edge of an SRAM row and drive
+  registers across it. The next run builds the tree around the macros.
+- Port skew of `tck` in shift and capture (2.70 ns against 1.5 ns), which
+  needs the scan chains to start and end on the link port registers.
+- Hold in shift mode, -0.558 ns at 43 endpoints after the test-mode hold
+  stage (run 07: -2.074 ns at 495).
+- Slew and capacitance on 33 and 49 lane pins at the slow corner.
+- Fill density: Metal2 at 34.37% of the die against 35%, and 11 windows of
+  800 um on Metal2 and Metal3 under 25%. More fill passes are drawn since,
+  which gave 34.78% with the first of them on run 08's layout, and have not
+  yet been through the DRC deck.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5. That is a fault of the command for a padded chip;
   `make check-layers` stands in for it.
