@@ -130,13 +130,19 @@ top.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans()))
 # GatPoly fill (12.7% of the die, 15% needed). Metal fill is now drawn in
 # passes, each in what the one before leaves, with smaller squares each
 # time, and Metal5 also fills over the SRAMs, which block only the lower
-# layers. Two passes brought Metal2 to 32.7% only, so Metal1 and Metal2 get
-# three at the 0.42 um fill spacing. Each entry gives layer number, the
-# width and step of each pass, and keep-out from drawn shapes, in um.
+# layers. Two passes brought Metal2 to 32.7% only and three to 34.4% (run
+# 08), so Metal1 and Metal2 get three at the 0.42 um fill spacing, and
+# Metal2 three more of 1 um squares on grids shifted by a quarter, a half
+# and three quarters of a step, which find the gaps that the third pass's
+# grid missed (34.78% with the half step alone). Each entry gives layer
+# number, the width, step and grid shift of each pass, and keep-out from
+# drawn shapes, in um. Metal3 gets the three passes too, since three of its
+# windows over the lane channel stayed under 25% in run 08.
 fill_rules = [
     ("Metal1",    8,   [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42)], 0.42),
-    ("Metal2",    10,  [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42)], 0.42),
-    ("Metal3",    30,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
+    ("Metal2",    10,  [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42), (1.0, 1.42, 0.71),
+                        (1.0, 1.42, 0.35), (1.0, 1.42, 1.06)], 0.42),
+    ("Metal3",    30,  [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42)], 0.42),
     ("Metal4",    50,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
     ("Metal5",    67,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
     ("TopMetal1", 126, [(5.0, 8.05)],                           3.0),
@@ -196,10 +202,10 @@ def fill_cell(name, number, width, height=None):
     return cell
 
 
-def draw_fill(cell, region, step, margin=0.0):
+def draw_fill(cell, region, step, margin=0.0, shift=0.0):
     footprint = pya.Box(microns(-margin), microns(-margin),
                         microns(step - margin), microns(step - margin))
-    top.fill_region(region, cell.cell_index(), footprint, pya.Point(0, 0))
+    top.fill_region(region, cell.cell_index(), footprint, pya.Point(microns(shift), microns(shift)))
     print(f"[INFO] fill {cell.name}")
 
 
@@ -211,11 +217,12 @@ for name, number, passes, keep_out in fill_rules:
         blocked += cell_outlines
     region = inside - blocked.sized(microns(keep_out))
     region.merge()
-    for index, (width, step) in enumerate(passes):
+    for index, (width, step, *shift) in enumerate(passes):
         placed = pya.Region(top.begin_shapes_rec(chip.layer(number, 22)))
         rest = region - placed.sized(microns(keep_out))
         rest.merge()
-        draw_fill(fill_cell(f"{name}_FILL_{index}", number, width), rest, step)
+        draw_fill(fill_cell(f"{name}_FILL_{index}", number, width), rest, step,
+                  shift=shift[0] if shift else 0.0)
 
 # The footprint reaches 0.8 um beyond the Activ square on every side, so the
 # strips' ends stay inside it.
