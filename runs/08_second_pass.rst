@@ -131,7 +131,10 @@ eight Metal2 and three Metal3 windows over the lane channel stay under
 25%. A fourth Metal2 pass on a grid shifted by half a step gave 34.78% on
 this layout (the kit's density deck, run by hand). The fill step now adds
 passes on grids shifted by a quarter and three quarters of a step, and
-three passes on Metal3; that has not yet been through the deck.
+three passes on Metal3 (commit a0943f7). On this layout that fill gives
+Metal2 35.05%, Metal3 50.48% and GatPoly 16.02%, and leaves three Metal2
+windows under 25%, by the same deck run by hand; the sign-off command has
+not yet run on it.
 
 **Electrical.** The remaining slew and capacitance misses are lane nets
 behind gates that the ECO could not buffer, and one SRAM BIST clock pin at

@@ -120,9 +120,10 @@ Every item below stands in `signoff/pending`, with its figure from run 08.
   stage (run 07: -2.074 ns at 495).
 - Slew and capacitance on 33 and 49 lane pins at the slow corner.
 - Fill density: Metal2 at 34.37% of the die against 35%, and 11 windows of
-  800 um on Metal2 and Metal3 under 25%. More fill passes are drawn since,
-  which gave 34.78% with the first of them on run 08's layout, and have not
-  yet been through the DRC deck.
+  800 um on Metal2 and Metal3 under 25% (run 08). The fill of commit
+  a0943f7 gives 35.05% and leaves three Metal2 windows under 25% on run
+  08's layout, by the kit's density deck run by hand; the sign-off command
+  has not yet run on it.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5. That is a fault of the command for a padded chip;
   `make check-layers` stands in for it.
