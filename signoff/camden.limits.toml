@@ -93,3 +93,9 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_train_cycles"
 max    = 1500
+
+# Outline fixed at RTL freeze: 53% core utilization gives a 2,062 um core
+# and a 2,802 um square die, which does not grow
+[[goal]]
+figure = "die_area_um2"
+max    = 7851204
