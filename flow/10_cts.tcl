@@ -47,6 +47,20 @@ foreach inst [[block] getInsts] {
         if {[$cell findITerm CLK] ne "NULL"} { lappend port_registers $cell }
     }
 }
+
+# An output register with an enable holds its value through a mux on its own
+# Q. Left where global placement put it, that mux hung up to 700 um of wire
+# on Q (tx_data[0], 0.45 ns over at the slow corner), so it goes along.
+foreach register $port_registers {
+    set q_net [[$register findITerm Q] getNet]
+    set driver [[[$register findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set hold_mux [$driver getInst]
+    if {[lsearch [lmap iterm [$hold_mux getITerms] {$iterm getNet}] $q_net] < 0} continue
+    $hold_mux setLocation {*}[$register getLocation]
+    $hold_mux setPlacementStatus PLACED
+    incr moved
+}
 puts "link port cells moved to their pads $moved, [llength $port_registers] registers"
 
 # ------------------------------------------------------------------------------
@@ -75,12 +89,16 @@ puts "link port clock pins taken off the tree [llength $port_clock_pins]"
 # The tree builder puts the SRAMs on a macro tree of their own and clocks them
 # far ahead of the registers. They are taken off the root here and hung on the
 # register tree once it is built.
+# The BIST clock pin of each SRAM follows its A_CLK pin. Left on the macro
+# tree, u_dly0's was driven from the lane channel over 500 um (0.394 ns slew
+# at the fast corner in run 08).
 set sram_clock_pins {}
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm A_CLK]
     lappend sram_clock_pins $iterm [$iterm getNet]
     $iterm disconnect
+    [$inst findITerm A_BIST_CLK] disconnect
 }
 
 # ------------------------------------------------------------------------------
@@ -281,6 +299,131 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Leaf balancing
+# ------------------------------------------------------------------------------
+
+# The tree builder left register arrivals 0.96 ns apart at the slow corner
+# on run 08's placement (0.66 ns between 5% and 95%), with gated branches
+# late by the gate and its own tree.
+# Each clock gate and each leaf buffer of the free tree whose registers miss
+# the median by more than the tolerance has its input moved to a nearby tree
+# net whose arrival brings them to it.
+proc pin_of {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc free_tree_nets {} {
+    global cts_cluster_size
+    set nets {}
+    set pending [list [[[block] findInst u_core_clock_mux/u_mux] findITerm X]]
+    while {[llength $pending]} {
+        set pending [lassign $pending driver]
+        set net [$driver getNet]
+        lappend nets [list $net [get_property [pin_of $driver] arrival_max_rise] \
+            {*}[[$driver getInst] getLocation] [expr {[llength [$net getITerms]] - 1}]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $::cts_buffers} {
+                lappend pending [$inst findITerm X]
+            }
+        }
+    }
+    return $nets
+}
+
+# Register clock pins below a driver, through buffers and clock gates
+proc register_arrivals {driver} {
+    set arrivals {}
+    set pending [list $driver]
+    while {[llength $pending]} {
+        set pending [lassign $pending output]
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[string match sg13g2_slgcp_* $master] || $master in $::cts_buffers} {
+                lappend pending [$inst findITerm [expr {[string match sg13g2_slgcp_* $master] ? "GCLK" : "X"}]]
+            } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend arrivals [get_property [pin_of $iterm] arrival_max_rise]
+            }
+        }
+    }
+    return $arrivals
+}
+
+set balance_tolerance 0.08
+set balance_reach     [dbu 200.0]
+# Estimated delay of the new branch wire, ns per um, with 0.03 ns for the load
+set balance_wire_delay 0.0003
+for {set round 0} {$round < 3} {incr round} {
+    set registers [lsort -real [pin_arrivals [clock_sink_pins clk_core] max]]
+    set median [lindex $registers [expr {[llength $registers] / 2}]]
+    set nets [free_tree_nets]
+    set loads [dict create]
+    foreach item $nets { dict set loads [lindex $item 0] [lindex $item 4] }
+
+    # Elements: every clock gate, and every free-tree buffer that drives no buffer
+    set elements {}
+    foreach item $nets {
+        set net [lindex $item 0]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_slgcp_* $master]} {
+                lappend elements $iterm [$inst findITerm GCLK]
+            } elseif {$master in $cts_buffers} {
+                set output [$inst findITerm X]
+                set leaf 1
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] in $cts_buffers} { set leaf 0 }
+                }
+                if {$leaf} { lappend elements $iterm $output }
+            }
+        }
+    }
+
+    set moved 0
+    foreach {input output} $elements {
+        set arrivals [register_arrivals $output]
+        if {[llength $arrivals] == 0} continue
+        set mean [lindex [spread $arrivals] 0]
+        set offset [expr {$mean - $median}]
+        if {abs($offset) <= $balance_tolerance} continue
+        set here [get_property [pin_of $input] arrival_max_rise]
+        set wanted [expr {$here - $offset}]
+        lassign [[$input getInst] getLocation] x y
+        set own [$output getNet]
+        set best ""
+        set best_error [expr {abs($offset)}]
+        foreach item $nets {
+            lassign $item net arrival net_x net_y
+            if {$net eq $own || $net eq [$input getNet] || [dict get $loads $net] >= $cts_cluster_size} continue
+            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+            if {$distance > $balance_reach} continue
+            set error [expr {abs($arrival + 0.03 + $balance_wire_delay * [microns $distance] - $wanted)}]
+            if {$error < $best_error - 0.02} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} continue
+        dict incr loads [$input getNet] -1
+        dict incr loads $best
+        $input disconnect
+        $input connect $best
+        incr moved
+    }
+    estimate_parasitics -placement
+    set registers [pin_arrivals [clock_sink_pins clk_core] max]
+    lassign [spread $registers] mean low high
+    puts [format "leaf balancing round %d: %d of %d moved, registers %.3f to %.3f ns" \
+        $round $moved [expr {[llength $elements] / 2}] $low $high]
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
@@ -296,7 +439,7 @@ while {[llength $pending]} {
     set pending [lassign $pending driver]
     set net [$driver getNet]
     set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$loads < $cts_cluster_size} {
+    if {$loads <= $cts_cluster_size - 2} {
         set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         lappend candidates $net [get_property $pin arrival_max_rise] \
             {*}[[$driver getInst] getLocation]
@@ -329,11 +472,13 @@ foreach {iterm old_net} $sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        puts "no tree net near [$inst getName], clock pin left on [$old_net getName]"
+        puts "no tree net near [$inst getName], clock pins left on [$old_net getName]"
         $iterm connect $old_net
+        [$inst findITerm A_BIST_CLK] connect $old_net
         continue
     }
     $iterm connect $best
+    [$inst findITerm A_BIST_CLK] connect $best
     puts [format "%-28s on %s" [$inst getName] [$best getName]]
 }
 

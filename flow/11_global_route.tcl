@@ -98,6 +98,9 @@ global_route \
 # what placement estimated (-6.2 ns at the slow corner before this step).
 # Each repair is followed by an incremental route of the nets it touched.
 estimate_parasitics -global_routing
+puts "before repair at global route:"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement

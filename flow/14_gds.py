@@ -134,14 +134,19 @@ top.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans()))
 # 08), so Metal1 and Metal2 get three at the 0.42 um fill spacing, and
 # Metal2 three more of 1 um squares on grids shifted by a quarter, a half
 # and three quarters of a step, which find the gaps that the third pass's
-# grid missed (34.78% with the half step alone). Each entry gives layer
-# number, the width, step and grid shift of each pass, and keep-out from
-# drawn shapes, in um. Metal3 gets the three passes too, since three of its
+# grid missed (34.78% with the half step alone). Three Metal2 windows were
+# still 0.02 to 0.14 points under 25% on run 08's layout, so six more passes
+# shift the grid along one axis only. The first two of them gave 0.03 to
+# 0.06 points more on that layout. Each entry gives layer number, the
+# width, step and grid shift (both axes, or x and y) of each pass, and
+# keep-out from drawn shapes, in um. Metal3 gets the three passes too, since three of its
 # windows over the lane channel stayed under 25% in run 08.
 fill_rules = [
     ("Metal1",    8,   [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42)], 0.42),
     ("Metal2",    10,  [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42), (1.0, 1.42, 0.71),
-                        (1.0, 1.42, 0.35), (1.0, 1.42, 1.06)], 0.42),
+                        (1.0, 1.42, 0.35), (1.0, 1.42, 1.06), (1.0, 1.42, 0.71, 0.0),
+                        (1.0, 1.42, 0.0, 0.71), (1.0, 1.42, 0.35, 0.0), (1.0, 1.42, 0.0, 0.35),
+                        (1.0, 1.42, 1.06, 0.0), (1.0, 1.42, 0.0, 1.06)], 0.42),
     ("Metal3",    30,  [(4.5, 4.92), (2.0, 2.42), (1.0, 1.42)], 0.42),
     ("Metal4",    50,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
     ("Metal5",    67,  [(2.0, 3.0), (1.0, 1.5)],                0.42),
@@ -202,10 +207,11 @@ def fill_cell(name, number, width, height=None):
     return cell
 
 
-def draw_fill(cell, region, step, margin=0.0, shift=0.0):
+def draw_fill(cell, region, step, margin=0.0, shift_x=0.0, shift_y=None):
     footprint = pya.Box(microns(-margin), microns(-margin),
                         microns(step - margin), microns(step - margin))
-    top.fill_region(region, cell.cell_index(), footprint, pya.Point(microns(shift), microns(shift)))
+    shift_y = shift_x if shift_y is None else shift_y
+    top.fill_region(region, cell.cell_index(), footprint, pya.Point(microns(shift_x), microns(shift_y)))
     print(f"[INFO] fill {cell.name}")
 
 
@@ -221,8 +227,7 @@ for name, number, passes, keep_out in fill_rules:
         placed = pya.Region(top.begin_shapes_rec(chip.layer(number, 22)))
         rest = region - placed.sized(microns(keep_out))
         rest.merge()
-        draw_fill(fill_cell(f"{name}_FILL_{index}", number, width), rest, step,
-                  shift=shift[0] if shift else 0.0)
+        draw_fill(fill_cell(f"{name}_FILL_{index}", number, width), rest, step, 0.0, *shift)
 
 # The footprint reaches 0.8 um beyond the Activ square on every side, so the
 # strips' ends stay inside it.

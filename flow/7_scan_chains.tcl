@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/clock_report.tcl
 
 read_db [stage_db 6_global_place]
 
@@ -98,12 +99,45 @@ proc around {members} {
     return $ordered
 }
 
+# ------------------------------------------------------------------------------
+# Chain heads and tails
+# ------------------------------------------------------------------------------
+
+# In shift mode the link pads are timed against tck like the TAP. Chain i
+# starts on the receive register of rx_data[i] and ends on the transmit
+# register of tx_data[i], so every port register of the test clock sits on
+# the link port tree beside its pad and none on the core tree.
+proc port_register {pad pin upstream} {
+    set net [[[block] findInst $pad] findITerm $pin]
+    set registers {}
+    foreach cell [link_port_cells [$net getNet] $upstream] {
+        if {[$cell findITerm CLK] ne "NULL"} { lappend registers $cell }
+    }
+    if {[llength $registers] != 1} {
+        error "$pad: [llength $registers] port registers, one expected"
+    }
+    return [lindex $registers 0]
+}
+
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend heads [port_register u_pad_rx_data_$chain p2c 0]
+    lappend tails [port_register u_pad_tx_data_$chain c2p 1]
+}
+set ends [concat $heads $tails]
+foreach inst $ends {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        error "port register [$inst getName] is not a scan flop"
+    }
+}
+
 set sequence {}
 set domains {}
 foreach domain [concat {core link} [lsort [dict keys $flops]]] {
     if {![dict exists $flops $domain] || $domain in $domains} continue
     lappend domains $domain
-    set members [dict get $flops $domain]
+    set members [lmap inst [dict get $flops $domain] {expr {$inst in $ends ? [continue] : $inst}}]
     set ordered [expr {$domain eq "core" ? [banded $members] : [around $members]}]
     foreach inst $ordered { lappend sequence [list $inst $domain] }
 }
@@ -140,14 +174,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[[[block] findInst u_pad_rx_data_$chain] findITerm p2c] getNet]
     set previous ""
     set previous_domain ""
-    foreach item [lrange $sequence $first $last] {
+    set members [concat [list [list [lindex $heads $chain] link]] [lrange $sequence $first $last] \
+        [list [list [lindex $tails $chain] link]]]
+    foreach item $members {
         lassign $item inst domain
         if {$previous ne "" && $domain ne $previous_domain} {
             # A latch on the launching clock holds the bit for half a cycle
             # where the chain crosses from one clock tree to the other.
-            set latch [odb::dbInst_create [block] $lockup u_scan_lockup_$chain]
-            set tie   [odb::dbInst_create [block] $tiehi u_scan_lockup_tie_$chain]
-            set tie_net [odb::dbNet_create [block] u_scan_lockup_tie_$chain]
+            set latch [odb::dbInst_create [block] $lockup u_scan_lockup_$latches]
+            set tie   [odb::dbInst_create [block] $tiehi u_scan_lockup_tie_$latches]
+            set tie_net [odb::dbNet_create [block] u_scan_lockup_tie_$latches]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $net
@@ -173,7 +209,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         odb::dbInst_destroy $tie_cell
         odb::dbNet_destroy $tie_net
     }
-    puts [format "chain %2d %5d flops" $chain [expr {$last - $first + 1}]]
+    puts [format "chain %2d %5d flops" $chain [llength $members]]
 }
 puts "lockup latches $latches"
 

@@ -66,8 +66,8 @@ proc link_port_cells {net upstream} {
     return $cells
 }
 
-proc link_port_registers {} {
-    set names {}
+proc link_port_register_cells {} {
+    set registers {}
     foreach {pattern upstream} {rx_data_* 0 rx_valid 0 rx_last 0 tx_credit 0
                                 tx_data_* 1 tx_valid 1 tx_last 1 rx_credit 1} {
         foreach inst [[block] getInsts] {
@@ -75,10 +75,15 @@ proc link_port_registers {} {
             set pin [$inst findITerm [expr {$upstream ? "c2p" : "p2c"}]]
             if {[$pin getNet] eq "NULL"} continue
             foreach cell [link_port_cells [$pin getNet] $upstream] {
-                if {[$cell findITerm CLK] ne "NULL"} { lappend names [$cell getName]/CLK }
+                if {[$cell findITerm CLK] ne "NULL"} { lappend registers $cell }
             }
         }
     }
+    return [lsort -unique $registers]
+}
+
+proc link_port_registers {} {
+    set names [lmap cell [link_port_register_cells] {expr {"[$cell getName]/CLK"}}]
     # The database escapes the brackets of bus bits and the timer does not.
     set link [dict create]
     foreach pin [clock_sink_pins clk_link] {

@@ -38,6 +38,11 @@ set core_strap_pitch 100.0
 # Bands between the macro rows, as shares of the height that the rows leave.
 set band_shares     {south 300 lane 550 north 250}
 
+# Lane fences for global placement: one row across the lane channel, with
+# each lane's width set by its cell area at this density.
+set lane_row_height 300.0
+set lane_density    0.62
+
 # ------------------------------------------------------------------------------
 # Pads by side
 # ------------------------------------------------------------------------------
@@ -131,6 +136,12 @@ set sram_clock_reach     300.0
 set port_repeater_distance 400.0
 set port_leaf_buffer       sg13g2_buf_8
 set port_balance_tolerance 0.1
+
+# The TAP tree's root delay in test mode. About 20 TAP registers and 38 link
+# port registers are timed against tck in shift, so the TAP registers sit
+# 0.66 of the offset from their common mean (1.1 ns, against the bar of 1.5).
+set tap_delay_buffer     sg13g2_buf_2
+set tap_clock_offset     1.7
 
 set pad_buffer           sg13g2_buf_8
 set hold_margin          0.05
