@@ -25,6 +25,17 @@ odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Power and IR drop are judged over the power-virus window that the workload
+# run prints, from the first take-up to the last freeze before a burst ends,
+# rather than over the whole run, whose bursts start late.
+[power]
+from_ns = "virus_start_ns"
+to_ns   = "virus_end_ns"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -216,6 +216,16 @@ module camden_tb;
     logic [31:0] event_log      [$];
     logic [31:0] event_pending  [$];
     logic [31:0] response_queue [$];
+    real         soft_time      [$];
+    real         event_time     [$];
+
+    // Samples as they leave the host, {antenna, channel}, and the start of
+    // each instant (its antenna-0 header)
+    bit          log_samples    = 1'b0;
+    logic [15:0] sent_header    = 16'h0000;
+    logic [5:0]  sent_stream    [$];
+    real         sent_time      [$];
+    real         instant_start  [$];
 
     // Background sample traffic
     bit    traffic_on        = 1'b0;
@@ -359,6 +369,7 @@ module camden_tb;
                 if (header[9:8] != 2'b00 || data[15] != 1'b0)
                     fail($sformatf("soft-bit packet %04h %04h has unnamed bits set", header, data));
                 soft_log.push_back({header[13:10], header[7:0], 5'b00000, data[14:0]});
+                soft_time.push_back($realtime);
             end
             2'b01: begin
                 if (header[12:8] != 5'b00000)
@@ -369,6 +380,7 @@ module camden_tb;
                 if (header[7:0] != 8'h00 || header[9:8] == 2'b11)
                     fail($sformatf("event header %04h is malformed", header));
                 event_log.push_back(packet);
+                event_time.push_back($realtime);
                 event_pending.push_back(packet);
             end
             default:
@@ -448,6 +460,17 @@ module camden_tb;
         end
     endtask
 
+    function automatic void log_sample(input logic [17:0] entry, input int position);
+        if (position == 0) begin
+            sent_header = entry[15:0];
+            if (entry[15:12] == 4'b0000)
+                instant_start.push_back($realtime);
+        end else if (sent_header[15:14] == 2'b00) begin
+            sent_stream.push_back({sent_header[13:12], 4'(position - 1)});
+            sent_time.push_back($realtime);
+        end
+    endfunction
+
     task automatic host_send();
         logic [17:0] entry;
         rx_valid <= 1'b0;
@@ -481,6 +504,8 @@ module camden_tb;
             rx_credit_count--;
             words_sent++;
             last_send_cycle = link_cycle;
+            if (log_samples)
+                log_sample(entry, packet_position);
             packet_position = entry[16] ? 0 : packet_position + 1;
         end else begin
             credit_stalls++;
@@ -1210,11 +1235,167 @@ module camden_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Power-virus window
+    // ------------------------------------------------------------------------
+
+    localparam int CLOSE_INSTANTS = 13;
+
+    // Snapshot words that one training reads at 8 lanes. A run of n samples
+    // from an unknown phase spans (n + 3) / 4 words on average. Power reads
+    // 64 samples of each antenna, every alignment pass 64 reference samples
+    // and 63 + n samples for each segment of n lanes, and NLMS one word per
+    // antenna, symbol and pass.
+    function automatic real training_reads(input int passes);
+        real words;
+        int  lanes;
+        words = 4 * 67.0 / 4.0;
+        lanes = 0;
+        for (int pair = 0; pair < 99; pair++) begin
+            lanes++;
+            if (pair % 33 == 32 || pair % 8 == 7 || pair == 98) begin
+                words += (66.0 + lanes) / 4.0;
+                lanes = 0;
+            end
+            if (pair % 8 == 7 || pair == 98)
+                words += 67.0 / 4.0;
+        end
+        return words + 64.0 * passes;
+    endfunction
+
+    // The window opens at the first take-up and closes at the last freeze
+    // before any burst ends, so every channel holds a burst and the lanes go
+    // from one training to the next throughout. A take-up is the arrival of
+    // a frozen event less its cycles, and a burst ends with its last soft
+    // bits or with an overrun event that drops it whole.
+    //
+    // The SRAM pins are out of the bench's reach, so accesses are counted
+    // from the link traffic by the access rules of the specification. A
+    // sample writes the snapshot of its antenna unless the channel is closed
+    // or training, writes its delay line, and reads and writes the history
+    // macros (u_hist1 twice read). A soft-bit packet reads eight delay-line
+    // samples. Training reads are spread evenly over the snapshots because
+    // the reference antenna is not seen. A queued channel is taken as closed
+    // 13 instants after the first take-up, at E+45 for the earliest E.
+    task automatic virus_window(input int passes);
+        real   start_ns;
+        real   end_ns;
+        real   burst_end_ns;
+        real   close_ns;
+        real   take_ns   [$];
+        real   freeze_ns [$];
+        int    frozen_channel [$];
+        bit    queued    [$];
+        real   cycles;
+        real   snap_reads;
+        int    trainings;
+        int    first_instant;
+        int    snap_writes [0:3];
+        int    delay_count [0:1];
+        int    hist_count  [0:1];
+        int    antenna;
+        int    channel;
+        bit    blocked;
+        string names [0:7] = '{"snap0", "snap1", "snap2", "snap3", "dly0", "dly1", "hist0", "hist1"};
+        real   rates [0:7];
+
+        if (passes < 1 || passes > 7)
+            fail($sformatf("PASSES reads %0d", passes));
+
+        burst_end_ns = 1.0e30;
+        foreach (soft_log[i])
+            if (int'(soft_log[i][27:20]) == case_burst_len && soft_time[i] < burst_end_ns)
+                burst_end_ns = soft_time[i];
+        foreach (event_log[i])
+            if (event_log[i][25:24] == 2'(EVENT_OVERRUN) && int'(event_log[i][15:0]) >= case_burst_len
+                && event_time[i] < burst_end_ns)
+                burst_end_ns = event_time[i];
+
+        start_ns = -1.0;
+        end_ns   = -1.0;
+        foreach (event_log[i]) begin
+            if (event_log[i][25:24] != 2'(EVENT_FROZEN))
+                continue;
+            take_ns.push_back(event_time[i] - real'(event_log[i][14:0]) * core_period);
+            freeze_ns.push_back(event_time[i]);
+            frozen_channel.push_back(int'(event_log[i][29:26]));
+            queued.push_back(event_log[i][15]);
+            if (start_ns < 0.0 || take_ns[$] < start_ns)
+                start_ns = take_ns[$];
+            if (event_time[i] <= burst_end_ns && event_time[i] > end_ns)
+                end_ns = event_time[i];
+        end
+        if (start_ns < 0.0 || end_ns <= start_ns) begin
+            fail($sformatf("no power-virus window: first take-up %0.3f ns, last freeze before a burst end %0.3f ns",
+                           start_ns, end_ns));
+            return;
+        end
+
+        first_instant = -1;
+        foreach (instant_start[k])
+            if (instant_start[k] <= start_ns)
+                first_instant = k;
+        if (first_instant < 0 || first_instant + CLOSE_INSTANTS >= instant_start.size()) begin
+            fail("power-virus window: no instant count around the first take-up");
+            return;
+        end
+        close_ns = instant_start[first_instant + CLOSE_INSTANTS];
+
+        // Accesses of the samples
+        snap_writes = '{0, 0, 0, 0};
+        delay_count = '{0, 0};
+        hist_count  = '{0, 0};
+        foreach (sent_time[i]) begin
+            if (sent_time[i] < start_ns || sent_time[i] >= end_ns)
+                continue;
+            antenna = int'(sent_stream[i][5:4]);
+            channel = int'(sent_stream[i][3:0]);
+            hist_count[0] += 2;
+            hist_count[1] += 3;
+            delay_count[antenna / 2]++;
+            blocked = 1'b0;
+            foreach (take_ns[b])
+                if (frozen_channel[b] == channel && sent_time[i] < freeze_ns[b]
+                    && sent_time[i] >= (queued[b] ? close_ns : take_ns[b]))
+                    blocked = 1'b1;
+            if (!blocked)
+                snap_writes[antenna]++;
+        end
+
+        // Combiner and lane reads
+        foreach (soft_time[i])
+            if (soft_time[i] >= start_ns && soft_time[i] < end_ns) begin
+                delay_count[0] += 4;
+                delay_count[1] += 4;
+            end
+        trainings = 0;
+        foreach (take_ns[b])
+            if (take_ns[b] >= start_ns && freeze_ns[b] <= end_ns)
+                trainings++;
+        snap_reads = trainings * training_reads(passes) / 4.0;
+
+        cycles = (end_ns - start_ns) / core_period;
+        for (int a = 0; a < 4; a++)
+            rates[a] = (snap_writes[a] + snap_reads) / cycles;
+        rates[4] = delay_count[0] / cycles;
+        rates[5] = delay_count[1] / cycles;
+        rates[6] = hist_count[0] / cycles;
+        rates[7] = hist_count[1] / cycles;
+
+        $display("workload: power-virus window %0.3f to %0.3f ns, %0.0f cycles, %0d trainings",
+                 start_ns, end_ns, cycles, trainings);
+        $display("FIGURE virus_start_ns %0.3f", start_ns);
+        $display("FIGURE virus_end_ns %0.3f", end_ns);
+        foreach (names[m])
+            $display("FIGURE virus_%s_per_cycle %0.4f", names[m], rates[m]);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Full-rate case runs
     // ------------------------------------------------------------------------
 
     task automatic test_case(input string name, input bit allow_loss, input bit staggered);
         logic [15:0] value;
+        logic [15:0] passes;
         bit          unknown;
         int          expected_total;
         int          waited;
@@ -1228,10 +1409,12 @@ module camden_tb;
 
         // Stream the stimulus, which carries its own configuration writes
         strict_rate = 1'b1;
+        log_samples = 1'b1;
         for (int i = 0; i < case_stim_lines; i++)
             send_queue.push_back(stim_memory[i][17:0]);
         wait_send_empty();
         strict_rate = 1'b0;
+        log_samples = 1'b0;
 
         // Drain the last bursts
         expected_total = burst_count * case_burst_len;
@@ -1276,6 +1459,8 @@ module camden_tb;
             $display("FIGURE bursts_overrun %0d", figure_bursts_overrun);
             $display("FIGURE symbols_lost %0d", figure_symbols_lost);
             $display("FIGURE queue_max %0d", value);
+            read_register(REG_PASSES, passes, unknown);
+            virus_window(unknown ? 0 : int'(passes));
         end
         if (staggered)
             $display("FIGURE train_cycles %0d", figure_train_max);
@@ -1769,6 +1954,11 @@ module camden_tb;
         logic [8:0]  status;
         logic [63:0] shifted;
         longint      start_cycle;
+        string       failing;
+
+        // MBIST_STATUS order above the done bit
+        string       sram_names [0:7] = '{"u_snap0", "u_snap1", "u_snap2", "u_snap3",
+                                          "u_dly0", "u_dly1", "u_hist0", "u_hist1"};
 
         watchdog_cycles = 20000;
         power_up();
@@ -1794,8 +1984,14 @@ module camden_tb;
                 fail($sformatf("MBIST not done after %0d core cycles", core_cycle - start_cycle));
         end while (status[0] !== 1'b1);
         $display("mbist: done within %0d core cycles, status %03h", core_cycle - start_cycle, status);
-        if (status[8:1] !== 8'h00)
-            fail($sformatf("MBIST fail flags %08b (u_snap0 at bit 0)", status[8:1]));
+        failing = "";
+        foreach (sram_names[m]) begin
+            $display("mbist: %-7s %s", sram_names[m], (status[m + 1] === 1'b0) ? "pass" : "fail");
+            if (status[m + 1] !== 1'b0)
+                failing = {failing, " ", sram_names[m]};
+        end
+        if (failing != "")
+            fail($sformatf("MBIST fails on%s", failing));
 
         // Clear the enable, then a core reset before functional use
         tap_load(IR_MBIST_RUN);
