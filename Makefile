@@ -191,50 +191,168 @@ scan-shift-fault:
 	grep "^FAIL  chain 5 pattern never reaches tx_data" $(OWN_DIR)/scan_shift_fault.log
 	! grep -E "^FAIL  chain ([0-46-9]|1[0-5]) " $(OWN_DIR)/scan_shift_fault.log
 
+# The bench's MBIST run through the TAP on a netlist, with the kit's cell and
+# SRAM models. The netlist is read as a plain file and never starts the flow.
+MBIST_NETLIST ?= $(FLOW_DIR)/final.v
+MBIST_DIR     ?= $(OWN_DIR)/mbist_final
+
+.PHONY: mbist-final mbist-final-fault
+
+mbist-final:
+	@mkdir -p $(MBIST_DIR)
+	scripts/mbist_final.sh $(MBIST_NETLIST) $(MBIST_DIR)/final 2>&1 | tee $(MBIST_DIR)/final.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Read data bit 5 of u_dly1 stuck at 0 must fail on u_dly1 alone.
+mbist-final-fault:
+	@mkdir -p $(MBIST_DIR)
+	! scripts/mbist_final.sh $(MBIST_NETLIST) $(MBIST_DIR)/fault --fault tests/cases/mbist_stuck_bit.sed u_dly1 \
+	    > $(MBIST_DIR)/fault.log 2>&1
+	grep "^BENCH FAIL mbist: MBIST fails on u_dly1 (" $(MBIST_DIR)/fault/mbist.log
+	test $$(grep -cE "^mbist: u_(snap[0-3]|dly0|hist[01]) +pass$$" $(MBIST_DIR)/fault/mbist.log) -eq 7
+
+# ------------------------------------------------------------------------------
+# IR drop report
+# ------------------------------------------------------------------------------
+
+IR_SIGNOFF_DIR ?= build/signoff/camden
+IR_REPORT_DIR  ?= build/ir_report
+IR_FAULT_DIR   := $(IR_REPORT_DIR)/fault
+IR_INPUTS      := report.json ir/VDD.log ir/VSS.log ir/VSS.voltage.csv power/instances.tsv power/clocks.log
+
+.PHONY: ir-report ir-report-fault
+
+ir-report:
+	python3 scripts/ir_report.py $(IR_SIGNOFF_DIR) $(IR_REPORT_DIR)
+
+# The VDD pins of one 50 um tile, lowered 10 mV, must fail as that tile and as
+# the clock buffers in it, and as nothing else. The other inputs are links.
+ir-report-fault:
+	rm -rf $(IR_FAULT_DIR)
+	mkdir -p $(IR_FAULT_DIR)/signoff/ir $(IR_FAULT_DIR)/signoff/power
+	for file in $(IR_INPUTS); do \
+	    ln -s $(abspath $(IR_SIGNOFF_DIR))/$$file $(IR_FAULT_DIR)/signoff/$$file || exit 1; \
+	done
+	awk -f tests/cases/ir_hot_spot.awk $(IR_SIGNOFF_DIR)/ir/VDD.voltage.csv \
+	    > $(IR_FAULT_DIR)/signoff/ir/VDD.voltage.csv
+	! python3 scripts/ir_report.py $(IR_FAULT_DIR)/signoff $(IR_FAULT_DIR)/report \
+	    > $(IR_FAULT_DIR)/ir_report.log 2>&1
+	grep "^FAIL  hot spot VDD tile 1000,1300 to 1050,1350 um" $(IR_FAULT_DIR)/ir_report.log
+	grep "^FAIL  hot spot clock cell clkbuf_" $(IR_FAULT_DIR)/ir_report.log
+	! grep -v "^FAIL  hot spot" $(IR_FAULT_DIR)/ir_report.log | grep "^FAIL"
+	! grep "^FAIL  hot spot VSS" $(IR_FAULT_DIR)/ir_report.log
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR := build/views
+VIEW_LOGS  = $(VIEWS_DIR)/logs
 FINAL_DB  := $(FLOW_DIR)/final.odb
 CORNERS   := slow typ fast
+DIE_SIDE  := 2802
+STA        = sta -no_init -no_splash -exit
 
 NETLISTS     := $(VIEWS_DIR)/camden.v $(VIEWS_DIR)/camden_power.v
 CORNER_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/camden_$(corner).spef)
 CORNER_LIBS  := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/camden_$(corner).lib)
 MODE_SDCS    := $(foreach mode,$(MODES),$(VIEWS_DIR)/camden_$(mode).sdc)
+CORNER_READS := $(foreach corner,$(CORNERS),views-read-$(corner))
+MODEL_READS  := $(foreach corner,$(CORNERS),views-read-model-$(corner))
+VIEW_READS   := $(CORNER_READS) $(MODEL_READS) views-read-models views-read-power views-read-sdc views-read-gds
 
-export VIEWS_DIR
+export VIEWS_DIR DIE_SIDE
 
-.PHONY: views
+.PHONY: views views-fault $(VIEW_READS)
+
+# The bond pads, corners and fillers of the pad ring have no Liberty. OpenROAD
+# notes them and OpenSTA links them as black boxes, which changes nothing.
+# Every other error, warning or name not found in a log fails the views.
+VIEW_FAULTS  := \[ERROR|\[WARNING|^Error|^Warning|not found|(^|: )FAIL
+VIEW_NOTICES := (ORD-2011\] LEF master|Warning 198: .* module) (bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+)
+
+views: $(VIEW_READS)
+	@if grep -HE "$(VIEW_FAULTS)" $(VIEW_LOGS)/*.log | grep -vE "$(VIEW_NOTICES)"; then \
+	    echo "FAIL  errors or warnings in $(VIEW_LOGS)"; exit 1; \
+	fi
+	@echo "ok    no error or warning in $(words $(wildcard $(VIEW_LOGS)/*.log)) view logs beyond the pad-ring notes"
 
 # final.odb and final.gds are read as plain files, so the views never start the
-# flow. The GDS copy keeps the stream's time stamp and is renewed whenever
-# final.gds is newer.
-views: $(VIEWS_DIR)/camden.lef $(NETLISTS) $(CORNER_SPEFS) $(CORNER_LIBS) $(MODE_SDCS)
-	cp --preserve=timestamps --update $(FLOW_DIR)/final.gds $(VIEWS_DIR)/camden.gds
-
+# flow.
 $(VIEWS_DIR)/camden.lef $(NETLISTS) &: $(FINAL_DB) scripts/write_views.tcl
-	@mkdir -p $(VIEWS_DIR)/logs
-	$(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/write_views.log; \
+	@mkdir -p $(VIEW_LOGS)
+	$(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEW_LOGS)/write_views.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 $(CORNER_SPEFS) &: $(FINAL_DB) scripts/write_spef.tcl
-	@mkdir -p $(VIEWS_DIR)/logs
-	$(OPENROAD) scripts/write_spef.tcl 2>&1 | tee $(VIEWS_DIR)/logs/write_spef.log; \
+	@mkdir -p $(VIEW_LOGS)
+	$(OPENROAD) scripts/write_spef.tcl 2>&1 | tee $(VIEW_LOGS)/write_spef.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Each corner's model is written in an OpenROAD session of its own.
-$(CORNER_LIBS): $(VIEWS_DIR)/camden_%.lib: $(VIEWS_DIR)/camden_%.spef $(FINAL_DB) scripts/write_timing_model.tcl $(SDC)
-	@mkdir -p $(VIEWS_DIR)/logs
+$(CORNER_LIBS): $(VIEWS_DIR)/camden_%.lib: $(VIEWS_DIR)/camden_%.spef $(VIEWS_DIR)/camden.v \
+        scripts/write_timing_model.tcl scripts/view_libraries.tcl $(SDC)
+	@mkdir -p $(VIEW_LOGS)
 	CORNER=$* PARASITICS=$< $(OPENROAD) scripts/write_timing_model.tcl 2>&1 | \
-	    tee $(VIEWS_DIR)/logs/timing_model_$*.log; \
+	    tee $(VIEW_LOGS)/timing_model_$*.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 $(MODE_SDCS): $(VIEWS_DIR)/camden_%.sdc: $(FINAL_DB) scripts/write_mode_sdc.tcl $(SDC)
-	@mkdir -p $(VIEWS_DIR)/logs
-	MODE=$* $(OPENROAD) scripts/write_mode_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$*.log; \
+	@mkdir -p $(VIEW_LOGS)
+	MODE=$* $(OPENROAD) scripts/write_mode_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log; \
 	test $${PIPESTATUS[0]} -eq 0
+
+# Each read runs on every make views, and only its results reach the terminal.
+$(CORNER_READS): views-read-%: $(VIEWS_DIR)/camden.lef $(NETLISTS) $(VIEWS_DIR)/camden_%.spef \
+        $(VIEWS_DIR)/camden_func.sdc
+	CORNER=$* $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(VIEW_LOGS)/read_views_$*.log | \
+	    grep -E "^(ok|FAIL|note|read_views)"; \
+	test $${PIPESTATUS[0]} -eq 0
+
+views-read-power: $(VIEWS_DIR)/camden.lef $(NETLISTS)
+	$(OPENROAD) scripts/read_power_netlist.tcl 2>&1 | tee $(VIEW_LOGS)/read_power_netlist.log | \
+	    grep -E "^(ok|FAIL|note|read_power_netlist)"; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(MODEL_READS): views-read-model-%: $(VIEWS_DIR)/camden.v $(VIEWS_DIR)/camden_%.lib
+	CORNER=$* $(STA) scripts/read_models.tcl 2>&1 | tee $(VIEW_LOGS)/read_model_$*.log | \
+	    grep -E "^(ok|FAIL|note|read_models)"; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Clock to output must fall from the slow to the fast model. A session with
+# several corners loaded once wrote the slow delays into the fast model.
+views-read-models: $(MODEL_READS)
+	@awk '/clock to output/ { delay[$$2] = $$6 } END { \
+	    slow = delay["camden_slow"]; typ = delay["camden_typ"]; fast = delay["camden_fast"]; \
+	    result = (fast != "" && fast < typ && typ < slow) ? "ok  " : "FAIL"; \
+	    printf "%s  clock to output slow %s ns, typ %s ns, fast %s ns\n", result, slow, typ, fast; \
+	    exit result == "FAIL" }' $(VIEW_LOGS)/read_model_*.log | tee $(VIEW_LOGS)/read_models.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+views-read-sdc: $(NETLISTS) $(MODE_SDCS)
+	$(STA) scripts/read_mode_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/read_mode_sdc.log | \
+	    grep -E "^(ok|FAIL|note|read_mode_sdc)"; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The GDS copy keeps the stream's time stamp and is renewed whenever final.gds
+# is newer.
+views-read-gds:
+	@mkdir -p $(VIEW_LOGS)
+	cp --preserve=timestamps --update $(FLOW_DIR)/final.gds $(VIEWS_DIR)/camden.gds
+	klayout -b -r scripts/read_gds.py -rd gds_file=$(VIEWS_DIR)/camden.gds -rd die_side=$(DIE_SIDE) \
+	    2>&1 | tee $(VIEW_LOGS)/read_gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The slow SPEF with the clock pad's net renamed must leave that pad's output
+# without parasitics.
+views-fault: $(VIEWS_DIR)/camden.lef $(NETLISTS) $(VIEWS_DIR)/camden_slow.spef $(VIEWS_DIR)/camden_func.sdc
+	@mkdir -p $(VIEWS_DIR)/fault
+	sed -f tests/cases/views_spef_fault.sed $(VIEWS_DIR)/camden_slow.spef > $(VIEWS_DIR)/fault/camden_slow.spef
+	! CORNER=slow SPEF=$(VIEWS_DIR)/fault/camden_slow.spef $(OPENROAD) scripts/read_views.tcl \
+	    > $(VIEWS_DIR)/fault/read_views_slow.log 2>&1
+	grep "^FAIL  slow: .* 1 elsewhere (u_pad_clk_link/p2c)" $(VIEWS_DIR)/fault/read_views_slow.log
+	grep -m 1 "STA-1650.* net clk_link_pad not found" $(VIEWS_DIR)/fault/read_views_slow.log
+	rm $(VIEWS_DIR)/fault/camden_slow.spef
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -243,11 +361,13 @@ $(MODE_SDCS): $(VIEWS_DIR)/camden_%.sdc: $(FINAL_DB) scripts/write_mode_sdc.tcl 
 .PHONY: signoff signoff-run check-floorplan-final scan-shift-final check-layers check-layers-fault
 
 # The second make keeps going past a failed goal and exits non-zero at the end,
-# so every own check runs even after the sign-off command has failed.
+# so every own check runs even after the sign-off command has failed. Goals run
+# in the order given, so the IR report reads this run's sign-off results.
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory --keep-going signoff-run four-state check-floorplan \
-	    check-floorplan-final scan-shift-final check-layers check-layers-fault views
+	    check-floorplan-final scan-shift-final check-layers check-layers-fault mbist-final \
+	    mbist-final-fault views views-fault ir-report ir-report-fault
 
 signoff-run:
 	signoff run signoff/camden.toml

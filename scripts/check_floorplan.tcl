@@ -7,16 +7,7 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [stage_db 8_place]}]
 read_db $database
 
-set failures 0
-proc result {ok text} {
-    global failures
-    if {$ok} {
-        puts "ok    $text"
-    } else {
-        puts "FAIL  $text"
-        incr failures
-    }
-}
+source scripts/results.tcl
 
 # ------------------------------------------------------------------------------
 # Targets

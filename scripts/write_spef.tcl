@@ -31,15 +31,17 @@ if {$routed_nets == 0} {
 # Extraction
 # ------------------------------------------------------------------------------
 
-# The kit's OpenRCX rules come at minimum, nominal and maximum interconnect,
-# which go with the fast, typical and slow corners.
-set rules_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+# The kit's pattern rules are the ones the sign-off extraction uses. Its
+# min, nom and max Magic-derived rule files gave three times the wire
+# capacitance on run 08 (2,679 pF against 953 pF), so they are not used.
+# The pattern rules have one interconnect corner, so every view's SPEF is the
+# same extraction and the corners differ in their cell libraries only.
 define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # write_spef logs only a note when there is nothing to write, so every file is
 # checked for nets.
-foreach {corner rules} {slow max typ nom fast min} {
-    extract_parasitics -ext_model_file $rules_dir/ihp-sg13g2.$rules.magic.rules
+foreach corner {slow typ fast} {
     set spef [file join $views_dir camden_$corner.spef]
     file delete $spef
     write_spef $spef
@@ -47,5 +49,5 @@ foreach {corner rules} {slow max typ nom fast min} {
         puts "write_spef: FAIL $spef holds no nets"
         exit 1
     }
-    puts "write_spef: $spef with $nets nets, $rules interconnect"
+    puts "write_spef: $spef with $nets nets"
 }
