@@ -65,8 +65,8 @@ full rate, so the chip never throttles the host.
 
 The core is built from the units below. The plan's cell counts were
 estimates with 8 lanes, and the last column gives the synthesized counts of
-run 07, without the synthesis buffers and before scan. ``lane_seq`` holds
-the lane array.
+run 07, without the synthesis buffers and before scan. Run 08 kept that
+synthesis. ``lane_seq`` holds the lane array.
 
 ===============  ==========  =====================================================  ======  =============
 Unit             Clock       Function                                               Plan    Run 07
@@ -93,11 +93,28 @@ Total                                                                           
 The kit has no full-adder cell, so its multipliers are large. Synthesis
 maps them with Booth encoding and a Kogge-Stone final adder, which took the
 16x8 product of a training lane from 6.59 to 4.94 ns at the slow corner and
-took 4,164 cells off ``lane_seq``. The design is about 61,000 cells rather
-than the 33,000 of the plan, within the locked ceiling of 66,000 (the
-sign-off count of the synthesized netlist, synthesis buffers included, is
-66,393). ``LANES`` stays at 8, the least that meets the burst latency
-(section 7).
+took 4,164 cells off ``lane_seq``. The lane array and its sequencer still
+take 34,128 cells against an estimate of 15,400, about twice, and they hold
+most of the excess over the plan. ``LANES`` stays at 8, the least that
+meets the burst latency (section 7).
+
+The size of the design is compared with the plan and the limits below.
+
+==========================================  ======  ==================
+Count                                       Cells   Source
+==========================================  ======  ==================
+Plan, sum of the unit estimates             33,400  Table above
+After synthesis, buffers included           66,393  Run 08 sign-off
+After synthesis, by unit without buffers    60,580  Run 07, table above
+Size check count, buffers and ties aside    60,516  Run 08 sign-off
+Planned cells in the locked limits          66,000  Locked limits
+Size check bar, 1.5 times the limits        99,000  Locked limits
+==========================================  ======  ==================
+
+The synthesized netlist is about twice the plan and lies above the 66,000
+of the locked limits, which were set at twice the plan's round figure of
+33,000. The size check allows 1.5 times that figure and passes in run 08's
+sign-off.
 
 4. Memories
 ===========
@@ -495,16 +512,63 @@ sample stream and the weight writes cross the rows through these gaps, and
 the wide SRAM buses stay beside their macros. Macros keep a 20 um halo, and
 over the macros only Metal5 carries signals.
 
+The lanes are placed in one row across the middle of the lane channel, 300
+um tall, in lane order from west to east, so that samples shift between
+neighbours. Each lane is fenced for global placement into a box whose width
+follows its cell area at a density of 0.62 (about 307 um for a training
+lane and 153 um for an alignment lane). A lane left free was split across a
+snapshot row or pulled flat along the SRAM pin edges, and its product nets
+then ran round the macros. The fences are removed after global placement,
+so repair and clock buffers are legalized where they are inserted. The
+weight bank and the snapshot control are placed freely.
+
 The core ring and grid are on TopMetal1 (vertical) and TopMetal2
 (horizontal), fed by the 12 core supply pads. Metal1 rails join TopMetal1
 through via stacks. Each SRAM's Metal4 supply pins are strapped on Metal5
 and joined to TopMetal1. Parallel TopMetal2 lines over 5 um wide keep 5 um
 apart.
 
+The static IR drop on each rail must stay within 2% of the 1.2 V supply
+(24 mV) at 1.25 times the power of the power-virus run. Static drop is linear
+in the load current, so the sign-off limit at the measured virus power is
+1.6%.
+
+A hot spot is a part of the grid that uses more than half of this budget,
+which is low enough to be found and mended with added straps while the limit
+still holds. The drop is taken at every supply pin and scaled to 1.25 times
+the virus power. Tiles lie on a 50 um grid from the die origin, half the
+100 um strap pitch of one net, so a tile resolves the rise between two
+straps. The clock cells are the tree builder's ``clkbuf`` buffers and every
+cell that drives a clock net. A clock cell is held to half a tile's allowance
+over both rails together, because droop on one clock branch becomes skew that
+timing sign-off at ideal rails does not see. The two kinds of hot spot are
+defined below.
+
+==========  ============================================  ==========
+Hot spot    Drop at 1.25 times the virus power            Exceeds
+==========  ============================================  ==========
+Tile        Worst drop on either rail in a 50 um tile     1%, 12 mV
+Clock cell  VDD drop plus VSS rise at the cell's pins     1%, 12 mV
+==========  ============================================  ==========
+
 The ``clk_core`` tree starts at the south pad and runs a trunk to the lane
-channel before branching to the bands. SRAM clock pins are hung on the
+channel before branching to the bands. Once the tree is built, each clock
+gate and each leaf buffer whose registers miss the median arrival by more
+than 0.08 ns has its input moved to a tree net within 200 um whose arrival
+brings them to it, in three rounds. This balances gated against free
+branches. SRAM clock pins, the BIST clock pins with them, are hung on the
 register tree 0.1 to 0.3 ns ahead of the register mean, to help the read
 path. ``tck`` enters at the north edge beside the TAP.
+
+In shift and capture the link ports are timed against ``tck`` at the link
+port registers, which ``tck`` reaches through the port tree, and ``tdi``,
+``tms`` and ``tdo`` at the TAP registers. The TAP tree therefore gets a
+chain of buffers at its root that brings its registers to 1.7 ns before the
+mean of the link port registers. It is not delayed further because ``tdo``
+leaves on the falling edge of ``tck`` with 10 ns for the clock, the register
+and the output pad. With about 20 TAP registers and 38 link port registers
+on port paths, every port register is then within about 1.1 ns of their
+common mean, against the bar of 1.5 ns.
 
 Each link port register and its test mux are placed beside their pad, so
 the long wire lies inside the link domain. A balanced tree for all four
@@ -522,7 +586,11 @@ builder's tree from the original mux.
 
 Full scan uses 16 chains, balanced, with ``rx_data[i]`` as scan input i and
 ``tx_data[i]`` as scan output i, and lockup latches where a chain changes
-domain. TAP registers and the first stage of each synchronizer are left out
+domain. Chain i starts on the receive register of ``rx_data[i]`` and ends on
+the transmit register of ``tx_data[i]``, so that every link port register
+of the test clock is on the port tree beside its pad. Between them the
+core flops are dealt by bands from south to north and west to east, and the
+other link flops by angle around the die. TAP registers and the first stage of each synchronizer are left out
 of the chains. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with
 ``scan_en`` on the test enable. SRAM enables are held off in test mode.
 

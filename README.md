@@ -45,7 +45,7 @@ of run 08 (flow of commit 41263e8, RTL of 5154cd2) and of `make test`.
 | Test clock | 20 MHz | setup met; port skew in shift 2.70 ns against 1.5 | run 08 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Size | about 33,000 cells, ceiling 66,000 | 66,393 cells after synthesis (60,580 without buffers) | run 07 |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,580 without buffers (lane array about twice its estimate), size check passes at 60,516 | run 08 sign-off, units of run 07 |
 | Core utilization | 53% | 52.5% placed | run 08 |
 | Die | square, 72 pads, seal ring and fill | 2,802 um square, 72 pads by side as planned | run 08 |
 | Scan | full scan, 16 chains | 16 chains of 570 to 571 flops, flushed on the final netlist | run 08 |
@@ -88,6 +88,25 @@ signal-layer checks, each with its fault input.
 
 `build/` may be a link to a cache folder, and every result rebuilds from
 the committed files.
+
+### Hand-off views
+
+`make views` writes the views below from the routed chip and reads each one
+back with the tool that uses it.
+
+| File | Contents | Read back by | Integrator's use |
+|---|---|---|---|
+| `camden.gds` | Layout with seal ring and fill | KLayout | Tape-out |
+| `camden.lef` | Abstract of the die, 2,802 um square, with 48 signal and 4 supply pins | OpenROAD, with the kit's LEFs | Bond-pad positions for the package |
+| `camden.v` | Final netlist without supply pins | OpenROAD and OpenSTA | Timing and gate-level simulation |
+| `camden_power.v` | Final netlist with supply pins | OpenROAD, against the LEFs | LVS and power analysis |
+| `camden_slow.spef`, `camden_typ.spef`, `camden_fast.spef` | Parasitics from the kit's OpenRCX pattern rules, which the sign-off extraction also uses, one extraction for every corner | OpenROAD, with `camden.v` | Timing of the netlist at each corner |
+| `camden_slow.lib`, `camden_typ.lib`, `camden_fast.lib` | Timing model of the 48 signal pins in mode `func`, each corner written in a session of its own | OpenSTA | Board and system timing |
+| `camden_func.sdc`, `camden_mbist.sdc`, `camden_shift.sdc`, `camden_capture.sdc` | Constraints of each mode as written by the timer | OpenSTA, against `camden.v` | Timing of the netlist in each mode |
+
+The target fails on any error or warning of these reads other than the
+pad-ring cells that have no Liberty, and `make views-fault` must see it
+fail on a SPEF with one net renamed.
 
 ## Contents
 
