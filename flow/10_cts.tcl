@@ -353,6 +353,12 @@ proc register_arrivals {driver} {
     return $arrivals
 }
 
+# A moved element takes no loads and a net that took loads is not moved,
+# so no leaf can come to hang below its own load and close a loop (run 09
+# joined two leaf buffers so and left 512 registers unclocked).
+set moved_nets  [dict create]
+set loaded_nets [dict create]
+set clocked_registers [llength [clock_sink_pins clk_core]]
 set balance_tolerance 0.08
 set balance_reach     [dbu 200.0]
 # Estimated delay of the new branch wire, ns per um, with 0.03 ns for the load
@@ -387,6 +393,7 @@ for {set round 0} {$round < 3} {incr round} {
 
     set moved 0
     foreach {input output} $elements {
+        if {[dict exists $loaded_nets [$output getNet]]} continue
         set arrivals [register_arrivals $output]
         if {[llength $arrivals] == 0} continue
         set mean [lindex [spread $arrivals] 0]
@@ -395,12 +402,12 @@ for {set round 0} {$round < 3} {incr round} {
         set here [get_property [pin_of $input] arrival_max_rise]
         set wanted [expr {$here - $offset}]
         lassign [[$input getInst] getLocation] x y
-        set own [$output getNet]
         set best ""
         set best_error [expr {abs($offset)}]
         foreach item $nets {
             lassign $item net arrival net_x net_y
-            if {$net eq $own || $net eq [$input getNet] || [dict get $loads $net] >= $cts_cluster_size} continue
+            if {[dict exists $moved_nets $net] || $net eq [$output getNet] || $net eq [$input getNet] || \
+                [dict get $loads $net] >= $cts_cluster_size} continue
             set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
             if {$distance > $balance_reach} continue
             set error [expr {abs($arrival + 0.03 + $balance_wire_delay * [microns $distance] - $wanted)}]
@@ -414,6 +421,8 @@ for {set round 0} {$round < 3} {incr round} {
         dict incr loads $best
         $input disconnect
         $input connect $best
+        dict set moved_nets [$output getNet] 1
+        dict set loaded_nets $best 1
         incr moved
     }
     estimate_parasitics -placement
@@ -421,7 +430,33 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [spread $registers] mean low high
     puts [format "leaf balancing round %d: %d of %d moved, registers %.3f to %.3f ns" \
         $round $moved [expr {[llength $elements] / 2}] $low $high]
+    if {[llength $registers] != $clocked_registers} {
+        error "leaf balancing left [llength $registers] of $clocked_registers registers clocked by clk_core"
+    }
 }
+
+# A tree buffer whose loads were all moved away drives nothing (11 in run
+# 10) and is removed, with any buffer that then drives nothing.
+set removed 0
+while {1} {
+    set idle {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $cts_buffers} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            lappend idle $inst
+        }
+    }
+    if {[llength $idle] == 0} break
+    foreach inst $idle {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "idle tree buffers removed $removed"
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM clocks on the register tree

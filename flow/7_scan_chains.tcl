@@ -84,7 +84,7 @@ proc compare_band {a b} {
 }
 
 # Link flops sit along the pads, so they are ordered by angle around the die
-# centre and close the sequence in one run.
+# centre.
 proc around {members} {
     set die [[block] getDieArea]
     set cx [expr {([$die xMin] + [$die xMax]) / 2.0}]
@@ -165,16 +165,37 @@ proc place_beside {inst other} {
     $inst setPlacementStatus PLACED
 }
 
-set total   [llength $sequence]
+# Each chain takes its share of the link flops right after its head, so the
+# head hands over to flops of its own clock, and the lockup latch that
+# follows opens on the main link tree, the clock of the flop before it. With
+# the head alone ahead of the core flops, the latch stayed on the main link
+# tree while the tree step moved the head to the port tree (run 10).
+set link_sequence [lmap item $sequence {expr {[lindex $item 1] eq "link" ? $item : [continue]}}]
+set rest_sequence [lmap item $sequence {expr {[lindex $item 1] ne "link" ? $item : [continue]}}]
+
+# Chain i ends at the same place in the whole sequence as before, so the
+# chains stay within one flop of each other.
+proc bound {count chain} {
+    global scan_chains
+    return [expr {($count * $chain) / $scan_chains}]
+}
+
+proc rest_share {chain} {
+    global sequence link_sequence rest_sequence
+    set first [expr {[bound [llength $sequence] $chain] - [bound [llength $link_sequence] $chain]}]
+    set next  [expr {[bound [llength $sequence] [expr {$chain + 1}]] - [bound [llength $link_sequence] [expr {$chain + 1}]]}]
+    return [lrange $rest_sequence $first [expr {$next - 1}]]
+}
+
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {($total * $chain) / $scan_chains}]
-    set last  [expr {($total * ($chain + 1)) / $scan_chains - 1}]
 
     set net [[[[block] findInst u_pad_rx_data_$chain] findITerm p2c] getNet]
     set previous ""
     set previous_domain ""
-    set members [concat [list [list [lindex $heads $chain] link]] [lrange $sequence $first $last] \
+    set link_share [lrange $link_sequence [bound [llength $link_sequence] $chain] \
+        [expr {[bound [llength $link_sequence] [expr {$chain + 1}]] - 1}]]
+    set members [concat [list [list [lindex $heads $chain] link]] $link_share [rest_share $chain] \
         [list [list [lindex $tails $chain] link]]]
     foreach item $members {
         lassign $item inst domain
