@@ -14,9 +14,11 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-Measured figures are from run 08 (flow of commit 41263e8, RTL of commit
-5154cd2), taken from its sign-off run unless a table names another source.
-Run 08 is not signed off, and its open items are listed in section 8.
+Measured figures in sections 1 to 4, 6 and 7 are from run 08 (flow of
+commit 41263e8, RTL of commit 5154cd2), taken from its sign-off run unless
+a table names another source. The power-virus figures and the open items
+are from run 10 (RTL of 5154cd2). Neither run is signed off, and run 10's
+open items are listed in section 8.
 
 1. Pads
 =======
@@ -266,9 +268,16 @@ Condition                                       Power             Source
 ==============================================  ================  ============================
 Workload run, average, core supply VDD          68.6 mW           run 08 sign-off, IR analysis
 Workload run, average, with the pad cells       69.7 mW           run 08 sign-off, power check
-Power-virus window, peak activity               not yet measured  next sign-off run
-Real-time traffic, 7.1% of the link             not yet measured  next sign-off run
+Power-virus window, core supply VDD             79.4 mW           run 10 sign-off, IR analysis
+Power-virus window, with the pad cells          81.9 mW           run 10 sign-off, power check
+Real-time traffic, 7.1% of the link             not yet measured  no bench run yet
 ==============================================  ================  ============================
+
+The power-virus window runs from 209.8 to 312.2 us of the workload run,
+while all 16 channels burst and the lanes train back to back. In run 10 it
+draws 29.2 mW in the clock trees, 26.0 mW in registers, 15.8 mW in
+combinational logic, 8.3 mW in the SRAMs and 2.6 mW in the pad cells, with
+0.47% drop on VDD and 0.36% on VSS.
 
 Of the 69.7 mW, the clock trees take 29.9 mW, registers 22.4 mW,
 combinational logic 10.1 mW, the SRAMs 6.3 mW and the pad cells 1.2 mW.
@@ -392,27 +401,26 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-The chip is not signed off. The items below are the open items of run 08's
-sign-off, each with its figure.
+The chip is not signed off. The items below are the open items of run 10's
+sign-off and own checks, each with its figure.
 
 ======================================  ====  ================================================================================
 Item                                    Run   Figure
 ======================================  ====  ================================================================================
-Setup, ``func`` and ``mbist``, slow     08    -2.311 ns, 67 of 20,090 endpoints (TNS -31.9 ns), products of training lane 1
-Hold in shift                           08    -0.558 ns slow (43 endpoints), -0.370 ns fast (97), after the test-mode hold stage
-Port skew of ``tck``, shift, capture    08    2.701 ns against 1.5, TAP registers at 1.13 ns, chain ends near 3.8 ns
-Clock-pin slew, typical                 08    329 of 9,256 pins over 150 ps, worst 530 ps, leaf buffers at the edge of SRAM rows
-Slew, slow and fast                     08    33 pins over, worst 3.654 ns against 2.507 (lane 1), ``u_dly0`` BIST clock 0.394 ns against 0.38
-Capacitance, slow                       08    49 pins over, worst 400.2 fF against 300 (lane 3)
-Fill density                            08    Metal2 34.37% against 35%, 8 Metal2 and 3 Metal3 windows of 800 um under 25%
-Routing top layer                       08    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
-Power, virus window and real time       next  not yet measured (section 5)
+Setup, ``func`` and ``mbist``, slow     10    -0.535 ns at 11 clock gating checks of the weight-bank gates (TNS -3.24 ns)
+Hold in shift                           10    -0.021 ns slow (2 endpoints), -0.193 ns typical (13), -0.282 ns fast (59)
+Port skew of ``tck``, shift, capture    10    1.734 ns against 1.5, TAP registers at 1.72 ns, mean of 59 port registers 3.457 ns
+Clock-pin slew, typical                 10    39 of 9,285 pins over 150 ps, worst 733 ps
+Slew, slow                              10    25 pins over, worst 4.754 ns against 2.507 on a combiner net
+Capacitance, slow                       10    11 pins over, worst 416.5 fF against 300 on a lockup latch after a chain head
+Routing top layer                       10    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
+IR hot spots, own report                10    38 clock buffers at 12.00 to 12.31 mV against a bar of 12 mV at 1.25 times
+Floorplan and view checks, own          10    lockup latches after chain heads on the main link tree; 10 idle clock nets
 ======================================  ====  ================================================================================
 
 Setup at the slow corner means that ``clk_core`` is not yet signed off at
-120.96 MHz there, while the typical (+1.632 ns) and fast corners meet it.
-The fill of commit a0943f7 gives Metal2 35.05% and leaves three Metal2
-windows under 25% on run 08's layout, by the kit's density deck run by
-hand, and the sign-off command has not yet run on it. Every routed signal
-wire and via is on Metal1 to Metal5 by the project's own layer check
-(``make check-layers``, run 08).
+120.96 MHz there. Every data path meets it, and the misses are enables of
+clock gates. DRC with fill and density and LVS pass in run 10. Every routed
+signal wire and via is on Metal1 to Metal5 by the project's own layer check
+(``make check-layers``, run 10). Port timing and pad figures in sections 1
+to 3 are run 08's.

@@ -563,12 +563,14 @@ path. ``tck`` enters at the north edge beside the TAP.
 In shift and capture the link ports are timed against ``tck`` at the link
 port registers, which ``tck`` reaches through the port tree, and ``tdi``,
 ``tms`` and ``tdo`` at the TAP registers. The TAP tree therefore gets a
-chain of buffers at its root that brings its registers to 1.7 ns before the
-mean of the link port registers. It is not delayed further because ``tdo``
-leaves on the falling edge of ``tck`` with 10 ns for the clock, the register
-and the output pad. With about 20 TAP registers and 38 link port registers
-on port paths, every port register is then within about 1.1 ns of their
-common mean, against the bar of 1.5 ns.
+chain of buffers at its root that brings its registers to a set offset
+before the mean of the link port registers on placement parasitics. The 20
+TAP registers on port paths then sit 0.66 of the link port registers' lead
+from the common mean of all 59, against the bar of 1.5 ns. The TAP is not
+delayed further because ``tdo`` leaves on the falling edge of ``tck`` with
+10 ns for the clock, the register and the output pad. An offset of 1.7 ns
+gave a lead of 2.63 ns at sign-off (1.73 ns from the mean, run 10), and the
+flow now uses 1.2 ns.
 
 Each link port register and its test mux are placed beside their pad, so
 the long wire lies inside the link domain. A balanced tree for all four

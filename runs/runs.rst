@@ -24,6 +24,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 06   e292dbb  11_groute      -2.499    -66.1     -0.127     0         not run  65,019  06_cts_global_route.rst
 07   63e3bbb  sign-off       -1.685    -58.0     -2.074     0         7 rules  66,393  07_full_pass.rst
 08   41263e8  sign-off       -2.311    -31.9     -0.558     0         3 rules  66,393  08_second_pass.rst
+09   f2a3ce2  14_gds         +0.298    0.0       +0.044     0         0 marks  66,393  10_closure.rst
+10   f2a3ce2  sign-off       -0.535    -3.24     -0.282     0         clean    66,393  10_closure.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -47,3 +49,11 @@ the fast corner and run 08's was met. Their DRC columns count the rules
 that failed, all of them fill and density rules, and the router reported
 no marker in either. Run 08's figures are also in ``signoff.csv``, which
 the sign-off command wrote.
+
+Run 09 was stopped before sign-off, because its clock tree had a loop that
+left 512 register pins without a clock; its figures are the flow's own on
+the extracted chip and leave those registers out. Run 10 used the flow of
+commit f2a3ce2 with the loop-free balancing of the commit that followed
+it. Its DRC column is the sign-off command's, which found no rule broken,
+and its hold figure is in shift mode at the fast corner. Run 10's figures
+are in ``signoff.csv``.

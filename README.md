@@ -9,24 +9,32 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 07](runs/07_layout.png)
+![Routed chip, run 10](runs/10_layout.png)
 
-The picture is the routed chip of run 07 (run 08 looks the same at this
-scale): pads in grey, SRAMs in yellow, cells in blue and flops in red, with
-the TopMetal grid over them.
+The picture is the routed chip of run 10: pads in grey, SRAMs in yellow,
+cells in blue and flops in red, with the TopMetal grid over them. The eight
+lanes stand in one row across the middle of the lane channel.
 
 ## Status
 
-The design is not signed off. Run 07 took the chip from synthesis to a GDS
-with seal ring and fill, and the whole sign-off command ran on it in every
-mode and corner (`runs/07_full_pass.rst`). Run 08 rebuilt it from placement
-with the fixes that run 07 called for, a test-mode hold stage and a timing
-ECO on the routed chip, and the whole command ran again
-(`runs/08_second_pass.rst`). Function, equivalence, crossings, gate-level
-simulation (the MBIST run through the TAP included), LVS, antennas, the
-power grid and IR drop pass. Setup, hold in shift mode, clock-pin slew,
-test-mode port skew, electrical limits, fill density and one routing item
-are open, and each stands in `signoff/pending` with its figure.
+The design is not signed off. Run 10 rebuilt the chip from global
+placement with a fence for each lane, scan chains that start and end on the
+link port registers, balanced clock leaves and a delayed TAP tree, and the
+whole sign-off command ran on it in every mode and corner
+(`runs/10_closure.rst`, figures in `runs/signoff.csv`). Function,
+equivalence, crossings, gate-level simulation (the MBIST run through the
+TAP included), LVS, DRC with fill and density, antennas, the power grid and
+IR drop over the power-virus window pass. Setup on 11 clock gating checks,
+hold in shift mode, test-mode port skew, clock-pin slew, electrical limits
+and one routing item of the command are open, and so are three of the own
+checks. Each stands in `signoff/pending` with its figure. Release 1.0 has
+not been made, since the design is not signed off and `make signoff` has not
+yet run from a clean checkout.
+
+Run 10's flow is that of commit f2a3ce2 with the loop-free leaf balancing
+of commit 77d649d. Commit 77d649d also mends the chain order after the
+heads and removes idle tree buffers, and the settings now hold the TAP tree
+0.5 ns later; these have not yet been through a routed run.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -35,25 +43,25 @@ the bench. The outline that 53% utilization gives at freeze is a core of
 and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 08 (flow of commit 41263e8, RTL of 5154cd2) and of `make test`.
+of run 10 (RTL of 5154cd2) and of `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -2.311 ns, 67 endpoints (TNS -31.9 ns), lane multipliers | run 08 sign-off |
-| Hold, every corner | 0 ns or better | met in func, mbist and capture; shift -0.558 ns, 43 endpoints | run 08 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within the skew bar | run 08 sign-off |
-| Test clock | 20 MHz | setup met; port skew in shift 2.70 ns against 1.5 | run 08 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -0.535 ns at 11 clock gating checks (TNS -3.24 ns); every data path met | run 10 sign-off |
+| Hold, every corner | 0 ns or better | met in func, mbist and capture; shift -0.282 ns, 59 endpoints at fast | run 10 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within the skew bar | run 10 sign-off |
+| Test clock | 20 MHz | setup met; port skew in shift 1.73 ns against 1.5 | run 10 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,580 without buffers (lane array about twice its estimate), size check passes at 60,516 | run 08 sign-off, units of run 07 |
-| Core utilization | 53% | 52.5% placed | run 08 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square, 72 pads by side as planned | run 08 |
-| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops, flushed on the final netlist | run 08 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 08 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines | run 08 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.45% VDD, 0.36% VSS at 68.6 mW | run 08 sign-off |
-| DRC and LVS | clean, no waiver | LVS passes; DRC fails Metal2 density only (34.37% of 35%, and 11 windows on Metal2 and Metal3) | run 08 sign-off |
-| MBIST on the final netlist | pass on every SRAM | passes through the TAP (gatesim) | run 08 sign-off |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,580 without buffers (lane array about twice its estimate), size check passes | run 10 sign-off, units of run 07 |
+| Core utilization | 53% | 52.5% placed | run 10 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 10 sign-off |
+| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | run 10 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 10 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines | run 10 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.47% VDD, 0.36% VSS at 79.4 mW over the virus window (0.59% and 0.45% at 1.25 times); 38 clock buffers over the own hot-spot bar | run 10 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | both pass, fill and density included | run 10 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP, done within 5,570 core cycles | `make mbist-final`, run 10 |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
@@ -83,7 +91,9 @@ signal-layer checks, each with its fault input.
 | `make repair`, `make cts`, `make global_route`, `make route`, `make eco`, `make finish` | The later stages, each from the one before |
 | `make gds` | `build/flow/final.gds` with seal ring and metal fill |
 | `make signoff` | The GDS, the whole sign-off run, the own checks and the views |
-| `make views` | GDS, LEF, Liberty and SPEF at each corner, netlists and SDC per mode in `build/views` |
+| `make views` | GDS, LEF, Liberty and SPEF at each corner, netlists and SDC per mode in `build/views`, each read back |
+| `make mbist-final` | The bench's MBIST run through the TAP on the final netlist, one line per SRAM |
+| `make ir-report` | Drop maps, power by group, worst instances and clock cells, and hot spots from a sign-off run |
 | `make check-floorplan`, `make check-constraints`, `make early` | Floorplan and scan targets, constraints by mode, early sign-off |
 
 `build/` may be a link to a cache folder, and every result rebuilds from
@@ -125,27 +135,29 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
-Every item below stands in `signoff/pending`, with its figure from run 08.
+Every item below stands in `signoff/pending`, with its figure from run 10.
 
-- Setup at the slow corner, -2.311 ns on the 16 by 8 products of training
-  lane 1. The routed-chip ECO recovers about 1 ns by resizing but cannot
-  rebuffer these nets.
-- Clock-pin slew at the typical corner (329 pins, 530 ps against 150 ps):
-  leaf buffers were legalized to the edge of an SRAM row and drive
-  registers across it. The next run builds the tree around the macros.
-- Port skew of `tck` in shift and capture (2.70 ns against 1.5 ns), which
-  needs the scan chains to start and end on the link port registers.
-- Hold in shift mode, -0.558 ns at 43 endpoints after the test-mode hold
-  stage (run 07: -2.074 ns at 495).
-- Slew and capacitance on 33 and 49 lane pins at the slow corner.
-- Fill density: Metal2 at 34.37% of the die against 35%, and 11 windows of
-  800 um on Metal2 and Metal3 under 25% (run 08). The fill of commit
-  a0943f7 gives 35.05% and leaves three Metal2 windows under 25% on run
-  08's layout, by the kit's density deck run by hand; the sign-off command
-  has not yet run on it.
+- Setup at the slow corner, -0.535 ns at 11 clock gating checks of the
+  weight-bank gates, whose enables come from the lane sequencer. The lane
+  products, -2.311 ns in run 08, are met.
+- Hold in shift mode, -0.282 ns at 59 endpoints at the fast corner, from
+  weight-bank flops into MBIST scan inputs.
+- Port skew of `tck` in shift and capture, 1.73 ns against 1.5 ns (run 08:
+  2.70). The TAP tree is 0.5 ns later in the settings for the next run.
+- Clock-pin slew at the typical corner, 39 pins over 150 ps, worst 733 ps
+  (run 08: 329 pins).
+- Slew and capacitance on 25 and 11 pins at the slow corner, on a combiner
+  net across the upper snapshot row and on the lockup latches after the
+  chain heads.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5. That is a fault of the command for a padded chip;
   `make check-layers` stands in for it.
+- Own checks: the final-database floorplan check fails on the lockup
+  latches after the chain heads, the view read-back on 10 clock nets that
+  leaf balancing left without a load, and the IR report on 38 clock buffers
+  just over its hot-spot bar. The first two are mended in the flow but not
+  yet run.
+- Release 1.0 and a `make signoff` from a clean checkout have not been run.
 
 ## Own checks
 
@@ -159,8 +171,12 @@ the RTL in Icarus from an all-X start and requires every control output
 and `tx_data` to be known during and after the power-up reset. `make
 scan-shift` (and `scan-shift-final`) flushes a pattern through all 16
 chains of the netlist in test mode. `make check-layers` reads the routed
-DEF and holds every signal wire and via to Metal1 to Metal5. Each has a
-`-fault` target that must see it fail on a broken input, and CI runs the
-fault targets. The SDC sets no clock-path slew limit, so the project has no
+DEF and holds every signal wire and via to Metal1 to Metal5. `make mbist-final` runs the bench's
+MBIST run on the final netlist in Verilator and reads the pass or fail of
+each SRAM through MBIST_STATUS. `make ir-report` scales the sign-off
+command's per-pin voltages to 1.25 times the virus power and fails on a hot
+spot as the specification defines it. Each has a `-fault` target that must
+see it fail on a broken input. CI runs the fault targets whose inputs it
+builds, and `make signoff` runs the rest. The SDC sets no clock-path slew limit, so the project has no
 clock-pin slew script of its own; the sign-off command's clock slew check
 applies.
