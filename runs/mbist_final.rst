@@ -177,7 +177,13 @@ models is used, so their timing checks and ``A_DLY`` are not exercised.
 The fault target injects one stuck data bit in one macro, and no address,
 coupling or enable fault. The window figures come from one run of the
 ``workload`` case, and the even split of snapshot reads puts ``u_snap1``,
-the most frequent reference, 17% above its bench figure. The record check
-of the sign-off command has not been run. It will fail until a run with
-``--record``, because ``signoff.csv`` holds the whole-run power of
-69.74 mW and none of the new bench figures.
+the most frequent reference, 17% above its bench figure. The sign-off run
+of run 10 (``--record``) has since written the window figures and 81.93 mW
+to ``signoff.csv``.
+
+5. Run 10
+=========
+
+``make mbist-final`` on run 10's netlist passes on all eight SRAMs, done
+within 5,570 core cycles with status ``001``, and ``make mbist-final-fault``
+fails on ``u_dly1`` alone, as on run 08's.
