@@ -74,14 +74,17 @@ $(eval $(call stage,10_test_hold,$(FLOW_DIR)/10_cts.odb))
 $(eval $(call stage,11_global_route,$(FLOW_DIR)/10_test_hold.odb))
 $(eval $(call stage,12_detail_route,$(FLOW_DIR)/11_global_route.odb))
 $(eval $(call stage,12_eco,$(FLOW_DIR)/12_detail_route.odb))
-$(eval $(call stage,13_finish,$(FLOW_DIR)/12_eco.odb))
+$(eval $(call stage,12_eco_test,$(FLOW_DIR)/12_eco.odb))
+$(eval $(call stage,13_finish,$(FLOW_DIR)/12_eco_test.odb))
 
-# The ECO reads the extraction of the routed chip, made in a session of its own.
-$(FLOW_DIR)/12_detail_route.spef: $(FLOW_DIR)/12_detail_route.odb flow/extract.tcl $(SETTINGS)
-	EXTRACT_STAGE=12_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/12_extract.log; \
+# Each ECO reads the extraction of the routed chip before it, made in a
+# session of its own.
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl $(SETTINGS)
+	EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/$*_extract.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_detail_route.spef $(SDC)
+$(FLOW_DIR)/12_eco_test.odb: $(FLOW_DIR)/12_eco.spef $(SDC)
 
 $(FLOW_DIR)/6_global_place.odb $(FLOW_DIR)/8_place.odb $(FLOW_DIR)/9_repair_timing.odb: $(SDC) flow/report_timing.tcl
 $(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/10_test_hold.odb $(FLOW_DIR)/11_global_route.odb $(FLOW_DIR)/13_finish.odb: $(SDC) flow/report_timing.tcl
@@ -97,7 +100,7 @@ place:        $(FLOW_DIR)/8_place.odb
 repair:       $(FLOW_DIR)/9_repair_timing.odb
 cts:          $(FLOW_DIR)/10_cts.odb
 route:        $(FLOW_DIR)/12_detail_route.odb
-eco:          $(FLOW_DIR)/12_eco.odb
+eco:          $(FLOW_DIR)/12_eco_test.odb
 finish:       $(FLOW_DIR)/13_finish.odb
 gds:          $(FLOW_DIR)/final.gds
 
@@ -369,8 +372,11 @@ signoff:
 	    check-floorplan-final scan-shift-final check-layers check-layers-fault mbist-final \
 	    mbist-final-fault views views-fault ir-report ir-report-fault
 
+# SIGNOFF_ARGS takes the command's own options, such as -j 8 --record.
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run signoff/camden.toml
+	signoff run signoff/camden.toml $(SIGNOFF_ARGS)
 
 check-floorplan-final:
 	CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | \

@@ -106,8 +106,10 @@ foreach inst [[block] getInsts] {
 # ------------------------------------------------------------------------------
 
 # The clk_core pad sits on the south edge and its clock mux in the lane
-# channel, so repair_clock_nets buffers the pad net as the trunk.
+# channel, so repair_clock_nets buffers the pad net as the trunk. The tree's
+# branch points are kept off the SRAMs.
 clock_tree_synthesis \
+    -obstruction_aware \
     -buf_list                     $cts_buffers \
     -root_buf                     sg13g2_buf_16 \
     -sink_clustering_enable \
@@ -353,6 +355,10 @@ proc register_arrivals {driver} {
     return $arrivals
 }
 
+# A branch wire may not pass an SRAM (crosses_macro), since it would be
+# routed round the row (run 10: a register in the north band on a tree net
+# south of the upper snapshot row, 733 ps of clock slew at the typical
+# corner).
 # A moved element takes no loads and a net that took loads is not moved,
 # so no leaf can come to hang below its own load and close a loop (run 09
 # joined two leaf buffers so and left 512 registers unclocked).
@@ -409,7 +415,7 @@ for {set round 0} {$round < 3} {incr round} {
             if {[dict exists $moved_nets $net] || $net eq [$output getNet] || $net eq [$input getNet] || \
                 [dict get $loads $net] >= $cts_cluster_size} continue
             set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-            if {$distance > $balance_reach} continue
+            if {$distance > $balance_reach || [crosses_macro $x $y $net_x $net_y]} continue
             set error [expr {abs($arrival + 0.03 + $balance_wire_delay * [microns $distance] - $wanted)}]
             if {$error < $best_error - 0.02} {
                 set best $net
@@ -497,7 +503,7 @@ foreach {iterm old_net} $sram_clock_pins {
     set best_error 1e9
     foreach {net arrival x y} $candidates {
         set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$distance > $sram_clock_reach} continue
+        if {$distance > $sram_clock_reach || [crosses_macro $x $y $pin_x $pin_y]} continue
         set early [expr {$register_mean - $arrival}]
         if {$early < 0.0 || $early > $sram_clock_early_max} continue
         set error [expr {abs($arrival - $target)}]

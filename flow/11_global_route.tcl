@@ -78,10 +78,7 @@ check_placement -verbose
 # Global routing
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+routing_settings
 
 pin_access
 global_route \

@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-read_db [stage_db 12_eco]
+read_db [stage_db 12_eco_test]
 read_timing_libraries
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -31,9 +31,8 @@ write_verilog [file join $flow_dir final.v]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file join $flow_dir final.spef]
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $flow_dir final.spef]
-}
+write_corner_spefs [file join $flow_dir final.spef]
+read_corner_spefs [file join $flow_dir final.spef]
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -38,8 +38,13 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 8.0 -pitch $core_strap_pitch -offset 30.0 \
     -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -pitch $core_strap_pitch -offset 30.0 \
-    -extend_to_core_ring
+# TopMetal2 carries no vias down to the rails, so its straps are widened at
+# no cost to routing. At 8 um, clock buffers in the middle of the lane
+# channel saw 12.31 mV over both rails at 1.25 times the virus power (run
+# 10), against the hot-spot bar of 12 mV, and about 40% of that was the
+# mesh from the ring inwards.
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $core_strap_width_tm2 -pitch $core_strap_pitch \
+    -offset 30.0 -extend_to_core_ring
 
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

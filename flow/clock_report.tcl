@@ -97,6 +97,44 @@ proc link_port_registers {} {
     return $pins
 }
 
+proc crosses_macro {x0 y0 x1 y1} {
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes {}
+        foreach inst [[block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Clock nets with a load on the far side of an SRAM from their driver
+proc macro_crossing_clock_nets {} {
+    set crossing {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x0 y0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x1 y1
+            if {[crosses_macro $x0 $y0 $x1 $y1]} {
+                lappend crossing $net
+                break
+            }
+        }
+    }
+    return $crossing
+}
+
 proc report_clock_tree {file_name} {
     set lines {}
     lappend lines [format "%-10s %-6s %7s %9s %9s %9s %9s" \
@@ -132,6 +170,8 @@ proc report_clock_tree {file_name} {
                 [expr {$mean - $arrival}]]
         }
     }
+
+    lappend lines "" "clock nets across an SRAM [llength [macro_crossing_clock_nets]]"
 
     set channel [open $file_name w]
     puts $channel [join $lines \n]

@@ -12,3 +12,4 @@ read_db [stage_db $stage]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file join $flow_dir $stage.spef]
+write_corner_spefs [file join $flow_dir $stage.spef]

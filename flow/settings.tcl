@@ -33,7 +33,8 @@ set macro_halo      20.0
 set macro_gap       60.0
 
 # TopMetal1 straps over the core, also the narrowest row piece kept
-set core_strap_pitch 100.0
+set core_strap_pitch     100.0
+set core_strap_width_tm2 12.0
 
 # Bands between the macro rows, as shares of the height that the rows leave.
 set band_shares     {south 300 lane 550 north 250}
@@ -254,9 +255,113 @@ proc sram_signal_pins {} {
     return $pins
 }
 
+# A net whose pins or cells moved in an ECO loses its wires, so the router
+# routes it again. The rest keep theirs.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                {*}[$inst getLocation] [[$inst getMaster] getName]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# The router reaches the SRAMs' off-grid pins with short diagonal wires,
+# which it refuses to read back (DRT-1010), so the SRAM nets are routed again
+# as well.
+proc clear_changed_wires {before} {
+    set changed 0
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    foreach iterm [sram_signal_pins] {
+        set wire [[$iterm getNet] getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr changed
+    }
+    return $changed
+}
+
+proc routing_settings {} {
+    global signal_layers clock_layers route_adjustments
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# The end of an ECO round: legalize, clear the wires of what changed, route
+# again with antenna repair and fill.
+proc route_eco_changes {before report_name} {
+    global flow_dir fill_cells
+    detailed_placement
+    check_placement -verbose
+
+    puts "ECO nets to route again [clear_changed_wires $before]"
+    global_route -end_incremental
+
+    filler_placement $fill_cells
+    global_connect
+    route_with_antenna_repair [file join $flow_dir reports ${report_name}_drc.rpt]
+    check_antennas -report_file [file join $flow_dir reports ${report_name}_antennas.rpt]
+}
+
+# Wire capacitance at the slow and fast corners, against the kit's nominal
+# extraction. Placement and global-route estimates and the routed extraction
+# all take the same spread, so repair sees the wires that sign-off times.
+set wire_capacitance_scale {slow 1.12 fast 0.88}
+
+# The platform's layer and wire values are nominal, and each corner gets
+# them with its own capacitance.
 proc read_parasitic_settings {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
+    global platform_dir wire_capacitance_scale
+    set channel [open $platform_dir/setRC.tcl]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        if {![regexp {^(set_layer_rc|set_wire_rc) (.*)$} $line -> command arguments]} continue
+        foreach {corner scale} $wire_capacitance_scale {
+            set scaled $arguments
+            if {[regexp -- {-capacitance (\S+)} $arguments -> capacitance]} {
+                set scaled [string map [list "-capacitance $capacitance" \
+                    "-capacitance [expr {$capacitance * $scale}]"] $arguments]
+            }
+            $command -corner $corner {*}$scaled
+        }
+    }
+}
+
+# A nominal SPEF becomes a corner's by its capacitance unit alone.
+proc write_corner_spefs {nominal} {
+    global wire_capacitance_scale
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    if {[string first "*C_UNIT 1 PF" $text] < 0} { error "$nominal has no *C_UNIT 1 PF line" }
+    foreach {corner scale} $wire_capacitance_scale {
+        set channel [open [file rootname $nominal].$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $channel
+    }
+}
+
+proc read_corner_spefs {nominal} {
+    global wire_capacitance_scale
+    foreach {corner scale} $wire_capacitance_scale {
+        read_spef -corner $corner [file rootname $nominal].$corner.spef
+    }
 }
 
 proc block {} {

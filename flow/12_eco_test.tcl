@@ -1,0 +1,42 @@
+# ==============================================================================
+# 12_eco_test.tcl    Test-mode hold ECO on the routed chip
+# ==============================================================================
+
+source flow/settings.tcl
+
+read_db [stage_db 12_eco]
+read_timing_libraries
+set ::clock_tree_built 1
+read_sdc constraints/scan.sdc
+set_propagated_clock [all_clocks]
+read_parasitic_settings
+
+routing_settings
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Test-mode hold was repaired before global route on placement parasitics,
+# and the routed trees moved it (run 10: -0.282 ns at 59 scan endpoints at
+# the fast corner). It is repaired again here on the extraction of the
+# functional ECO, with scan_en free, so that shift and capture are covered.
+remove_fillers
+set before [net_signatures]
+
+# The incremental route comes first, or the estimate is refused (EST-0104).
+global_route -start_incremental
+estimate_parasitics -placement
+read_corner_spefs [file join $flow_dir 12_eco.spef]
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+route_eco_changes $before 12_eco_test
+
+write_db [stage_db 12_eco_test]

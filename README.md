@@ -110,7 +110,7 @@ back with the tool that uses it.
 | `camden.lef` | Abstract of the die, 2,802 um square, with 48 signal and 4 supply pins | OpenROAD, with the kit's LEFs | Bond-pad positions for the package |
 | `camden.v` | Final netlist without supply pins | OpenROAD and OpenSTA | Timing and gate-level simulation |
 | `camden_power.v` | Final netlist with supply pins | OpenROAD, against the LEFs | LVS and power analysis |
-| `camden_slow.spef`, `camden_typ.spef`, `camden_fast.spef` | Parasitics from the kit's OpenRCX pattern rules, which the sign-off extraction also uses, one extraction for every corner | OpenROAD, with `camden.v` | Timing of the netlist at each corner |
+| `camden_slow.spef`, `camden_typ.spef`, `camden_fast.spef` | Parasitics from the kit's OpenRCX pattern rules, which the sign-off extraction also uses; the slow and fast files scale the typical wire capacitance by 1.12 and 0.88 | OpenROAD, with `camden.v` | Timing of the netlist at each corner |
 | `camden_slow.lib`, `camden_typ.lib`, `camden_fast.lib` | Timing model of the 48 signal pins in mode `func`, each corner written in a session of its own | OpenSTA | Board and system timing |
 | `camden_func.sdc`, `camden_mbist.sdc`, `camden_shift.sdc`, `camden_capture.sdc` | Constraints of each mode as written by the timer | OpenSTA, against `camden.v` | Timing of the netlist in each mode |
 
