@@ -96,7 +96,7 @@ set sram_clock_pins {}
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm A_CLK]
-    lappend sram_clock_pins $iterm [$iterm getNet]
+    lappend sram_clock_pins $iterm
     $iterm disconnect
     [$inst findITerm A_BIST_CLK] disconnect
 }
@@ -106,10 +106,8 @@ foreach inst [[block] getInsts] {
 # ------------------------------------------------------------------------------
 
 # The clk_core pad sits on the south edge and its clock mux in the lane
-# channel, so repair_clock_nets buffers the pad net as the trunk. The tree's
-# branch points are kept off the SRAMs.
+# channel, so repair_clock_nets buffers the pad net as the trunk.
 clock_tree_synthesis \
-    -obstruction_aware \
     -buf_list                     $cts_buffers \
     -root_buf                     sg13g2_buf_16 \
     -sink_clustering_enable \
@@ -494,16 +492,26 @@ while {[llength $pending]} {
     }
 }
 
-foreach {iterm old_net} $sram_clock_pins {
+foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # The pin lies inside the macro's outline, so the point that the
+    # crossing test takes is moved just past the nearest macro edge.
+    set outline [$inst getBBox]
+    set edges [list \
+        [expr {$pin_x - [$outline xMin]}] [list [expr {[$outline xMin] - 1}] $pin_y] \
+        [expr {[$outline xMax] - $pin_x}] [list [expr {[$outline xMax] + 1}] $pin_y] \
+        [expr {$pin_y - [$outline yMin]}] [list $pin_x [expr {[$outline yMin] - 1}]] \
+        [expr {[$outline yMax] - $pin_y}] [list $pin_x [expr {[$outline yMax] + 1}]]]
+    lassign [lindex [lsort -stride 2 -index 0 -integer $edges] 1] edge_x edge_y
     set best ""
     set best_error 1e9
     foreach {net arrival x y} $candidates {
         set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$distance > $sram_clock_reach || [crosses_macro $x $y $pin_x $pin_y]} continue
+        if {$distance > $sram_clock_reach || [crosses_macro $x $y $edge_x $edge_y]} continue
         set early [expr {$register_mean - $arrival}]
         if {$early < 0.0 || $early > $sram_clock_early_max} continue
         set error [expr {abs($arrival - $target)}]
@@ -513,10 +521,9 @@ foreach {iterm old_net} $sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        puts "no tree net near [$inst getName], clock pins left on [$old_net getName]"
-        $iterm connect $old_net
-        [$inst findITerm A_BIST_CLK] connect $old_net
-        continue
+        # Left on the root, the SRAMs pulled repair buffers onto the root net
+        # and made the whole tree 2.5 ns late, so the stage stops instead.
+        error "no tree net within reach of [$inst getName] on its pin side"
     }
     $iterm connect $best
     [$inst findITerm A_BIST_CLK] connect $best
