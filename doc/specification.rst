@@ -562,15 +562,14 @@ path. ``tck`` enters at the north edge beside the TAP.
 
 In shift and capture the link ports are timed against ``tck`` at the link
 port registers, which ``tck`` reaches through the port tree, and ``tdi``,
-``tms`` and ``tdo`` at the TAP registers. The TAP tree therefore gets a
-chain of buffers at its root that brings its registers to a set offset
-before the mean of the link port registers on placement parasitics. The 20
-TAP registers on port paths then sit 0.66 of the link port registers' lead
-from the common mean of all 59, against the bar of 1.5 ns. The TAP is not
-delayed further because ``tdo`` leaves on the falling edge of ``tck`` with
-10 ns for the clock, the register and the output pad. An offset of 1.7 ns
-gave a lead of 2.63 ns at sign-off (1.73 ns from the mean, run 10), and the
-flow now uses 1.2 ns.
+``tms`` and ``tdo`` at the TAP registers. The TAP registers are clocked
+straight from the ``tck`` pad, ahead of the chip's other ``tck`` registers,
+because ``tdo`` leaves on the falling edge of ``tck`` with 10 ns of its
+half period for the clock, the register and the output pad. A TAP delayed
+toward the skew bar of the mean (1.5 ns) left ``tdo`` 0.98 ns short at
+global route (run 11), so the TAP registers are listed in the sign-off configuration
+as clocked apart for pin timing, and their ports are timed at the pin. The
+link port registers are held to the bar.
 
 Each link port register and its test mux are placed beside their pad, so
 the long wire lies inside the link domain. A balanced tree for all four

@@ -138,15 +138,6 @@ set port_repeater_distance 400.0
 set port_leaf_buffer       sg13g2_buf_8
 set port_balance_tolerance 0.1
 
-# The TAP tree's root delay in test mode. 20 TAP registers and 39 link port
-# registers are timed against tck in shift, so the TAP registers sit 0.66 of
-# the link port registers' lead from their common mean. At an offset of 1.7
-# ns on placement parasitics, sign-off found that lead 2.63 ns (run 10), so
-# the offset is 1.2 ns, for a lead near 2.1 ns (1.4 ns against the bar of
-# 1.5) and about 0.15 ns left on tdo.
-set tap_delay_buffer     sg13g2_buf_2
-set tap_clock_offset     1.2
-
 set pad_buffer           sg13g2_buf_8
 set hold_margin          0.05
 

@@ -71,6 +71,13 @@ name   = ["u_pad_tx_data_*/pad", "u_pad_tx_valid/pad", "u_pad_tx_last/pad",
           "u_pad_rx_credit/pad", "u_pad_tdo/pad"]
 reason = "The output pads' Liberty capacitance limit lies below the 10 pF board load, which their delay tables cover."
 
+# The TAP is clocked ahead of the chip's other tck registers on purpose: TDO
+# leaves on the falling edge and its 15 ns output budget leaves 10 ns for the
+# clock, the register and the pad. Its ports are timed at the pin.
+[[timing.offset]]
+name   = ["u_core/u_jtag_tap/*"]
+reason = "TAP registers are clocked ahead of the tck mean so that TDO, launched on the falling edge, meets its output budget; tms, tdi and tdo are timed against the pin."
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
