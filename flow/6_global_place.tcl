@@ -9,6 +9,10 @@ read_timing_libraries
 read_sdc constraints/func.sdc
 read_parasitic_settings
 
+# The timing-driven passes repair too, and without this they built 5,007
+# of the barred buf_1 into fanout trees (run 11), such as a chain of nine on
+# the weight bank's read select.
+set_dont_use [get_lib_cells $repair_dont_use]
 set_routing_layers -signal [join $signal_layers -]
 
 # ------------------------------------------------------------------------------
