@@ -528,6 +528,21 @@ through via stacks. Each SRAM's Metal4 supply pins are strapped on Metal5
 and joined to TopMetal1. Parallel TopMetal2 lines over 5 um wide keep 5 um
 apart.
 
+The grid's sizes are given below. TopMetal2 carries no vias down to the
+rails, so its straps were widened from 8 to 12 um when clock buffers in the
+middle of the lane channel came 2.6% over the clock-cell bar below (run 10),
+at no cost to signal routing.
+
+==========  =====================  ==========  ===============================
+Layer       Use                    Width (um)  Pitch of one net (um)
+==========  =====================  ==========  ===============================
+Metal1      Rails on every row     0.44        row pitch
+Metal5      Over the SRAMs         2.0         30, joined to TopMetal1
+TopMetal1   Vertical straps        8.0         100, offset 30
+TopMetal2   Horizontal straps      12.0        100, offset 30
+Ring        TopMetal1, TopMetal2   10.0        two rings, 6 um apart
+==========  =====================  ==========  ===============================
+
 The static IR drop on each rail must stay within 2% of the 1.2 V supply
 (24 mV) at 1.25 times the power of the power-virus run. Static drop is linear
 in the load current, so the sign-off limit at the measured virus power is

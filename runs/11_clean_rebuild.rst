@@ -1,0 +1,169 @@
+..
+   ===========================================================================
+   11_clean_rebuild.rst    Corner parasitics, routed ECOs and a clean rebuild
+   ===========================================================================
+
+###############################################################
+Run 11: corner parasitics, routed ECOs and a clean rebuild
+###############################################################
+
+1. Setup
+========
+
+Run 11 is ``make signoff`` on a clean clone of the repository with an
+empty build folder, run with ``THREADS=12`` and ``SIGNOFF_ARGS="-j 10
+--record"``. It started at commit 663d653. Its first clock tree stage
+failed on a fault of that commit (section 3), so the stages from the clock
+tree on ran at commit 662f914, and the stages from the test-mode hold
+repair on at commit 8f0a4e9. Synthesis, floorplan, scan insertion, grid,
+placement and placement repair did not change in content between the three
+commits, so their results were kept. The RTL is that of the freeze
+(5154cd2).
+
+2. Causes in run 10 and fixes
+=============================
+
+**Corner parasitics.** Sign-off extracts the routed chip once with the
+kit's pattern rules and times the slow corner with 1.12 times the wire
+capacitance and the fast corner with 0.88 times. The flow's estimates at
+placement and global route, and its own extraction for the ECO, all used
+the nominal capacitance. On run 10's routed chip the ECO read -1.138 ns
+from the nominal SPEF, and -1.922 ns from the same SPEF at the corners
+(``u_core/u_combiner/dl_rd_instant[7]``). Worse, every net that the ECO
+changed was timed with no wire (EST-0027), so it reported +0.125 ns where
+sign-off found -0.535 ns. The flow now gives every estimate and every
+extraction the corner spread, and the ECO estimates the nets that it
+changes from placement (the incremental route has to be started first, or
+the estimate is refused with EST-0104). The same ECO on run 10's routed
+chip then found 78 slew and 66 capacitance violations where it had found
+23 and 12, and inserted 106 buffers in 146 nets.
+
+**Test-mode hold after routing.** Shift hold was repaired once, before
+global route, on placement parasitics. A second ECO now repairs hold in
+test mode on the extraction of the functional ECO, with ``scan_en`` free.
+On run 10's chip it found -0.333 ns at 159 endpoints and inserted 96 hold
+buffers.
+
+**Clock branches across an SRAM.** Leaf balancing had hung registers and
+leaf buffers in the north band on tree nets south of the upper snapshot
+row, up to 200 um away in a straight line but routed round the macros
+(``read_word[39]``, 733 ps of clock slew at the typical corner). Balancing
+and the SRAM clock hook-up now take no tree net on the far side of an
+SRAM.
+
+**Clock-cell IR.** The clock buffers over the IR bar sat in the middle of
+the lane channel, where about 40% of the drop was the mesh from the ring
+inwards. TopMetal2 carries no vias to the rails, so its straps were
+widened from 8 to 12 um at no cost to routing.
+
+**TAP and tdo.** Run 10's TAP tree was delayed toward the ``tck`` mean for
+the port-skew bar. At 1.2 ns before the link port registers on placement
+parasitics, run 11's first global route left ``tdo``, which leaves on the
+falling edge with 10 ns for the clock, the register and the pad, 0.976 ns
+short. The delay is removed, and the TAP registers are listed under
+``[[timing.offset]]`` as clocked apart for pin timing; their ports are timed
+at the pin, and the link port registers stay held to the bar.
+
+**Chain order and idle buffers.** The flow fixes of commit 77d649d (link
+flops right after each chain head, idle tree buffers removed) ran here for
+the first time.
+
+3. Tried and dropped
+====================
+
+**Band fences.** Run 10 placed 1,721 combiner cells and 2,003 ``link_tx``
+cells in the lane channel and 3,034 ``snap_ctl`` cells in the south band,
+so the nets between them and the rest of their units ran round the
+snapshot rows. A fence over its band for every unit of the floorplan's
+table was tried at global placement in a scratch folder, beside the lane
+fences, and judged there.
+
+========================================================  =====================  =============
+Placement                                                 Half-wirelength        Congestion
+========================================================  =====================  =============
+Lane fences only (run 10, iteration 912)                  2.89 m                 1.09
+Band fences, timing-driven buffers kept (iteration 677)   21.56 m                1.89 to 2.10
+Band fences, timing-driven passes weighting nets only     2.59 m                 1.15
+========================================================  =====================  =============
+
+The placer's timing-driven buffers join no fence, so with every band fenced
+the 6,251 buffers had only the row ends and the gaps between macros (the
+top-level area grew by 307%), and wirelength rose sevenfold. With the
+timing-driven passes weighting nets only, global placement was sound, but
+the 6,408 buffers that repair then added had to be legalized into the
+fenced density: cells moved 34.3 um on average (run 10: 2.6 um), wirelength
+rose 77% (run 10: 4%) and the placed setup slack was -8.581 ns before
+repair (run 10: +0.482 ns). An incremental global placement of the repair
+buffers diverged (GPL-0305). The fences were dropped, and the crossing nets
+are left to the repairs, which now see their real wires.
+
+**SRAM clock hook-up.** The first clock tree of run 11 judged the crossing
+test from each SRAM's A_CLK pin centre, which lies inside the macro, so
+every SRAM crossed itself and stayed on the root net. Repair then buffered
+that net and the register mean came to 5.99 ns at the slow corner on
+placement parasitics (3.65 ns once mended). The test now starts just
+outside the macro edge nearest the pin, and the stage stops if an SRAM
+finds no tree net. The tree builder's ``-obstruction_aware`` option, tried
+in the same stage, is obsolete in this OpenROAD and does nothing.
+
+**Global placement and the repair cell bar.** Run 11's placed netlist held
+5,023 buf_1, 5,007 of them from the timing-driven passes of global
+placement, which repair as well but had no dont-use list. The bar on buf_1
+(``repair_dont_use``) is therefore set before global placement from commit
+9c66928 on. Judged from run 11's grid up to global route in a scratch
+folder, with everything else as in run 11:
+
+=========================================  ======================  ======================
+Item                                       Run 11                  Repair bar at placement
+=========================================  ======================  ======================
+buf_1 after placement repair               5,023                   16
+Setup after placement repair               +0.285 ns               +0.086 ns
+Setup at global route, before repair       -3.185 ns (-222.5)      -2.198 ns (-49.3)
+Setup at global route, after repair        -0.776 ns, 107 ends     -0.372 ns, 10 ends
+Hold at global route, after repair         -1.123 ns, 95 ends      -0.027 ns, 2 ends
+=========================================  ======================  ======================
+
+Run 11's own routing went on without it, since it was found after run 11's
+placement.
+
+4. Flow results
+===============
+
+The stage figures of run 11 are below, in mode ``func``, setup at the slow
+corner and hold at the fast one, with the stage's parasitics and the corner
+spread of wire capacitance, which makes them more pessimistic than run
+10's at the same stage.
+
+=================  ============================================================
+Stage              Result
+=================  ============================================================
+Placement repair   +0.303 ns placed, +0.285 ns after repair, utilization 52.6%
+Clock trees        clk_core +0.192 ns, hold +0.050 ns; 493 hold buffers
+Test-mode hold     4,848 delay cells, no TAP delay chain
+Global route       0 overflow; before repair -3.185 ns, after -0.776 ns (107)
+Detailed route     0 markers; antennas 36, 6, 1 nets
+ECO, extracted     -0.623 ns and hold -0.368 ns at the corners; 66 buffers, 5
+                   resized, 114 hold buffers; estimate +0.002 ns, hold +0.052 ns
+=================  ============================================================
+
+The second antenna round's detailed route spent 40 minutes in one thread
+in a guides-tiles pass before it ended clean, which made the routing stage
+the longest of the run.
+
+The clock figures of the flow's own report at the clock tree stage, on
+placement parasitics at the slow corner with 1.12 times the wire
+capacitance, are below. The SRAM clock pins came 0.12 to 0.22 ns ahead of
+the register mean, as designed.
+
+==========================  ========================================
+Clock, corner               Run 11 range (spread)
+==========================  ========================================
+clk_core, slow              3.162 - 4.340 (1.179), mean 3.652
+clk_core, fast              1.255 - 1.827 (0.571)
+clk_link ports, slow        2.368 - 2.728 (0.207 from the mean)
+==========================  ========================================
+
+Of the clock nets, 328 still have a load on the far side of an SRAM from
+their driver, and 303 of them are the tree builder's own inner nets
+(``clkbuf_N_M``), which span the snapshot rows. Leaf balancing no longer
+adds to them, but the tree itself is not yet built per band.

@@ -17,24 +17,25 @@ lanes stand in one row across the middle of the lane channel.
 
 ## Status
 
-The design is not signed off. Run 10 rebuilt the chip from global
-placement with a fence for each lane, scan chains that start and end on the
-link port registers, balanced clock leaves and a delayed TAP tree, and the
-whole sign-off command ran on it in every mode and corner
-(`runs/10_closure.rst`, figures in `runs/signoff.csv`). Function,
-equivalence, crossings, gate-level simulation (the MBIST run through the
-TAP included), LVS, DRC with fill and density, antennas, the power grid and
-IR drop over the power-virus window pass. Setup on 11 clock gating checks,
-hold in shift mode, test-mode port skew, clock-pin slew, electrical limits
-and one routing item of the command are open, and so are three of the own
-checks. Each stands in `signoff/pending` with its figure. Release 1.0 has
-not been made, since the design is not signed off and `make signoff` has not
-yet run from a clean checkout.
+The design is not signed off. The table below gives the sign-off figures of
+run 10 (`runs/10_closure.rst`, `runs/signoff.csv`). Function, equivalence,
+crossings, gate-level simulation (the MBIST run through the TAP included),
+LVS, DRC with fill and density, antennas, the power grid and IR drop over
+the power-virus window pass there. Setup at 11 endpoints, hold in shift
+mode, test-mode port skew, clock-pin slew, electrical limits and one
+routing item of the command are open, and so are three of the own checks.
+Each stands in `signoff/pending` with its figure. Release 1.0 has not been
+made.
 
-Run 10's flow is that of commit f2a3ce2 with the loop-free leaf balancing
-of commit 77d649d. Commit 77d649d also mends the chain order after the
-heads and removes idle tree buffers, and the settings now hold the TAP tree
-0.5 ns later; these have not yet been through a routed run.
+Run 11 rebuilt the chip with `make signoff` from a clean checkout and an
+empty build folder, with the flow of commit 8f0a4e9 from the clock tree on
+(`runs/11_clean_rebuild.rst`). It brings the corner spread of wire
+capacitance into every estimate and extraction of the flow, estimates the
+nets that the routed ECO changes, adds a test-mode hold ECO on the routed
+chip, keeps clock branches from crossing an SRAM, widens the TopMetal2
+straps and clocks the TAP from its pad. Commit 9c66928, which bars buf_1
+from the repairs inside global placement as well, was judged at global
+route (hold -0.027 ns against run 11's -1.123 ns) but has not been routed.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -47,7 +48,7 @@ of run 10 (RTL of 5154cd2) and of `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -0.535 ns at 11 clock gating checks (TNS -3.24 ns); every data path met | run 10 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -0.535 ns at 11 endpoints (TNS -3.24 ns), clock gating checks of the weight-bank gates and the combiner's read-index paths | run 10 sign-off |
 | Hold, every corner | 0 ns or better | met in func, mbist and capture; shift -0.282 ns, 59 endpoints at fast | run 10 sign-off |
 | Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within the skew bar | run 10 sign-off |
 | Test clock | 20 MHz | setup met; port skew in shift 1.73 ns against 1.5 | run 10 sign-off |
@@ -136,28 +137,36 @@ fail on a SPEF with one net renamed.
 ## Open items
 
 Every item below stands in `signoff/pending`, with its figure from run 10.
+The fix that run 11 carries for each is named after it.
 
-- Setup at the slow corner, -0.535 ns at 11 clock gating checks of the
-  weight-bank gates, whose enables come from the lane sequencer. The lane
-  products, -2.311 ns in run 08, are met.
+- Setup at the slow corner, -0.535 ns at 11 endpoints: clock gating checks
+  of the weight-bank gates from the lane sequencer and the combiner's
+  delay-line read index. The flow timed the slow corner with nominal wire
+  capacitance and the ECO's changed nets with no wire; both are mended.
 - Hold in shift mode, -0.282 ns at 59 endpoints at the fast corner, from
-  weight-bank flops into MBIST scan inputs.
-- Port skew of `tck` in shift and capture, 1.73 ns against 1.5 ns (run 08:
-  2.70). The TAP tree is 0.5 ns later in the settings for the next run.
-- Clock-pin slew at the typical corner, 39 pins over 150 ps, worst 733 ps
-  (run 08: 329 pins).
+  weight-bank flops into MBIST scan inputs. A test-mode hold ECO now runs
+  on the routed chip.
+- Port skew of `tck` in shift and capture, 1.73 ns against 1.5 ns, at the
+  TAP registers. They are now clocked from the pad and listed as clocked
+  apart for pin timing, because `tdo` leaves on the falling edge.
+- Clock-pin slew at the typical corner, 39 pins over 150 ps, worst 733 ps,
+  on leaves that balancing hung across the upper snapshot row; balancing
+  no longer crosses an SRAM. The tree builder's own inner nets still span
+  the snapshot rows (303 in run 11), and the tree is not yet built per band.
 - Slew and capacitance on 25 and 11 pins at the slow corner, on a combiner
   net across the upper snapshot row and on the lockup latches after the
-  chain heads.
+  chain heads; the ECO now sees the corner's wire capacitance, and the
+  chain order is mended.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
-  wiring above Metal5. That is a fault of the command for a padded chip;
-  `make check-layers` stands in for it.
+  wiring above Metal5, also with version 1.6d of the command. That is a
+  fault of the command for a padded chip; `make check-layers` stands in
+  for it.
 - Own checks: the final-database floorplan check fails on the lockup
   latches after the chain heads, the view read-back on 10 clock nets that
   leaf balancing left without a load, and the IR report on 38 clock buffers
-  just over its hot-spot bar. The first two are mended in the flow but not
-  yet run.
-- Release 1.0 and a `make signoff` from a clean checkout have not been run.
+  just over its hot-spot bar. The flow mends the first two, and the
+  TopMetal2 straps are widened for the third.
+- Release 1.0 has not been made.
 
 ## Own checks
 
