@@ -16,9 +16,10 @@ ports, packets and registers are given in the interface specification.
 
 Measured figures in sections 1 to 4, 6 and 7 are from run 08 (flow of
 commit 41263e8, RTL of commit 5154cd2), taken from its sign-off run unless
-a table names another source. The power-virus figures and the open items
-are from run 10 (RTL of 5154cd2). Neither run is signed off, and run 10's
-open items are listed in section 8.
+a table names another source. The power-virus figures are from run 10, and
+the open items from run 11, the first rebuild from a clean checkout (RTL of
+5154cd2 in all three). No run is signed off, and run 11's open items are
+listed in section 8.
 
 1. Pads
 =======
@@ -161,9 +162,14 @@ Ports               Mode    Budget             Run 08, worst
 
 The scan input hold of -0.558 ns is at ``rx_data[10]`` at the slow corner,
 and it is met at the typical (+0.258 ns) and fast (+0.719 ns) corners. The
-port skew of ``tck`` is 0.695 ns against 1.5 ns in ``func`` and ``mbist``,
-and 2.701 ns in shift and capture at the slow corner (1.829 ns typical,
-1.318 ns fast), which is open (section 8). ``scan_en`` is changed only while
+port skew of ``tck`` was 0.695 ns against 1.5 ns in ``func`` and ``mbist``,
+and 2.701 ns in shift and capture at the slow corner, at the TAP registers.
+From run 11 on, the TAP registers are clocked straight from the ``tck``
+pad, ahead of the other ``tck`` registers, because ``tdo`` leaves on the
+falling edge with 10 ns of the half period for the clock, the register and
+the pad. They are listed in the sign-off configuration as clocked apart for
+pin timing, and the link port registers are within the bar in every mode.
+In run 11, hold on the scan paths is met at every corner. ``scan_en`` is changed only while
 ``tck`` is stopped, so it has no hold relation. The reset pins assert
 asynchronously in every mode.
 
@@ -401,26 +407,23 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-The chip is not signed off. The items below are the open items of run 10's
+The chip is not signed off. The items below are the open items of run 11's
 sign-off and own checks, each with its figure.
 
 ======================================  ====  ================================================================================
 Item                                    Run   Figure
 ======================================  ====  ================================================================================
-Setup, ``func`` and ``mbist``, slow     10    -0.535 ns at 11 clock gating checks of the weight-bank gates (TNS -3.24 ns)
-Hold in shift                           10    -0.021 ns slow (2 endpoints), -0.193 ns typical (13), -0.282 ns fast (59)
-Port skew of ``tck``, shift, capture    10    1.734 ns against 1.5, TAP registers at 1.72 ns, mean of 59 port registers 3.457 ns
-Clock-pin slew, typical                 10    39 of 9,285 pins over 150 ps, worst 733 ps
-Slew, slow                              10    25 pins over, worst 4.754 ns against 2.507 on a combiner net
-Capacitance, slow                       10    11 pins over, worst 416.5 fF against 300 on a lockup latch after a chain head
-Routing top layer                       10    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
-IR hot spots, own report                10    38 clock buffers at 12.00 to 12.31 mV against a bar of 12 mV at 1.25 times
-Floorplan and view checks, own          10    lockup latches after chain heads on the main link tree; 10 idle clock nets
+Setup, ``func`` and ``mbist``, slow     11    -0.467 ns at 3 endpoints of the weight bank's read select (TNS -0.873 ns)
+Hold, ``mbist``, fast                   11    -0.062 ns at 1 endpoint in the MBIST controller; shift and capture met
+Clock-pin slew, typical                 11    127 of 9,287 pins over 150 ps, worst 815 ps, on tree nets across the upper snapshot row
+Capacitance, slow                       11    5 pins over, SRAM read-data pins up to 85.91 fF against 64, one register output 313.2 fF
+Routing top layer                       11    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
+IR hot spots, own report                11    not run on run 11; run 10: 38 clock buffers at 12.00 to 12.31 mV against a bar of 12 mV
 ======================================  ====  ================================================================================
 
 Setup at the slow corner means that ``clk_core`` is not yet signed off at
-120.96 MHz there. Every data path meets it, and the misses are enables of
-clock gates. DRC with fill and density and LVS pass in run 10. Every routed
-signal wire and via is on Metal1 to Metal5 by the project's own layer check
-(``make check-layers``, run 10). Port timing and pad figures in sections 1
-to 3 are run 08's.
+120.96 MHz there. LVS passes in run 11, and DRC with fill and density passed in run 10. Every routed signal wire and via is on
+Metal1 to Metal5 by the project's own layer check (``make check-layers``,
+run 11). The port skew of ``tck`` is met in every mode, with the TAP
+registers listed as clocked apart for ``tdo`` (section 2.2). Port timing
+and pad figures in sections 1 to 3 are run 08's.

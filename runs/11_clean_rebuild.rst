@@ -167,3 +167,107 @@ Of the clock nets, 328 still have a load on the far side of an SRAM from
 their driver, and 303 of them are the tree builder's own inner nets
 (``clkbuf_N_M``), which span the snapshot rows. Leaf balancing no longer
 adds to them, but the tree itself is not yet built per band.
+
+5. Sign-off
+===========
+
+The whole command ran as part of ``make signoff`` with 10 cores. Every
+check but DRC had ended when these figures were taken, LVS included, and
+the figures below are quoted from its log. Its failures were::
+
+    OPEN  slack        75 of 78 items passed
+          fail setup/func/slow_1p08V_125C: -0.46731 ns, u_core/u_weight_bank/
+          read_channel[0]$_DFF_PN0_/Q to u_core/u_weight_bank/read_word[55]$_DFF_P_/D;
+          3 of 20107 endpoints miss, by 0.8727 ns in all
+          fail hold/mbist/fast_1p32V_m40C: -0.062246 ns, u_core/u_mbist/drain[1]
+          $_DFFE_PN0P_/Q to u_core/u_mbist/done$_DFFE_PN0P_/D; 1 of 10909 miss
+    FAIL  clocks       16 of 21 items passed
+          fail pending/port_skew/*: nothing fails under the pending row
+          fail slew/func/typ_1p20V_25C: 815.08 ps (at most 150),
+          u_core/u_weight_bank/read_word[3]$_DFF_P_/CLK; 127 of 9287 pins over
+    FAIL  electrical   25 of 38 items passed
+          fail pending/slew/*: nothing fails under the pending row
+          fail capacitance/func/slow_1p08V_125C: 5 pins over; worst
+          u_core/u_snap0/u_macro/A_DOUT[6] 85.91 fF (at most 64),
+          u_core/u_snap1/dout[2]$_DFF_P_/Q 313.2 fF (at most 300)
+    OPEN  routing      5 of 6 items passed
+          fail top_layer: 48 nets above Metal5 (the bond-pad ports)
+
+Two pending rows of run 10 no longer fail (port skew and electrical slew),
+which the command reports as failures of the rows themselves; both rows are
+removed. The setup misses are the weight bank's read select, which runs
+through the buf_1 fanout tree that global placement built (section 3, fixed
+from commit 9c66928 on but not in this run). Hold in shift and capture is
+met at every corner (run 10: -0.282 ns at 59 endpoints), and the one hold
+miss left is in the MBIST controller in mode ``mbist``. The clock-pin slew
+misses grew to 127 pins: the registers of the weight bank's read word in
+the north band hang on tree nets that the tree builder drew across the
+upper snapshot row. The capacitance misses are SRAM read-data pins whose
+nets to their registers exceed the macro's 64 fF limit at the slow corner.
+
+The power check took the power-virus window (209.8 to 312.2 us) as in run
+10, and the drop is 0.47% on VDD (5.68 mV) and 0.38% on VSS (4.58 mV)
+against 1.6%.
+
+The sign-off figures of runs 10 and 11 compare as follows.
+
+===========================================  ======================  ======================
+Item                                         Run 10                  Run 11
+===========================================  ======================  ======================
+Setup, func, slow                            -0.535 ns, 11 ends      -0.467 ns, 3 ends
+Setup TNS, func, slow                        -3.24 ns                -0.87 ns
+Hold, shift, fast                            -0.282 ns, 59 ends      met
+Hold, mbist, fast                            met                     -0.062 ns, 1 end
+Port skew, tck in shift                      1.734 ns (bar 1.5)      met, TAP listed apart
+Clock-pin slew, typical                      39 pins, 733 ps         127 pins, 815 ps
+Slew, slow corner                            25 pins, 4.754 ns       met
+Capacitance, slow corner                     11 pins, 416.5 fF       5 pins, 85.9 fF / 64
+DRC                                          clean                   not judged
+IR drop, VDD and VSS                         0.47% and 0.36%         0.47% and 0.38%
+===========================================  ======================  ======================
+
+6. Own checks
+=============
+
+On run 11's final database and netlist, ``make check-floorplan-final``
+passes (the lockup latches now follow their chain heads), and so do
+``scan-shift-final`` (16 chains, 9,132 flops, 1,270 shift cycles),
+``check-layers`` (1,937,593 routed signal segments on Metal1 to Metal5),
+``mbist-final`` (all eight SRAMs pass through the TAP, done within 5,570
+core cycles, status 001) and the fault targets of the last two. ``make views`` writes and reads back every view without an error or warning (the idle clock nets of run 10 are gone), and ``views-fault`` fails as it must. The own IR hot-spot report was not run on run 11.
+
+7. Run 12: the repair bar at placement, routed
+==============================================
+
+Run 12 is the placement of section 3 with buf_1 barred from global
+placement's repairs (flow of commit 9c66928), routed on from its global
+route in a scratch folder while run 11's sign-off ran, on run 11's
+synthesis, floorplan and grid (the same in content). It is not a clean
+rebuild. The command's timing, clock and electrical checks ran on it
+(``signoff run ... --only slack,clocks,electrical``, 4 minutes 40 seconds),
+and the whole command was started on it afterwards but is not recorded here.
+
+==========================================  ======================  ======================
+Item                                        Run 11                  Run 12
+==========================================  ======================  ======================
+Detailed route                              0 markers, antennas     0 markers, antennas
+                                            36, 6, 1                29, 3, 0
+ECO, extracted at the corners               -0.623 ns, hold -0.368  -0.485 ns, hold -0.058
+Test-mode ECO, extracted                    hold -0.789 ns (545)    hold -0.219 ns (311)
+Flow, extracted, clk_core setup             -0.635 ns (8)           +0.123 ns
+Flow, extracted, clk_core spread, slow      2.783 - 5.148 ns        2.587 - 4.072 ns
+Sign-off setup, func and mbist, slow        -0.467 ns, 3 ends       +0.198 ns
+Sign-off hold, worst                        mbist -0.062 ns, 1 end  shift -0.015 ns, 1 end
+Sign-off port skew, worst                   met                     0.640 ns, met
+Sign-off clock-pin slew, typical            127 pins, 815 ps        42 pins, 373 ps
+Sign-off slew, slow                         met                     6 pins, 3.504 ns
+Sign-off capacitance, slow                  5 pins, 85.91 fF / 64   met
+==========================================  ======================  ======================
+
+Setup is met in every mode and corner on run 12. What is left is one
+scan hold endpoint by 15 ps (``u_core/u_lane_seq/offsets[10]`` into
+``step_count[3]`` SCD at the fast corner), clock-pin slew on 42 pins
+(worst ``u_core/u_lane_seq/step_first_d2``) from the tree nets that span
+the snapshot rows, and slew on one combiner net of 6 pins at the slow
+corner (``u_core/u_combiner/_5063_``). These are the next work, with a
+clock tree built per band as the fix for the slew.

@@ -26,6 +26,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 08   41263e8  sign-off       -2.311    -31.9     -0.558     0         3 rules  66,393  08_second_pass.rst
 09   f2a3ce2  14_gds         +0.298    0.0       +0.044     0         0 marks  66,393  10_closure.rst
 10   f2a3ce2  sign-off       -0.535    -3.24     -0.282     0         clean    66,393  10_closure.rst
+11   8f0a4e9  sign-off       -0.467    -0.873    -0.062     0         not run  66,393  11_clean_rebuild.rst
+12   9c66928  timing only    +0.198    0.0       -0.015     0         not run  66,393  11_clean_rebuild.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -47,13 +49,22 @@ The hold figures of runs 07 and 08 are the worst over every mode, in shift
 mode at the slow corner; in mode ``func`` run 07's hold was -0.183 ns at
 the fast corner and run 08's was met. Their DRC columns count the rules
 that failed, all of them fill and density rules, and the router reported
-no marker in either. Run 08's figures are also in ``signoff.csv``, which
-the sign-off command wrote.
+no marker in either. The sign-off command writes the figures of the
+run recorded last to ``signoff.csv``.
 
 Run 09 was stopped before sign-off, because its clock tree had a loop that
 left 512 register pins without a clock; its figures are the flow's own on
 the extracted chip and leave those registers out. Run 10 used the flow of
 commit f2a3ce2 with the loop-free balancing of the commit that followed
 it. Its DRC column is the sign-off command's, which found no rule broken,
-and its hold figure is in shift mode at the fast corner. Run 10's figures
-are in ``signoff.csv``.
+and its hold figure is in shift mode at the fast corner.
+
+Run 11 is the first ``make signoff`` from a clean checkout with an empty
+build folder. Its routed stages ran on the flow of commit 8f0a4e9, and the
+stages before them on two earlier commits that differ from it only in
+later stages (``11_clean_rebuild.rst``). Its hold figure is in mode
+``mbist`` at the fast corner; shift and capture are met. Its DRC had not
+ended when this table was written. Run 12 is run 11's grid with the repair
+bar at global placement, routed in a scratch folder and judged by the
+command's timing, clock and electrical checks alone; its hold figure is
+in shift mode at the fast corner.

@@ -9,33 +9,36 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 10](runs/10_layout.png)
+![Routed chip, run 11](runs/11_layout.png)
 
-The picture is the routed chip of run 10: pads in grey, SRAMs in yellow,
+The picture is the routed chip of run 11: pads in grey, SRAMs in yellow,
 cells in blue and flops in red, with the TopMetal grid over them. The eight
 lanes stand in one row across the middle of the lane channel.
 
 ## Status
 
-The design is not signed off. The table below gives the sign-off figures of
-run 10 (`runs/10_closure.rst`, `runs/signoff.csv`). Function, equivalence,
-crossings, gate-level simulation (the MBIST run through the TAP included),
-LVS, DRC with fill and density, antennas, the power grid and IR drop over
-the power-virus window pass there. Setup at 11 endpoints, hold in shift
-mode, test-mode port skew, clock-pin slew, electrical limits and one
-routing item of the command are open, and so are three of the own checks.
-Each stands in `signoff/pending` with its figure. Release 1.0 has not been
-made.
+The design is not signed off. Run 11 rebuilt the chip with `make signoff`
+from a clean checkout and an empty build folder, on the flow of commit
+8f0a4e9 for its routed stages (`runs/11_clean_rebuild.rst`). Every check of
+the sign-off command but DRC had ended on it when this status was written.
+Function, equivalence, crossings, gate-level simulation (the MBIST run
+through the TAP included), LVS, antennas, the power grid and IR drop over
+the power-virus window pass, and so do hold in shift and capture, the port
+skew of both test and link clocks and the slew limits. Setup at 3
+endpoints, one hold endpoint in mode `mbist`, clock-pin slew, capacitance
+on 5 pins and one routing item of the command are open. Each stands in
+`signoff/pending` with its figure. The own checks on run 11's final
+database pass (floorplan, scan shift, signal layers, MBIST through the TAP,
+view read-back). DRC and the own IR hot-spot report had not yet been
+judged on run 11; in run 10 DRC was clean and 38 clock buffers stood just
+over the hot-spot bar. Release 1.0 has not been made.
 
-Run 11 rebuilt the chip with `make signoff` from a clean checkout and an
-empty build folder, with the flow of commit 8f0a4e9 from the clock tree on
-(`runs/11_clean_rebuild.rst`). It brings the corner spread of wire
-capacitance into every estimate and extraction of the flow, estimates the
-nets that the routed ECO changes, adds a test-mode hold ECO on the routed
-chip, keeps clock branches from crossing an SRAM, widens the TopMetal2
-straps and clocks the TAP from its pad. Commit 9c66928, which bars buf_1
-from the repairs inside global placement as well, was judged at global
-route (hold -0.027 ns against run 11's -1.123 ns) but has not been routed.
+Run 12 routed the placement of commit 9c66928, which bars buf_1 from the
+repairs inside global placement as well, in a scratch folder on run 11's
+grid. The command's timing, clock and electrical checks found setup met in
+every mode and corner (+0.198 ns at the slow corner), one scan hold
+endpoint 15 ps short, clock-pin slew on 42 pins and slew on one combiner
+net (section 7 of the run 11 record). It is not a clean rebuild.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -44,25 +47,25 @@ the bench. The outline that 53% utilization gives at freeze is a core of
 and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 10 (RTL of 5154cd2) and of `make test`.
+of run 11 (RTL of 5154cd2) and of `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -0.535 ns at 11 endpoints (TNS -3.24 ns), clock gating checks of the weight-bank gates and the combiner's read-index paths | run 10 sign-off |
-| Hold, every corner | 0 ns or better | met in func, mbist and capture; shift -0.282 ns, 59 endpoints at fast | run 10 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within the skew bar | run 10 sign-off |
-| Test clock | 20 MHz | setup met; port skew in shift 1.73 ns against 1.5 | run 10 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -0.467 ns at 3 endpoints (TNS -0.87 ns), the weight bank's read select | run 11 sign-off |
+| Hold, every corner | 0 ns or better | met in func, shift and capture; mbist -0.062 ns at 1 endpoint at fast | run 11 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within the skew bar | run 11 sign-off |
+| Test clock | 20 MHz | setup and hold met; link port registers within the skew bar, TAP registers clocked apart for `tdo` | run 11 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,580 without buffers (lane array about twice its estimate), size check passes | run 10 sign-off, units of run 07 |
-| Core utilization | 53% | 52.5% placed | run 10 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 10 sign-off |
-| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | run 10 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 10 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines | run 10 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.47% VDD, 0.36% VSS at 79.4 mW over the virus window (0.59% and 0.45% at 1.25 times); 38 clock buffers over the own hot-spot bar | run 10 sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | both pass, fill and density included | run 10 sign-off |
-| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP, done within 5,570 core cycles | `make mbist-final`, run 10 |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,580 without buffers (lane array about twice its estimate), size check passes | run 11 sign-off, units of run 07 |
+| Core utilization | 53% | 52.6% placed | run 11 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 11 sign-off |
+| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | run 11 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 11 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines, straps 12 um wide | run 11 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.47% VDD, 0.38% VSS over the virus window (0.59% and 0.48% at 1.25 times); own hot-spot report not run on run 11 (run 10: 38 clock buffers just over its bar) | run 11 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | LVS passes; DRC not judged on run 11 (clean with fill and density in run 10) | run 11 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP, done within 5,570 core cycles | `make mbist-final`, run 11 |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
@@ -136,36 +139,27 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
-Every item below stands in `signoff/pending`, with its figure from run 10.
-The fix that run 11 carries for each is named after it.
+Every item below stands in `signoff/pending`, with its figure from run 11.
 
-- Setup at the slow corner, -0.535 ns at 11 endpoints: clock gating checks
-  of the weight-bank gates from the lane sequencer and the combiner's
-  delay-line read index. The flow timed the slow corner with nominal wire
-  capacitance and the ECO's changed nets with no wire; both are mended.
-- Hold in shift mode, -0.282 ns at 59 endpoints at the fast corner, from
-  weight-bank flops into MBIST scan inputs. A test-mode hold ECO now runs
-  on the routed chip.
-- Port skew of `tck` in shift and capture, 1.73 ns against 1.5 ns, at the
-  TAP registers. They are now clocked from the pad and listed as clocked
-  apart for pin timing, because `tdo` leaves on the falling edge.
-- Clock-pin slew at the typical corner, 39 pins over 150 ps, worst 733 ps,
-  on leaves that balancing hung across the upper snapshot row; balancing
-  no longer crosses an SRAM. The tree builder's own inner nets still span
-  the snapshot rows (303 in run 11), and the tree is not yet built per band.
-- Slew and capacitance on 25 and 11 pins at the slow corner, on a combiner
-  net across the upper snapshot row and on the lockup latches after the
-  chain heads; the ECO now sees the corner's wire capacitance, and the
-  chain order is mended.
+- Setup at the slow corner, -0.467 ns at 3 endpoints of the weight bank's
+  read select, which runs through a buf_1 fanout tree that global
+  placement's own repair built. Commit 9c66928 bars buf_1 there as well,
+  and run 12, routed with it, meets setup at the command's timing check.
+- Hold in mode `mbist`, -0.062 ns at one endpoint of the MBIST controller
+  at the fast corner.
+- Clock-pin slew at the typical corner, 127 pins over 150 ps, worst
+  815 ps. The tree builder's inner nets span the snapshot rows (303 of
+  them), and registers of the weight bank's read word in the north band
+  hang on nets from the lane channel. The tree is not yet built per band.
+- Capacitance on 5 pins at the slow corner: SRAM read-data pins over the
+  macro's 64 fF (worst 85.91 fF) and one register output at 313.2 fF.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command. That is a
   fault of the command for a padded chip; `make check-layers` stands in
   for it.
-- Own checks: the final-database floorplan check fails on the lockup
-  latches after the chain heads, the view read-back on 10 clock nets that
-  leaf balancing left without a load, and the IR report on 38 clock buffers
-  just over its hot-spot bar. The flow mends the first two, and the
-  TopMetal2 straps are widened for the third.
+- DRC and the own IR hot-spot report have not been judged on run 11. In
+  run 10, DRC was clean and 38 clock buffers stood just over the hot-spot
+  bar, for which the TopMetal2 straps are now wider.
 - Release 1.0 has not been made.
 
 ## Own checks
