@@ -418,11 +418,11 @@ Hold, ``mbist``, fast                   11    -0.062 ns at 1 endpoint in the MBI
 Clock-pin slew, typical                 11    127 of 9,287 pins over 150 ps, worst 815 ps, on tree nets across the upper snapshot row
 Capacitance, slow                       11    5 pins over, SRAM read-data pins up to 85.91 fF against 64, one register output 313.2 fF
 Routing top layer                       11    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
-IR hot spots, own report                11    not run on run 11; run 10: 38 clock buffers at 12.00 to 12.31 mV against a bar of 12 mV
+IR hot spots, own report                11    96 clock buffers at 12.00 to 12.83 mV against a bar of 12 mV at 1.25 times
 ======================================  ====  ================================================================================
 
 Setup at the slow corner means that ``clk_core`` is not yet signed off at
-120.96 MHz there. LVS passes in run 11, and DRC with fill and density passed in run 10. Every routed signal wire and via is on
+120.96 MHz there. DRC with fill and density and LVS pass in run 11. Every routed signal wire and via is on
 Metal1 to Metal5 by the project's own layer check (``make check-layers``,
 run 11). The port skew of ``tck`` is met in every mode, with the TAP
 registers listed as clocked apart for ``tdo`` (section 2.2). Port timing

@@ -531,7 +531,8 @@ apart.
 The grid's sizes are given below. TopMetal2 carries no vias down to the
 rails, so its straps were widened from 8 to 12 um when clock buffers in the
 middle of the lane channel came 2.6% over the clock-cell bar below (run 10),
-at no cost to signal routing.
+at no cost to signal routing. That left the worst rail drop unchanged (run
+11), so the clock-cell hot spots lie between the rails and the straps.
 
 ==========  =====================  ==========  ===============================
 Layer       Use                    Width (um)  Pitch of one net (um)

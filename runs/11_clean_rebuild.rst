@@ -171,9 +171,11 @@ adds to them, but the tree itself is not yet built per band.
 5. Sign-off
 ===========
 
-The whole command ran as part of ``make signoff`` with 10 cores. Every
-check but DRC had ended when these figures were taken, LVS included, and
-the figures below are quoted from its log. Its failures were::
+The whole command ran as part of ``make signoff`` with 10 cores in 78
+minutes, DRC the longest part (4,682 s), and wrote its figures to
+``runs/signoff.csv``. Its verdict was SIGNOFF FAIL, only on two pending
+rows of run 10 that no longer fail; with them removed it is SIGNOFF OPEN.
+Its failures are quoted below::
 
     OPEN  slack        75 of 78 items passed
           fail setup/func/slow_1p08V_125C: -0.46731 ns, u_core/u_weight_bank/
@@ -192,6 +194,8 @@ the figures below are quoted from its log. Its failures were::
           u_core/u_snap1/dout[2]$_DFF_P_/Q 313.2 fF (at most 300)
     OPEN  routing      5 of 6 items passed
           fail top_layer: 48 nets above Metal5 (the bond-pad ports)
+    PASS  drc          3 of 3 items passed, 4682 s
+    PASS  lvs          24 of 24 items passed, 1758 s
 
 Two pending rows of run 10 no longer fail (port skew and electrical slew),
 which the command reports as failures of the rows themselves; both rows are
@@ -222,7 +226,7 @@ Port skew, tck in shift                      1.734 ns (bar 1.5)      met, TAP li
 Clock-pin slew, typical                      39 pins, 733 ps         127 pins, 815 ps
 Slew, slow corner                            25 pins, 4.754 ns       met
 Capacitance, slow corner                     11 pins, 416.5 fF       5 pins, 85.9 fF / 64
-DRC                                          clean                   not judged
+DRC                                          clean                   clean
 IR drop, VDD and VSS                         0.47% and 0.36%         0.47% and 0.38%
 ===========================================  ======================  ======================
 
@@ -234,7 +238,21 @@ passes (the lockup latches now follow their chain heads), and so do
 ``scan-shift-final`` (16 chains, 9,132 flops, 1,270 shift cycles),
 ``check-layers`` (1,937,593 routed signal segments on Metal1 to Metal5),
 ``mbist-final`` (all eight SRAMs pass through the TAP, done within 5,570
-core cycles, status 001) and the fault targets of the last two. ``make views`` writes and reads back every view without an error or warning (the idle clock nets of run 10 are gone), and ``views-fault`` fails as it must. The own IR hot-spot report was not run on run 11.
+core cycles, status 001) and the fault targets of the last two. ``make views`` writes and reads back every view without an error or
+warning (the idle clock nets of run 10 are gone), and ``views-fault`` fails
+as it must.
+
+The own IR report (``scripts/ir_report.py`` on the command's results) finds
+no tile hot spot but 96 clock buffers over the clock-cell bar, up to 12.83
+mV on both rails together at 1.25 times the virus-window power (82.94 mW
+with the pads), against 38 up to 12.31 mV in run 10. The wider TopMetal2
+straps did not lower the drop: the worst VDD drop is 5.68 mV (run 10: 5.66)
+and the worst VSS rise 4.58 mV (4.34). The worst clock buffers now sit on
+the lane channel's bottom edge above the lower snapshot row, at y = 1,130
+um. Since widening the mesh changed nothing, the drop that matters lies
+between the rails and the straps, and the next attempt is there (more
+TopMetal1 straps or rail vias over the lane channel, or clock buffers kept
+apart). Its drop maps are ``11_ir_VDD.png`` and ``11_ir_VSS.png``.
 
 7. Run 12: the repair bar at placement, routed
 ==============================================

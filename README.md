@@ -19,19 +19,19 @@ lanes stand in one row across the middle of the lane channel.
 
 The design is not signed off. Run 11 rebuilt the chip with `make signoff`
 from a clean checkout and an empty build folder, on the flow of commit
-8f0a4e9 for its routed stages (`runs/11_clean_rebuild.rst`). Every check of
-the sign-off command but DRC had ended on it when this status was written.
-Function, equivalence, crossings, gate-level simulation (the MBIST run
-through the TAP included), LVS, antennas, the power grid and IR drop over
-the power-virus window pass, and so do hold in shift and capture, the port
-skew of both test and link clocks and the slew limits. Setup at 3
-endpoints, one hold endpoint in mode `mbist`, clock-pin slew, capacitance
-on 5 pins and one routing item of the command are open. Each stands in
-`signoff/pending` with its figure. The own checks on run 11's final
-database pass (floorplan, scan shift, signal layers, MBIST through the TAP,
-view read-back). DRC and the own IR hot-spot report had not yet been
-judged on run 11; in run 10 DRC was clean and 38 clock buffers stood just
-over the hot-spot bar. Release 1.0 has not been made.
+8f0a4e9 for its routed stages, and the whole sign-off command ran on it in
+every mode and corner (`runs/11_clean_rebuild.rst`, figures in
+`runs/signoff.csv`). Function, equivalence, crossings, gate-level
+simulation (the MBIST run through the TAP included), LVS, DRC with fill
+and density, antennas, the power grid and IR drop over the power-virus
+window pass, and so do hold in shift and capture, the port skew of both
+test and link clocks and the slew limits. Setup at 3 endpoints, one hold
+endpoint in mode `mbist`, clock-pin slew, capacitance on 5 pins and one
+routing item of the command are open. The own checks on run 11's database
+pass (floorplan, scan shift, signal layers, MBIST through the TAP, view
+read-back) but for the IR hot-spot report, which finds 96 clock buffers
+over its bar. Each open item stands in `signoff/pending` with its figure.
+Release 1.0 has not been made.
 
 Run 12 routed the placement of commit 9c66928, which bars buf_1 from the
 repairs inside global placement as well, in a scratch folder on run 11's
@@ -63,8 +63,8 @@ of run 11 (RTL of 5154cd2) and of `make test`.
 | Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | run 11 |
 | Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 11 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines, straps 12 um wide | run 11 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.47% VDD, 0.38% VSS over the virus window (0.59% and 0.48% at 1.25 times); own hot-spot report not run on run 11 (run 10: 38 clock buffers just over its bar) | run 11 sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | LVS passes; DRC not judged on run 11 (clean with fill and density in run 10) | run 11 sign-off |
+| Static IR drop | 2% at 1.25 times the virus power | 0.47% VDD, 0.38% VSS over the virus window (0.59% and 0.48% at 1.25 times); 96 clock buffers over the own hot-spot bar, up to 12.83 mV against 12 | run 11 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | both pass, fill and density included | run 11 sign-off |
 | MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP, done within 5,570 core cycles | `make mbist-final`, run 11 |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
@@ -157,9 +157,11 @@ Every item below stands in `signoff/pending`, with its figure from run 11.
   wiring above Metal5, also with version 1.6d of the command. That is a
   fault of the command for a padded chip; `make check-layers` stands in
   for it.
-- DRC and the own IR hot-spot report have not been judged on run 11. In
-  run 10, DRC was clean and 38 clock buffers stood just over the hot-spot
-  bar, for which the TopMetal2 straps are now wider.
+- The own IR report finds 96 clock buffers over the clock-cell hot-spot
+  bar, up to 12.83 mV on both rails together against 12 mV at 1.25 times
+  the virus power (run 10: 38, up to 12.31 mV). Wider TopMetal2 straps did
+  not lower it; the worst sit on the lane channel's bottom edge, above the
+  lower snapshot row.
 - Release 1.0 has not been made.
 
 ## Own checks
