@@ -11,13 +11,13 @@ Run 11: corner parasitics, routed ECOs and a clean rebuild
 ========
 
 Run 11 is ``make signoff`` on a clean clone of the repository with an
-empty build folder, run with ``THREADS=12`` and ``SIGNOFF_ARGS="-j 10
---record"``. It started at commit 663d653. Its first clock tree stage
-failed on a fault of that commit (section 3), so the stages from the clock
-tree on ran at commit 662f914, and the stages from the test-mode hold
-repair on at commit 8f0a4e9. Synthesis, floorplan, scan insertion, grid,
-placement and placement repair did not change in content between the three
-commits, so their results were kept. The RTL is that of the freeze
+empty build folder and an empty home folder. It started at commit 663d653
+with ``THREADS=8``. Its first clock tree stage failed on a fault of that
+commit (section 3), so the clock tree ran again at commit 662f914, and the
+stages from the test-mode hold repair on ran at commit 8f0a4e9 with
+``THREADS=12`` and ``SIGNOFF_ARGS="-j 10 --record"``. Between the three
+commits the inputs of the kept stages changed only in settings that later
+stages read, so their results were kept. The RTL is that of the freeze
 (5154cd2).
 
 2. Causes in run 10 and fixes
