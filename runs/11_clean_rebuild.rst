@@ -233,6 +233,12 @@ IR drop, VDD and VSS                         0.47% and 0.36%         0.47% and 0
 6. Own checks
 =============
 
+``make signoff`` ran every own check after the command and ended with an
+error from two goals, the sign-off run (its verdict above) and the IR
+report (below); every other goal passed, the four-state start and every
+fault target included. From the restart at commit 8f0a4e9 it took 273
+minutes, with run 12's routing beside it on the same machine.
+
 On run 11's final database and netlist, ``make check-floorplan-final``
 passes (the lockup latches now follow their chain heads), and so do
 ``scan-shift-final`` (16 chains, 9,132 flops, 1,270 shift cycles),
@@ -263,7 +269,15 @@ route in a scratch folder while run 11's sign-off ran, on run 11's
 synthesis, floorplan and grid (the same in content). It is not a clean
 rebuild. The command's timing, clock and electrical checks ran on it
 (``signoff run ... --only slack,clocks,electrical``, 4 minutes 40 seconds),
-and the whole command was started on it afterwards but is not recorded here.
+then the whole command ran on it (75 minutes) from a copy of the
+configuration that points at the scratch folder, without ``--record``. DRC with fill and
+density (4,509 s) and LVS pass there, and IR drop is 0.47% on VDD and
+0.40% on VSS. That run fails only on the items in the table below, on the
+routing item that the command gets wrong for a padded chip, and on its
+record check, since the copy has no row in ``signoff.csv``. The own checks pass on it (final
+floorplan, scan shift through 16 chains, signal layers, MBIST through the
+TAP on its netlist) but for the IR report, which finds 32 clock buffers
+over the bar, up to 12.88 mV, on the same edge as run 11's.
 
 ==========================================  ======================  ======================
 Item                                        Run 11                  Run 12
@@ -287,5 +301,6 @@ scan hold endpoint by 15 ps (``u_core/u_lane_seq/offsets[10]`` into
 ``step_count[3]`` SCD at the fast corner), clock-pin slew on 42 pins
 (worst ``u_core/u_lane_seq/step_first_d2``) from the tree nets that span
 the snapshot rows, and slew on one combiner net of 6 pins at the slow
-corner (``u_core/u_combiner/_5063_``). These are the next work, with a
-clock tree built per band as the fix for the slew.
+corner (``u_core/u_combiner/_5063_``). These and the IR clock-cell hot
+spots are the next work, with a clock tree built per band as the fix for
+the clock slew.

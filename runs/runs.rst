@@ -27,7 +27,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 09   f2a3ce2  14_gds         +0.298    0.0       +0.044     0         0 marks  66,393  10_closure.rst
 10   f2a3ce2  sign-off       -0.535    -3.24     -0.282     0         clean    66,393  10_closure.rst
 11   8f0a4e9  sign-off       -0.467    -0.873    -0.062     0         clean    66,393  11_clean_rebuild.rst
-12   9c66928  timing only    +0.198    0.0       -0.015     0         not run  66,393  11_clean_rebuild.rst
+12   9c66928  sign-off       +0.198    0.0       -0.015     0         clean    66,393  11_clean_rebuild.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -65,6 +65,6 @@ stages before them on two earlier commits that differ from it only in
 later stages (``11_clean_rebuild.rst``). Its hold figure is in mode
 ``mbist`` at the fast corner; shift and capture are met. Its figures are in
 ``signoff.csv``. Run 12 is run 11's grid with the repair
-bar at global placement, routed in a scratch folder and judged by the
-command's timing, clock and electrical checks alone; its hold figure is
-in shift mode at the fast corner.
+bar at global placement, routed in a scratch folder and judged by the whole
+command from a copy of the configuration without ``--record``; its hold
+figure is in shift mode at the fast corner.

@@ -35,10 +35,12 @@ Release 1.0 has not been made.
 
 Run 12 routed the placement of commit 9c66928, which bars buf_1 from the
 repairs inside global placement as well, in a scratch folder on run 11's
-grid. The command's timing, clock and electrical checks found setup met in
-every mode and corner (+0.198 ns at the slow corner), one scan hold
-endpoint 15 ps short, clock-pin slew on 42 pins and slew on one combiner
-net (section 7 of the run 11 record). It is not a clean rebuild.
+grid. The whole sign-off command ran on it from a copy of the
+configuration: setup is met in every mode and corner (+0.198 ns at the
+slow corner), DRC and LVS pass, and one scan hold endpoint 15 ps short,
+clock-pin slew on 42 pins, slew on one combiner net and 32 clock buffers
+over the own IR bar are open (section 7 of the run 11 record). It is not a
+clean rebuild, and its figures are not in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
