@@ -102,12 +102,222 @@ foreach inst [[block] getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Core clock bands
+# ------------------------------------------------------------------------------
+
+proc add_buffer {name master x y input_net} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create [block] ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+# One tree over the whole core ran the tree builder's inner nets across the
+# snapshot rows (303 nets in run 11, up to 815 ps of clock-pin slew). The
+# root's loads are split into the south band, the lane channel and the north
+# band, at the middle of each snapshot row, and each band gets a tap buffer
+# with a tree of its own. A hand-placed trunk of buf_16 repeaters runs from
+# the clock mux through the middle gap of the snapshot rows to the taps.
+set macro_rows_by_name [dict create]
+foreach {row names orientation} $macro_rows { dict set macro_rows_by_name $row [list $names] }
+proc row_box {row} {
+    global macro_rows_by_name
+    set boxes [lmap name [lindex [dict get $macro_rows_by_name $row] 0] {[[block] findInst $name] getBBox}]
+    return [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+                 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+                 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+                 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+lassign [row_box hist]  - - - hist_top
+lassign [row_box lower] - lower_bottom - lower_top
+lassign [row_box upper] - upper_bottom - upper_top
+lassign [row_box delay] - delay_bottom
+set lower_names [lindex [dict get $macro_rows_by_name lower] 0]
+set gap_x [expr {([[[[block] findInst [lindex $lower_names 0]] getBBox] xMax] + \
+                  [[[[block] findInst [lindex $lower_names 1]] getBBox] xMin]) / 2}]
+set halo [dbu $macro_halo]
+set bands [dict create \
+    south [list [expr {$hist_top + $halo}]  [expr {$lower_bottom - $halo}]] \
+    lane  [list [expr {$lower_top + $halo}] [expr {$upper_bottom - $halo}]] \
+    north [list [expr {$upper_top + $halo}] [expr {$delay_bottom - $halo}]]]
+set lower_middle [expr {($lower_bottom + $lower_top) / 2}]
+set upper_middle [expr {($upper_bottom + $upper_top) / 2}]
+
+# Global placement leaves a clock gate beside its enable logic, up to a
+# macro row away from its registers. Each gate moves to the centre of its
+# registers in the band that holds most of them, so its tree stays in that
+# band. Repeater branches from the gate to other bands were tried and put
+# those registers up to 1.8 ns late against the gate's own.
+proc band_of {y} {
+    return [expr {$y < $::lower_middle ? "south" : ($y < $::upper_middle ? "lane" : "north")}]
+}
+
+set moved_gates 0
+set split_gates 0
+foreach inst [[block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL"} continue
+    set members [dict create]
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend members [band_of $y] [list $x $y]
+    }
+    if {[dict size $members] == 0} continue
+    if {[dict size $members] > 1} { incr split_gates }
+    set band [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $members] 0]
+    set points [dict get $members $band]
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    lassign [dict get $bands $band] bottom top
+    $inst setLocation [expr {$sum_x / [llength $points]}] \
+        [expr {min(max($sum_y / [llength $points], $bottom), $top)}]
+    incr moved_gates
+}
+puts "clock gates moved to their registers $moved_gates, $split_gates with registers in two bands"
+
+set core_mux [[block] findInst u_core_clock_mux/u_mux]
+set core_root_net [[$core_mux findITerm X] getNet]
+set band_loads [dict create south {} lane {} north {}]
+foreach iterm [$core_root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend band_loads [band_of [lindex [[$iterm getInst] getLocation] 1]] $iterm
+}
+
+# Taps at the centre of their loads, held inside the band
+set taps [dict create]
+dict for {band loads} $band_loads {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lassign [dict get $bands $band] bottom top
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {min(max($sum_y / [llength $loads], $bottom), $top)}]
+    dict set taps $band [list $x $y]
+}
+
+# The clock mux moves below the gap of the snapshot rows, so the trunk runs
+# straight up and down through it. Global placement left it 360 um west of
+# the gap, and the pad net runs east of it.
+lassign [dict get $bands south] bottom top
+set core_mux_x $gap_x
+set core_mux_y [expr {($bottom + $top) / 2}]
+$core_mux setLocation $core_mux_x $core_mux_y
+$core_mux setPlacementStatus PLACED
+
+# Trunk waypoints: to the gap, up or down through it, then along the band
+# to its tap.
+set routes [dict create]
+dict for {band tap} $taps {
+    lassign $tap tap_x tap_y
+    lassign [dict get $bands $band] bottom top
+    if {$band eq "south"} {
+        dict set routes $band [list $core_mux_x $core_mux_y $tap_x $core_mux_y $tap_x $tap_y]
+    } else {
+        dict set routes $band [list $core_mux_x $core_mux_y $gap_x $bottom $tap_x $bottom $tap_x $tap_y]
+    }
+}
+
+proc route_length {points} {
+    set length 0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# The point at a given distance along the route
+proc route_point {points distance} {
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $piece && $piece > 0} {
+            set fraction [expr {double($distance) / $piece}]
+            return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        }
+        set distance [expr {$distance - $piece}]
+    }
+    return [lrange $points end-1 end]
+}
+
+# A repeater may not stand on an SRAM or its halo, so one that falls there
+# moves along the route to the first free point.
+proc free_route_point {points distance} {
+    set step [dbu 10.0]
+    set length [route_length $points]
+    while {$distance < $length} {
+        lassign [route_point $points $distance] x y
+        if {![crosses_macro [expr {$x - $::halo}] [expr {$y - $::halo}] [expr {$x + $::halo}] [expr {$y + $::halo}]]} {
+            return [list $x $y]
+        }
+        incr distance $step
+    }
+    return [route_point $points $length]
+}
+
+set step [dbu $core_trunk_repeater_distance]
+set trunk_stages [dict create]
+dict for {band points} $routes {
+    dict set trunk_stages $band [expr {max(1, int(ceil(double([route_length $points]) / $step)))}]
+}
+set most [tcl::mathfunc::max {*}[dict values $trunk_stages]]
+
+set tap_nets {}
+dict for {band points} $routes {
+    set count [dict get $trunk_stages $band]
+    set net $core_root_net
+    for {set stage 0} {$stage < $most - $count} {incr stage} {
+        set net [add_buffer core_trunk_${band}_pad_$stage sg13g2_buf_16 $core_mux_x $core_mux_y $net]
+    }
+    set length [route_length $points]
+    for {set stage 1} {$stage < $count} {incr stage} {
+        lassign [free_route_point $points [expr {$length * $stage / $count}]] x y
+        set net [add_buffer core_trunk_${band}_$stage sg13g2_buf_16 $x $y $net]
+    }
+    lassign [dict get $taps $band] x y
+    set net [add_buffer core_tap_$band sg13g2_buf_16 $x $y $net]
+    foreach iterm [dict get $band_loads $band] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
+    puts [format "core clock band %-5s %5d loads, tap at %.0f %.0f um, %d trunk stages" \
+        $band [llength [dict get $band_loads $band]] [microns $x] [microns $y] $most]
+}
+
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# The clk_core pad sits on the south edge and its clock mux in the lane
-# channel, so repair_clock_nets buffers the pad net as the trunk.
+# With a list of nets the tree builder builds only those, so every gated
+# clock net is listed with the band taps and the other clocks' roots. The
+# list is joined as plain text, since the builder splits it at spaces and
+# takes the braces of a Tcl list into the names.
+set gated_nets {}
+foreach inst [[block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+set link_root_name [$link_root_net getName]
+set tck_root_name [[[[block] findInst u_pad_tck] findITerm p2c] getNet]
+set tck_root_name [$tck_root_name getName]
+
 clock_tree_synthesis \
+    -clk_nets                     [join [list {*}$tap_nets $link_root_name $tck_root_name {*}$gated_nets] " "] \
     -buf_list                     $cts_buffers \
     -root_buf                     sg13g2_buf_16 \
     -sink_clustering_enable \
@@ -128,16 +338,6 @@ clock_tree_synthesis \
 # reached from the mux by its own chain of buf_16 repeaters along the lane
 # channel and then the core edge, and short chains are padded to the longest
 # one's stage count to keep the leaves within the port skew bar.
-proc add_buffer {name master x y input_net} {
-    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create [block] ${name}_clock]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    return $net
-}
 
 set port_sides [dict create]
 foreach iterm $port_clock_pins {
@@ -353,6 +553,42 @@ proc register_arrivals {driver} {
     return $arrivals
 }
 
+# The bands' trees differ in depth and the short trunks are padded beside
+# the mux, so each band whose registers come early by more than the
+# tolerance gets more buf_16 stages at the head of its trunk, one for each
+# stage delay that it lacks, in up to four rounds.
+for {set round 0} {$round < 4} {incr round} {
+    set band_means [dict create]
+    foreach band [dict keys $taps] {
+        set tap [[block] findInst core_tap_$band]
+        dict set band_means $band [lindex [spread [register_arrivals [$tap findITerm X]]] 0]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $band_means]]
+    set padded 0
+    dict for {band mean} $band_means {
+        if {$latest - $mean < $band_balance_tolerance} continue
+        foreach iterm [$core_root_net getITerms] {
+            set head [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match core_t*_${band}_* [$head getName]] &&
+                [$head getName] ne "core_tap_$band"} continue
+            set net $core_root_net
+            set count [expr {max(1, int(round(($latest - $mean) / $band_stage_delay)))}]
+            for {set stage 0} {$stage < $count} {incr stage} {
+                set net [add_buffer core_trunk_${band}_balance_${round}_$stage sg13g2_buf_16 \
+                    $core_mux_x $core_mux_y $net]
+            }
+            $iterm disconnect
+            $iterm connect $net
+            incr padded $count
+            break
+        }
+    }
+    puts "band balancing round $round: [join [lmap {band mean} $band_means {format "%s %.3f" $band $mean}] {, }] ns, $padded padded"
+    if {$padded == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # A branch wire may not pass an SRAM (crosses_macro), since it would be
 # routed round the row (run 10: a register in the north band on a tree net
 # south of the upper snapshot row, 733 ps of clock slew at the typical
@@ -507,14 +743,16 @@ foreach iterm $sram_clock_pins {
         [expr {$pin_y - [$outline yMin]}] [list $pin_x [expr {[$outline yMin] - 1}]] \
         [expr {[$outline yMax] - $pin_y}] [list $pin_x [expr {[$outline yMax] + 1}]]]
     lassign [lindex [lsort -stride 2 -index 0 -integer $edges] 1] edge_x edge_y
+    # A net inside the early window is taken first, else the nearest in
+    # arrival to the target.
     set best ""
     set best_error 1e9
     foreach {net arrival x y} $candidates {
         set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
         if {$distance > $sram_clock_reach || [crosses_macro $x $y $edge_x $edge_y]} continue
         set early [expr {$register_mean - $arrival}]
-        if {$early < 0.0 || $early > $sram_clock_early_max} continue
         set error [expr {abs($arrival - $target)}]
+        if {$early < 0.0 || $early > $sram_clock_early_max} { set error [expr {$error + 10.0}] }
         if {$error < $best_error} {
             set best $net
             set best_error $error

@@ -38,6 +38,9 @@ report_worst_slack -min -digits 3
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin 20 -cap_margin 20
+
+buffer_slew_drivers eco
+
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 route_eco_changes $before 12_eco

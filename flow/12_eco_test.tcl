@@ -37,6 +37,21 @@ report_tns -min -digits 3
 # ------------------------------------------------------------------------------
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+
+# Hold repair gives up on a scan input fed straight from a register output
+# (run 12: step_count[3]/SCD left at -0.118 ns with margins of 0.05 and 0.1),
+# so each scan input still under the margin gets a delay cell of its own.
+# Shift setup on these pins has over 40 ns to spare.
+set index 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "SCD"} continue
+    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $pin \
+        -buffer_name scan_delay_$index -net_name scan_delay_net_$index
+    incr index
+}
+puts "scan input delay cells $index"
+buffer_slew_drivers eco_test
 route_eco_changes $before 12_eco_test
 
 write_db [stage_db 12_eco_test]

@@ -36,8 +36,13 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
     -widths 10.0 -spacings 6.0 -core_offsets 12.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 8.0 -pitch $core_strap_pitch -offset 30.0 \
-    -extend_to_core_ring
+# Straps of 8 um at 100 um left the Metal1 rails 100 um between stacks of
+# one net, and most of the drop in the lane channel lay along the rails
+# (OpenROAD's own analysis on run 12's placement). Half the width at half
+# the pitch keeps the metal and the routing taken by the stacks, and
+# halves the rail pieces.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $core_strap_width_tm1 -pitch $core_strap_pitch_tm1 \
+    -offset 30.0 -extend_to_core_ring
 # TopMetal2 carries no vias down to the rails, so its straps are widened at
 # no cost to routing. At 8 um, clock buffers in the middle of the lane
 # channel saw 12.31 mV over both rails at 1.25 times the virus power (run

@@ -32,9 +32,14 @@ set ring_depth      [expr {$sealring_offset + $bondpad_size + $io_length}]
 set macro_halo      20.0
 set macro_gap       60.0
 
-# TopMetal1 straps over the core, also the narrowest row piece kept
+# TopMetal2 strap pitch of one net, also the narrowest row piece kept
 set core_strap_pitch     100.0
 set core_strap_width_tm2 12.0
+
+# TopMetal1 straps carry the rail via stacks, so their pitch sets the length
+# of Metal1 rail between two stacks of one net.
+set core_strap_pitch_tm1 50.0
+set core_strap_width_tm1 4.0
 
 # Bands between the macro rows, as shares of the height that the rows leave.
 set band_shares     {south 300 lane 550 north 250}
@@ -138,6 +143,11 @@ set port_repeater_distance 400.0
 set port_leaf_buffer       sg13g2_buf_8
 set port_balance_tolerance 0.1
 
+# The clk_core trunk from the clock mux to the band taps
+set core_trunk_repeater_distance 400.0
+set band_balance_tolerance       0.06
+set band_stage_delay             0.12
+
 set pad_buffer           sg13g2_buf_8
 set hold_margin          0.05
 
@@ -181,15 +191,20 @@ proc stage_db {name} {
     return [file join $flow_dir $name.odb]
 }
 
+# Sign-off times the standard cells from the flow platform's copy of the
+# kit's Liberty, an older revision than the kit's own (0.041 ns apart on one
+# hold path of run 12), so every stage reads that copy too. The platform's
+# SRAM views differ from the kit's only in a capacitance limit written as a
+# string, which the resizer reads as zero.
 proc read_timing_libraries {} {
-    global kit_dir
+    global kit_dir platform_dir
     set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
     define_corners slow fast
     foreach {corner cells pads sram} {
         slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
         fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
     } {
-        read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cells.lib
         read_liberty -corner $corner $kit_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
         foreach macro $srams {
             read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${macro}_$sram.lib
@@ -316,6 +331,39 @@ set wire_capacitance_scale {slow 1.12 fast 0.88}
 
 # The platform's layer and wire values are nominal, and each corner gets
 # them with its own capacitance.
+# Slew repair buffers along a straight tree over an SRAM, while the router
+# passes a macro only at its end. A net with pins on both sides of a row
+# then keeps its extracted slew when its driver has no larger size (run 12:
+# a22oi_1 over 1,200 um, 3.5 ns), so every driver still over its limit gets
+# a buf_4 beside it. insert_buffer crashes without the two names.
+proc buffer_slew_drivers {prefix} {
+    with_output_to_variable slew_report {
+        report_check_types -max_slew -violators -no_line_splits
+    }
+    set slew_drivers {}
+    foreach line [split $slew_report \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            error "slew report line not understood: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { error "slew report names no pin: $name" }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq "" || [[[[sta::sta_to_db_pin $driver] getInst] getMaster] isPad]} continue
+        if {[get_full_name $driver] ni $slew_drivers} { lappend slew_drivers [get_full_name $driver] }
+    }
+    set index 0
+    foreach name $slew_drivers {
+        set driver [sta::sta_to_db_pin [get_pins $name]]
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [[$driver getNet] getName] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name ${prefix}_slew_buffer_$index -net_name ${prefix}_slew_net_$index
+        incr index
+    }
+    puts "slew buffers beside their drivers $index"
+}
+
 proc read_parasitic_settings {} {
     global platform_dir wire_capacitance_scale
     set channel [open $platform_dir/setRC.tcl]
