@@ -532,14 +532,18 @@ The grid's sizes are given below. TopMetal2 carries no vias down to the
 rails, so its straps were widened from 8 to 12 um when clock buffers in the
 middle of the lane channel came 2.6% over the clock-cell bar below (run 10),
 at no cost to signal routing. That left the worst rail drop unchanged (run
-11), so the clock-cell hot spots lie between the rails and the straps.
+11). OpenROAD's own analysis of run 12's placement put most of the lane
+channel's drop on the Metal1 rails between two via stacks of one net, so
+the TopMetal1 straps, which carry the stacks, were halved in width and in
+pitch. The metal and the routing that the stacks take stay as they were,
+and the worst drop in that analysis fell by about half on both rails.
 
 ==========  =====================  ==========  ===============================
 Layer       Use                    Width (um)  Pitch of one net (um)
 ==========  =====================  ==========  ===============================
 Metal1      Rails on every row     0.44        row pitch
 Metal5      Over the SRAMs         2.0         30, joined to TopMetal1
-TopMetal1   Vertical straps        8.0         100, offset 30
+TopMetal1   Vertical straps        4.0         50, offset 30
 TopMetal2   Horizontal straps      12.0        100, offset 30
 Ring        TopMetal1, TopMetal2   10.0        two rings, 6 um apart
 ==========  =====================  ==========  ===============================
@@ -567,14 +571,28 @@ Tile        Worst drop on either rail in a 50 um tile     1%, 12 mV
 Clock cell  VDD drop plus VSS rise at the cell's pins     1%, 12 mV
 ==========  ============================================  ==========
 
-The ``clk_core`` tree starts at the south pad and runs a trunk to the lane
-channel before branching to the bands. Once the tree is built, each clock
-gate and each leaf buffer whose registers miss the median arrival by more
-than 0.08 ns has its input moved to a tree net within 200 um whose arrival
-brings them to it, in three rounds. This balances gated against free
-branches. SRAM clock pins, the BIST clock pins with them, are hung on the
-register tree 0.1 to 0.3 ns ahead of the register mean, to help the read
-path. ``tck`` enters at the north edge beside the TAP.
+The ``clk_core`` tree is built band by band, so that no branch of the free
+tree crosses a macro row. The clock mux stands in the south band below the
+middle gap of the snapshot rows. Its loads are split at the middle of each
+snapshot row into the south band, the lane channel and the north band, and
+each band gets a tap buffer at the centre of its loads with a tree of its
+own. A trunk of buf_16 repeaters, at most 400 um apart, runs from the mux
+through the gap to each tap. The bands are then balanced by buf_16 stages
+at the head of the early trunks, to within 0.06 ns of the latest band mean.
+Each clock gate is moved beforehand to the centre of its registers in the
+band that holds most of them. One tree over the whole core drew the tree
+builder's inner nets across the snapshot rows (303 nets in run 11), and a
+register in the south band clocked from the lane channel had 373 ps of
+clock-pin slew (run 12).
+
+Once the tree is built, each clock gate and each leaf buffer whose
+registers miss the median arrival by more than 0.08 ns has its input moved
+to a tree net within 200 um whose arrival brings them to it, in three
+rounds. This balances gated against free branches. SRAM clock pins, the
+BIST clock pins with them, are hung on the register tree 0.1 to 0.3 ns ahead
+of the register mean, to help the read path, or on the nearest tree net in
+arrival where no net within 300 um falls in that window. ``tck`` enters at
+the north edge beside the TAP.
 
 In shift and capture the link ports are timed against ``tck`` at the link
 port registers, which ``tck`` reaches through the port tree, and ``tdi``,

@@ -116,6 +116,30 @@ proc add_buffer {name master x y input_net} {
     return $net
 }
 
+# A branch whose registers come early by more than the tolerance gets
+# buf_16 stages beside the root, one for each stage delay that it lacks.
+# Every cell of a branch is named with its prefix.
+proc pad_early_branches {root_net arrivals x y tolerance round} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set padded 0
+    dict for {prefix arrival} $arrivals {
+        if {$latest - $arrival < $tolerance} continue
+        foreach iterm [$root_net getITerms] {
+            if {![$iterm isInputSignal] || ![string match ${prefix}_* [[$iterm getInst] getName]]} continue
+            set net $root_net
+            set count [expr {max(1, int(round(($latest - $arrival) / $::balance_stage_delay)))}]
+            for {set stage 0} {$stage < $count} {incr stage} {
+                set net [add_buffer ${prefix}_balance_${round}_$stage sg13g2_buf_16 $x $y $net]
+            }
+            $iterm disconnect
+            $iterm connect $net
+            incr padded $count
+            break
+        }
+    }
+    return $padded
+}
+
 # One tree over the whole core ran the tree builder's inner nets across the
 # snapshot rows (303 nets in run 11, up to 815 ps of clock-pin slew). The
 # root's loads are split into the south band, the lane channel and the north
@@ -287,7 +311,7 @@ dict for {band points} $routes {
         set net [add_buffer core_trunk_${band}_$stage sg13g2_buf_16 $x $y $net]
     }
     lassign [dict get $taps $band] x y
-    set net [add_buffer core_tap_$band sg13g2_buf_16 $x $y $net]
+    set net [add_buffer core_trunk_${band}_tap sg13g2_buf_16 $x $y $net]
     foreach iterm [dict get $band_loads $band] {
         $iterm disconnect
         $iterm connect $net
@@ -427,8 +451,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A padding stage beside the mux is faster than a stage with its wire, so
-# the leaves are measured and an early one gets another buf_16 at the head
-# of its chain, up to three rounds.
+# the leaves are measured and early ones padded again, up to three rounds.
 proc leaf_arrival {name} {
     set latest 0.0
     set net [[[[block] findInst link_port_${name}_leaf] findITerm X] getNet]
@@ -443,24 +466,11 @@ proc leaf_arrival {name} {
 for {set round 0} {$round < 3} {incr round} {
     set arrivals [dict create]
     foreach leaf $leaves {
-        dict set arrivals [lindex $leaf 0] [leaf_arrival [lindex $leaf 0]]
+        dict set arrivals link_port_[lindex $leaf 0] [leaf_arrival [lindex $leaf 0]]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set padded 0
-    dict for {name arrival} $arrivals {
-        if {$latest - $arrival < $port_balance_tolerance} continue
-        foreach iterm [$port_root_net getITerms] {
-            set head [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match link_port_${name}_* [$head getName]]} continue
-            set net [add_buffer link_port_${name}_balance_$round sg13g2_buf_16 $mux_x $mux_y $port_root_net]
-            $iterm disconnect
-            $iterm connect $net
-            incr padded
-            break
-        }
-    }
+    set padded [pad_early_branches $port_root_net $arrivals $mux_x $mux_y $port_balance_tolerance $round]
     puts [format "link port leaves %.3f to %.3f ns, %d padded" \
-        [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $padded]
+        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $padded]
     if {$padded == 0} break
     detailed_placement
     estimate_parasitics -placement
@@ -554,36 +564,15 @@ proc register_arrivals {driver} {
 }
 
 # The bands' trees differ in depth and the short trunks are padded beside
-# the mux, so each band whose registers come early by more than the
-# tolerance gets more buf_16 stages at the head of its trunk, one for each
-# stage delay that it lacks, in up to four rounds.
+# the mux, so early bands get stages at the head of their trunks.
 for {set round 0} {$round < 4} {incr round} {
-    set band_means [dict create]
+    set arrivals [dict create]
     foreach band [dict keys $taps] {
-        set tap [[block] findInst core_tap_$band]
-        dict set band_means $band [lindex [spread [register_arrivals [$tap findITerm X]]] 0]
+        set tap [[block] findInst core_trunk_${band}_tap]
+        dict set arrivals core_trunk_$band [lindex [spread [register_arrivals [$tap findITerm X]]] 0]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $band_means]]
-    set padded 0
-    dict for {band mean} $band_means {
-        if {$latest - $mean < $band_balance_tolerance} continue
-        foreach iterm [$core_root_net getITerms] {
-            set head [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match core_t*_${band}_* [$head getName]] &&
-                [$head getName] ne "core_tap_$band"} continue
-            set net $core_root_net
-            set count [expr {max(1, int(round(($latest - $mean) / $band_stage_delay)))}]
-            for {set stage 0} {$stage < $count} {incr stage} {
-                set net [add_buffer core_trunk_${band}_balance_${round}_$stage sg13g2_buf_16 \
-                    $core_mux_x $core_mux_y $net]
-            }
-            $iterm disconnect
-            $iterm connect $net
-            incr padded $count
-            break
-        }
-    }
-    puts "band balancing round $round: [join [lmap {band mean} $band_means {format "%s %.3f" $band $mean}] {, }] ns, $padded padded"
+    set padded [pad_early_branches $core_root_net $arrivals $core_mux_x $core_mux_y $band_balance_tolerance $round]
+    puts "band balancing round $round: [join [lmap {name mean} $arrivals {format "%s %.3f" $name $mean}] {, }] ns, $padded padded"
     if {$padded == 0} break
     detailed_placement
     estimate_parasitics -placement

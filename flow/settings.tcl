@@ -146,7 +146,9 @@ set port_balance_tolerance 0.1
 # The clk_core trunk from the clock mux to the band taps
 set core_trunk_repeater_distance 400.0
 set band_balance_tolerance       0.06
-set band_stage_delay             0.12
+
+# Delay of one buf_16 padding stage beside a clock root, slow corner
+set balance_stage_delay          0.12
 
 set pad_buffer           sg13g2_buf_8
 set hold_margin          0.05
