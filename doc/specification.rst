@@ -557,8 +557,8 @@ A hot spot is a part of the grid that uses more than half of this budget,
 which is low enough to be found and mended with added straps while the limit
 still holds. The drop is taken at every supply pin and scaled to 1.25 times
 the virus power. Tiles lie on a 50 um grid from the die origin, half the
-100 um strap pitch of one net, so a tile resolves the rise between two
-straps. The clock cells are the tree builder's ``clkbuf`` buffers and every
+100 um pitch of one net's TopMetal2 straps, so a tile resolves the rise
+between two of them. The clock cells are the tree builder's ``clkbuf`` buffers and every
 cell that drives a clock net. A clock cell is held to half a tile's allowance
 over both rails together, because droop on one clock branch becomes skew that
 timing sign-off at ideal rails does not see. The two kinds of hot spot are
