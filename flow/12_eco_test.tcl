@@ -36,6 +36,10 @@ report_tns -min -digits 3
 # Repair
 # ------------------------------------------------------------------------------
 
+# With scan_en held low the functional ECO's electrical repair skips nets
+# that only scan inputs load (run 13: a lockup latch at 360 fF against
+# 300), so it runs again here with scan_en free.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
 # Hold repair gives up on a scan input fed straight from a register output
