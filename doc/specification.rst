@@ -580,10 +580,14 @@ own. A trunk of buf_16 repeaters, at most 400 um apart, runs from the mux
 through the gap to each tap. The bands are then balanced by buf_16 stages
 at the head of the early trunks, to within 0.06 ns of the latest band mean.
 Each clock gate is moved beforehand to the centre of its registers in the
-band that holds most of them. One tree over the whole core drew the tree
-builder's inner nets across the snapshot rows (303 nets in run 11), and a
-register in the south band clocked from the lane channel had 373 ps of
-clock-pin slew (run 12).
+band that holds most of them. A gate with at least eight registers in
+another band gets a copy there, on the same clock, enable and test enable,
+which takes those registers (each of the 16 weight bank gates clocks about
+half its registers in the lane channel and half in the north band). One
+tree over the whole core drew the tree builder's inner nets across the
+snapshot rows (303 nets in run 11), a register in the south band clocked
+from the lane channel had 373 ps of clock-pin slew (run 12), and the weight
+bank's gated trees across the upper snapshot row had up to 351 ps (run 13).
 
 Once the tree is built, each clock gate and each leaf buffer whose
 registers miss the median arrival by more than 0.08 ns has its input moved

@@ -209,6 +209,52 @@ foreach inst [[block] getInsts] {
 }
 puts "clock gates moved to their registers $moved_gates, $split_gates with registers in two bands"
 
+# Each weight bank gate clocks about 128 registers in the lane channel and
+# as many in the north band, so its tree crossed the upper snapshot row
+# (run 13: 52 clock pins up to 351 ps at the typical corner). A gate with
+# at least a cluster's worth of registers outside its own band gets a copy
+# there, on the same clock, enable and test enable, which takes those
+# registers. Both copies hang on their bands' taps.
+set cloned 0
+foreach inst [[block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL"} continue
+    set gate_band [band_of [lindex [$inst getLocation] 1]]
+    set remote [dict create]
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set band [band_of [lindex [[$iterm getInst] getLocation] 1]]
+        if {$band ne $gate_band} { dict lappend remote $band $iterm }
+    }
+    dict for {band loads} $remote {
+        if {[llength $loads] < $cts_cluster_size} continue
+        set copy [odb::dbInst_create [block] [$inst getMaster] [$inst getName]_$band]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set net [odb::dbNet_create [block] [$gate_net getName]_$band]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [dict get $bands $band] bottom top
+        $copy setLocation [expr {$sum_x / [llength $loads]}] \
+            [expr {min(max($sum_y / [llength $loads], $bottom), $top)}]
+        $copy setPlacementStatus PLACED
+        incr cloned
+    }
+}
+puts "clock gates copied into a second band $cloned"
+
 set core_mux [[block] findInst u_core_clock_mux/u_mux]
 set core_root_net [[$core_mux findITerm X] getNet]
 set band_loads [dict create south {} lane {} north {}]
