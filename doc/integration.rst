@@ -16,10 +16,10 @@ ports, packets and registers are given in the interface specification.
 
 Measured figures in sections 1 to 4, 6 and 7 are from run 08 (flow of
 commit 41263e8, RTL of commit 5154cd2), taken from its sign-off run unless
-a table names another source. The power-virus figures are from run 10, and
-the open items from run 11, the first rebuild from a clean checkout (RTL of
-5154cd2 in all three). No run is signed off, and run 11's open items are
-listed in section 8.
+a table names another source. The power-virus figures and the open items
+are from run 13, a rebuild from a clean checkout (flow of commit 2b7c814,
+RTL of 5154cd2), whose sign-off verdict is SIGNOFF OPEN. No run is signed
+off, and run 13's open items are listed in section 8.
 
 1. Pads
 =======
@@ -169,7 +169,7 @@ pad, ahead of the other ``tck`` registers, because ``tdo`` leaves on the
 falling edge with 10 ns of the half period for the clock, the register and
 the pad. They are listed in the sign-off configuration as clocked apart for
 pin timing, and the link port registers are within the bar in every mode.
-In run 11, hold on the scan paths is met at every corner. ``scan_en`` is changed only while
+In runs 11 and 13, hold on the scan paths is met at every corner. ``scan_en`` is changed only while
 ``tck`` is stopped, so it has no hold relation. The reset pins assert
 asynchronously in every mode.
 
@@ -274,16 +274,16 @@ Condition                                       Power             Source
 ==============================================  ================  ============================
 Workload run, average, core supply VDD          68.6 mW           run 08 sign-off, IR analysis
 Workload run, average, with the pad cells       69.7 mW           run 08 sign-off, power check
-Power-virus window, core supply VDD             79.4 mW           run 10 sign-off, IR analysis
-Power-virus window, with the pad cells          81.9 mW           run 10 sign-off, power check
+Power-virus window, core supply VDD             76.6 mW           run 13 sign-off, IR analysis
+Power-virus window, with the pad cells          79.2 mW           run 13 sign-off, power check
 Real-time traffic, 7.1% of the link             not yet measured  no bench run yet
 ==============================================  ================  ============================
 
 The power-virus window runs from 209.8 to 312.2 us of the workload run,
-while all 16 channels burst and the lanes train back to back. In run 10 it
-draws 29.2 mW in the clock trees, 26.0 mW in registers, 15.8 mW in
+while all 16 channels burst and the lanes train back to back. In run 13 it
+draws 26.5 mW in the clock trees, 25.8 mW in registers, 15.9 mW in
 combinational logic, 8.3 mW in the SRAMs and 2.6 mW in the pad cells, with
-0.47% drop on VDD and 0.36% on VSS.
+0.41% drop on VDD and 0.33% on VSS.
 
 Of the 69.7 mW, the clock trees take 29.9 mW, registers 22.4 mW,
 combinational logic 10.1 mW, the SRAMs 6.3 mW and the pad cells 1.2 mW.
@@ -407,23 +407,21 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-The chip is not signed off. The items below are the open items of run 11's
-sign-off and own checks, each with its figure.
+The chip is not signed off. The items below are the open items of run 13's
+sign-off, each with its figure. The own checks pass on run 13.
 
 ======================================  ====  ================================================================================
 Item                                    Run   Figure
 ======================================  ====  ================================================================================
-Setup, ``func`` and ``mbist``, slow     11    -0.467 ns at 3 endpoints of the weight bank's read select (TNS -0.873 ns)
-Hold, ``mbist``, fast                   11    -0.062 ns at 1 endpoint in the MBIST controller; shift and capture met
-Clock-pin slew, typical                 11    127 of 9,287 pins over 150 ps, worst 815 ps, on tree nets across the upper snapshot row
-Capacitance, slow                       11    5 pins over, SRAM read-data pins up to 85.91 fF against 64, one register output 313.2 fF
-Routing top layer                       11    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
-IR hot spots, own report                11    96 clock buffers at 12.00 to 12.83 mV against a bar of 12 mV at 1.25 times
+Clock-pin slew, typical                 13    52 of 9,287 pins over 150 ps, worst 351 ps, on the weight bank's gated trees across the upper snapshot row
+Capacitance, slow                       13    3 pins over, two scan lockup latches and one SRAM read-data register, worst 361 fF against 300
+Routing top layer                       13    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
 ======================================  ====  ================================================================================
 
-Setup at the slow corner means that ``clk_core`` is not yet signed off at
-120.96 MHz there. DRC with fill and density and LVS pass in run 11. Every routed signal wire and via is on
-Metal1 to Metal5 by the project's own layer check (``make check-layers``,
-run 11). The port skew of ``tck`` is met in every mode, with the TAP
-registers listed as clocked apart for ``tdo`` (section 2.2). Port timing
+Setup and hold are met in every mode at every corner in run 13, so
+``clk_core`` meets 120.96 MHz at the slow corner. DRC with fill and density
+and LVS pass. Every routed signal wire and via is on Metal1 to Metal5 by
+the project's own layer check (``make check-layers``, run 13). The port
+skew of ``tck`` is met in every mode, with the TAP registers listed as
+clocked apart for ``tdo`` (section 2.2). Port timing
 and pad figures in sections 1 to 3 are run 08's.

@@ -535,8 +535,9 @@ at no cost to signal routing. That left the worst rail drop unchanged (run
 11). OpenROAD's own analysis of run 12's placement put most of the lane
 channel's drop on the Metal1 rails between two via stacks of one net, so
 the TopMetal1 straps, which carry the stacks, were halved in width and in
-pitch. The metal and the routing that the stacks take stay as they were,
-and the worst drop in that analysis fell by about half on both rails.
+pitch. The metal and the routing that the stacks take stay as they were.
+The worst drop in that analysis fell by about half on both rails, and the
+sign-off drop by 14% (run 13), which cleared the clock-cell hot spots.
 
 ==========  =====================  ==========  ===============================
 Layer       Use                    Width (um)  Pitch of one net (um)

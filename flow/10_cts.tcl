@@ -180,6 +180,19 @@ proc band_of {y} {
     return [expr {$y < $::lower_middle ? "south" : ($y < $::upper_middle ? "lane" : "north")}]
 }
 
+# Centre of the cells of some pins, held inside a band
+proc load_centre {iterms band} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lassign [dict get $::bands $band] bottom top
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {min(max($sum_y / [llength $iterms], $bottom), $top)}]]
+}
+
 set moved_gates 0
 set split_gates 0
 foreach inst [[block] getInsts] {
@@ -189,22 +202,12 @@ foreach inst [[block] getInsts] {
     set members [dict create]
     foreach iterm [$gate_net getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        dict lappend members [band_of $y] [list $x $y]
+        dict lappend members [band_of [lindex [[$iterm getInst] getLocation] 1]] $iterm
     }
     if {[dict size $members] == 0} continue
     if {[dict size $members] > 1} { incr split_gates }
     set band [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $members] 0]
-    set points [dict get $members $band]
-    set sum_x 0
-    set sum_y 0
-    foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-    }
-    lassign [dict get $bands $band] bottom top
-    $inst setLocation [expr {$sum_x / [llength $points]}] \
-        [expr {min(max($sum_y / [llength $points], $bottom), $top)}]
+    $inst setLocation {*}[load_centre [dict get $members $band] $band]
     incr moved_gates
 }
 puts "clock gates moved to their registers $moved_gates, $split_gates with registers in two bands"
@@ -237,19 +240,12 @@ foreach inst [[block] getInsts] {
         set net [odb::dbNet_create [block] [$gate_net getName]_$band]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
-        set sum_x 0
-        set sum_y 0
+        $copy setLocation {*}[load_centre $loads $band]
+        $copy setPlacementStatus PLACED
         foreach iterm $loads {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
             $iterm disconnect
             $iterm connect $net
         }
-        lassign [dict get $bands $band] bottom top
-        $copy setLocation [expr {$sum_x / [llength $loads]}] \
-            [expr {min(max($sum_y / [llength $loads], $bottom), $top)}]
-        $copy setPlacementStatus PLACED
         incr cloned
     }
 }
@@ -263,20 +259,10 @@ foreach iterm [$core_root_net getITerms] {
     dict lappend band_loads [band_of [lindex [[$iterm getInst] getLocation] 1]] $iterm
 }
 
-# Taps at the centre of their loads, held inside the band
+# Taps at the centre of their loads
 set taps [dict create]
 dict for {band loads} $band_loads {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    lassign [dict get $bands $band] bottom top
-    set x [expr {$sum_x / [llength $loads]}]
-    set y [expr {min(max($sum_y / [llength $loads], $bottom), $top)}]
-    dict set taps $band [list $x $y]
+    dict set taps $band [load_centre $loads $band]
 }
 
 # The clock mux moves below the gap of the snapshot rows, so the trunk runs

@@ -28,6 +28,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 10   f2a3ce2  sign-off       -0.535    -3.24     -0.282     0         clean    66,393  10_closure.rst
 11   8f0a4e9  sign-off       -0.467    -0.873    -0.062     0         clean    66,393  11_clean_rebuild.rst
 12   9c66928  sign-off       +0.198    0.0       -0.015     0         clean    66,393  11_clean_rebuild.rst
+13   2b7c814  sign-off       +0.052    0.0       +0.045     0         clean    66,393  13_band_tree.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -68,3 +69,9 @@ later stages (``11_clean_rebuild.rst``). Its hold figure is in mode
 bar at global placement, routed in a scratch folder and judged by the whole
 command from a copy of the configuration without ``--record``; its hold
 figure is in shift mode at the fast corner.
+
+Run 13 is a clean rebuild whose stages up to the functional ECO ran at
+commit 45e6e94 and whose test-mode ECO and later stages ran again at
+2b7c814, which changed only the test-mode ECO script. It is the first run
+whose sign-off verdict is SIGNOFF OPEN, with setup and hold met in every
+mode and corner.

@@ -9,38 +9,27 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 11](runs/11_layout.png)
+![Routed chip, run 13](runs/13_layout.png)
 
-The picture is the routed chip of run 11: pads in grey, SRAMs in yellow,
+The picture is the routed chip of run 13: pads in grey, SRAMs in yellow,
 cells in blue and flops in red, with the TopMetal grid over them. The eight
 lanes stand in one row across the middle of the lane channel.
 
 ## Status
 
-The design is not signed off. Run 11 rebuilt the chip with `make signoff`
-from a clean checkout and an empty build folder, on the flow of commit
-8f0a4e9 for its routed stages, and the whole sign-off command ran on it in
-every mode and corner (`runs/11_clean_rebuild.rst`, figures in
-`runs/signoff.csv`). Function, equivalence, crossings, gate-level
-simulation (the MBIST run through the TAP included), LVS, DRC with fill
-and density, antennas, the power grid and IR drop over the power-virus
-window pass, and so do hold in shift and capture, the port skew of both
-test and link clocks and the slew limits. Setup at 3 endpoints, one hold
-endpoint in mode `mbist`, clock-pin slew, capacitance on 5 pins and one
-routing item of the command are open. The own checks on run 11's database
-pass (floorplan, scan shift, signal layers, MBIST through the TAP, view
-read-back) but for the IR hot-spot report, which finds 96 clock buffers
-over its bar. Each open item stands in `signoff/pending` with its figure.
-Release 1.0 has not been made.
-
-Run 12 routed the placement of commit 9c66928, which bars buf_1 from the
-repairs inside global placement as well, in a scratch folder on run 11's
-grid. The whole sign-off command ran on it from a copy of the
-configuration: setup is met in every mode and corner (+0.198 ns at the
-slow corner), DRC and LVS pass, and one scan hold endpoint 15 ps short,
-clock-pin slew on 42 pins, slew on one combiner net and 32 clock buffers
-over the own IR bar are open (section 7 of the run 11 record). It is not a
-clean rebuild, and its figures are not in `runs/signoff.csv`.
+The design is not signed off. Run 13 rebuilt the chip from a clean
+checkout with an empty build folder, on the flow of commit 2b7c814, and
+`make signoff` ran the whole sign-off command on it with `--record`
+(`runs/13_band_tree.rst`, figures in `runs/signoff.csv`). The verdict is
+SIGNOFF OPEN. Function, equivalence, crossings, gate-level simulation (the
+MBIST run through the TAP included), setup and hold in every mode at every
+corner, port skew, slew, DRC with fill and density, LVS, antennas, the
+power grid and IR drop over the power-virus window pass. Three items are
+open, each in `signoff/pending`: clock-pin slew on 52 pins, capacitance on
+3 pins and one routing item that the command gets wrong for a padded chip.
+The clock tree and capacitance classes have each had three attempts. The
+own checks pass on run 13, the IR hot-spot report included. Release 1.0
+has not been made, since the release bars allow nothing open.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -49,25 +38,25 @@ the bench. The outline that 53% utilization gives at freeze is a core of
 and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 11 (RTL of 5154cd2) and of `make test`.
+of run 13 (RTL of 5154cd2) and of `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | -0.467 ns at 3 endpoints (TNS -0.87 ns), the weight bank's read select | run 11 sign-off |
-| Hold, every corner | 0 ns or better | met in func, shift and capture; mbist -0.062 ns at 1 endpoint at fast | run 11 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within the skew bar | run 11 sign-off |
-| Test clock | 20 MHz | setup and hold met; link port registers within the skew bar, TAP registers clocked apart for `tdo` | run 11 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.052 ns in func and mbist | run 13 sign-off |
+| Hold, every corner | 0 ns or better | met in every mode, worst +0.045 ns (func, fast) | run 13 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.271 ns of their mean (bar 0.744) | run 13 sign-off |
+| Test clock | 20 MHz | setup and hold met; link port registers within 0.738 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 13 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,580 without buffers (lane array about twice its estimate), size check passes | run 11 sign-off, units of run 07 |
-| Core utilization | 53% | 52.6% placed | run 11 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 11 sign-off |
-| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | run 11 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 11 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 faults in 149 lines, straps 12 um wide | run 11 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.47% VDD, 0.38% VSS over the virus window (0.59% and 0.48% at 1.25 times); 96 clock buffers over the own hot-spot bar, up to 12.83 mV against 12 | run 11 sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | both pass, fill and density included | run 11 sign-off |
-| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP, done within 5,570 core cycles | `make mbist-final`, run 11 |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,516 without buffers (lane array about twice its estimate), size check passes | run 13 sign-off, units of run 07 |
+| Core utilization | 53% | 52.7% placed | `make check-floorplan`, run 13 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 13 sign-off |
+| Scan | full scan, 16 chains | 16 chains from rx_data to tx_data port registers, flushed on the final netlist | run 13 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 13 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault, straps 12 um wide | run 13 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.41% VDD, 0.33% VSS over the virus window (0.51% and 0.41% at 1.25 times); no hot spot, worst clock cell 11.04 mV against the own bar of 12 | run 13 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | both pass, fill and density included | run 13 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP | `make mbist-final`, run 13 |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
@@ -141,30 +130,25 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
-Every item below stands in `signoff/pending`, with its figure from run 11.
+Every item below stands in `signoff/pending`, with its figure from run 13.
 
-- Setup at the slow corner, -0.467 ns at 3 endpoints of the weight bank's
-  read select, which runs through a buf_1 fanout tree that global
-  placement's own repair built. Commit 9c66928 bars buf_1 there as well,
-  and run 12, routed with it, meets setup at the command's timing check.
-- Hold in mode `mbist`, -0.062 ns at one endpoint of the MBIST controller
-  at the fast corner.
-- Clock-pin slew at the typical corner, 127 pins over 150 ps, worst
-  815 ps. The tree builder's inner nets span the snapshot rows (303 of
-  them), and registers of the weight bank's read word in the north band
-  hang on nets from the lane channel. The tree is not yet built per band.
-- Capacitance on 5 pins at the slow corner: SRAM read-data pins over the
-  macro's 64 fF (worst 85.91 fF) and one register output at 313.2 fF.
+- Clock-pin slew at the typical corner, 52 pins over 150 ps, worst
+  351 ps. Each of the 16 weight bank clock gates clocks about half its
+  registers in the lane channel and half in the north band, so its gated
+  tree crosses the upper snapshot row. The free tree is built per band and
+  no longer crosses. Commit d6fac15 gives such a gate a copy in the other
+  band; on run 12's placement that took the clock nets across an SRAM from
+  211 to 44, and it is not in run 13.
+- Capacitance on 3 pins at the slow corner, worst 361 fF against 300: two
+  scan lockup latches and one SRAM read-data register, whose wires are
+  routed round a snapshot row while repair estimates them straight over
+  the macro.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command. That is a
   fault of the command for a padded chip; `make check-layers` stands in
   for it.
-- The own IR report finds 96 clock buffers over the clock-cell hot-spot
-  bar, up to 12.83 mV on both rails together against 12 mV at 1.25 times
-  the virus power (run 10: 38, up to 12.31 mV). Wider TopMetal2 straps did
-  not lower it; the worst sit on the lane channel's bottom edge, above the
-  lower snapshot row.
-- Release 1.0 has not been made.
+- Release 1.0 has not been made, because the release bars allow no open
+  item.
 
 ## Own checks
 
