@@ -14,7 +14,8 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-Measured figures in sections 1 to 4, 6 and 7 are from run 08 (flow of
+Port timing in section 2 is run 14's (flow of commit d6fac15). Other
+measured figures in sections 1, 3, 4, 6 and 7 are from run 08 (flow of
 commit 41263e8, RTL of commit 5154cd2), taken from its sign-off run unless
 a table names another source. The power-virus figures and the open items
 are from run 13, a rebuild from a clean checkout (flow of commit 2b7c814,
@@ -102,45 +103,47 @@ A receive input may change no earlier than 2.0 ns after the rising edge of
 ``clk_link`` at the chip's pin and is valid no later than 16.1 ns after it.
 The host needs the chip's outputs 16.1 ns before the next rising edge, into
 a board load of 10 pF, and no hold time after it. The budget is derived in
-the design specification, section 7. The worst slack of run 08 against it
-is given below, in modes ``func`` and ``mbist``.
+the design specification, section 7. The worst slack of run 14 against it
+is given below, in modes ``func`` and ``mbist``, which give the same
+figures. The figures of this section are the flow's own timing of run 14's
+routed chip (its corner extractions and the Liberty that sign-off reads);
+the sign-off command found every port path of run 14 met as well.
 
 =======================  =============  ===================  ====================
 Check                    Budget         Slow corner          Fast corner
 =======================  =============  ===================  ====================
-Input setup              16.1 ns        +6.118 ns            +7.193 ns
-Input hold               2.0 ns         +1.531 ns            +1.717 ns
-Output setup, 10 pF      16.1 ns        +0.147 ns            +4.550 ns
-Output hold              0 ns           +6.181 ns            +2.353 ns
+Input setup              16.1 ns        +5.408 ns            +6.911 ns
+Input hold               2.0 ns         +2.181 ns            +2.059 ns
+Output setup, 10 pF      16.1 ns        +0.330 ns            +4.612 ns
+Output hold              0 ns           +6.143 ns            +2.373 ns
 =======================  =============  ===================  ====================
 
 The inputs are ``rx_data``, ``rx_valid``, ``rx_last`` and ``tx_credit``, and
-the worst of them is ``rx_data[3]`` for setup and ``rx_data[15]`` for hold.
+the worst of them is ``rx_data[5]`` for setup and ``rx_last`` for hold.
 The outputs are ``tx_data``, ``tx_valid``, ``tx_last`` and ``rx_credit``.
-The worst output for setup is ``tx_data[0]``, which reaches its pin 7.810 ns
-after the clock edge at the slow corner, 4.426 ns of it in the output pad
-into 10 pF. The worst for hold is ``tx_last``.
+The worst output for setup is ``tx_data[0]``, which reaches its pin 7.627 ns
+after the clock edge at the slow corner, 4.362 ns of it in the output pad
+into 10 pF. The worst for hold is ``tx_valid``.
 
 The 38 link port registers have a clock tree of their own from the
 ``clk_link`` pad. Its insertion is budgeted at 2.5 ns at the slow corner and
 1.9 ns at the fast corner, where input hold limits it (design specification,
 section 7). The sign-off also holds each port register within 3% of the
 period (0.744 ns) of the mean clock arrival of the link domain. The budgets
-and run 08's figures are given below.
+and run 14's figures are given below.
 
 ===========================================  ==================  ==================
 Item                                         Slow corner         Fast corner
 ===========================================  ==================  ==================
 Insertion budget at the port registers       2.5 ns              1.9 ns
-Insertion measured at the port registers     2.101 to 2.390 ns   0.853 to 1.013 ns
-Mean arrival over the link domain            2.795 ns            1.250 ns
+Insertion measured at the port registers     2.211 to 2.487 ns   0.826 to 0.933 ns
+Mean arrival over the link domain            2.209 ns            0.823 ns
 Port skew of ``clk_link``, bar               0.744 ns            0.744 ns
-Port skew of ``clk_link``, measured          0.694 ns            0.397 ns
 ===========================================  ==================  ==================
 
-The port skew of ``clk_link`` is met at every corner in ``func`` and
-``mbist``. At the typical corner it is 0.520 ns. Run 07 had missed it by
-4 ps (0.748 ns).
+The sign-off command's port skew of ``clk_link`` is met at every corner in
+``func`` and ``mbist`` in runs 13 and 14 (run 13: 0.271 ns at the slow
+corner).
 
 2.2 JTAG and scan ports
 -----------------------
@@ -148,22 +151,22 @@ The port skew of ``clk_link`` is met at every corner in ``func`` and
 The JTAG ports are timed against the ``tck`` pin in every mode. ``tdo``
 changes on the falling edge of ``tck``. In scan shift the link pads carry
 the scan chains and are timed against ``tck`` as well. The budgets and the
-worst slack of run 08 are given below.
+worst slack of run 14 (the flow's own timing) are given below.
 
 ==================  ======  =================  ==============================================
-Ports               Mode    Budget             Run 08, worst
+Ports               Mode    Budget             Run 14, worst
 ==================  ======  =================  ==============================================
-``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +26.955 ns (slow)
-``tdo``             all     out 0 to 15.0 ns   setup +1.469 ns (slow), hold +27.323 ns (fast)
-``rx_data``         shift   in 2.0 to 20.0 ns  setup +28.040 ns, hold -0.558 ns (slow)
-``tx_data``         shift   out 0 to 20.0 ns   setup +16.826 ns (slow), hold +2.921 ns (fast)
+``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +27.087 ns (slow), hold +1.235 ns (slow)
+``tdo``             all     out 0 to 15.0 ns   setup +1.180 ns (slow), hold +27.449 ns (fast)
+``rx_data``         shift   in 2.0 to 20.0 ns  setup +27.062 ns (slow), hold +0.996 ns (slow)
+``tx_data``         shift   out 0 to 20.0 ns   setup +19.382 ns (slow), hold +3.069 ns (fast)
 ``scan_en``         test    static             held by case analysis
 ==================  ======  =================  ==============================================
 
-The scan input hold of -0.558 ns is at ``rx_data[10]`` at the slow corner,
-and it is met at the typical (+0.258 ns) and fast (+0.719 ns) corners. The
-port skew of ``tck`` was 0.695 ns against 1.5 ns in ``func`` and ``mbist``,
-and 2.701 ns in shift and capture at the slow corner, at the TAP registers.
+The scan input hold of +0.996 ns is at ``rx_data[15]`` at the slow corner
+(+1.426 ns at the fast corner). Mode ``capture`` was not timed for this
+table. In run 08 the scan input hold was -0.558 ns, and the port skew of
+``tck`` 2.701 ns in shift and capture, at the TAP registers.
 From run 11 on, the TAP registers are clocked straight from the ``tck``
 pad, ahead of the other ``tck`` registers, because ``tdo`` leaves on the
 falling edge with 10 ns of the half period for the clock, the register and
@@ -423,5 +426,4 @@ Setup and hold are met in every mode at every corner in run 13, so
 and LVS pass. Every routed signal wire and via is on Metal1 to Metal5 by
 the project's own layer check (``make check-layers``, run 13). The port
 skew of ``tck`` is met in every mode, with the TAP registers listed as
-clocked apart for ``tdo`` (section 2.2). Port timing
-and pad figures in sections 1 to 3 are run 08's.
+clocked apart for ``tdo`` (section 2.2).

@@ -229,7 +229,23 @@ IR clock cells      virus window (run 10), wider TopMetal2 (run 11),           c
 
 The gate copies of commit d6fac15 were judged at the clock tree stage on
 run 12's placement only (section 3 and the commit), not in run 13. The
-sign-off command's release bars were not run, because they allow no open
-item and run 13 has three. The SRAM clock offsets of the two delay-line
+SRAM clock offsets of the two delay-line
 SRAMs lie outside the 0.1 to 0.3 ns window of the plan, which no check
 holds them to.
+
+9. Release bars
+===============
+
+The command's release bars ran once on run 13's build, ``signoff run
+signoff/camden.toml --release`` with 4 cores (39 minutes). A release allows
+nothing open, so it ended in SIGNOFF FAIL on the three pending items
+(routing, clocks, electrical), with every other check passing, DRC and LVS
+included, and the record check finding every main figure within 2% of
+``runs/signoff.csv``. Release 1.0 was therefore not made::
+
+    FAIL  routing      5 of 6 items passed
+    FAIL  clocks       16 of 20 items passed
+    PASS  lvs          24 of 24 items passed
+    PASS  drc          3 of 3 items passed, 2314 s
+    PASS  record       31 of 31 items passed
+    SIGNOFF FAIL camden (not signed off): 26 passed; failed: routing, clocks, electrical

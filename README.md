@@ -28,8 +28,9 @@ power grid and IR drop over the power-virus window pass. Three items are
 open, each in `signoff/pending`: clock-pin slew on 52 pins, capacitance on
 3 pins and one routing item that the command gets wrong for a padded chip.
 The clock tree and capacitance classes have each had three attempts. The
-own checks pass on run 13, the IR hot-spot report included. Release 1.0
-has not been made, since the release bars allow nothing open.
+own checks pass on run 13, the IR hot-spot report included. The release
+bars ran once on run 13 and failed on the three open items, since a
+release allows nothing open, so release 1.0 has not been made.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
