@@ -421,6 +421,11 @@ Capacitance, slow                       13    3 pins over, two scan lockup latch
 Routing top layer                       13    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
 ======================================  ====  ================================================================================
 
+Run 14 (flow of commit d6fac15, with a copy of a clock gate in each band
+that holds its registers) meets clock-pin slew and capacitance, and
+breaks an antenna rule on one net (Metal2 ratio 214.66 against 200), so
+its verdict is SIGNOFF FAIL.
+
 Setup and hold are met in every mode at every corner in run 13, so
 ``clk_core`` meets 120.96 MHz at the slow corner. DRC with fill and density
 and LVS pass. Every routed signal wire and via is on Metal1 to Metal5 by

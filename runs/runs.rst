@@ -29,6 +29,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 11   8f0a4e9  sign-off       -0.467    -0.873    -0.062     0         clean    66,393  11_clean_rebuild.rst
 12   9c66928  sign-off       +0.198    0.0       -0.015     0         clean    66,393  11_clean_rebuild.rst
 13   2b7c814  sign-off       +0.052    0.0       +0.045     0         clean    66,393  13_band_tree.rst
+14   d6fac15  sign-off       +0.290    0.0       +0.052     0         clean    66,393  14_gate_copies.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -75,3 +76,7 @@ commit 45e6e94 and whose test-mode ECO and later stages ran again at
 2b7c814, which changed only the test-mode ECO script. It is the first run
 whose sign-off verdict is SIGNOFF OPEN, with setup and hold met in every
 mode and corner.
+
+Run 14 is a clean rebuild of commit d6fac15 in one pass. Its sign-off
+verdict is SIGNOFF FAIL on one antenna net, with clock-pin slew and
+capacitance met, so its figures are not in ``signoff.csv``.

@@ -32,6 +32,16 @@ own checks pass on run 13, the IR hot-spot report included. The release
 bars ran once on run 13 and failed on the three open items, since a
 release allows nothing open, so release 1.0 has not been made.
 
+Run 14 rebuilt the chip the same way at commit d6fac15, which gives a
+clock gate a copy in each other band that holds eight or more of its
+registers. The whole command found clock-pin slew and capacitance met
+there (setup +0.290 ns, hold +0.052 ns), and every other check passing,
+DRC and LVS included, but for the routing tool row and one net over an
+antenna rule (Metal2 ratio 214.66 against 200) that the test-mode ECO's
+antenna rounds left. Its verdict is therefore SIGNOFF FAIL
+(`runs/14_gate_copies.rst`), and its figures are not in
+`runs/signoff.csv`.
+
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
 the bench. The outline that 53% utilization gives at freeze is a core of
@@ -138,16 +148,19 @@ Every item below stands in `signoff/pending`, with its figure from run 13.
   registers in the lane channel and half in the north band, so its gated
   tree crosses the upper snapshot row. The free tree is built per band and
   no longer crosses. Commit d6fac15 gives such a gate a copy in the other
-  band; on run 12's placement that took the clock nets across an SRAM from
-  211 to 44, and it is not in run 13.
+  band, and run 14, built with it, meets clock-pin slew (worst 121.6 ps).
 - Capacitance on 3 pins at the slow corner, worst 361 fF against 300: two
   scan lockup latches and one SRAM read-data register, whose wires are
   routed round a snapshot row while repair estimates them straight over
-  the macro.
+  the macro. Run 14 meets capacitance.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command. That is a
   fault of the command for a padded chip; `make check-layers` stands in
   for it.
+- One net over an antenna rule in run 14 (`u_core/u_lane_seq/_02381_`,
+  Metal2 ratio 214.66 against 200), routed through the middle gap of the
+  lower snapshot row, which three rounds of diode repair in the test-mode
+  ECO left. It is not in `signoff/pending`, which holds run 13's items.
 - Release 1.0 has not been made, because the release bars allow no open
   item.
 
