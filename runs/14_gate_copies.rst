@@ -130,13 +130,16 @@ Power over the virus window                  79.20 mW                79.47 mW
 =============
 
 ``make signoff`` goes on with the own checks after the command. At the
-time of this record ``check-floorplan`` (utilization 52.7%, as in run 13)
-and ``check-floorplan-final`` (16 chains of 570 to 571 flops, no TopMetal2
-spacing fault in 149 lines) had passed, and the IR report
-(``scripts/ir_report.py`` on this run's sign-off folder) finds no hot spot,
-with the worst clock cell at 11.14 mV against 12. The scan shift, layer,
-MBIST and view checks of run 14 had not finished and are not reported
-here.
+time of this record ``check-floorplan`` (utilization 52.7%, as in run 13),
+``check-floorplan-final`` (16 chains of 570 to 571 flops, no TopMetal2
+spacing fault in 149 lines), ``scan-shift-final`` (16 chains, 9,132
+flops, 1,270 shift cycles), ``check-layers`` (1,792,499 routed signal
+segments, all on Metal1 to Metal5) and ``mbist-final`` (all eight SRAMs
+pass through the TAP, done within 5,570 core cycles, status 001) had
+passed, and the IR report (``scripts/ir_report.py`` on this run's sign-off
+folder) finds no hot spot, with the worst clock cell at 11.14 mV against
+12. The MBIST fault target and the view checks of run 14 had not finished
+and are not reported here.
 
 6. Not run or not checked
 =========================
