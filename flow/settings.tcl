@@ -183,6 +183,8 @@ set route_congestion_iterations 30
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set antenna_rounds      3
+set antenna_split_rounds 2
+set antenna_split_buffer sg13g2_buf_8
 
 # ------------------------------------------------------------------------------
 # Shared procedures
@@ -229,7 +231,8 @@ proc drc_markers {file_name} {
 
 # Routed wires break antenna rules that the global route did not show (60
 # nets in run 07). Diodes need free sites, so the fill comes out for each
-# round and the router then mends only what changed.
+# round and the router then mends only what changed. A net that the diode
+# rounds leave gets a buffer at its gate pins (split_antenna_nets).
 proc route_with_antenna_repair {drc_file} {
     global route_end_iteration antenna_rounds antenna_diode fill_cells
     set route_args [list -droute_end_iter $route_end_iteration -output_drc $drc_file \
@@ -246,7 +249,103 @@ proc route_with_antenna_repair {drc_file} {
         global_connect
         detailed_route {*}$route_args
     }
+    split_antenna_rounds $route_args
     puts "DRC markers after antenna repair [drc_markers $drc_file]"
+}
+
+proc split_antenna_rounds {route_args} {
+    global antenna_split_rounds fill_cells
+    for {set round 0} {$round < $antenna_split_rounds} {incr round} {
+        set nets [antenna_violations]
+        puts "antenna split round $round: [dict size $nets] nets"
+        if {[dict size $nets] == 0} break
+        remove_fillers
+        global_route -start_incremental
+        set before [net_signatures]
+        split_antenna_nets $nets
+        detailed_placement
+        puts "antenna split nets to route again [clear_changed_wires $before]"
+        global_route -end_incremental
+        filler_placement $fill_cells
+        global_connect
+        detailed_route {*}$route_args
+    }
+    set left [dict size [antenna_violations]]
+    puts "antenna nets after repair $left"
+    if {$left > 0} {
+        puts "WARNING: $left nets still break an antenna rule after repair"
+    }
+}
+
+# Nets that break an antenna rule, each with its violating gate pins, from
+# check_antennas' own report. A report line that is not understood stops the
+# stage.
+proc antenna_violations {} {
+    global flow_dir
+    set file_name [file join $flow_dir reports antenna_check.rpt]
+    file delete $file_name
+    set count [check_antennas -report_file $file_name]
+    set violations [dict create]
+    if {$count == 0} { return $violations }
+    set channel [open $file_name]
+    set lines [split [read $channel] \n]
+    close $channel
+    set net ""
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^Net: (\S+)$} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+) } $line -> pin]} continue
+        if {[string match *VIOLATED* $line]} {
+            if {$net eq "" || $pin eq ""} { error "antenna report: violation outside a net and pin: $line" }
+            if {![dict exists $violations $net] || $pin ni [dict get $violations $net]} {
+                dict lappend violations $net $pin
+            }
+        }
+    }
+    if {[dict size $violations] != $count} {
+        error "antenna report names [dict size $violations] nets, check_antennas counted $count"
+    }
+    return $violations
+}
+
+# A net that diodes do not mend (run 14: a two-pin net 260 um up the gap of
+# a snapshot row on Metal2 to a nor2_1, whose nine diodes the router joined
+# on Metal3 only, Metal2 ratio 215 against 200) gets a buffer beside its
+# violating gate pins, which it then drives. The long wire then ends on the
+# buffer's input, whose gate area (buf_8: 0.725 um2) is three times a
+# nor2_1's (0.242), so the same wire reads a third of the ratio; no row in
+# the gap takes a buffer half way. The net's diodes go with it.
+proc split_antenna_nets {violations} {
+    global antenna_diode antenna_split_buffer
+    if {[get_lib_cells -quiet $antenna_split_buffer] eq ""} { read_timing_libraries }
+    set index 0
+    dict for {name pins} $violations {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} { error "antenna report names no net: $name" }
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $antenna_diode} { lappend diodes $inst }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach pin_name $pins {
+            set pin [[block] findITerm $pin_name]
+            if {$pin eq "NULL"} { error "antenna report names no pin: $pin_name" }
+            lassign [$pin getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
+        foreach diode $diodes { odb::dbInst_destroy $diode }
+        while {[[block] findInst antenna_split_$index] ne "NULL"} { incr index }
+        insert_buffer -buffer_cell $antenna_split_buffer -load_pins [get_pins $pins] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name antenna_split_$index -net_name antenna_split_net_$index
+        puts "antenna split $name: [llength $diodes] diodes out, buffer antenna_split_$index at\
+            [format %.1f [microns $x]] [format %.1f [microns $y]]"
+    }
 }
 
 # Signal pins of the SRAMs that are connected to a net
