@@ -244,6 +244,7 @@ proc route_with_antenna_repair {drc_file} {
         puts "antenna round $round: $violations nets"
         if {$violations == 0} break
         remove_fillers
+        compact_diode_names
         repair_antennas $antenna_diode -iterations 1
         filler_placement $fill_cells
         global_connect
@@ -251,6 +252,34 @@ proc route_with_antenna_repair {drc_file} {
     }
     split_antenna_rounds $route_args
     puts "DRC markers after antenna repair [drc_markers $drc_file]"
+}
+
+# repair_antennas names each new diode ANTENNA_ followed by the number of
+# cells so named, so a name that split_antenna_nets freed makes it reuse a
+# name that stands, get no cell and crash (run 15, functional ECO: signal 11
+# in setDiodeLoc). The diodes of the highest numbers take the free numbers
+# before each round.
+proc compact_diode_names {} {
+    set numbers {}
+    foreach inst [[block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { lappend numbers $number }
+    }
+    set numbers [lsort -integer $numbers]
+    set free {}
+    set expected 0
+    foreach number $numbers {
+        while {$expected < $number} { lappend free $expected; incr expected }
+        incr expected
+    }
+    set renamed 0
+    while {[llength $free] > 0 && [lindex $numbers end] > [lindex $free 0]} {
+        set number [lindex $numbers end]
+        [[block] findInst ANTENNA_$number] rename ANTENNA_[lindex $free 0]
+        set numbers [lsort -integer [lreplace $numbers end end [lindex $free 0]]]
+        set free [lrange $free 1 end]
+        incr renamed
+    }
+    if {$renamed > 0} { puts "diodes renamed to free numbers $renamed" }
 }
 
 proc split_antenna_rounds {route_args} {
