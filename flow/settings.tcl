@@ -237,6 +237,7 @@ proc route_with_antenna_repair {drc_file} {
     global route_end_iteration antenna_rounds antenna_diode fill_cells
     set route_args [list -droute_end_iter $route_end_iteration -output_drc $drc_file \
         -save_guide_updates -verbose 1]
+    compact_diode_names
     detailed_route {*}$route_args
     puts "DRC markers [drc_markers $drc_file]"
     for {set round 0} {$round < $antenna_rounds} {incr round} {
@@ -244,7 +245,6 @@ proc route_with_antenna_repair {drc_file} {
         puts "antenna round $round: $violations nets"
         if {$violations == 0} break
         remove_fillers
-        compact_diode_names
         repair_antennas $antenna_diode -iterations 1
         filler_placement $fill_cells
         global_connect
@@ -257,8 +257,11 @@ proc route_with_antenna_repair {drc_file} {
 # repair_antennas names each new diode ANTENNA_ followed by the number of
 # cells so named, so a name that split_antenna_nets freed makes it reuse a
 # name that stands, get no cell and crash (run 15, functional ECO: signal 11
-# in setDiodeLoc). The diodes of the highest numbers take the free numbers
-# before each round.
+# in setDiodeLoc). The diodes of the highest numbers therefore take the free
+# numbers, once, before the stage's first detailed_route: after a rename
+# between two calls of the router, the new diode that took the old name was
+# left unjoined (run 15: net1137 open at ANTENNA_350). Within a stage no
+# diode round follows a split.
 proc compact_diode_names {} {
     set numbers {}
     foreach inst [[block] getInsts] {
