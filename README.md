@@ -37,10 +37,17 @@ clock gate a copy in each other band that holds eight or more of its
 registers. The whole command found clock-pin slew and capacitance met
 there (setup +0.290 ns, hold +0.052 ns), and every other check passing,
 DRC and LVS included, but for the routing tool row and one net over an
-antenna rule (Metal2 ratio 214.66 against 200) that the test-mode ECO's
-antenna rounds left. Its verdict is therefore SIGNOFF FAIL
-(`runs/14_gate_copies.rst`), and its figures are not in
+antenna rule (Metal2 ratio 214.66 against 200). Its verdict is therefore
+SIGNOFF FAIL (`runs/14_gate_copies.rst`), and its figures are not in
 `runs/signoff.csv`.
+
+Run 15 (`runs/15_antenna_split.rst`) rebuilt the chip with the flow of
+commit 9bd4a1b, which gives a net that the diode rounds leave a buf_8
+beside its gate pins. Its flow ends at setup +0.337 ns and hold +0.053 ns
+with no antenna net left, and on its final chip the command's antenna check
+passes and its routing check fails only on the tool row. Its whole sign-off
+run had not ended at this commit. Since commit 4bc796c `signoff/pending`
+holds the routing tool row alone, as run 14 met the other two items.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -141,28 +148,25 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
-Every item below stands in `signoff/pending`, with its figure from run 13.
+`signoff/pending` holds one row since commit 4bc796c. Run 13, the run
+recorded in `runs/signoff.csv`, had two more open items, which run 14 met.
 
-- Clock-pin slew at the typical corner, 52 pins over 150 ps, worst
-  351 ps. Each of the 16 weight bank clock gates clocks about half its
-  registers in the lane channel and half in the north band, so its gated
-  tree crosses the upper snapshot row. The free tree is built per band and
-  no longer crosses. Commit d6fac15 gives such a gate a copy in the other
-  band, and run 14, built with it, meets clock-pin slew (worst 121.6 ps).
-- Capacitance on 3 pins at the slow corner, worst 361 fF against 300: two
-  scan lockup latches and one SRAM read-data register, whose wires are
-  routed round a snapshot row while repair estimates them straight over
-  the macro. Run 14 meets capacitance.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
-  wiring above Metal5, also with version 1.6d of the command. That is a
-  fault of the command for a padded chip; `make check-layers` stands in
-  for it.
-- One net over an antenna rule in run 14 (`u_core/u_lane_seq/_02381_`,
-  Metal2 ratio 214.66 against 200), routed through the middle gap of the
-  lower snapshot row, which three rounds of diode repair in the test-mode
-  ECO left. It is not in `signoff/pending`, which holds run 13's items.
+  wiring above Metal5, also with version 1.6d of the command (run again on
+  run 14's chip). That is a fault of the command for a padded chip; `make
+  check-layers` stands in for it.
+- Clock-pin slew at the typical corner in run 13, 52 pins over 150 ps,
+  worst 351 ps, on the weight bank's gated trees across the upper snapshot
+  row. Commit d6fac15 gives such a gate a copy in the other band, and run
+  14, built with it, meets clock-pin slew (worst 121.6 ps).
+- Capacitance on 3 pins at the slow corner in run 13, worst 361 fF against
+  300: two scan lockup latches and one SRAM read-data register routed round
+  a snapshot row. Run 14 meets capacitance.
+- The one antenna net of run 14 (`u_core/u_lane_seq/_02381_`, Metal2 ratio
+  214.66 against 200) is repaired by the flow since commit 9bd4a1b; run 15
+  has no antenna net.
 - Release 1.0 has not been made, because the release bars allow no open
-  item.
+  item, the routing tool row included.
 
 ## Own checks
 
