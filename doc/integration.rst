@@ -17,10 +17,11 @@ ports, packets and registers are given in the interface specification.
 Port timing in section 2 is run 14's (flow of commit d6fac15). Other
 measured figures in sections 1, 3, 4, 6 and 7 are from run 08 (flow of
 commit 41263e8, RTL of commit 5154cd2), taken from its sign-off run unless
-a table names another source. The power-virus figures and the open items
-are from run 13, a rebuild from a clean checkout (flow of commit 2b7c814,
-RTL of 5154cd2), whose sign-off verdict is SIGNOFF OPEN. No run is signed
-off, and run 13's open items are listed in section 8.
+a table names another source. The power-virus figures are from run 13, a
+rebuild from a clean checkout (flow of commit 2b7c814, RTL of 5154cd2); run
+15 (flow of commit 9bd4a1b) draws 79.47 mW over the same window, against
+run 13's 79.20. The open items are run 15's, listed in section 8. No run is
+signed off.
 
 1. Pads
 =======
@@ -410,21 +411,21 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-The chip is not signed off. The items below are the open items of run 13's
-sign-off, each with its figure. The own checks pass on run 13.
+The chip is not signed off. Run 15 (flow of commit 9bd4a1b, RTL of
+5154cd2, rebuilt from a clean checkout) ends its sign-off in SIGNOFF OPEN
+with one open item, and the own checks pass on it.
 
 ======================================  ====  ================================================================================
 Item                                    Run   Figure
 ======================================  ====  ================================================================================
-Clock-pin slew, typical                 13    52 of 9,287 pins over 150 ps, worst 351 ps, on the weight bank's gated trees across the upper snapshot row
-Capacitance, slow                       13    3 pins over, two scan lockup latches and one SRAM read-data register, worst 361 fF against 300
-Routing top layer                       13    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
+Routing top layer                       15    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
 ======================================  ====  ================================================================================
 
-Run 14 (flow of commit d6fac15, with a copy of a clock gate in each band
-that holds its registers) meets clock-pin slew and capacitance, and
-breaks an antenna rule on one net (Metal2 ratio 214.66 against 200), so
-its verdict is SIGNOFF FAIL.
+Run 13's clock-pin slew (52 pins, worst 351 ps) and capacitance (3 pins,
+worst 361 fF against 300) items are met since run 14, and run 14's one
+antenna net (Metal2 ratio 214.66 against 200) since run 15. Setup is met
+at +0.330 ns and hold at +0.052 ns in run 15, over every mode and corner.
+Release 1.0 has not been made: the release bars allow no open item.
 
 Setup and hold are met in every mode at every corner in run 13, so
 ``clk_core`` meets 120.96 MHz at the slow corner. DRC with fill and density

@@ -43,20 +43,20 @@ Control      17/20   14/20   pass
 Three mutants of the first draw were proved equivalent and replaced. The
 survivors are listed below, and each one needs a better test.
 
-==========================  ===============================================
-Place                       Mutant
-==========================  ===============================================
-``camden_clock_mux.v:12``   ``u_restart_core_sync.u_bypass.clk1`` stuck at 0
-``cordic_phase.v:58``       Bit 2 of an angle constant inverted
-``link_fifo.v:53``          ``u_link_rx.u_fifo.write_full`` stuck at 0
-``lane_array.v:154``        ``read_im[7]`` stuck at 1
-``weight_bank.v:66``        ``wb_valid`` stuck at 1 in the gate of channel 5
-``camden_sram_512x32.v:34`` ``~test_mode`` stuck at 1
-``lane_seq.v:829``          ``delays`` never reset
-``mbist_collar.v:52``       ``access_q`` inverted (control draw)
-``snap_ctl.v:289``          Mark gate enable of channel 1, antenna 3, inverted (control)
-``mbist.v:161``             ``element == ELEMENT_UP_R0`` stuck at 0 (control)
-==========================  ===============================================
+============================  ===============================================
+Place                         Mutant
+============================  ===============================================
+``camden_clock_mux.v:12``     ``u_restart_core_sync.u_bypass.clk1`` stuck at 0
+``cordic_phase.v:58``         Bit 2 of an angle constant inverted
+``link_fifo.v:53``            ``u_link_rx.u_fifo.write_full`` stuck at 0
+``lane_array.v:154``          ``read_im[7]`` stuck at 1
+``weight_bank.v:66``          ``wb_valid`` stuck at 1 in the gate of channel 5
+``camden_sram_512x32.v:34``   ``~test_mode`` stuck at 1
+``lane_seq.v:829``            ``delays`` never reset
+``mbist_collar.v:52``         ``access_q`` inverted (control draw)
+``snap_ctl.v:289``            Mark gate enable of channel 1, antenna 3, inverted (control)
+``mbist.v:161``               ``element == ELEMENT_UP_R0`` stuck at 0 (control)
+============================  ===============================================
 
 The reset bypass and the SRAM hold-off act only in test mode, which no bench
 run exercises beyond the TAP. The receive FIFO cannot fill while the host

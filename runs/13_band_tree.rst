@@ -108,15 +108,15 @@ The clock figures of the flow's own report are below, at the clock tree
 stage on placement parasitics and at the end on the extraction, both at the
 slow corner with 1.12 times the wire capacitance.
 
-=============================  ====================  ====================
-Clock, corner                  Run 11                Run 13
-=============================  ====================  ====================
-clk_core, tree stage, slow     3.162 - 4.340 (1.179) 3.162 - 4.123 (0.960)
-clk_core, tree stage, fast     1.255 - 1.827 (0.571) 1.305 - 1.779 (0.473)
-clk_core, extracted, slow      2.783 - 5.148 (2.365) 2.674 - 3.663 (0.989)
-clk_core, extracted, fast      not recorded          0.991 - 1.426 (0.435)
-Clock nets across an SRAM      328                   225
-=============================  ====================  ====================
+=============================  ======================  ======================
+Clock, corner                  Run 11                  Run 13
+=============================  ======================  ======================
+clk_core, tree stage, slow     3.162 - 4.340 (1.179)   3.162 - 4.123 (0.960)
+clk_core, tree stage, fast     1.255 - 1.827 (0.571)   1.305 - 1.779 (0.473)
+clk_core, extracted, slow      2.783 - 5.148 (2.365)   2.674 - 3.663 (0.989)
+clk_core, extracted, fast      not recorded            0.991 - 1.426 (0.435)
+Clock nets across an SRAM      328                     225
+=============================  ======================  ======================
 
 The SRAM clock pins came 0.11 to 0.20 ns ahead of the register mean at the
 slow corner on the extraction, but for the two delay-line SRAMs, which
@@ -213,7 +213,7 @@ Class               Attempts                                                   S
 Core clock tree     leaf balancing (run 10), no balancing across an SRAM       open
                     (run 11), band tree with gates moved (run 13); gate
                     copies in commit d6fac15 are the fourth
-Setup               lane fences, corner parasitics, repair bar at placement   closed
+Setup               lane fences, corner parasitics, repair bar at placement    closed
 Scan timing         chain order (run 10), test-mode hold ECO (run 11),         closed
                     scan-input delay cells (run 13)
 Electrical          corner parasitics (run 11), slew buffers beside drivers    slew closed,

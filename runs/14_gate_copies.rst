@@ -58,15 +58,15 @@ The clock tree stage copied 22 gates into a second band and moved 233
 gates to their registers. The clock figures of the flow's own report, at
 the slow corner with 1.12 times the wire capacitance, are below.
 
-=============================  ====================  ====================
-Clock, corner                  Run 13                Run 14
-=============================  ====================  ====================
-clk_core, tree stage, slow     3.162 - 4.123 (0.960) 3.230 - 3.754 (0.524)
-clk_core, extracted, slow      2.674 - 3.663 (0.989) 2.740 - 3.280 (0.541)
-clk_core, extracted, fast      0.991 - 1.426 (0.435) 1.043 - 1.269 (0.225)
-Clock nets across an SRAM      225                   52
-SRAM clocks ahead of the mean  0.11 - 0.65 ns        0.02 - 0.31 ns
-=============================  ====================  ====================
+=============================  ======================  ======================
+Clock, corner                  Run 13                  Run 14
+=============================  ======================  ======================
+clk_core, tree stage, slow     3.162 - 4.123 (0.960)   3.230 - 3.754 (0.524)
+clk_core, extracted, slow      2.674 - 3.663 (0.989)   2.740 - 3.280 (0.541)
+clk_core, extracted, fast      0.991 - 1.426 (0.435)   1.043 - 1.269 (0.225)
+Clock nets across an SRAM      225                     52
+SRAM clocks ahead of the mean  0.11 - 0.65 ns          0.02 - 0.31 ns
+=============================  ======================  ======================
 
 The spread over the registers at the slow corner is 0.54 ns, against the
 aim of 0.3 ns. It is the difference between the bands' trees and between

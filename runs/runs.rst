@@ -30,6 +30,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 12   9c66928  sign-off       +0.198    0.0       -0.015     0         clean    66,393  11_clean_rebuild.rst
 13   2b7c814  sign-off       +0.052    0.0       +0.045     0         clean    66,393  13_band_tree.rst
 14   d6fac15  sign-off       +0.290    0.0       +0.052     0         clean    66,393  14_gate_copies.rst
+15   9bd4a1b  sign-off       +0.330    0.0       +0.052     0         clean    66,393  15_antenna_split.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -80,3 +81,10 @@ mode and corner.
 Run 14 is a clean rebuild of commit d6fac15 in one pass. Its sign-off
 verdict is SIGNOFF FAIL on one antenna net, with clock-pin slew and
 capacitance met, so its figures are not in ``signoff.csv``.
+
+Run 15 is a clean rebuild at 12 threads whose stages up to the detailed
+route ran at commit 55c697a, and whose ECOs and later stages ran again at
+9bd4a1b, which changed only the antenna repair procedures. It is the first
+run whose sign-off verdict is SIGNOFF OPEN with the routing tool row as the
+only open item. Its hold figure is in shift mode at the fast corner, and
+its figures are in ``signoff.csv``.

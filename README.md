@@ -9,45 +9,36 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 13](runs/13_layout.png)
+![Routed chip, run 15](runs/15_layout.png)
 
-The picture is the routed chip of run 13: pads in grey, SRAMs in yellow,
+The picture is the routed chip of run 15: pads in grey, SRAMs in yellow,
 cells in blue and flops in red, with the TopMetal grid over them. The eight
 lanes stand in one row across the middle of the lane channel.
 
 ## Status
 
-The design is not signed off. Run 13 rebuilt the chip from a clean
-checkout with an empty build folder, on the flow of commit 2b7c814, and
-`make signoff` ran the whole sign-off command on it with `--record`
-(`runs/13_band_tree.rst`, figures in `runs/signoff.csv`). The verdict is
-SIGNOFF OPEN. Function, equivalence, crossings, gate-level simulation (the
-MBIST run through the TAP included), setup and hold in every mode at every
-corner, port skew, slew, DRC with fill and density, LVS, antennas, the
-power grid and IR drop over the power-virus window pass. Three items are
-open, each in `signoff/pending`: clock-pin slew on 52 pins, capacitance on
-3 pins and one routing item that the command gets wrong for a padded chip.
-The clock tree and capacitance classes have each had three attempts. The
-own checks pass on run 13, the IR hot-spot report included. The release
-bars ran once on run 13 and failed on the three open items, since a
-release allows nothing open, so release 1.0 has not been made.
+The design is not signed off, and release 1.0 has not been made. Run 15
+rebuilt the chip from a clean checkout with an empty build folder, at 12
+threads, with the flow of commit 9bd4a1b: the stages up to the detailed
+route ran at 55c697a, whose detailed route stage differs from 9bd4a1b's
+only by a renaming step that had nothing to rename there, and the ECOs and
+later stages again at 9bd4a1b after a crash that commits 3c91eb2 and
+9bd4a1b mended (`runs/15_antenna_split.rst`). `make signoff` ran the whole
+sign-off command on it with `--record` (figures in `runs/signoff.csv`). The
+verdict is SIGNOFF OPEN, and the one open item is the routing row that the
+command gets wrong for a padded chip, listed in `signoff/pending` with a
+reason that starts with 'tool:'. Function, equivalence, crossings,
+gate-level simulation (the MBIST run through the TAP included), setup and
+hold in every mode at every corner, port skew, clock-pin slew, slew and
+capacitance, antennas, DRC with fill and density, LVS, the power grid and
+IR drop over the power-virus window pass. The own checks pass on run 15,
+the IR hot-spot report included. The release bars allow nothing open, so
+they cannot pass while the routing tool row stands; they ran once, on run
+13 (`runs/13_band_tree.rst`, section 9), and not on run 15.
 
-Run 14 rebuilt the chip the same way at commit d6fac15, which gives a
-clock gate a copy in each other band that holds eight or more of its
-registers. The whole command found clock-pin slew and capacitance met
-there (setup +0.290 ns, hold +0.052 ns), and every other check passing,
-DRC and LVS included, but for the routing tool row and one net over an
-antenna rule (Metal2 ratio 214.66 against 200). Its verdict is therefore
-SIGNOFF FAIL (`runs/14_gate_copies.rst`), and its figures are not in
-`runs/signoff.csv`.
-
-Run 15 (`runs/15_antenna_split.rst`) rebuilt the chip with the flow of
-commit 9bd4a1b, which gives a net that the diode rounds leave a buf_8
-beside its gate pins. Its flow ends at setup +0.337 ns and hold +0.053 ns
-with no antenna net left, and on its final chip the command's antenna check
-passes and its routing check fails only on the tool row. Its whole sign-off
-run had not ended at this commit. Since commit 4bc796c `signoff/pending`
-holds the routing tool row alone, as run 14 met the other two items.
+Runs 13 and 14 had clock-pin slew and capacitance open (run 13) and one
+antenna net (run 14); the gate copies of commit d6fac15 and the antenna
+repair by buffer of 9bd4a1b closed them.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -56,25 +47,25 @@ the bench. The outline that 53% utilization gives at freeze is a core of
 and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 13 (RTL of 5154cd2) and of `make test`.
+of run 15 (flow of 9bd4a1b, RTL of 5154cd2) and of `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.052 ns in func and mbist | run 13 sign-off |
-| Hold, every corner | 0 ns or better | met in every mode, worst +0.045 ns (func, fast) | run 13 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.271 ns of their mean (bar 0.744) | run 13 sign-off |
-| Test clock | 20 MHz | setup and hold met; link port registers within 0.738 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 13 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.330 ns in func and mbist | run 15 sign-off |
+| Hold, every corner | 0 ns or better | met in every mode, worst +0.052 ns (shift, fast) | run 15 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.241 ns of their mean (bar 0.744) | run 15 sign-off |
+| Test clock | 20 MHz | setup and hold met; link port registers within 0.526 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 15 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,516 without buffers (lane array about twice its estimate), size check passes | run 13 sign-off, units of run 07 |
-| Core utilization | 53% | 52.7% placed | `make check-floorplan`, run 13 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 13 sign-off |
-| Scan | full scan, 16 chains | 16 chains from rx_data to tx_data port registers, flushed on the final netlist | run 13 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 13 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault, straps 12 um wide | run 13 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.41% VDD, 0.33% VSS over the virus window (0.51% and 0.41% at 1.25 times); no hot spot, worst clock cell 11.04 mV against the own bar of 12 | run 13 sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | both pass, fill and density included | run 13 sign-off |
-| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP | `make mbist-final`, run 13 |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,516 without buffers (lane array about twice its estimate); size check passes | run 15 sign-off, units of run 07 |
+| Core utilization | 53% | 52.7% placed (58.0% on the final chip) | `make check-floorplan`, run 15 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 15 sign-off |
+| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | `make scan-shift-final`, run 15 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 15 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines, straps 12 um wide | `make check-floorplan-final`, run 15 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.41% VDD, 0.34% VSS over the virus window (0.51% and 0.42% at 1.25 times); no hot spot, worst clock cell 11.15 mV against the own bar of 12 | run 15 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | both pass, fill and density included | run 15 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 15 |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
@@ -148,25 +139,22 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
-`signoff/pending` holds one row since commit 4bc796c. Run 13, the run
-recorded in `runs/signoff.csv`, had two more open items, which run 14 met.
-
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
-  run 14's chip). That is a fault of the command for a padded chip; `make
-  check-layers` stands in for it.
-- Clock-pin slew at the typical corner in run 13, 52 pins over 150 ps,
-  worst 351 ps, on the weight bank's gated trees across the upper snapshot
-  row. Commit d6fac15 gives such a gate a copy in the other band, and run
-  14, built with it, meets clock-pin slew (worst 121.6 ps).
-- Capacitance on 3 pins at the slow corner in run 13, worst 361 fF against
-  300: two scan lockup latches and one SRAM read-data register routed round
-  a snapshot row. Run 14 meets capacitance.
-- The one antenna net of run 14 (`u_core/u_lane_seq/_02381_`, Metal2 ratio
-  214.66 against 200) is repaired by the flow since commit 9bd4a1b; run 15
-  has no antenna net.
+  runs 14 and 15). That is a fault of the command for a padded chip; `make
+  check-layers` stands in for it, and it is the one row of
+  `signoff/pending`.
 - Release 1.0 has not been made, because the release bars allow no open
   item, the routing tool row included.
+- The core clock's registers spread over 0.534 ns at the slow corner in the
+  flow's own report of run 15, against the aim of 0.3 ns; sign-off passes
+  with it.
+- The flow's own timing reads its extraction without the tree builder's
+  copy of the link clock mux (`clone_1_u_link_clock_mux/u_mux`, STA-1648
+  and STA-1650), so it times those nets partly unannotated; sign-off
+  extracts on its own. The flow's clock report finds 19 of the 38 link port
+  registers, since the hold delay cells after the receive pads stop its
+  trace; sign-off's port skew check reads all 38.
 
 ## Own checks
 
