@@ -358,6 +358,41 @@ views-fault: $(VIEWS_DIR)/camden.lef $(NETLISTS) $(VIEWS_DIR)/camden_slow.spef $
 	rm $(VIEWS_DIR)/fault/camden_slow.spef
 
 # ------------------------------------------------------------------------------
+# Power in real-time traffic
+# ------------------------------------------------------------------------------
+
+# The workload case at the real-time sample rate on the final netlist, with
+# the activity of two windows read at the typical corner. The inputs are read
+# as plain files and never start the flow.
+POWER_NETLIST ?= $(VIEWS_DIR)/camden.v
+POWER_SPEF    ?= $(VIEWS_DIR)/camden_typ.spef
+POWER_SDC     ?= $(VIEWS_DIR)/camden_func.sdc
+POWER_DIR     ?= build/power_typical
+POWER_INPUTS   = $(POWER_NETLIST) $(POWER_SPEF) $(POWER_SDC) $(POWER_DIR)
+
+.PHONY: power-typical power-typical-fault
+
+power-typical:
+	@mkdir -p $(POWER_DIR)
+	scripts/power_typical.sh $(POWER_INPUTS) 2>&1 | tee $(POWER_DIR)/power_typical.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Both faults break the combining dump of the last power-typical run. A dump
+# cut short must fail on its end time, and one whose chip scope is renamed
+# must fail on the pins that it leaves without activity.
+power-typical-fault:
+	@mkdir -p $(POWER_DIR)
+	! scripts/power_typical.sh $(POWER_INPUTS) --fault tests/cases/power_vcd_cut.awk \
+	    > $(POWER_DIR)/fault_cut.log 2>&1
+	grep "^power_typical: FAIL combining dump ends at [0-9.]* ns, window at [0-9.]* ns" \
+	    $(POWER_DIR)/fault_cut.log
+	! scripts/power_typical.sh $(POWER_INPUTS) --fault tests/cases/power_vcd_scope.sed \
+	    > $(POWER_DIR)/fault_scope.log 2>&1
+	grep "^FAIL  combining: 0 of [0-9]* pins annotated" $(POWER_DIR)/fault_scope.log
+	grep "^power_typical: FAIL [0-9]* power checks failed in the combining window" \
+	    $(POWER_DIR)/fault_scope.log
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

@@ -20,6 +20,9 @@ module camden_tb;
     localparam int  HOST_BUFFER  = 64;
     localparam int  TRAIN_LIMIT  = 1500;
 
+    localparam int  INSTANT_CYCLES = 2880;
+    localparam int  INSTANT_WORDS  = 68;
+
     localparam logic [7:0] REG_ID           = 8'h00;
     localparam logic [7:0] REG_CONTROL      = 8'h01;
     localparam logic [7:0] REG_THRESHOLD    = 8'h02;
@@ -145,6 +148,7 @@ module camden_tb;
     int    failures   = 0;
     bit    keep_going = 1'b0;
     bit    trace      = 1'b0;
+    bit    real_time  = 1'b0;
 
     function automatic void fail(input string reason);
         failures++;
@@ -190,6 +194,12 @@ module camden_tb;
     int     credit_stalls      = 0;
     longint queue_pops         = 0;
     bit     strict_rate        = 1'b0;
+    bit     pacing_on          = 1'b0;
+    int     pace_from          = 0;
+    int     pace_to            = 1 << 30;
+    int     instants_sent      = 0;
+    longint instant_spacing    = 0;
+    longint instant_cycle      = 0;
     int     packet_position    = 0;
     longint last_send_cycle    = 0;
     longint first_credit_cycle = 0;
@@ -491,6 +501,15 @@ module camden_tb;
         if (send_queue.size() == 0)
             return;
         entry = send_queue[0];
+        if (pacing_on && packet_position == 0 && entry[17] && entry[15:12] == 4'b0000) begin
+            if (instants_sent > pace_from && instants_sent <= pace_to
+                && link_cycle - instant_cycle < instant_spacing)
+                return;
+            if (rx_credit_count > 0) begin
+                instant_cycle = link_cycle;
+                instants_sent++;
+            end
+        end
         if (!entry[17]) begin
             void'(send_queue.pop_front());
             queue_pops++;
@@ -1276,7 +1295,7 @@ module camden_tb;
     // samples. Training reads are spread evenly over the snapshots because
     // the reference antenna is not seen. A queued channel is taken as closed
     // 13 instants after the first take-up, at E+45 for the earliest E.
-    task automatic virus_window(input int passes);
+    task automatic virus_window(input int passes, input string label);
         real   start_ns;
         real   end_ns;
         real   burst_end_ns;
@@ -1381,12 +1400,12 @@ module camden_tb;
         rates[6] = hist_count[0] / cycles;
         rates[7] = hist_count[1] / cycles;
 
-        $display("workload: power-virus window %0.3f to %0.3f ns, %0.0f cycles, %0d trainings",
-                 start_ns, end_ns, cycles, trainings);
-        $display("FIGURE virus_start_ns %0.3f", start_ns);
-        $display("FIGURE virus_end_ns %0.3f", end_ns);
+        $display("workload: %s window %0.3f to %0.3f ns, %0.0f cycles, %0d trainings",
+                 (label == "virus") ? "power-virus" : label, start_ns, end_ns, cycles, trainings);
+        $display("FIGURE %s_start_ns %0.3f", label, start_ns);
+        $display("FIGURE %s_end_ns %0.3f", label, end_ns);
         foreach (names[m])
-            $display("FIGURE virus_%s_per_cycle %0.4f", names[m], rates[m]);
+            $display("FIGURE %s_%s_per_cycle %0.4f", label, names[m], rates[m]);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1399,10 +1418,24 @@ module camden_tb;
         bit          unknown;
         int          expected_total;
         int          waited;
+        int          instants;
+        int          last_paced;
 
         load_case(name);
         index_bursts();
         watchdog_cycles = longint'(case_stim_lines) + 40000;
+        if (real_time) begin
+            // At the default clocks an instant is exactly 960 link cycles,
+            // and the offset keeps rounding from adding one more.
+            instant_spacing = longint'($ceil(INSTANT_CYCLES * core_period / LINK_PERIOD - 1.0e-6));
+            instants        = case_stim_lines / INSTANT_WORDS;
+            last_paced      = ((pace_to < instants) ? pace_to : instants) - 1;
+            watchdog_cycles += longint'(last_paced + 1 - pace_from) * instant_spacing;
+            $display("%s: real-time rate, one sample instant every %0d link cycles", name, instant_spacing);
+            if (pace_from > 0 || pace_to < instants)
+                $display("%s: instants %0d to %0d at the real-time rate, the others at the link rate",
+                         name, pace_from, last_paced);
+        end
 
         power_up();
         wait_full_credit("power-up");
@@ -1410,11 +1443,13 @@ module camden_tb;
         // Stream the stimulus, which carries its own configuration writes
         strict_rate = 1'b1;
         log_samples = 1'b1;
+        pacing_on   = real_time;
         for (int i = 0; i < case_stim_lines; i++)
             send_queue.push_back(stim_memory[i][17:0]);
         wait_send_empty();
         strict_rate = 1'b0;
         log_samples = 1'b0;
+        pacing_on   = 1'b0;
 
         // Drain the last bursts
         expected_total = burst_count * case_burst_len;
@@ -1434,7 +1469,8 @@ module camden_tb;
         end
         check_equal("credit stalls while streaming", credit_stalls, 0);
 
-        analyse_case(allow_loss, staggered);
+        // Every burst must come through whole at the real-time rate.
+        analyse_case(allow_loss && !real_time, staggered);
 
         // Counters
         check_register(REG_STATUS,       16'h0000,                     "end of run");
@@ -1460,7 +1496,7 @@ module camden_tb;
             $display("FIGURE symbols_lost %0d", figure_symbols_lost);
             $display("FIGURE queue_max %0d", value);
             read_register(REG_PASSES, passes, unknown);
-            virus_window(unknown ? 0 : int'(passes));
+            virus_window(unknown ? 0 : int'(passes), real_time ? "burst" : "virus");
         end
         if (staggered)
             $display("FIGURE train_cycles %0d", figure_train_max);
@@ -2236,6 +2272,9 @@ module camden_tb;
             test_name = "workload";
         keep_going = $test$plusargs("keep_going");
         trace      = $test$plusargs("trace_packets");
+        real_time  = $test$plusargs("realtime");
+        void'($value$plusargs("realtime_from=%d", pace_from));
+        void'($value$plusargs("realtime_to=%d", pace_to));
         $display("camden_tb: test %s", test_name);
 
         case (test_name)

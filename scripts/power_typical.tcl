@@ -1,0 +1,147 @@
+# ==============================================================================
+# power_typical.tcl    Power by group from one activity dump
+# ==============================================================================
+
+source scripts/view_libraries.tcl
+source scripts/results.tcl
+
+set window $::env(POWER_WINDOW)
+set vcd    $::env(POWER_VCD)
+
+# ------------------------------------------------------------------------------
+# Chip at the typical corner
+# ------------------------------------------------------------------------------
+
+read_kit_liberty typ
+read_verilog $::env(POWER_NETLIST)
+link_design camden
+read_spef $::env(POWER_SPEF)
+read_sdc $::env(POWER_SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Activity
+# ------------------------------------------------------------------------------
+
+read_vcd -scope $::env(POWER_SCOPE) $vcd
+
+sta::redirect_string_begin
+report_activity_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+set counts [dict create]
+set unannotated {}
+set listing 0
+foreach line [split $annotation \n] {
+    if {[string match "Unannotated pins:*" $line]} {
+        set listing 1
+    } elseif {$listing && [string trim $line] ne ""} {
+        lappend unannotated [string trim $line]
+    } elseif {[regexp {^(\w+)\s+(\d+)$} $line -> origin count]} {
+        dict set counts $origin $count
+    }
+}
+set pins 0
+dict for {origin count} $counts { incr pins $count }
+set annotated [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
+result [expr {$pins > 0}] "$window: annotation report parsed, $pins pins"
+
+# Every cell pin of the netlist is in the dump, which annotated all 263,600
+# of run 15. A pin left out gets activity propagated from its inputs, and the
+# floor allows about 260 of them, a few hundredths of the power.
+set floor 99.9
+set percent [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}]
+puts [format "FIGURE %s_annotated_pct %.2f" $window $percent]
+result [expr {$percent >= $floor}] [format "%s: %d of %d pins annotated (%.2f%%, floor %.1f%%)%s" \
+    $window $annotated $pins $percent $floor [named $unannotated]]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+report_power
+
+# Each group gives internal, switching, leakage and total power in watts.
+proc group_power {} {
+    set power [sta::design_power [sta::cmd_scene]]
+    set groups [dict create]
+    if {[llength $power] != 24} {
+        return $groups
+    }
+    foreach group {total sequential combinational clock macro pad} {
+        dict set groups $group [expr {1000.0 * [lindex $power 3]}]
+        set power [lrange $power 4 end]
+    }
+    return $groups
+}
+
+set timer [group_power]
+result [expr {[dict size $timer] == 6}] "$window: power of 6 groups read"
+dict for {group milliwatts} $timer {
+    if {$group in {total macro}} {
+        puts [format "FIGURE %s_%s_timer_mw %.3f" $window $group $milliwatts]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The timer weighs the energy of an SRAM clock edge by the duties of the
+# enables as if they were independent, which at real-time access rates gives
+# a fraction of the true figure. The edges are counted in the dump instead,
+# with the state of the enables at each edge, and the clock pins are given no
+# activity in the timer.
+lassign [dict get $view_corners typ] cells pads sram
+set macros [dict create]
+foreach macro $view_srams {
+    foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
+        dict set macros [string map {\\ {}} [get_full_name $cell]] \
+            [list $cell $view_kit_dir/sg13g2_sram/lib/${macro}_$sram.lib]
+    }
+}
+result [expr {[dict size $macros] > 0}] "$window: [dict size $macros] SRAMs found"
+
+set arguments {}
+dict for {name entry} $macros {
+    lappend arguments $name=[lindex $entry 1]
+}
+if {[catch {exec python3 scripts/sram_clock_power.py $vcd $::env(POWER_SCOPE) {*}$arguments} counted]
+    && ![string match "*sram_clock_power: FAIL*" $counted]} {
+    set counted "sram_clock_power: FAIL $counted"
+}
+puts $counted
+
+set sram_mw ""
+set clock_lines 0
+set clock_pins  0
+foreach line [split $counted \n] {
+    if {[regexp {^sram (\S+) (\S+) edges (\d+) } $line -> name clock edges]} {
+        incr clock_lines
+        set pin [get_pins -quiet -of_objects [lindex [dict get $macros $name] 0] -filter "lib_pin_name == $clock"]
+        if {[llength $pin] == 1} {
+            set_power_activity -pins $pin -density 0 -duty 0
+            incr clock_pins
+        }
+    } elseif {[regexp {^sram_clock_mw ([0-9.]+) } $line -> milliwatts]} {
+        set sram_mw $milliwatts
+    }
+}
+result [expr {$sram_mw ne "" && $clock_lines > 0 && $clock_pins == $clock_lines}] \
+    "$window: SRAM clock edges counted on $clock_pins pins, [expr {$sram_mw eq "" ? "no figure" : "$sram_mw mW"}]"
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+set power [group_power]
+if {$sram_mw ne "" && [dict size $power] == 6} {
+    foreach group {total macro} {
+        dict set power $group [expr {[dict get $power $group] + $sram_mw}]
+    }
+    foreach group {total clock sequential combinational macro pad} {
+        puts [format "FIGURE %s_%s_mw %.3f" $window $group [dict get $power $group]]
+    }
+}
+
+exit [expr {$failures > 0}]
