@@ -14,14 +14,13 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-Port timing in section 2 is run 14's (flow of commit d6fac15). Other
-measured figures in sections 1, 3, 4, 6 and 7 are from run 08 (flow of
-commit 41263e8, RTL of commit 5154cd2), taken from its sign-off run unless
-a table names another source. The power-virus figures are from run 13, a
-rebuild from a clean checkout (flow of commit 2b7c814, RTL of 5154cd2); run
-15 (flow of commit 9bd4a1b) draws 79.47 mW over the same window, against
-run 13's 79.20. The open items are run 15's, listed in section 8. No run is
-signed off.
+The measured figures are those of release 1.0, run 16, unless a table
+names another source. Run 16 rebuilt the chip from a clean checkout of
+commit bfc5e25 (RTL of commit 5154cd2) with an empty build folder, and the
+figures come from its sign-off run and the project's own checks on it. The
+power in real-time traffic was measured on run 16's final netlist with
+``make power-typical`` of commit cfbd7bf. The chip is not signed off, and the
+open items are listed in section 8.
 
 1. Pads
 =======
@@ -30,7 +29,7 @@ The pads stand 18 to a side at a pitch of 118 um. Each has a 70 um bond pad
 whose centre lies 105 um inside the die edge. Position 1 is at 398 um and
 position 18 at 2,404 um along the side, counted west to east on the south
 and north sides and south to north on the west and east sides. The
-assignment below is that of run 08's layout.
+assignment below is that of run 16's layout.
 
 ====  ===========  ================  ================  ================  ================
 Pos   Centre (um)  South             West              East              North
@@ -104,11 +103,10 @@ A receive input may change no earlier than 2.0 ns after the rising edge of
 ``clk_link`` at the chip's pin and is valid no later than 16.1 ns after it.
 The host needs the chip's outputs 16.1 ns before the next rising edge, into
 a board load of 10 pF, and no hold time after it. The budget is derived in
-the design specification, section 7. The worst slack of run 14 against it
+the design specification, section 7. The worst slack of run 16 against it
 is given below, in modes ``func`` and ``mbist``, which give the same
-figures. The figures of this section are the flow's own timing of run 14's
-routed chip (its corner extractions and the Liberty that sign-off reads);
-the sign-off command found every port path of run 14 met as well.
+figures. The figures of this section are the sign-off command's timing of
+run 16, on its own extraction at each corner.
 
 =======================  =============  ===================  ====================
 Check                    Budget         Slow corner          Fast corner
@@ -122,8 +120,8 @@ Output hold              0 ns           +6.143 ns            +2.373 ns
 The inputs are ``rx_data``, ``rx_valid``, ``rx_last`` and ``tx_credit``, and
 the worst of them is ``rx_data[5]`` for setup and ``rx_last`` for hold.
 The outputs are ``tx_data``, ``tx_valid``, ``tx_last`` and ``rx_credit``.
-The worst output for setup is ``tx_data[0]``, which reaches its pin 7.627 ns
-after the clock edge at the slow corner, 4.362 ns of it in the output pad
+The worst output for setup is ``tx_data[0]``, which reaches its pin 7.628 ns
+after the clock edge at the slow corner, 4.434 ns of it in the output pad
 into 10 pF. The worst for hold is ``tx_valid``.
 
 The 38 link port registers have a clock tree of their own from the
@@ -131,20 +129,18 @@ The 38 link port registers have a clock tree of their own from the
 1.9 ns at the fast corner, where input hold limits it (design specification,
 section 7). The sign-off also holds each port register within 3% of the
 period (0.744 ns) of the mean clock arrival of the link domain. The budgets
-and run 14's figures are given below.
+and run 16's figures are given below, as the sign-off command measured them
+in ``func`` and ``mbist``.
 
 ===========================================  ==================  ==================
 Item                                         Slow corner         Fast corner
 ===========================================  ==================  ==================
 Insertion budget at the port registers       2.5 ns              1.9 ns
-Insertion measured at the port registers     2.211 to 2.487 ns   0.826 to 0.933 ns
-Mean arrival over the link domain            2.209 ns            0.823 ns
+Latest port register (``rx_last``)           2.337 ns            0.994 ns
+Mean arrival over the link domain            2.096 ns            0.885 ns
+Port skew of ``clk_link``                    0.241 ns            0.109 ns
 Port skew of ``clk_link``, bar               0.744 ns            0.744 ns
 ===========================================  ==================  ==================
-
-The sign-off command's port skew of ``clk_link`` is met at every corner in
-``func`` and ``mbist`` in runs 13 and 14 (run 13: 0.271 ns at the slow
-corner).
 
 2.2 JTAG and scan ports
 -----------------------
@@ -152,30 +148,31 @@ corner).
 The JTAG ports are timed against the ``tck`` pin in every mode. ``tdo``
 changes on the falling edge of ``tck``. In scan shift the link pads carry
 the scan chains and are timed against ``tck`` as well. The budgets and the
-worst slack of run 14 (the flow's own timing) are given below.
+worst slack of run 16's sign-off are given below.
 
 ==================  ======  =================  ==============================================
-Ports               Mode    Budget             Run 14, worst
+Ports               Mode    Budget             Run 16, worst
 ==================  ======  =================  ==============================================
-``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +27.087 ns (slow), hold +1.235 ns (slow)
+``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +27.087 ns (slow), hold met
 ``tdo``             all     out 0 to 15.0 ns   setup +1.180 ns (slow), hold +27.449 ns (fast)
 ``rx_data``         shift   in 2.0 to 20.0 ns  setup +27.062 ns (slow), hold +0.996 ns (slow)
-``tx_data``         shift   out 0 to 20.0 ns   setup +19.382 ns (slow), hold +3.069 ns (fast)
+``tx_data``         shift   out 0 to 20.0 ns   setup +19.381 ns (slow), hold +3.069 ns (fast)
 ``scan_en``         test    static             held by case analysis
 ==================  ======  =================  ==============================================
 
 The scan input hold of +0.996 ns is at ``rx_data[15]`` at the slow corner
-(+1.426 ns at the fast corner). Mode ``capture`` was not timed for this
-table. In run 08 the scan input hold was -0.558 ns, and the port skew of
-``tck`` 2.701 ns in shift and capture, at the TAP registers.
-From run 11 on, the TAP registers are clocked straight from the ``tck``
-pad, ahead of the other ``tck`` registers, because ``tdo`` leaves on the
-falling edge with 10 ns of the half period for the clock, the register and
-the pad. They are listed in the sign-off configuration as clocked apart for
-pin timing, and the link port registers are within the bar in every mode.
-In runs 11 and 13, hold on the scan paths is met at every corner. ``scan_en`` is changed only while
-``tck`` is stopped, so it has no hold relation. The reset pins assert
-asynchronously in every mode.
+(+1.426 ns at the fast corner). In mode ``capture`` the link inputs hold by
++0.952 ns and the outputs by +2.959 ns. The sign-off keeps the worst path of
+each endpoint, and at the TAP registers that path starts inside the chip,
+so the hold of ``tms`` and ``tdi`` is met with a margin that this table does
+not give. The TAP registers are clocked straight from the ``tck`` pad,
+ahead of the other ``tck`` registers, because ``tdo`` leaves on the falling
+edge with 10 ns of the half period for the clock, the register and the pad.
+They are listed in the sign-off configuration as clocked apart for pin
+timing, and the 38 link port registers lie within 0.526 ns of the mean
+``tck`` arrival in shift and capture (bar 1.5 ns). ``scan_en`` is changed
+only while ``tck`` is stopped, so it has no hold relation. The reset pins
+assert asynchronously in every mode.
 
 3. Clocks
 =========
@@ -198,7 +195,7 @@ the uncertainty. The setup uncertainty is left for the clock at the pin, and
 the integrator may spend all of it on the period jitter of the source (the
 largest shortening of a single period). ``tdo`` is launched on the falling
 edge of ``tck``, so a duty-cycle error of ``tck`` also shortens its path,
-which has 1.469 ns to spare at the slow corner. The hold uncertainty is a
+which has 1.180 ns to spare at the slow corner. The hold uncertainty is a
 margin on the timer's result and is not available for jitter, because a hold
 check compares two paths from one edge. The skew between the host's clock
 and the ``clk_link`` pin lies outside the chip, since the link budgets count
@@ -247,7 +244,7 @@ host must do the following.
 1. Zero its own receive and transmit credit counts.
 2. Wait for the first ``rx_credit`` pulse, and send no ``tx_credit`` before
    it. In the bench's ``resets`` run the first pulse came 5 link cycles
-   after the release (run 08).
+   after the release in run 16's sign-off.
 3. Grant its transmit buffer by ``tx_credit`` pulses. The chip counts at
    most 255 words of credit.
 4. Send only against the receive credit, which the chip returns as 32
@@ -269,41 +266,56 @@ transmit credit at any time without stopping the receive side.
 
 The sign-off measures power on the bench's ``workload`` run, which is also
 the power-virus run. It sends at the full link rate, 14 times the real-time
-sample load, and lasts 401.9 us at the signed-off periods. Run 08's figures,
-at the typical corner (1.2 V, 25 C) and averaged over the whole run, are
+sample load, and its power-virus window runs from the first take-up of a
+burst to the last freeze, 209.8 to 312.2 us of the run, while all 16
+channels burst and the lanes train back to back. ``make power-typical``
+runs the same case on the final netlist with its bursts at the real-time
+sample rate, one instant every 2,880 core cycles, and reads the activity of
+two windows: the training of all 16 bursts (instants 123 to 131) and one
+symbol of live combining after it (instants 132 to 135). Only instants 122
+to 135 go at the real-time rate and the others at the link rate, to keep
+the netlist simulation to 81,021 core cycles. No burst is taken up before
+instant 123, so the chip enters the windows in the state that a fully
+paced run gives. Every figure is at the typical corner (1.2 V, 25 C) and
 given below.
 
-==============================================  ================  ============================
-Condition                                       Power             Source
-==============================================  ================  ============================
-Workload run, average, core supply VDD          68.6 mW           run 08 sign-off, IR analysis
-Workload run, average, with the pad cells       69.7 mW           run 08 sign-off, power check
-Power-virus window, core supply VDD             76.6 mW           run 13 sign-off, IR analysis
-Power-virus window, with the pad cells          79.2 mW           run 13 sign-off, power check
-Real-time traffic, 7.1% of the link             not yet measured  no bench run yet
-==============================================  ================  ============================
+=====================================  ==========  ==========  ==========
+Group (mW)                             Virus       Real-time   Real-time
+                                       window      training    combining
+=====================================  ==========  ==========  ==========
+Clock trees                            26.89       26.95       26.08
+Registers                              25.85       23.43       19.45
+Combinational logic                    15.84       12.68       1.35
+SRAMs                                  8.33        5.27        1.14
+Pad cells                              2.56        1.16        0.29
+Total                                  79.47       69.50       48.30
+Total with the timer's SRAM figure     79.47       64.91       47.30
+=====================================  ==========  ==========  ==========
 
-The power-virus window runs from 209.8 to 312.2 us of the workload run,
-while all 16 channels burst and the lanes train back to back. In run 13 it
-draws 26.5 mW in the clock trees, 25.8 mW in registers, 15.9 mW in
-combinational logic, 8.3 mW in the SRAMs and 2.6 mW in the pad cells, with
-0.41% drop on VDD and 0.33% on VSS.
+The virus window's figures are run 16's sign-off power check, and the
+real-time figures are ``make power-typical`` on run 16's final netlist. The
+timer prices an SRAM clock edge from the probabilities of its enables taken
+one at a time, which at real-time access rates gave 0.68 mW for the
+SRAMs in the training window. ``make power-typical`` counts each clock edge
+by the state of the enables in the dump instead, and its SRAM and total rows
+carry that count. The sign-off's virus figure carries the timer's SRAM
+power, so its SRAM share may be low (section 8). Leakage is 0.02 mW. The
+activity comes from simulations without cell delays, so glitch power is
+left out.
 
-Of the 69.7 mW, the clock trees take 29.9 mW, registers 22.4 mW,
-combinational logic 10.1 mW, the SRAMs 6.3 mW and the pad cells 1.2 mW.
-Leakage is 0.03 mW. The activity comes from a simulation without cell
-delays, so glitch power is left out. At 68.6 mW the VDD current is about
-57 mA. The static IR drop at that power is 0.45% on VDD (5.38 mV) and 0.36%
-on VSS (4.26 mV), against a limit of 1.6%. The IR analysis leaves out the
-pads' own current and does not cover IOVDD and IOVSS.
+At 79.47 mW with the pad cells, the core supply carries about 64 mA. The
+sign-off's static IR drop over the virus window is 0.41% on VDD (4.93 mV)
+and 0.34% on VSS (4.05 mV), against a limit of 1.6% at that power (2% at
+1.25 times it). The IR analysis leaves out the pads' own current and does
+not cover IOVDD and IOVSS.
 
 6. Scan test
 ============
 
 Full scan uses 16 chains, with ``rx_data[i]`` as the scan input of chain i
 and ``tx_data[i]`` as its scan output while ``test_mode`` is set. The chains
-of run 08 are listed below. Run 08's scan-shift check flushed a pattern
-through all of them on the final netlist.
+of run 16 are listed below. Run 16's scan-shift check flushed a pattern
+through all of them on the final netlist in 1,270 shift cycles.
 
 =====================================  ===============  ===============  ==========
 Chain i                                Scan input       Scan output      Scan flops
@@ -313,16 +325,18 @@ Chain i                                Scan input       Scan output      Scan fl
 Total                                                                    9,132
 =====================================  ===============  ===============  ==========
 
-A load takes 571 ``tck`` cycles, 28.6 us at 20 MHz. Chain 14 passes from
-the core tree to the link tree, and a lockup latch (``sg13g2_dllrq_1``,
-``u_scan_lockup_14``) on the launching clock holds the bit there for half a
-cycle. It is the only lockup latch. Clock gates are ``sg13g2_slgcp_1`` with
-``scan_en`` on the test enable, so every register is clocked in shift.
+A load takes 571 ``tck`` cycles, 28.6 us at 20 MHz. Each chain starts on
+link port registers, passes through core registers and ends on a link port
+register, so it crosses between the link and core trees twice. At each
+crossing a lockup latch (``sg13g2_dllrq_1``) on the launching clock holds
+the bit for half a cycle, 32 latches in all (``u_scan_lockup_0`` to
+``u_scan_lockup_31``). Clock gates are ``sg13g2_slgcp_1`` with ``scan_en``
+on the test enable, so every register is clocked in shift.
 
 The 123 registers that are left out of the chains are the TAP registers and
 the first stage of every synchronizer. The SRAMs are not scanned, and their
 enables are held off in test mode. MBIST covers them (section 7). No test
-patterns have been generated yet.
+patterns have been generated (section 8).
 
 A scan test runs as follows.
 
@@ -348,9 +362,9 @@ A scan test runs as follows.
    leave every register in an arbitrary state.
 
 In capture ``tck`` drives the core and link trees through their muxes, so
-paths between the two trees are timed as synchronous. Run 08 meets setup and
-hold in capture at every corner, and setup in shift, but hold in shift and
-the port skew of ``tck`` are open (section 8).
+paths between the two trees are timed as synchronous. Run 16 meets setup and
+hold in shift and in capture at every corner, and the port skew of ``tck``
+in both.
 
 7. Memory BIST
 ==============
@@ -389,10 +403,12 @@ Bit    Meaning
 
 A run makes 10 accesses to each of the 512 words, 5,120 core cycles, and
 with the enable synchronizer and the drain of the read pipeline it takes
-about 5,130 core cycles (42.4 us). In run 08's sign-off the bench's
-``mbist`` run saw done within 5,570 core cycles of the update, a figure that
+about 5,130 core cycles (42.4 us). On run 16's final netlist, ``make
+mbist-final`` saw done within 5,570 core cycles of the update, a figure that
 includes its polling interval of 50 ``tck`` cycles, with status 0x001 (done,
-no fail). The same run passed on the synthesized and the final netlists.
+no fail on any of the eight SRAMs). The sign-off's gate-level simulation
+passed the same run on the synthesized and the final netlists from four
+start states.
 
 The host runs MBIST as follows.
 
@@ -411,25 +427,28 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-The chip is not signed off. Run 15 (flow of commit 9bd4a1b, RTL of
-5154cd2, rebuilt from a clean checkout) ends its sign-off in SIGNOFF OPEN
-with one open item, and the own checks pass on it.
+Release 1.0 is run 16. Its sign-off ends in SIGNOFF OPEN with one open
+item, and every own check of the project passes on it. The release bars,
+which allow nothing open, fail on that item alone. The open items and the
+known weaknesses are listed below.
 
-======================================  ====  ================================================================================
-Item                                    Run   Figure
-======================================  ====  ================================================================================
-Routing top layer                       15    48 bond-pad ports on TopMetal2 counted as wiring above Metal5, a fault of the check
-======================================  ====  ================================================================================
+==========================================  ==============================================================================
+Item                                        State in run 16
+==========================================  ==============================================================================
+Routing top layer (sign-off command)        The check counts the 48 bond-pad ports on TopMetal2 as wiring above Metal5;
+                                            every routed signal wire and via is on Metal1 to Metal5 (``make check-layers``)
+Scan test patterns                          None generated; the chains are flushed on the final netlist
+SRAM power in the sign-off's power check    The timer's enable pricing may put the SRAM share low (section 5)
+``clk_core`` register spread                0.534 ns at the slow corner in the flow's report, against an aim of 0.3 ns
+Clock nets across an SRAM                   52 in the flow's report, 35 of them with register loads
+==========================================  ==============================================================================
 
-Run 13's clock-pin slew (52 pins, worst 351 ps) and capacitance (3 pins,
-worst 361 fF against 300) items are met since run 14, and run 14's one
-antenna net (Metal2 ratio 214.66 against 200) since run 15. Setup is met
-at +0.330 ns and hold at +0.052 ns in run 15, over every mode and corner.
-Release 1.0 has not been made: the release bars allow no open item.
-
-Setup and hold are met in every mode at every corner in run 13, so
-``clk_core`` meets 120.96 MHz at the slow corner. DRC with fill and density
-and LVS pass. Every routed signal wire and via is on Metal1 to Metal5 by
-the project's own layer check (``make check-layers``, run 13). The port
-skew of ``tck`` is met in every mode, with the TAP registers listed as
-clocked apart for ``tdo`` (section 2.2).
+Setup is met at +0.330 ns and hold at +0.052 ns in run 16, over every mode
+and corner, so ``clk_core`` meets 120.96 MHz at the slow corner. The
+sign-off's clock-pin slew, slew and capacitance, antenna, DRC with fill and
+density, LVS and IR checks pass. The register spread of ``clk_core`` and
+the clock nets across an SRAM are within what the sign-off's timing and
+clock checks accept. From the kit's energy per access and the access
+rates that the bench prints for the virus window, the SRAMs may draw about
+17 mW there, twice the sign-off's 8.33 mW. That estimate was not simulated.
+The IR drop over the window is a quarter of its limit.

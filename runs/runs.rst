@@ -31,6 +31,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 13   2b7c814  sign-off       +0.052    0.0       +0.045     0         clean    66,393  13_band_tree.rst
 14   d6fac15  sign-off       +0.290    0.0       +0.052     0         clean    66,393  14_gate_copies.rst
 15   9bd4a1b  sign-off       +0.330    0.0       +0.052     0         clean    66,393  15_antenna_split.rst
+16   bfc5e25  sign-off       +0.330    0.0       +0.052     0         clean    66,393  16_release.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -88,3 +89,9 @@ route ran at commit 55c697a, and whose ECOs and later stages ran again at
 run whose sign-off verdict is SIGNOFF OPEN with the routing tool row as the
 only open item. Its hold figure is in shift mode at the fast corner, and
 its figures are in ``signoff.csv``.
+
+Run 16 is a clean rebuild of commit bfc5e25 in one pass at 12 threads, and
+it is release 1.0. Every stage and sign-off figure equals run 15's. Its
+sign-off verdict is SIGNOFF OPEN with the routing tool row as the only open
+item, and its release bars fail on that row alone. Its hold figure is in
+shift mode at the fast corner, and its figures are in ``signoff.csv``.

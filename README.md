@@ -9,36 +9,39 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 15](runs/15_layout.png)
+![Routed chip, run 16, release 1.0](runs/16_layout.png)
 
-The picture is the routed chip of run 15: pads in grey, SRAMs in yellow,
-cells in blue and flops in red, with the TopMetal grid over them. The eight
-lanes stand in one row across the middle of the lane channel.
+The picture is the routed chip of run 16, release 1.0: pads in grey, SRAMs
+in yellow, cells in blue and flops in red, with the TopMetal grid over
+them. The eight lanes stand in one row across the middle of the lane
+channel.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. Run 15
-rebuilt the chip from a clean checkout with an empty build folder, at 12
-threads, with the flow of commit 9bd4a1b: the stages up to the detailed
-route ran at 55c697a, whose detailed route stage differs from 9bd4a1b's
-only by a renaming step that had nothing to rename there, and the ECOs and
-later stages again at 9bd4a1b after a crash that commits 3c91eb2 and
-9bd4a1b mended (`runs/15_antenna_split.rst`). `make signoff` ran the whole
-sign-off command on it with `--record` (figures in `runs/signoff.csv`). The
-verdict is SIGNOFF OPEN, and the one open item is the routing row that the
-command gets wrong for a padded chip, listed in `signoff/pending` with a
-reason that starts with 'tool:'. Function, equivalence, crossings,
+**Release 1.0 is run 16**, a rebuild of commit bfc5e25 from a clean
+checkout with an empty build folder, in one pass at 12 threads
+(`runs/16_release.rst`). Its figures come from that commit's flow,
+constraints and sign-off configuration, with the RTL of the freeze. `make
+signoff` ran the whole sign-off command on it with `--record` (figures in
+`runs/signoff.csv`), and the verdict is SIGNOFF OPEN. The one open item is
+the routing row that the command gets wrong for a padded chip, listed in
+`signoff/pending` with a reason that starts with 'tool:', and `make
+check-layers` stands in for it. The release bars allow nothing open, so
+`signoff run signoff/camden.toml --release` ended in SIGNOFF FAIL on that
+row alone, with 28 checks passed and the record check finding every main
+figure within 2% of `runs/signoff.csv`. The design is therefore not
+signed off. The real-time power figures come from `make power-typical` of
+commit cfbd7bf on run 16's final netlist; that commit adds the bench's
+real-time pacing and changes nothing that the chip is built from.
+
+Signed off by the command on run 16: function, equivalence, crossings,
 gate-level simulation (the MBIST run through the TAP included), setup and
 hold in every mode at every corner, port skew, clock-pin slew, slew and
 capacitance, antennas, DRC with fill and density, LVS, the power grid and
-IR drop over the power-virus window pass. The own checks pass on run 15,
-the IR hot-spot report included. The release bars allow nothing open, so
-they cannot pass while the routing tool row stands; they ran once, on run
-13 (`runs/13_band_tree.rst`, section 9), and not on run 15.
-
-Runs 13 and 14 had clock-pin slew and capacitance open (run 13) and one
-antenna net (run 14); the gate copies of commit d6fac15 and the antenna
-repair by buffer of 9bd4a1b closed them.
+IR drop over the power-virus window. Every own check passes on run 16, the
+IR hot-spot report included. Open: the routing tool row, and the items
+listed under Open items below, none of which a check of the command or of
+the project holds.
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -47,25 +50,26 @@ the bench. The outline that 53% utilization gives at freeze is a core of
 and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 15 (flow of 9bd4a1b, RTL of 5154cd2) and of `make test`.
+of run 16 (commit bfc5e25, RTL of 5154cd2) and of `make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.330 ns in func and mbist | run 15 sign-off |
-| Hold, every corner | 0 ns or better | met in every mode, worst +0.052 ns (shift, fast) | run 15 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.241 ns of their mean (bar 0.744) | run 15 sign-off |
-| Test clock | 20 MHz | setup and hold met; link port registers within 0.526 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 15 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.330 ns in func and mbist | run 16 sign-off |
+| Hold, every corner | 0 ns or better | met in every mode, worst +0.052 ns (shift, fast) | run 16 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.241 ns of their mean (bar 0.744) | run 16 sign-off |
+| Test clock | 20 MHz | setup and hold met; link port registers within 0.526 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 16 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,516 without buffers (lane array about twice its estimate); size check passes | run 15 sign-off, units of run 07 |
-| Core utilization | 53% | 52.7% placed (58.0% on the final chip) | `make check-floorplan`, run 15 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 15 sign-off |
-| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | `make scan-shift-final`, run 15 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 15 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines, straps 12 um wide | `make check-floorplan-final`, run 15 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.41% VDD, 0.34% VSS over the virus window (0.51% and 0.42% at 1.25 times); no hot spot, worst clock cell 11.15 mV against the own bar of 12 | run 15 sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | both pass, fill and density included | run 15 sign-off |
-| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 15 |
+| Power | virus window and real-time traffic | 79.47 mW over the virus window; in real-time traffic 69.50 mW while 16 bursts train and 48.30 mW while they combine | run 16 sign-off, `make power-typical` on run 16 |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,516 without buffers (lane array about twice its estimate); size check passes | run 16 sign-off, units of run 07 |
+| Core utilization | 53% | 52.7% placed (58.0% on the final chip) | `make check-floorplan`, run 16 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 16 sign-off |
+| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | `make scan-shift-final`, run 16 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 16 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines, straps 12 um wide | `make check-floorplan-final`, run 16 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.41% VDD, 0.34% VSS over the virus window (0.51% and 0.42% at 1.25 times); no hot spot, worst clock cell 11.15 mV against the own bar of 12 | run 16 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | both pass, fill and density included | run 16 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 16 |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
@@ -98,6 +102,7 @@ signal-layer checks, each with its fault input.
 | `make views` | GDS, LEF, Liberty and SPEF at each corner, netlists and SDC per mode in `build/views`, each read back |
 | `make mbist-final` | The bench's MBIST run through the TAP on the final netlist, one line per SRAM |
 | `make ir-report` | Drop maps, power by group, worst instances and clock cells, and hot spots from a sign-off run |
+| `make power-typical` | Power by group in real-time traffic on the final netlist (about 30 minutes) |
 | `make check-floorplan`, `make check-constraints`, `make early` | Floorplan and scan targets, constraints by mode, early sign-off |
 
 `build/` may be a link to a cache folder, and every result rebuilds from
@@ -141,20 +146,31 @@ fail on a SPEF with one net renamed.
 
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
-  runs 14 and 15). That is a fault of the command for a padded chip; `make
-  check-layers` stands in for it, and it is the one row of
-  `signoff/pending`.
-- Release 1.0 has not been made, because the release bars allow no open
-  item, the routing tool row included.
+  runs 14, 15 and 16). That is a fault of the command for a padded chip;
+  `make check-layers` stands in for it, and it is the one row of
+  `signoff/pending`. The release bars of release 1.0 fail on it alone.
+- No scan test patterns have been generated. The chains are flushed on the
+  final netlist (`make scan-shift-final`).
+- The timer prices an SRAM clock edge from its enables taken one at a time.
+  In the real-time training window of run 16 that gave 0.68 mW for the
+  SRAMs where counting each edge by enable state gave 5.16 mW. The sign-off's virus-window power carries the timer's
+  SRAM figure (8.33 mW); an estimate from the kit's energy per access and
+  the bench's access rates puts it near 17 mW, which was not simulated. IR
+  drop over the window is a quarter of its limit.
 - The core clock's registers spread over 0.534 ns at the slow corner in the
-  flow's own report of run 15, against the aim of 0.3 ns; sign-off passes
-  with it.
+  flow's own report of run 16, against the aim of 0.3 ns; 92.7% of them lie
+  within 0.3 ns, and the rest are on a few gated branches and tap leaves
+  (`runs/16_release.rst`, section 7). Sign-off passes with it.
+- The flow's report counts 52 clock nets with a load on the far side of an
+  SRAM box from the driver, 35 of them driving registers, most of them short
+  leaves beside a macro corner. Clock-pin slew passes on all of them.
 - The flow's own timing reads its extraction without the tree builder's
   copy of the link clock mux (`clone_1_u_link_clock_mux/u_mux`, STA-1648
-  and STA-1650), so it times those nets partly unannotated; sign-off
-  extracts on its own. The flow's clock report finds 19 of the 38 link port
-  registers, since the hold delay cells after the receive pads stop its
-  trace; sign-off's port skew check reads all 38.
+  and STA-1650), whose name holds the hierarchy divider at the top level,
+  so it times those nets partly unannotated; sign-off extracts on its own.
+  The flow's clock report finds 19 of the 38 link port registers, since the
+  hold delay cells after the receive pads stop its trace; sign-off's port
+  skew check reads all 38.
 
 ## Own checks
 
@@ -172,7 +188,10 @@ DEF and holds every signal wire and via to Metal1 to Metal5. `make mbist-final` 
 MBIST run on the final netlist in Verilator and reads the pass or fail of
 each SRAM through MBIST_STATUS. `make ir-report` scales the sign-off
 command's per-pin voltages to 1.25 times the virus power and fails on a hot
-spot as the specification defines it. Each has a `-fault` target that must
+spot as the specification defines it. `make power-typical` runs the workload
+case with its bursts at the real-time sample rate on the final netlist and
+gives the power by group in two windows, and fails on a dump that does not
+cover its window or leaves pins without activity. Each has a `-fault` target that must
 see it fail on a broken input. CI runs the fault targets whose inputs it
 builds, and `make signoff` runs the rest. The SDC sets no clock-path slew limit, so the project has no
 clock-pin slew script of its own; the sign-off command's clock slew check
