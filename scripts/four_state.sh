@@ -25,15 +25,8 @@ for tool in iverilog vvp python3 timeout; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-models=(
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-    $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-    $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
-    $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-    $kit/sg13g2_io/verilog/sg13g2_io.v
-)
+source scripts/kit_models.sh
+models=("${kit_models[@]}" $kit_cells)
 bench=tests/four_state_tb.v
 
 rtl=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \

@@ -17,16 +17,9 @@ netlist_bench_setup() {
     done
     [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
 
-    kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-    cells=$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-    models=(
-        $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
-        $kit/sg13g2_io/verilog/sg13g2_io.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-        tests/mbist_final_cells.v
-    )
+    source scripts/kit_models.sh
+    cells=$kit_cells
+    models=("${kit_models[@]}" tests/mbist_final_cells.v)
 
     bench=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')) \
         || fail "design.json unreadable"
