@@ -374,14 +374,30 @@ set tck_root_name [$tck_root_name getName]
 
 clock_tree_synthesis \
     -clk_nets                     [join [list {*}$tap_nets $link_root_name $tck_root_name {*}$gated_nets] " "] \
-    -buf_list                     $cts_buffers \
-    -root_buf                     sg13g2_buf_16 \
+    -buf_list                     $cts_buffer_list \
+    -root_buf                     $cts_root_buffer \
+    -tree_buf                     $cts_tree_buffer \
+    -sink_clustering_buffer       $cts_leaf_buffer \
     -sink_clustering_enable \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers     $cts_buffer_distance \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+# The builder's copy of the link mux carries the original's hierarchical name
+# at the top, which the flow's own SPEF reader cannot match (run 16: STA-1648
+# and STA-1650 on its pin and net), so the copy and its net are renamed.
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![string match clone_* $name] || [string first / $name] < 0} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [$net getName] eq $name} {
+        $net rename [string map {/ _} $name]
+    }
+    $inst rename [string map {/ _} $name]
+    puts "tree builder copy $name renamed [$inst getName]"
+}
 
 # ------------------------------------------------------------------------------
 # Link port tree

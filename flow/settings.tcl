@@ -127,9 +127,18 @@ set cts_cluster_diameter 60
 # At 100 um the root was a chain of 17 buf_16 stages (3.9 ns). At 200 um the
 # register mean came 0.37 ns earlier with 0.19 ns less spread.
 set cts_buffer_distance  200
-# With buf_2 and buf_4 in the list, 305 register clock pins of run 07 had
-# more than the 150 ps slew allowed at the typical corner.
-set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
+# With buf_2 and buf_4 free to go anywhere, 305 register clock pins of run 07
+# had more than the 150 ps slew allowed at the typical corner. Left to pick
+# from buf_8 and buf_16, the tree builder put buf_16 everywhere (run 16: 2,936
+# of them, 26 mW of clock power with the lane array idle), so each level gets
+# its own size.
+set cts_root_buffer      sg13g2_buf_8
+set cts_tree_buffer      sg13g2_buf_8
+set cts_leaf_buffer      sg13g2_buf_4
+set cts_buffer_list      {sg13g2_buf_4 sg13g2_buf_8}
+
+# Every buffer size that a clock tree may hold, trunk and padding included
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # SRAM clock pins hang on the register tree this far ahead of the register
 # mean, to give the read path time. Write paths have several ns to spare.

@@ -153,11 +153,11 @@ for index in "${windows[@]}"; do
     [ -n "$filter" ] && log=$output/fault/power_$name.log
     start=$SECONDS
     POWER_NETLIST=$netlist POWER_SPEF=$spef POWER_SDC=$sdc POWER_SCOPE=$scope \
-        POWER_WINDOW=$name POWER_VCD=${vcds[$index]} \
+        POWER_WINDOW=$name POWER_VCD=${vcds[$index]} POWER_CLOCK_PREFIX=${log%.log}_clock \
         timeout 3600 sta -no_init -no_splash -exit scripts/power_typical.tcl > $log 2>&1
     status=$?
     echo "power_typical: $name power in $((SECONDS - start)) s, exit $status"
-    grep -E "^(ok|FAIL|FIGURE|sram_clock_power:) " $log
+    grep -E "^(ok|FAIL|FIGURE|CLOCKPOWER|UNIT|sram_clock_power:) " $log
     grep -E "^Error" $log | head -5
 
     grep -q "^FAIL" $log && fail "$(grep -c '^FAIL' $log) power checks failed in the $name window"

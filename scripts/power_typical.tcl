@@ -4,6 +4,7 @@
 
 source scripts/view_libraries.tcl
 source scripts/results.tcl
+source scripts/clock_power.tcl
 
 set window $::env(POWER_WINDOW)
 set vcd    $::env(POWER_VCD)
@@ -142,6 +143,19 @@ if {$sram_mw ne "" && [dict size $power] == 6} {
     foreach group {total clock sequential combinational macro pad} {
         puts [format "FIGURE %s_%s_mw %.3f" $window $group [dict get $power $group]]
     }
+}
+
+# ------------------------------------------------------------------------------
+# Clock network
+# ------------------------------------------------------------------------------
+
+# The classes must add up to the timer's clock group, else a cell of the
+# network was missed or counted twice.
+set network [clock_power_breakdown $window $::env(POWER_CLOCK_PREFIX)]
+if {[dict size $power] == 6} {
+    set clock_mw [dict get $power clock]
+    result [expr {abs($network - $clock_mw) <= 0.001 * max($clock_mw, 1.0)}] \
+        [format "%s: clock network classes %.3f mW against the clock group %.3f mW" $window $network $clock_mw]
 }
 
 exit [expr {$failures > 0}]
