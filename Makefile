@@ -393,6 +393,66 @@ power-typical-fault:
 	    $(POWER_DIR)/fault_scope.log
 
 # ------------------------------------------------------------------------------
+# SRAM power over the power-virus window
+# ------------------------------------------------------------------------------
+
+# The sign-off's workload on a final netlist, with each SRAM clock edge
+# counted by its enable state over the virus window and set against the
+# timer's price of the same edges.
+SRAM_POWER_NETLIST ?= $(VIEWS_DIR)/camden.v
+SRAM_POWER_SPEF    ?= $(VIEWS_DIR)/camden_typ.spef
+SRAM_POWER_SDC     ?= $(VIEWS_DIR)/camden_func.sdc
+SRAM_POWER_DIR     ?= build/sram_power
+SRAM_POWER_INPUTS   = $(SRAM_POWER_NETLIST) $(SRAM_POWER_SPEF) $(SRAM_POWER_SDC) $(SRAM_POWER_DIR)
+
+.PHONY: sram-power sram-power-fault
+
+sram-power:
+	@mkdir -p $(SRAM_POWER_DIR)
+	scripts/sram_virus_power.sh $(SRAM_POWER_INPUTS) 2>&1 | tee $(SRAM_POWER_DIR)/sram_power.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Both faults break a copy of the dump of the last sram-power run. A dump cut
+# short must fail on its end time, and one whose chip scope is renamed must
+# fail on the pins that it leaves without activity. Each copy is as large as
+# the dump, so it is removed at the end.
+sram-power-fault:
+	@mkdir -p $(SRAM_POWER_DIR)
+	! scripts/sram_virus_power.sh $(SRAM_POWER_INPUTS) --fault tests/cases/power_vcd_cut.awk \
+	    > $(SRAM_POWER_DIR)/fault_cut.log 2>&1
+	grep "^sram_virus_power: FAIL dump ends at [0-9.]* ns, window at [0-9.]* ns" \
+	    $(SRAM_POWER_DIR)/fault_cut.log
+	! scripts/sram_virus_power.sh $(SRAM_POWER_INPUTS) --fault tests/cases/power_vcd_scope.sed \
+	    > $(SRAM_POWER_DIR)/fault_scope.log 2>&1
+	grep "^FAIL  virus: 0 of [0-9]* pins annotated" $(SRAM_POWER_DIR)/fault_scope.log
+	grep "^sram_clock_power: FAIL [0-9]* SRAM pins not in" $(SRAM_POWER_DIR)/fault_scope.log
+	grep "^sram_virus_power: FAIL [0-9]* power checks failed in the virus window" \
+	    $(SRAM_POWER_DIR)/fault_scope.log
+	rm -f $(SRAM_POWER_DIR)/fault/virus.vcd
+
+# ------------------------------------------------------------------------------
+# Clock tree estimate
+# ------------------------------------------------------------------------------
+
+# A clock tree database judged before routing: register spread, SRAM
+# crossings and slack at the slow and fast corners, then clock-pin slew and
+# clock power by class at the typical corner from a dump of the final
+# netlist (by default the combining window of the last power-typical run).
+TREE_DB  ?= $(FLOW_DIR)/10_cts.odb
+TREE_VCD ?= $(POWER_DIR)/sim/window_2.vcd
+TREE_DIR ?= build/tree_estimate
+
+.PHONY: tree-estimate
+
+tree-estimate:
+	@mkdir -p $(TREE_DIR)
+	TREE_PART=timing TREE_DB=$(TREE_DB) $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | \
+	    tee $(TREE_DIR)/timing.log; test $${PIPESTATUS[0]} -eq 0
+	TREE_PART=power TREE_DB=$(TREE_DB) TREE_VCD=$(TREE_VCD) TREE_SCOPE=camden_tb/dut \
+	    TREE_WINDOW=combining TREE_PREFIX=$(TREE_DIR)/combining_clock \
+	    $(OPENROAD) scripts/tree_estimate.tcl 2>&1 | tee $(TREE_DIR)/power.log; test $${PIPESTATUS[0]} -eq 0
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

@@ -35,6 +35,14 @@ gds   = "build/flow/final.gds"
 from_ns = "virus_start_ns"
 to_ns   = "virus_end_ns"
 
+# The timer prices each SRAM clock edge from the enables taken one at a time.
+# Each macro adds the power of its clock edges counted by the enable state at
+# each edge over the virus window, less the timer's own price of those edges,
+# at the busiest instance of the type (u_dly0 and u_hist1). The figures come
+# from make sram-power on release 1.0's final netlist.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.542
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.940
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
