@@ -8,25 +8,12 @@ cd "$(dirname "$0")/.."
 
 fail() { echo "power_typical: FAIL $*"; exit 1; }
 
-usage="usage: $0 NETLIST SPEF SDC WORK_DIR [--fault FILTER]"
-[ $# -eq 4 ] || [ $# -eq 6 ] || fail "$usage"
-netlist=$1
-spef=$2
-sdc=$3
-output=$4
-filter=""
-if [ $# -eq 6 ]; then
-    [ "$5" = "--fault" ] || fail "$usage"
-    filter=$6
-fi
+source scripts/power_common.sh
+power_arguments "$@"
 
 for tool in sta awk; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$netlist" "$spef" "$sdc"; do
-    [ -f "$file" ] || fail "$file missing"
-done
-
 # ------------------------------------------------------------------------------
 # Case and windows
 # ------------------------------------------------------------------------------
@@ -68,9 +55,7 @@ if [ -z "$filter" ]; then
     echo "power_typical: ran in $((SECONDS - start)) s, exit $status"
     grep -E "^(power_dump: |BENCH |FIGURE (cycles|burst_(start|end)_ns) )|real-time|trainings" $sim/bench.log
 
-    grep -q "^BENCH FAIL" $sim/bench.log && fail "$(grep -m1 '^BENCH FAIL' $sim/bench.log)"
-    [ $status -eq 0 ] || fail "bench exit $status"
-    [ "$(grep -E '^BENCH ' $sim/bench.log | tail -1)" = "BENCH PASS" ] || fail "no BENCH PASS"
+    bench_verdict $sim/bench.log $status
     grep -q "instants $pace_from to $((pace_to - 1)) at the real-time rate" $sim/bench.log \
         || fail "the bench did not pace instants $pace_from to $((pace_to - 1))"
 fi
@@ -82,13 +67,9 @@ fi
 # A fault run breaks the dump of the last window, the smallest, alone.
 windows=(${!names[@]})
 if [ -n "$filter" ]; then
-    [ -f "$filter" ] || fail "$filter missing"
     windows=(${windows[-1]})
-    mkdir -p $output/fault
 fi
 
-# A dump must start and end with its window, because the reader averages
-# over the span of its time stamps.
 vcds=()
 opens=()
 closes=()
@@ -103,25 +84,13 @@ for index in "${windows[@]}"; do
     [ "$length" = "$expected" ] || fail "$name window lasts $length ns, not $instants instants ($expected ns)"
 
     if [ -n "$filter" ]; then
-        broken=$output/fault/$(basename "$vcd")
-        case $filter in
-            *.awk) awk -f "$filter" "$vcd" > $broken ;;
-            *.sed) sed -f "$filter" "$vcd" > $broken ;;
-            *)     fail "$filter is neither awk nor sed" ;;
-        esac
-        echo "power_typical: $name dump $broken made by $filter"
-        vcd=$broken
+        vcd_fault_copy "$filter" "$vcd" $output/fault
+        echo "power_typical: $name dump $vcd_broken made by $filter"
+        vcd=$vcd_broken
     fi
 
-    [ -s "$vcd" ] || fail "$vcd missing or empty"
-    grep -m1 -q '^\$timescale 1ps \$end' "$vcd" || fail "$vcd is not in picoseconds"
-    first=$(grep -m1 "^#" "$vcd" | tr -d '#')
-    last=$(tail -c 4096 "$vcd" | grep "^#" | tail -1 | tr -d '#')
-    first_ns=$(awk -v t="$first" 'BEGIN { printf "%.3f", t / 1000 }')
-    last_ns=$(awk -v t="$last" 'BEGIN { printf "%.3f", t / 1000 }')
-    [ "$first_ns" = "$open_ns" ] || fail "$name dump starts at $first_ns ns, window at $open_ns ns"
-    [ "$last_ns" = "$close_ns" ] || fail "$name dump ends at $last_ns ns, window at $close_ns ns"
-    echo "power_typical: $name dump $first_ns to $last_ns ns, $(du -m "$vcd" | cut -f1) MB"
+    vcd_span $name "$vcd" $open_ns $close_ns
+    echo "power_typical: $name dump $vcd_first_ns to $vcd_last_ns ns, $vcd_megabytes MB"
 
     vcds[$index]=$vcd
     opens[$index]=$open_ns

@@ -4,6 +4,7 @@
 
 source scripts/view_libraries.tcl
 source scripts/results.tcl
+source scripts/read_activity.tcl
 source scripts/clock_power.tcl
 
 set window $::env(POWER_WINDOW)
@@ -13,48 +14,14 @@ set vcd    $::env(POWER_VCD)
 # Chip at the typical corner
 # ------------------------------------------------------------------------------
 
-read_kit_liberty typ
-read_verilog $::env(POWER_NETLIST)
-link_design camden
-read_spef $::env(POWER_SPEF)
-read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
+read_typical_chip $::env(POWER_NETLIST) $::env(POWER_SPEF) $::env(POWER_SDC)
 
 # ------------------------------------------------------------------------------
 # Activity
 # ------------------------------------------------------------------------------
 
-read_vcd -scope $::env(POWER_SCOPE) $vcd
-
-sta::redirect_string_begin
-report_activity_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-set counts [dict create]
-set unannotated {}
-set listing 0
-foreach line [split $annotation \n] {
-    if {[string match "Unannotated pins:*" $line]} {
-        set listing 1
-    } elseif {$listing && [string trim $line] ne ""} {
-        lappend unannotated [string trim $line]
-    } elseif {[regexp {^(\w+)\s+(\d+)$} $line -> origin count]} {
-        dict set counts $origin $count
-    }
-}
-set pins 0
-dict for {origin count} $counts { incr pins $count }
-set annotated [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
-result [expr {$pins > 0}] "$window: annotation report parsed, $pins pins"
-
-# Every cell pin of the netlist is in the dump, which annotated all 263,600
-# of run 15. A pin left out gets activity propagated from its inputs, and the
-# floor allows about 260 of them, a few hundredths of the power.
-set floor 99.9
-set percent [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}]
+set percent [read_activity $window $::env(POWER_SCOPE) $vcd 99.9]
 puts [format "FIGURE %s_annotated_pct %.2f" $window $percent]
-result [expr {$percent >= $floor}] [format "%s: %d of %d pins annotated (%.2f%%, floor %.1f%%)%s" \
-    $window $annotated $pins $percent $floor [named $unannotated]]
 
 # ------------------------------------------------------------------------------
 # Power

@@ -8,22 +8,13 @@ cd "$(dirname "$0")/.."
 
 fail() { echo "sram_virus_power: FAIL $*"; exit 1; }
 
-usage="usage: $0 NETLIST SPEF SDC WORK_DIR [--fault FILTER]"
-[ $# -eq 4 ] || [ $# -eq 6 ] || fail "$usage"
-netlist=$1
-spef=$2
-sdc=$3
-output=$4
-filter=""
-if [ $# -eq 6 ]; then
-    [ "$5" = "--fault" ] || fail "$usage"
-    filter=$6
-fi
+source scripts/power_common.sh
+power_arguments "$@"
 
 for tool in sta awk python3; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$netlist" "$spef" "$sdc" signoff/camden.toml design.json; do
+for file in signoff/camden.toml design.json; do
     [ -f "$file" ] || fail "$file missing"
 done
 
@@ -61,13 +52,6 @@ figure() {
     [ -n "$value" ] || fail "no figure $2 in $3"
     [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "figure $2 reads '$value' in $3"
     printf -v "$1" "%s" "$value"
-}
-
-# The run must end in BENCH PASS alone.
-bench_verdict() {
-    grep -q "^BENCH FAIL" "$1" && fail "$(grep -m1 '^BENCH FAIL' "$1")"
-    [ "$2" -eq 0 ] || fail "bench exit $2, see $1"
-    [ "$(grep -E '^BENCH ' "$1" | tail -1)" = "BENCH PASS" ] || fail "no BENCH PASS in $1"
 }
 
 # ------------------------------------------------------------------------------
@@ -116,32 +100,15 @@ fi
 
 # A fault run breaks a copy of the last dump.
 if [ -n "$filter" ]; then
-    [ -f "$filter" ] || fail "$filter missing"
-    [ -s "$vcd" ] || fail "$vcd missing or empty"
-    mkdir -p $output/fault
-    broken=$output/fault/$(basename "$vcd")
-    case $filter in
-        *.awk) awk -f "$filter" "$vcd" > $broken ;;
-        *.sed) sed -f "$filter" "$vcd" > $broken ;;
-        *)     fail "$filter is neither awk nor sed" ;;
-    esac
-    echo "sram_virus_power: dump $broken made by $filter"
-    vcd=$broken
+    vcd_fault_copy "$filter" "$vcd" $output/fault
+    echo "sram_virus_power: dump $vcd_broken made by $filter"
+    vcd=$vcd_broken
 fi
 
-# The readers average over the span of the time stamps, so the dump must
-# start and end with the window.
-[ -s "$vcd" ] || fail "$vcd missing or empty"
-grep -m1 -q '^\$timescale 1ps \$end' "$vcd" || fail "$vcd is not in picoseconds"
-first=$(grep -m1 "^#" "$vcd" | tr -d '#')
-last=$(tac "$vcd" | grep -m1 "^#" | tr -d '#')
-first_ns=$(awk -v t="$first" 'BEGIN { printf "%.3f", t / 1000 }')
-last_ns=$(awk -v t="$last" 'BEGIN { printf "%.3f", t / 1000 }')
-from_ns=$(awk -v t="$from_ns" 'BEGIN { printf "%.3f", t }')
-to_ns=$(awk -v t="$to_ns" 'BEGIN { printf "%.3f", t }')
-[ "$first_ns" = "$from_ns" ] || fail "dump starts at $first_ns ns, window at $from_ns ns"
-[ "$last_ns" = "$to_ns" ] || fail "dump ends at $last_ns ns, window at $to_ns ns"
-echo "sram_virus_power: dump $first_ns to $last_ns ns, $(du -m "$vcd" | cut -f1) MB"
+vcd_span "" "$vcd" $from_ns $to_ns
+from_ns=$vcd_first_ns
+to_ns=$vcd_last_ns
+echo "sram_virus_power: dump $from_ns to $to_ns ns, $vcd_megabytes MB"
 
 # ------------------------------------------------------------------------------
 # Power

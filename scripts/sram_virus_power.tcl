@@ -4,6 +4,7 @@
 
 source scripts/view_libraries.tcl
 source scripts/results.tcl
+source scripts/read_activity.tcl
 
 set vcd   $::env(SRAM_VCD)
 set scope $::env(SRAM_SCOPE)
@@ -12,45 +13,13 @@ set scope $::env(SRAM_SCOPE)
 # Chip at the typical corner
 # ------------------------------------------------------------------------------
 
-read_kit_liberty typ
-read_verilog $::env(SRAM_NETLIST)
-link_design camden
-read_spef $::env(SRAM_SPEF)
-read_sdc $::env(SRAM_SDC)
-set_propagated_clock [all_clocks]
+read_typical_chip $::env(SRAM_NETLIST) $::env(SRAM_SPEF) $::env(SRAM_SDC)
 
 # ------------------------------------------------------------------------------
 # Activity
 # ------------------------------------------------------------------------------
 
-read_vcd -scope $scope $vcd
-
-sta::redirect_string_begin
-report_activity_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-
-set counts [dict create]
-set unannotated {}
-set listing 0
-foreach line [split $annotation \n] {
-    if {[string match "Unannotated pins:*" $line]} {
-        set listing 1
-    } elseif {$listing && [string trim $line] ne ""} {
-        lappend unannotated [string trim $line]
-    } elseif {[regexp {^(\w+)\s+(\d+)$} $line -> origin count]} {
-        dict set counts $origin $count
-    }
-}
-set pins 0
-dict for {origin count} $counts { incr pins $count }
-set annotated [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
-result [expr {$pins > 0}] "virus: annotation report parsed, $pins pins"
-
-# Every cell pin of the netlist is in the dump, as in the real-time windows.
-set floor 99.9
-set percent [expr {$pins > 0 ? 100.0 * $annotated / $pins : 0.0}]
-result [expr {$percent >= $floor}] [format "virus: %d of %d pins annotated (%.2f%%, floor %.1f%%)%s" \
-    $annotated $pins $percent $floor [named $unannotated]]
+read_activity virus $scope $vcd 99.9
 
 # ------------------------------------------------------------------------------
 # SRAMs

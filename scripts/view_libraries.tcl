@@ -33,3 +33,13 @@ proc read_kit_liberty {corner} {
         read_liberty $view_kit_dir/sg13g2_sram/lib/${macro}_$sram.lib
     }
 }
+
+# The chip at the typical corner, with its clocks propagated
+proc read_typical_chip {netlist spef sdc} {
+    read_kit_liberty typ
+    read_verilog $netlist
+    link_design camden
+    read_spef $spef
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
