@@ -56,6 +56,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max
 }
 puts "scan input delay cells $index"
 buffer_slew_drivers eco_test
+buffer_capacitance_drivers eco_test 0.9
 route_eco_changes $before 12_eco_test
 
 write_db [stage_db 12_eco_test]

@@ -506,6 +506,59 @@ proc buffer_slew_drivers {prefix} {
     puts "slew buffers beside their drivers $index"
 }
 
+# repair_design leaves some long nets of a _1 driver just under its 300 fF
+# limit on the flow's extraction and just over it on the sign-off's (run 17:
+# a snapshot read register at 312.6 fF and a lockup latch at 302.3 fF). Every
+# driver whose load comes within the fraction of its Liberty limit at the
+# slow corner gets a buf_4 beside it, which takes the long wire.
+proc buffer_capacitance_drivers {prefix fraction} {
+    global platform_dir
+    set limits [dict create]
+    set cell ""
+    set channel [open $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+        if {$cell ne "" && [regexp {max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+            if {![dict exists $limits $cell] || $limit < [dict get $limits $cell]} {
+                dict set limits $cell $limit
+            }
+        }
+    }
+    close $channel
+    if {[dict size $limits] == 0} { error "no max_capacitance read from the slow Liberty" }
+
+    set tightest [tcl::mathfunc::min {*}[dict values $limits]]
+    set_max_capacitance [expr {$tightest * $fraction}] [current_design]
+    with_output_to_variable report {
+        report_check_types -max_capacitance -violators -no_line_splits -corner slow
+    }
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name limit load]} {
+            error "capacitance report line not understood: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isPad] || ![dict exists $limits $master]} continue
+        if {$load < [dict get $limits $master] * $fraction} continue
+        lappend drivers $name
+    }
+    set index 0
+    foreach name $drivers {
+        set driver [sta::sta_to_db_pin [get_pins $name]]
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [[$driver getNet] getName] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name ${prefix}_cap_buffer_$index -net_name ${prefix}_cap_net_$index
+        puts "capacitance buffer beside $name"
+        incr index
+    }
+    puts "capacitance buffers beside their drivers $index"
+}
+
 proc read_parasitic_settings {} {
     global platform_dir wire_capacitance_scale
     set channel [open $platform_dir/setRC.tcl]
