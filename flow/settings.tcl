@@ -494,23 +494,28 @@ proc buffer_slew_drivers {prefix} {
         if {$driver eq "" || [[[[sta::sta_to_db_pin $driver] getInst] getMaster] isPad]} continue
         if {[get_full_name $driver] ni $slew_drivers} { lappend slew_drivers [get_full_name $driver] }
     }
+    buffer_beside_drivers $slew_drivers ${prefix}_slew
+    puts "slew buffers beside their drivers [llength $slew_drivers]"
+}
+
+# A buf_4 beside each named driver pin, which takes its net
+proc buffer_beside_drivers {drivers prefix} {
     set index 0
-    foreach name $slew_drivers {
+    foreach name $drivers {
         set driver [sta::sta_to_db_pin [get_pins $name]]
         lassign [$driver getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_buf_4 -net [[$driver getNet] getName] \
             -location [list [microns $x] [microns $y]] \
-            -buffer_name ${prefix}_slew_buffer_$index -net_name ${prefix}_slew_net_$index
+            -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
         incr index
     }
-    puts "slew buffers beside their drivers $index"
 }
 
-# repair_design leaves some long nets of a _1 driver just under its 300 fF
-# limit on the flow's extraction and just over it on the sign-off's (run 17:
-# a snapshot read register at 312.6 fF and a lockup latch at 302.3 fF). Every
-# driver whose load comes within the fraction of its Liberty limit at the
-# slow corner gets a buf_4 beside it, which takes the long wire.
+# repair_design finds some long nets of a _1 driver at its 300 fF limit and
+# leaves them (run 17: a snapshot read register at 312.6 fF and a lockup
+# latch at 302.3 fF in the sign-off). Every driver whose load comes within
+# the fraction of its Liberty limit at the slow corner gets a buf_4 beside
+# it, which takes the long wire.
 proc buffer_capacitance_drivers {prefix fraction} {
     global platform_dir
     set limits [dict create]
@@ -546,17 +551,11 @@ proc buffer_capacitance_drivers {prefix fraction} {
         if {$load < [dict get $limits $master] * $fraction} continue
         lappend drivers $name
     }
-    set index 0
     foreach name $drivers {
-        set driver [sta::sta_to_db_pin [get_pins $name]]
-        lassign [$driver getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [[$driver getNet] getName] \
-            -location [list [microns $x] [microns $y]] \
-            -buffer_name ${prefix}_cap_buffer_$index -net_name ${prefix}_cap_net_$index
         puts "capacitance buffer beside $name"
-        incr index
     }
-    puts "capacitance buffers beside their drivers $index"
+    buffer_beside_drivers $drivers ${prefix}_cap
+    puts "capacitance buffers beside their drivers [llength $drivers]"
 }
 
 proc read_parasitic_settings {} {
