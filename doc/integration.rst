@@ -19,8 +19,9 @@ names another source. Run 16 rebuilt the chip from a clean checkout of
 commit bfc5e25 (RTL of commit 5154cd2) with an empty build folder, and the
 figures come from its sign-off run and the project's own checks on it. The
 power in real-time traffic was measured on run 16's final netlist with
-``make power-typical`` of commit cfbd7bf. The chip is not signed off, and the
-open items are listed in section 8.
+``make power-typical`` of commit cfbd7bf. Run 17, the chip built for
+release 1.1, is given beside it in section 5. The chip is not signed off,
+and the open items are listed in section 8.
 
 1. Pads
 =======
@@ -298,10 +299,31 @@ timer prices an SRAM clock edge from the probabilities of its enables taken
 one at a time, which at real-time access rates gave 0.68 mW for the
 SRAMs in the training window. ``make power-typical`` counts each clock edge
 by the state of the enables in the dump instead, and its SRAM and total rows
-carry that count. The sign-off's virus figure carries the timer's SRAM
-power, so its SRAM share may be low (section 8). Leakage is 0.02 mW. The
-activity comes from simulations without cell delays, so glitch power is
-left out.
+carry that count. Leakage is 0.02 mW. The activity comes from simulations
+without cell delays, so glitch power is left out.
+
+Counted the same way over the virus window (``make sram-power``), the eight
+SRAMs draw 17.13 mW, not 8.33 mW. The sign-off configuration now adds the
+difference at the busiest instance of each macro type, which puts 19.47 mW
+of SRAM power into the window. On release 1.0's layout the sign-off's power
+over the window is then 90.60 mW, with an IR drop of 0.46% on VDD and 0.38%
+on VSS.
+
+Run 17, built for release 1.1 with smaller clock buffers, draws the power
+below in the same windows, with the SRAMs counted by enable state in every
+column. It is not released (section 8).
+
+=====================================  ==========  ==========  ==========
+Group (mW), run 17                     Virus       Real-time   Real-time
+                                       window      training    combining
+=====================================  ==========  ==========  ==========
+Clock trees                            14.44       14.49       13.96
+Registers                              25.67       23.25       19.23
+Combinational logic                    15.73       12.61       1.33
+SRAMs                                  19.47       5.27        1.14
+Pad cells                              2.56        1.16        0.29
+Total                                  77.86       56.78       35.95
+=====================================  ==========  ==========  ==========
 
 At 79.47 mW with the pad cells, the core supply carries about 64 mA. The
 sign-off's static IR drop over the virus window is 0.41% on VDD (4.93 mV)
@@ -438,9 +460,12 @@ Item                                        State in run 16
 Routing top layer (sign-off command)        The check counts the 48 bond-pad ports on TopMetal2 as wiring above Metal5;
                                             every routed signal wire and via is on Metal1 to Metal5 (``make check-layers``)
 Scan test patterns                          None generated; the chains are flushed on the final netlist
-SRAM power in the sign-off's power check    The timer's enable pricing may put the SRAM share low (section 5)
-``clk_core`` register spread                0.534 ns at the slow corner in the flow's report, against an aim of 0.3 ns
-Clock nets across an SRAM                   52 in the flow's report, 35 of them with register loads
+SRAM power in the sign-off's power check    Priced by the timer in run 16 (8.33 mW); counted by enable state since run 17
+                                            (19.47 mW, section 5)
+``clk_core`` register spread                0.534 ns at the slow corner in the flow's report (run 17: 0.719 ns), against
+                                            an aim of 0.3 ns
+Clock nets across an SRAM                   52 in the flow's report, 35 of them with register loads (run 17: 50 and 30)
+Release 1.1                                 Not made; run 17 fails the capacitance check on two pins at the slow corner
 ==========================================  ==============================================================================
 
 Setup is met at +0.330 ns and hold at +0.052 ns in run 16, over every mode
@@ -448,7 +473,6 @@ and corner, so ``clk_core`` meets 120.96 MHz at the slow corner. The
 sign-off's clock-pin slew, slew and capacitance, antenna, DRC with fill and
 density, LVS and IR checks pass. The register spread of ``clk_core`` and
 the clock nets across an SRAM are within what the sign-off's timing and
-clock checks accept. From the kit's energy per access and the access
-rates that the bench prints for the virus window, the SRAMs may draw about
-17 mW there, twice the sign-off's 8.33 mW. That estimate was not simulated.
-The IR drop over the window is a quarter of its limit.
+clock checks accept. Counted by enable state, the SRAMs draw 17.13 mW
+over the virus window, twice the 8.33 mW that run 16's sign-off carries;
+with that count the IR drop of run 16 stays under a third of its limit.

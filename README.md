@@ -18,30 +18,53 @@ channel.
 
 ## Status
 
-**Release 1.0 is run 16**, a rebuild of commit bfc5e25 from a clean
-checkout with an empty build folder, in one pass at 12 threads
-(`runs/16_release.rst`). Its figures come from that commit's flow,
-constraints and sign-off configuration, with the RTL of the freeze. `make
-signoff` ran the whole sign-off command on it with `--record` (figures in
+**Release 1.0 (commit 8335537) is the current release.** Its chip is run
+16, a rebuild of commit bfc5e25 from a clean checkout with an empty build
+folder, in one pass at 12 threads (`runs/16_release.rst`). `make signoff`
+ran the whole sign-off command on it with `--record` (figures in
 `runs/signoff.csv`), and the verdict is SIGNOFF OPEN. The one open item is
 the routing row that the command gets wrong for a padded chip, listed in
 `signoff/pending` with a reason that starts with 'tool:', and `make
 check-layers` stands in for it. The release bars allow nothing open, so
 `signoff run signoff/camden.toml --release` ended in SIGNOFF FAIL on that
 row alone, with 28 checks passed and the record check finding every main
-figure within 2% of `runs/signoff.csv`. The design is therefore not
-signed off. The real-time power figures come from `make power-typical` of
-commit cfbd7bf on run 16's final netlist; that commit adds the bench's
-real-time pacing and changes nothing that the chip is built from.
+figure within 2% of `runs/signoff.csv`. The design is therefore not signed
+off. The table of targets further down gives release 1.0's figures.
 
 Signed off by the command on run 16: function, equivalence, crossings,
 gate-level simulation (the MBIST run through the TAP included), setup and
 hold in every mode at every corner, port skew, clock-pin slew, slew and
 capacitance, antennas, DRC with fill and density, LVS, the power grid and
 IR drop over the power-virus window. Every own check passes on run 16, the
-IR hot-spot report included. Open: the routing tool row, and the items
-listed under Open items below, none of which a check of the command or of
-the project holds.
+IR hot-spot report included.
+
+**Release 1.1 is not made yet.** Its chip, run 17 (`runs/17_clock_power.rst`),
+was built from a clean checkout of commit 975d703 and signed off at commit
+2d1e5c9, which differs only in the sign-off's SRAM setting and in scripts and targets that
+the flow does not read. It sizes the clock trees by level and counts the
+SRAM power by enable state in the sign-off's power and IR. The clock
+network draws 13.96 mW while the channels combine in real time, against
+26.08 mW in release 1.0, and the chip 35.95 mW against 48.30 mW. Its
+`make signoff` ended in SIGNOFF FAIL: the capacitance check fails on two
+pins at the slow corner (312.6 and 302.3 fF against 300), and the routing
+tool row is open; every other check of the command passes, and so does
+every own check, the IR hot-spot report included (worst clock cell 10.60 mV
+against 12 with the SRAMs counted). The fix
+(commit 58d5a54) awaits a clean rebuild, and the release bars were not
+run on run 17.
+
+| Figure | Release 1.0 (run 16) | Run 17 |
+|---|---|---|
+| Setup, func and mbist, slow | +0.330 ns | +0.212 ns |
+| Hold, worst, fast | +0.052 ns | +0.042 ns |
+| Clock-pin slew, typical (bar 150 ps) | 121.78 ps | 138.40 ps |
+| Capacitance, slow | met | 2 pins over |
+| Power over the virus window | 79.47 mW, SRAMs priced by the timer (8.33 mW) | 77.86 mW, SRAMs counted (19.47 mW) |
+| IR drop, VDD and VSS | 0.41% and 0.34% | 0.39% and 0.32% |
+| Worst clock cell at 1.25 times the virus load (bar 12 mV) | 11.15 mV | 10.60 mV |
+| Clock network, real-time training and combining | 26.95 and 26.08 mW | 14.49 and 13.96 mW |
+| Chip, real-time training and combining | 69.50 and 48.30 mW | 56.78 and 35.95 mW |
+| `clk_core` spread, slow (flow) | 0.534 ns | 0.719 ns |
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -74,6 +97,35 @@ of run 16 (commit bfc5e25, RTL of 5154cd2) and of `make test`.
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
 
+## Releases
+
+A release is named by its commit. Each was built in one clean clone with
+an empty build folder and an empty home folder, at 12 threads.
+
+| Release | Commit | Chip | Verdict of `make signoff` | Record |
+|---|---|---|---|---|
+| 1.0 | 8335537 | run 16, flow of bfc5e25 | SIGNOFF OPEN, routing tool row | `runs/16_release.rst` |
+| 1.1, not made | none yet | run 17, flow of 975d703, signed off at 2d1e5c9 | SIGNOFF FAIL, capacitance on 2 pins; routing tool row | `runs/17_clock_power.rst` |
+
+Release 1.1 sizes the clock trees by level (buf_8 roots and inner levels,
+buf_4 leaves, where release 1.0 had buf_16 throughout), and its sign-off
+counts the SRAM power by enable state over the power-virus window. Its RTL
+is that of the freeze, as in release 1.0. It will be named by the commit
+whose clean rebuild passes the release bars but for the routing tool row.
+
+Release 1.0 rebuilds from its own commit. In a fresh clone with an empty
+`build/`:
+
+```
+git checkout 8335537
+make gds THREADS=12
+make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"
+```
+
+Its flow, constraints and sign-off configuration are those of bfc5e25, which
+run 16 built, and its sign-off prices the SRAMs with the timer alone. The
+same commands on 2d1e5c9 rebuild run 17.
+
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d), which is
@@ -102,7 +154,9 @@ signal-layer checks, each with its fault input.
 | `make views` | GDS, LEF, Liberty and SPEF at each corner, netlists and SDC per mode in `build/views`, each read back |
 | `make mbist-final` | The bench's MBIST run through the TAP on the final netlist, one line per SRAM |
 | `make ir-report` | Drop maps, power by group, worst instances and clock cells, and hot spots from a sign-off run |
-| `make power-typical` | Power by group in real-time traffic on the final netlist (about 30 minutes) |
+| `make power-typical` | Power by group and the clock network by class in real-time traffic on the final netlist (about 35 minutes) |
+| `make sram-power` | SRAM power over the power-virus window counted by enable state, against the timer's, giving `[power] macro_mw` (about 35 minutes) |
+| `make tree-estimate` | Spread, slew, slack and clock power of a clock tree database before routing |
 | `make check-floorplan`, `make check-constraints`, `make early` | Floorplan and scan targets, constraints by mode, early sign-off |
 
 `build/` may be a link to a cache folder, and every result rebuilds from
@@ -146,29 +200,37 @@ fail on a SPEF with one net renamed.
 
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
-  runs 14, 15 and 16). That is a fault of the command for a padded chip;
+  runs 14 to 17). That is a fault of the command for a padded chip;
   `make check-layers` stands in for it, and it is the one row of
   `signoff/pending`. The release bars of release 1.0 fail on it alone.
 - No scan test patterns have been generated. The chains are flushed on the
   final netlist (`make scan-shift-final`).
-- The timer prices an SRAM clock edge from its enables taken one at a time.
-  In the real-time training window of run 16 that gave 0.68 mW for the
-  SRAMs where counting each edge by enable state gave 5.16 mW. The sign-off's virus-window power carries the timer's
-  SRAM figure (8.33 mW); an estimate from the kit's energy per access and
-  the bench's access rates puts it near 17 mW, which was not simulated. IR
-  drop over the window is a quarter of its limit.
-- The core clock's registers spread over 0.534 ns at the slow corner in the
-  flow's own report of run 16, against the aim of 0.3 ns; 92.7% of them lie
-  within 0.3 ns, and the rest are on a few gated branches and tap leaves
-  (`runs/16_release.rst`, section 7). Sign-off passes with it.
-- The flow's report counts 52 clock nets with a load on the far side of an
-  SRAM box from the driver, 35 of them driving registers, most of them short
-  leaves beside a macro corner. Clock-pin slew passes on all of them.
-- The flow's own timing reads its extraction without the tree builder's
-  copy of the link clock mux (`clone_1_u_link_clock_mux/u_mux`, STA-1648
-  and STA-1650), whose name holds the hierarchy divider at the top level,
-  so it times those nets partly unannotated; sign-off extracts on its own.
-  The flow's clock report finds 19 of the 38 link port registers, since the
+- Run 17, the candidate for release 1.1, fails the sign-off's capacitance
+  check at the slow corner on two pins, a snapshot read register at 312.6 fF
+  and a lockup latch at 302.3 fF against 300 fF, which the ECO's electrical
+  repair found and did not mend. The test-mode ECO now puts a
+  buffer beside every driver within 90% of its limit (commit 58d5a54); on
+  run 17's database it took five drivers, and the sign-off's electrical,
+  slack, clocks and antenna checks then pass on it. A clean rebuild
+  with it and the release bars are still to run, so release 1.1 is not made.
+- The core clock's registers spread over 0.719 ns at the slow corner in the
+  flow's report of run 17 (run 16: 0.534 ns), against the aim of 0.3 ns, and
+  80.5% of them lie within the best 0.3 ns window (run 16: 92.6%). The
+  smaller leaves make the gated trees, which carry the gate and a tree of
+  their own, later against the ungated leaves near the band taps. Three
+  changes to the tree stage missed the aim at the tree stage
+  (`runs/17_clock_power.rst`, section 4); building the gated trees first and
+  balancing the free tree against their delay is the next attempt. Sign-off
+  timing passes with the spread.
+- The flow's report counts 50 clock nets of run 17 with a load on the far
+  side of an SRAM box from the driver (run 16: 52), 30 of them driving
+  registers, most of them the leaves of the burst detector's queue gates
+  beside the histogram SRAMs' top corners. Two changes to the tree stage
+  took at most four of them. Clock-pin slew passes on all of them.
+- The SRAM power of the sign-off is counted by enable state at the busiest
+  instance of each macro type, which carries `u_hist0` 0.38 mW short and the
+  chip 0.92 mW over the count.
+- The flow's clock report finds 19 of the 38 link port registers, since the
   hold delay cells after the receive pads stop its trace; sign-off's port
   skew check reads all 38.
 
@@ -190,8 +252,11 @@ each SRAM through MBIST_STATUS. `make ir-report` scales the sign-off
 command's per-pin voltages to 1.25 times the virus power and fails on a hot
 spot as the specification defines it. `make power-typical` runs the workload
 case with its bursts at the real-time sample rate on the final netlist and
-gives the power by group in two windows, and fails on a dump that does not
-cover its window or leaves pins without activity. Each has a `-fault` target that must
+gives the power by group and the clock network by class in two windows,
+and fails on a dump that does not cover its window, leaves pins without
+activity or gives classes that do not add up to the timer's clock group.
+`make sram-power` counts the SRAM clock edges of the sign-off's workload
+over the power-virus window by enable state and fails on the same faults. Each has a `-fault` target that must
 see it fail on a broken input. CI runs the fault targets whose inputs it
 builds, and `make signoff` runs the rest. The SDC sets no clock-path slew limit, so the project has no
 clock-pin slew script of its own; the sign-off command's clock slew check
