@@ -14,14 +14,14 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-The measured figures are those of release 1.0, run 16, unless a table
-names another source. Run 16 rebuilt the chip from a clean checkout of
-commit bfc5e25 (RTL of commit 5154cd2) with an empty build folder, and the
+The measured figures are those of release 1.1, run 18, unless a table
+names another source. Run 18 rebuilt the chip from a clean checkout of
+commit 7020247 (RTL of commit 5154cd2) with an empty build folder, and the
 figures come from its sign-off run and the project's own checks on it. The
-power in real-time traffic was measured on run 16's final netlist with
-``make power-typical`` of commit cfbd7bf. Run 17, the chip built for
-release 1.1, is given beside it in section 5. The chip is not signed off,
-and the open items are listed in section 8.
+power in real-time traffic was measured on run 18's final netlist with
+``make power-typical`` of the same commit. Release 1.0, run 16, is given
+beside it in section 5. The chip is not signed off, and the open items are
+listed in section 8.
 
 1. Pads
 =======
@@ -30,7 +30,7 @@ The pads stand 18 to a side at a pitch of 118 um. Each has a 70 um bond pad
 whose centre lies 105 um inside the die edge. Position 1 is at 398 um and
 position 18 at 2,404 um along the side, counted west to east on the south
 and north sides and south to north on the west and east sides. The
-assignment below is that of run 16's layout.
+assignment below is that of run 18's layout.
 
 ====  ===========  ================  ================  ================  ================
 Pos   Centre (um)  South             West              East              North
@@ -104,25 +104,26 @@ A receive input may change no earlier than 2.0 ns after the rising edge of
 ``clk_link`` at the chip's pin and is valid no later than 16.1 ns after it.
 The host needs the chip's outputs 16.1 ns before the next rising edge, into
 a board load of 10 pF, and no hold time after it. The budget is derived in
-the design specification, section 7. The worst slack of run 16 against it
+the design specification, section 7. The worst slack of run 18 against it
 is given below, in modes ``func`` and ``mbist``, which give the same
 figures. The figures of this section are the sign-off command's timing of
-run 16, on its own extraction at each corner.
+run 18, on its own extraction at each corner.
 
 =======================  =============  ===================  ====================
 Check                    Budget         Slow corner          Fast corner
 =======================  =============  ===================  ====================
-Input setup              16.1 ns        +5.408 ns            +6.911 ns
-Input hold               2.0 ns         +2.181 ns            +2.059 ns
-Output setup, 10 pF      16.1 ns        +0.330 ns            +4.612 ns
-Output hold              0 ns           +6.143 ns            +2.373 ns
+Input setup              16.1 ns        +5.416 ns            +6.914 ns
+Input hold               2.0 ns         +2.175 ns            +2.055 ns
+Output setup, 10 pF      16.1 ns        +0.215 ns            +4.561 ns
+Output hold              0 ns           +6.158 ns            +2.385 ns
 =======================  =============  ===================  ====================
 
 The inputs are ``rx_data``, ``rx_valid``, ``rx_last`` and ``tx_credit``, and
-the worst of them is ``rx_data[5]`` for setup and ``rx_last`` for hold.
+the worst of them is ``rx_data[5]`` for setup and ``rx_valid`` (slow) or
+``rx_last`` (fast) for hold.
 The outputs are ``tx_data``, ``tx_valid``, ``tx_last`` and ``rx_credit``.
-The worst output for setup is ``tx_data[0]``, which reaches its pin 7.628 ns
-after the clock edge at the slow corner, 4.434 ns of it in the output pad
+The worst output for setup is ``tx_data[0]``, which reaches its pin 7.742 ns
+after the clock edge at the slow corner, 4.433 ns of it in the output pad
 into 10 pF. The worst for hold is ``tx_valid``.
 
 The 38 link port registers have a clock tree of their own from the
@@ -130,16 +131,16 @@ The 38 link port registers have a clock tree of their own from the
 1.9 ns at the fast corner, where input hold limits it (design specification,
 section 7). The sign-off also holds each port register within 3% of the
 period (0.744 ns) of the mean clock arrival of the link domain. The budgets
-and run 16's figures are given below, as the sign-off command measured them
+and run 18's figures are given below, as the sign-off command measured them
 in ``func`` and ``mbist``.
 
 ===========================================  ==================  ==================
 Item                                         Slow corner         Fast corner
 ===========================================  ==================  ==================
 Insertion budget at the port registers       2.5 ns              1.9 ns
-Latest port register (``rx_last``)           2.337 ns            0.994 ns
-Mean arrival over the link domain            2.096 ns            0.885 ns
-Port skew of ``clk_link``                    0.241 ns            0.109 ns
+Latest port register (``rx_last``)           2.347 ns            0.999 ns
+Mean arrival over the link domain            2.088 ns            0.868 ns
+Port skew of ``clk_link``                    0.259 ns            0.131 ns
 Port skew of ``clk_link``, bar               0.744 ns            0.744 ns
 ===========================================  ==================  ==================
 
@@ -149,28 +150,28 @@ Port skew of ``clk_link``, bar               0.744 ns            0.744 ns
 The JTAG ports are timed against the ``tck`` pin in every mode. ``tdo``
 changes on the falling edge of ``tck``. In scan shift the link pads carry
 the scan chains and are timed against ``tck`` as well. The budgets and the
-worst slack of run 16's sign-off are given below.
+worst slack of run 18's sign-off are given below.
 
 ==================  ======  =================  ==============================================
-Ports               Mode    Budget             Run 16, worst
+Ports               Mode    Budget             Run 18, worst
 ==================  ======  =================  ==============================================
-``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +27.087 ns (slow), hold met
-``tdo``             all     out 0 to 15.0 ns   setup +1.180 ns (slow), hold +27.449 ns (fast)
-``rx_data``         shift   in 2.0 to 20.0 ns  setup +27.062 ns (slow), hold +0.996 ns (slow)
-``tx_data``         shift   out 0 to 20.0 ns   setup +19.381 ns (slow), hold +3.069 ns (fast)
+``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +27.106 ns (slow), hold met
+``tdo``             all     out 0 to 15.0 ns   setup +1.188 ns (slow), hold +27.444 ns (fast)
+``rx_data``         shift   in 2.0 to 20.0 ns  setup +27.206 ns (slow), hold +0.838 ns (slow)
+``tx_data``         shift   out 0 to 20.0 ns   setup +19.117 ns (slow), hold +3.100 ns (fast)
 ``scan_en``         test    static             held by case analysis
 ==================  ======  =================  ==============================================
 
-The scan input hold of +0.996 ns is at ``rx_data[15]`` at the slow corner
-(+1.426 ns at the fast corner). In mode ``capture`` the link inputs hold by
-+0.952 ns and the outputs by +2.959 ns. The sign-off keeps the worst path of
+The scan input hold of +0.838 ns is at ``rx_data[15]`` at the slow corner
+(+1.400 ns at the fast corner). In mode ``capture`` the link inputs hold by
++0.796 ns and the outputs by +2.991 ns. The sign-off keeps the worst path of
 each endpoint, and at the TAP registers that path starts inside the chip,
 so the hold of ``tms`` and ``tdi`` is met with a margin that this table does
 not give. The TAP registers are clocked straight from the ``tck`` pad,
 ahead of the other ``tck`` registers, because ``tdo`` leaves on the falling
 edge with 10 ns of the half period for the clock, the register and the pad.
 They are listed in the sign-off configuration as clocked apart for pin
-timing, and the 38 link port registers lie within 0.526 ns of the mean
+timing, and the 38 link port registers lie within 0.693 ns of the mean
 ``tck`` arrival in shift and capture (bar 1.5 ns). ``scan_en`` is changed
 only while ``tck`` is stopped, so it has no hold relation. The reset pins
 assert asynchronously in every mode.
@@ -196,7 +197,7 @@ the uncertainty. The setup uncertainty is left for the clock at the pin, and
 the integrator may spend all of it on the period jitter of the source (the
 largest shortening of a single period). ``tdo`` is launched on the falling
 edge of ``tck``, so a duty-cycle error of ``tck`` also shortens its path,
-which has 1.180 ns to spare at the slow corner. The hold uncertainty is a
+which has 1.188 ns to spare at the slow corner. The hold uncertainty is a
 margin on the timer's result and is not available for jitter, because a hold
 check compares two paths from one edge. The skew between the host's clock
 and the ``clk_link`` pin lies outside the chip, since the link budgets count
@@ -245,7 +246,7 @@ host must do the following.
 1. Zero its own receive and transmit credit counts.
 2. Wait for the first ``rx_credit`` pulse, and send no ``tx_credit`` before
    it. In the bench's ``resets`` run the first pulse came 5 link cycles
-   after the release in run 16's sign-off.
+   after the release in run 18's sign-off.
 3. Grant its transmit buffer by ``tx_credit`` pulses. The chip counts at
    most 255 words of credit.
 4. Send only against the receive credit, which the chip returns as 32
@@ -284,50 +285,47 @@ given below.
 Group (mW)                             Virus       Real-time   Real-time
                                        window      training    combining
 =====================================  ==========  ==========  ==========
+Clock trees                            14.44       14.48       13.96
+Registers                              25.66       23.24       19.23
+Combinational logic                    15.74       12.62       1.33
+SRAMs                                  19.47       5.27        1.14
+Pad cells                              2.56        1.16        0.29
+Total                                  77.86       56.78       35.95
+=====================================  ==========  ==========  ==========
+
+The virus window's figures are run 18's sign-off power check, and the
+real-time figures are ``make power-typical`` on run 18's final netlist.
+The SRAMs are counted by the state of their enables at each clock edge in
+every column. The timer alone prices an SRAM clock edge from the
+probabilities of its enables taken one at a time, which gives 0.68 mW in
+the training window and 8.33 mW over the virus window. ``make
+power-typical`` counts each clock edge from the dump instead. Over the
+virus window ``make sram-power`` counts 17.13 mW for the eight SRAMs on
+the netlists of runs 16 and 17 (it was not run on run 18's), and
+the sign-off configuration adds the difference at the busiest instance of
+each macro type (``[power] macro_mw``), which puts 19.47 mW of SRAM power
+into the window. Leakage is 0.02 mW. The activity comes from simulations
+without cell delays, so glitch power is left out.
+
+Release 1.0, run 16, drew the power below in the same windows. Its clock
+trees were built of buf_16 throughout, and its virus column carries the
+timer's SRAM price.
+
+=====================================  ==========  ==========  ==========
+Group (mW), release 1.0                Virus       Real-time   Real-time
+                                       window      training    combining
+=====================================  ==========  ==========  ==========
 Clock trees                            26.89       26.95       26.08
 Registers                              25.85       23.43       19.45
 Combinational logic                    15.84       12.68       1.35
 SRAMs                                  8.33        5.27        1.14
 Pad cells                              2.56        1.16        0.29
 Total                                  79.47       69.50       48.30
-Total with the timer's SRAM figure     79.47       64.91       47.30
 =====================================  ==========  ==========  ==========
 
-The virus window's figures are run 16's sign-off power check, and the
-real-time figures are ``make power-typical`` on run 16's final netlist. The
-timer prices an SRAM clock edge from the probabilities of its enables taken
-one at a time, which at real-time access rates gave 0.68 mW for the
-SRAMs in the training window. ``make power-typical`` counts each clock edge
-by the state of the enables in the dump instead, and its SRAM and total rows
-carry that count. Leakage is 0.02 mW. The activity comes from simulations
-without cell delays, so glitch power is left out.
-
-Counted the same way over the virus window (``make sram-power``), the eight
-SRAMs draw 17.13 mW, not 8.33 mW. The sign-off configuration now adds the
-difference at the busiest instance of each macro type, which puts 19.47 mW
-of SRAM power into the window. On release 1.0's layout the sign-off's power
-over the window is then 90.60 mW, with an IR drop of 0.46% on VDD and 0.38%
-on VSS.
-
-Run 17, built for release 1.1 with smaller clock buffers, draws the power
-below in the same windows, with the SRAMs counted by enable state in every
-column. It is not released (section 8).
-
-=====================================  ==========  ==========  ==========
-Group (mW), run 17                     Virus       Real-time   Real-time
-                                       window      training    combining
-=====================================  ==========  ==========  ==========
-Clock trees                            14.44       14.49       13.96
-Registers                              25.67       23.25       19.23
-Combinational logic                    15.73       12.61       1.33
-SRAMs                                  19.47       5.27        1.14
-Pad cells                              2.56        1.16        0.29
-Total                                  77.86       56.78       35.95
-=====================================  ==========  ==========  ==========
-
-At 79.47 mW with the pad cells, the core supply carries about 64 mA. The
-sign-off's static IR drop over the virus window is 0.41% on VDD (4.93 mV)
-and 0.34% on VSS (4.05 mV), against a limit of 1.6% at that power (2% at
+At 77.86 mW with the pad cells, the core supply carries about 63 mA. The
+sign-off's static IR drop over the virus window is 0.39% on VDD (4.68 mV)
+and 0.32% on VSS (3.85 mV), against a limit of 1.6% at that power (2% at
 1.25 times it). The IR analysis leaves out the pads' own current and does
 not cover IOVDD and IOVSS.
 
@@ -336,7 +334,7 @@ not cover IOVDD and IOVSS.
 
 Full scan uses 16 chains, with ``rx_data[i]`` as the scan input of chain i
 and ``tx_data[i]`` as its scan output while ``test_mode`` is set. The chains
-of run 16 are listed below. Run 16's scan-shift check flushed a pattern
+of run 18 are listed below. Run 18's scan-shift check flushed a pattern
 through all of them on the final netlist in 1,270 shift cycles.
 
 =====================================  ===============  ===============  ==========
@@ -384,7 +382,7 @@ A scan test runs as follows.
    leave every register in an arbitrary state.
 
 In capture ``tck`` drives the core and link trees through their muxes, so
-paths between the two trees are timed as synchronous. Run 16 meets setup and
+paths between the two trees are timed as synchronous. Run 18 meets setup and
 hold in shift and in capture at every corner, and the port skew of ``tck``
 in both.
 
@@ -425,7 +423,7 @@ Bit    Meaning
 
 A run makes 10 accesses to each of the 512 words, 5,120 core cycles, and
 with the enable synchronizer and the drain of the read pipeline it takes
-about 5,130 core cycles (42.4 us). On run 16's final netlist, ``make
+about 5,130 core cycles (42.4 us). On run 18's final netlist, ``make
 mbist-final`` saw done within 5,570 core cycles of the update, a figure that
 includes its polling interval of 50 ``tck`` cycles, with status 0x001 (done,
 no fail on any of the eight SRAMs). The sign-off's gate-level simulation
@@ -449,30 +447,29 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-Release 1.0 is run 16. Its sign-off ends in SIGNOFF OPEN with one open
+Release 1.1 is run 18. Its sign-off ends in SIGNOFF OPEN with one open
 item, and every own check of the project passes on it. The release bars,
 which allow nothing open, fail on that item alone. The open items and the
 known weaknesses are listed below.
 
 ==========================================  ==============================================================================
-Item                                        State in run 16
+Item                                        State in run 18
 ==========================================  ==============================================================================
 Routing top layer (sign-off command)        The check counts the 48 bond-pad ports on TopMetal2 as wiring above Metal5;
                                             every routed signal wire and via is on Metal1 to Metal5 (``make check-layers``)
 Scan test patterns                          None generated; the chains are flushed on the final netlist
-SRAM power in the sign-off's power check    Priced by the timer in run 16 (8.33 mW); counted by enable state since run 17
-                                            (19.47 mW, section 5)
-``clk_core`` register spread                0.534 ns at the slow corner in the flow's report (run 17: 0.719 ns), against
+SRAM power in the sign-off's power check    Counted by enable state at the busiest instance of each macro type (19.47 mW,
+                                            section 5), ``u_hist0`` 0.38 mW short
+``clk_core`` register spread                0.718 ns at the slow corner in the flow's report (run 16: 0.534 ns), against
                                             an aim of 0.3 ns
-Clock nets across an SRAM                   52 in the flow's report, 35 of them with register loads (run 17: 50 and 30)
-Release 1.1                                 Not made; run 17 fails the capacitance check on two pins at the slow corner
+Clock nets across an SRAM                   50 in the flow's report, 28 of them with a register across (run 16: 52); the
+                                            routed wires go round the macro corners
+Idle clock power of the lane array          About 2.9 mW in 1,818 ungated registers while the lanes are idle
 ==========================================  ==============================================================================
 
-Setup is met at +0.330 ns and hold at +0.052 ns in run 16, over every mode
+Setup is met at +0.215 ns and hold at +0.041 ns in run 18, over every mode
 and corner, so ``clk_core`` meets 120.96 MHz at the slow corner. The
 sign-off's clock-pin slew, slew and capacitance, antenna, DRC with fill and
 density, LVS and IR checks pass. The register spread of ``clk_core`` and
 the clock nets across an SRAM are within what the sign-off's timing and
-clock checks accept. Counted by enable state, the SRAMs draw 17.13 mW
-over the virus window, twice the 8.33 mW that run 16's sign-off carries;
-with that count the IR drop of run 16 stays under a third of its limit.
+clock checks accept.

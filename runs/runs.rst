@@ -33,6 +33,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 15   9bd4a1b  sign-off       +0.330    0.0       +0.052     0         clean    66,393  15_antenna_split.rst
 16   bfc5e25  sign-off       +0.330    0.0       +0.052     0         clean    66,393  16_release.rst
 17   975d703  sign-off       +0.212    0.0       +0.042     0         clean    66,393  17_clock_power.rst
+18   7020247  sign-off       +0.215    0.0       +0.041     0         clean    66,393  18_release.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -102,4 +103,11 @@ level, signed off at commit 2d1e5c9, which counts the SRAM power by enable
 state. Its clock network draws half of run 16's, and its sign-off verdict
 is SIGNOFF FAIL on two capacitance pins at the slow corner, with the
 routing tool row open. Its hold figure is in shift mode at the fast corner,
-and ``signoff.csv`` keeps run 16's figures.
+and its figures were not committed to ``signoff.csv``.
+
+Run 18 is a clean rebuild of commit 7020247 in one pass at 12 threads,
+which adds the test-mode ECO's capacitance buffering to run 17's flow, and
+it is release 1.1. Its sign-off verdict is SIGNOFF OPEN with the routing
+tool row as the only open item, and its release bars fail on that row
+alone. Its hold figure is in shift mode at the fast corner, and its figures
+are in ``signoff.csv``.

@@ -15,16 +15,16 @@ camden,bench_virus_snap1_per_cycle,0.1709
 camden,bench_virus_snap2_per_cycle,0.171
 camden,bench_virus_snap3_per_cycle,0.171
 camden,bench_virus_start_ns,209772
-camden,cell_area_um2,1.40128e+06
+camden,cell_area_um2,1.33301e+06
 camden,core_area_um2,4.2471e+06
 camden,die_area_um2,7.8512e+06
-camden,excepted_endpoints,68298
+camden,excepted_endpoints,68294
 camden,exceptions,15
-camden,hold_slack_ns,0.052464
+camden,hold_slack_ns,0.041435
 camden,max_delays_ns,58.267
 camden,period_ns,8.267
-camden,power_mw,79.4675
-camden,setup_slack_ns,0.32951
+camden,power_mw,77.8645
+camden,setup_slack_ns,0.214842
 camden,synth_cells,66393
-camden,timed_endpoints,86100
-camden,wire_length_um,4.79181e+06
+camden,timed_endpoints,86098
+camden,wire_length_um,4.74692e+06

@@ -9,62 +9,53 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 16, release 1.0](runs/16_layout.png)
+![Routed chip, run 18, release 1.1](runs/18_layout.png)
 
-The picture is the routed chip of run 16, release 1.0: pads in grey, SRAMs
+The picture is the routed chip of run 18, release 1.1: pads in grey, SRAMs
 in yellow, cells in blue and flops in red, with the TopMetal grid over
 them. The eight lanes stand in one row across the middle of the lane
 channel.
 
 ## Status
 
-**Release 1.0 (commit 8335537) is the current release.** Its chip is run
-16, a rebuild of commit bfc5e25 from a clean checkout with an empty build
-folder, in one pass at 12 threads (`runs/16_release.rst`). `make signoff`
-ran the whole sign-off command on it with `--record` (figures in
-`runs/signoff.csv`), and the verdict is SIGNOFF OPEN. The one open item is
-the routing row that the command gets wrong for a padded chip, listed in
-`signoff/pending` with a reason that starts with 'tool:', and `make
-check-layers` stands in for it. The release bars allow nothing open, so
-`signoff run signoff/camden.toml --release` ended in SIGNOFF FAIL on that
-row alone, with 28 checks passed and the record check finding every main
-figure within 2% of `runs/signoff.csv`. The design is therefore not signed
-off. The table of targets further down gives release 1.0's figures.
+**Release 1.1 (the commit that adds `runs/18_release.rst`) is the current release.** Its chip is run 18, a
+rebuild of commit 7020247 from a clean checkout with an empty build folder,
+in one pass at 12 threads (`runs/18_release.rst`). Against release 1.0 it
+sizes the clock trees by level, buffers every test-mode driver near its
+capacitance limit, and counts the SRAM power by enable state in the
+sign-off's power and IR. `make signoff` ran the whole sign-off command on it
+with `--record` (figures in `runs/signoff.csv`), and the verdict is SIGNOFF
+OPEN. The one open item is the routing row that the command gets wrong for a
+padded chip, listed in `signoff/pending` with a reason that starts with
+'tool:', and `make check-layers` stands in for it. The release bars allow
+nothing open, so `signoff run signoff/camden.toml --release` ended in
+SIGNOFF FAIL on that row alone, with 28 checks passed and the record check
+finding all 31 main figures within 2% of `runs/signoff.csv`. The design is
+therefore not signed off. The table of targets further down gives release
+1.1's figures.
 
-Signed off by the command on run 16: function, equivalence, crossings,
+Signed off by the command on run 18: function, equivalence, crossings,
 gate-level simulation (the MBIST run through the TAP included), setup and
 hold in every mode at every corner, port skew, clock-pin slew, slew and
 capacitance, antennas, DRC with fill and density, LVS, the power grid and
-IR drop over the power-virus window. Every own check passes on run 16, the
+IR drop over the power-virus window. Every own check passes on run 18, the
 IR hot-spot report included.
 
-**Release 1.1 is not made yet.** Its chip, run 17 (`runs/17_clock_power.rst`),
-was built from a clean checkout of commit 975d703 and signed off at commit
-2d1e5c9, which differs only in the sign-off's SRAM setting and in scripts and targets that
-the flow does not read. It sizes the clock trees by level and counts the
-SRAM power by enable state in the sign-off's power and IR. The clock
-network draws 13.96 mW while the channels combine in real time, against
-26.08 mW in release 1.0, and the chip 35.95 mW against 48.30 mW. Its
-`make signoff` ended in SIGNOFF FAIL: the capacitance check fails on two
-pins at the slow corner (312.6 and 302.3 fF against 300), and the routing
-tool row is open; every other check of the command passes, and so does
-every own check, the IR hot-spot report included (worst clock cell 10.60 mV
-against 12 with the SRAMs counted). The fix
-(commit 58d5a54) awaits a clean rebuild, and the release bars were not
-run on run 17.
+The table compares release 1.1 with release 1.0. The power and IR figures
+of run 18 carry the SRAMs counted by enable state (19.47 mW over the virus
+window), and run 16's carry the timer's price (8.33 mW).
 
-| Figure | Release 1.0 (run 16) | Run 17 |
+| Figure | Release 1.0 (run 16) | Release 1.1 (run 18) |
 |---|---|---|
-| Setup, func and mbist, slow | +0.330 ns | +0.212 ns |
-| Hold, worst, fast | +0.052 ns | +0.042 ns |
-| Clock-pin slew, typical (bar 150 ps) | 121.78 ps | 138.40 ps |
-| Capacitance, slow | met | 2 pins over |
-| Power over the virus window | 79.47 mW, SRAMs priced by the timer (8.33 mW) | 77.86 mW, SRAMs counted (19.47 mW) |
+| Setup, func and mbist, slow | +0.330 ns | +0.215 ns |
+| Hold, worst, fast | +0.052 ns | +0.041 ns |
+| Clock-pin slew, typical (bar 150 ps) | 121.78 ps | 137.91 ps |
+| Power over the virus window | 79.47 mW | 77.86 mW (66.73 mW at release 1.0's SRAM price) |
 | IR drop, VDD and VSS | 0.41% and 0.34% | 0.39% and 0.32% |
-| Worst clock cell at 1.25 times the virus load (bar 12 mV) | 11.15 mV | 10.60 mV |
-| Clock network, real-time training and combining | 26.95 and 26.08 mW | 14.49 and 13.96 mW |
+| Worst clock cell at 1.25 times the virus load (bar 12 mV) | 11.15 mV | 10.61 mV |
+| Clock network, real-time training and combining | 26.95 and 26.08 mW | 14.48 and 13.96 mW |
 | Chip, real-time training and combining | 69.50 and 48.30 mW | 56.78 and 35.95 mW |
-| `clk_core` spread, slow (flow) | 0.534 ns | 0.719 ns |
+| `clk_core` spread, slow (flow) | 0.534 ns | 0.718 ns |
 
 **RTL freeze.** The RTL is frozen at commit 5154cd2, which every later
 commit keeps unchanged. Later fixes are in the flow, the constraints and
@@ -73,26 +64,27 @@ the bench. The outline that 53% utilization gives at freeze is a core of
 and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 16 (commit bfc5e25, RTL of 5154cd2) and of `make test`.
+of run 18 (release 1.1, flow of commit 7020247, RTL of 5154cd2) and of
+`make test`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.330 ns in func and mbist | run 16 sign-off |
-| Hold, every corner | 0 ns or better | met in every mode, worst +0.052 ns (shift, fast) | run 16 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.241 ns of their mean (bar 0.744) | run 16 sign-off |
-| Test clock | 20 MHz | setup and hold met; link port registers within 0.526 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 16 sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.215 ns in func and mbist | run 18 sign-off |
+| Hold, every corner | 0 ns or better | met in every mode, worst +0.041 ns (shift, fast) | run 18 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.259 ns of their mean (bar 0.744) | run 18 sign-off |
+| Test clock | 20 MHz | setup and hold met; link port registers within 0.693 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 18 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Power | virus window and real-time traffic | 79.47 mW over the virus window; in real-time traffic 69.50 mW while 16 bursts train and 48.30 mW while they combine | run 16 sign-off, `make power-typical` on run 16 |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,516 without buffers (lane array about twice its estimate); size check passes | run 16 sign-off, units of run 07 |
-| Core utilization | 53% | 52.7% placed (58.0% on the final chip) | `make check-floorplan`, run 16 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 16 sign-off |
-| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | `make scan-shift-final`, run 16 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 16 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines, straps 12 um wide | `make check-floorplan-final`, run 16 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.41% VDD, 0.34% VSS over the virus window (0.51% and 0.42% at 1.25 times); no hot spot, worst clock cell 11.15 mV against the own bar of 12 | run 16 sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | both pass, fill and density included | run 16 sign-off |
-| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 16 |
+| Power | virus window and real-time traffic | 77.86 mW over the virus window with the SRAMs counted by enable state; in real-time traffic 56.78 mW while 16 bursts train and 35.95 mW while they combine | run 18 sign-off, `make power-typical` on run 18 |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,393 cells after synthesis, 60,516 without buffers (lane array about twice its estimate); size check passes | run 18 sign-off, units of run 07 |
+| Core utilization | 53% | 52.7% placed (56.3% on the final chip) | `make check-floorplan`, run 18 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 18 sign-off |
+| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops from rx_data to tx_data port registers, flushed on the final netlist | `make scan-shift-final`, run 18 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 18 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines, straps 12 um wide | `make check-floorplan-final`, run 18 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.39% VDD, 0.32% VSS over the virus window (0.49% and 0.40% at 1.25 times); no hot spot, worst clock cell 10.61 mV against the own bar of 12 | run 18 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | both pass, fill and density included | run 18 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 18 |
 | Four-state start | no control output unknown after reset | all known | `make four-state` |
 | Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
@@ -105,26 +97,31 @@ an empty build folder and an empty home folder, at 12 threads.
 | Release | Commit | Chip | Verdict of `make signoff` | Record |
 |---|---|---|---|---|
 | 1.0 | 8335537 | run 16, flow of bfc5e25 | SIGNOFF OPEN, routing tool row | `runs/16_release.rst` |
-| 1.1, not made | none yet | run 17, flow of 975d703, signed off at 2d1e5c9 | SIGNOFF FAIL, capacitance on 2 pins; routing tool row | `runs/17_clock_power.rst` |
+| 1.1 | the commit that adds `runs/18_release.rst` | run 18, flow of 7020247 | SIGNOFF OPEN, routing tool row | `runs/18_release.rst` |
 
 Release 1.1 sizes the clock trees by level (buf_8 roots and inner levels,
-buf_4 leaves, where release 1.0 had buf_16 throughout), and its sign-off
+buf_4 leaves, where release 1.0 had buf_16 throughout), buffers each
+test-mode driver within 90% of its capacitance limit, and its sign-off
 counts the SRAM power by enable state over the power-virus window. Its RTL
-is that of the freeze, as in release 1.0. It will be named by the commit
-whose clean rebuild passes the release bars but for the routing tool row.
+is that of the freeze, as in release 1.0. Run 17 (`runs/17_clock_power.rst`)
+built the same trees without the capacitance buffering and failed the
+capacitance check on two pins.
 
-Release 1.0 rebuilds from its own commit. In a fresh clone with an empty
+Each release rebuilds from its own commit. In a fresh clone with an empty
 `build/`:
 
 ```
-git checkout 8335537
+git checkout 8335537        # release 1.0; release 1.1 is the commit that adds runs/18_release.rst
 make gds THREADS=12
 make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"
+signoff run signoff/camden.toml --release -j 12 --out build/signoff_release
 ```
 
-Its flow, constraints and sign-off configuration are those of bfc5e25, which
-run 16 built, and its sign-off prices the SRAMs with the timer alone. The
-same commands on 2d1e5c9 rebuild run 17.
+Release 1.0's flow, constraints and sign-off configuration are those of
+bfc5e25, which run 16 built, and its sign-off prices the SRAMs with the
+timer alone. Release 1.1's are those of 7020247, which run 18 built, and
+its `runs/signoff.csv` holds run 18's figures for the release bars' record
+check.
 
 ## Tools
 
@@ -200,33 +197,35 @@ fail on a SPEF with one net renamed.
 
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
-  runs 14 to 17). That is a fault of the command for a padded chip;
+  runs 14 to 18). That is a fault of the command for a padded chip;
   `make check-layers` stands in for it, and it is the one row of
-  `signoff/pending`. The release bars of release 1.0 fail on it alone.
+  `signoff/pending`. The release bars of releases 1.0 and 1.1 fail on it
+  alone.
 - No scan test patterns have been generated. The chains are flushed on the
   final netlist (`make scan-shift-final`).
-- Run 17, the candidate for release 1.1, fails the sign-off's capacitance
-  check at the slow corner on two pins, a snapshot read register at 312.6 fF
-  and a lockup latch at 302.3 fF against 300 fF, which the ECO's electrical
-  repair found and did not mend. The test-mode ECO now puts a
-  buffer beside every driver within 90% of its limit (commit 58d5a54); on
-  run 17's database it took five drivers, and the sign-off's electrical,
-  slack, clocks and antenna checks then pass on it. A clean rebuild
-  with it and the release bars are still to run, so release 1.1 is not made.
-- The core clock's registers spread over 0.719 ns at the slow corner in the
-  flow's report of run 17 (run 16: 0.534 ns), against the aim of 0.3 ns, and
-  80.5% of them lie within the best 0.3 ns window (run 16: 92.6%). The
-  smaller leaves make the gated trees, which carry the gate and a tree of
-  their own, later against the ungated leaves near the band taps. Three
+- The core clock's registers spread over 0.718 ns at the slow corner in the
+  flow's report of run 18 (run 16: 0.534 ns), against the aim of 0.3 ns.
+  The smaller leaves make the gated trees, which carry the gate and a tree
+  of their own, later against the ungated leaves near the band taps. Three
   changes to the tree stage missed the aim at the tree stage
   (`runs/17_clock_power.rst`, section 4); building the gated trees first and
   balancing the free tree against their delay is the next attempt. Sign-off
   timing passes with the spread.
-- The flow's report counts 50 clock nets of run 17 with a load on the far
-  side of an SRAM box from the driver (run 16: 52), 30 of them driving
-  registers, most of them the leaves of the burst detector's queue gates
-  beside the histogram SRAMs' top corners. Two changes to the tree stage
-  took at most four of them. Clock-pin slew passes on all of them.
+- The flow's report counts 50 clock nets of run 18 with a load on the far
+  side of an SRAM box from the driver (run 16: 52), 28 of them with a
+  register across, most of them leaves of the burst detector's queue gates
+  placed above the top-left corner of `u_hist0` with their registers west
+  of it. The routed wires go round the corner: on run 17's chip no clock
+  wire runs over an SRAM beyond its clock pin. A third change to the tree
+  stage, which moves such a leaf or gate clear of the corner
+  (`runs/18_trials/sram_corner_moves.patch`), left no register across a box
+  at the tree stage and at the global route (`runs/18_release.rst`, section
+  6). It came after run 18 started and is not in release 1.1. The report
+  also places an SRAM clock pin at the macro's corner, which adds four nets
+  to its count.
+- The lane array's 1,818 ungated registers draw about 2.9 mW of clock power
+  while the lanes are idle. A clock gate at the root of their tree would be
+  an RTL change after freeze and was not made.
 - The SRAM power of the sign-off is counted by enable state at the busiest
   instance of each macro type, which carries `u_hist0` 0.38 mW short and the
   chip 0.92 mW over the count.
