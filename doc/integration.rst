@@ -14,14 +14,14 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-The measured figures are those of release 1.1, run 18, unless a table
-names another source. Run 18 rebuilt the chip from a clean checkout of
-commit 7020247 (RTL of commit 5154cd2) with an empty build folder, and the
-figures come from its sign-off run and the project's own checks on it. The
-power in real-time traffic was measured on run 18's final netlist with
-``make power-typical`` of the same commit. Release 1.0, run 16, is given
-beside it in section 5. The chip is not signed off, and the open items are
-listed in section 8.
+The measured figures are those of release 1.1 (commit 3f1c58c), run 18,
+unless a table names another source. Run 18 rebuilt the chip from a clean
+checkout of commit 7020247 (RTL of commit 5154cd2) with an empty build
+folder, and the figures come from its sign-off run and the project's own
+checks on it. The power in real-time traffic was measured on run 18's final
+netlist with ``make power-typical`` of the same commit. Release 1.0, run 16,
+is given beside it in section 5. The chip is not signed off, and the open
+items are listed in section 8.
 
 1. Pads
 =======

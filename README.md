@@ -18,11 +18,11 @@ channel.
 
 ## Status
 
-**Release 1.1 (the commit that adds `runs/18_release.rst`) is the current release.** Its chip is run 18, a
-rebuild of commit 7020247 from a clean checkout with an empty build folder,
-in one pass at 12 threads (`runs/18_release.rst`). Against release 1.0 it
-sizes the clock trees by level, buffers every test-mode driver near its
-capacitance limit, and counts the SRAM power by enable state in the
+**Release 1.1 (commit 3f1c58c) is the current release.** Its chip is run 18,
+a rebuild of commit 7020247 from a clean checkout with an empty build
+folder, in one pass at 12 threads (`runs/18_release.rst`). Against release
+1.0 it sizes the clock trees by level, buffers every test-mode driver near
+its capacitance limit, and counts the SRAM power by enable state in the
 sign-off's power and IR. `make signoff` ran the whole sign-off command on it
 with `--record` (figures in `runs/signoff.csv`), and the verdict is SIGNOFF
 OPEN. The one open item is the routing row that the command gets wrong for a
@@ -97,7 +97,7 @@ an empty build folder and an empty home folder, at 12 threads.
 | Release | Commit | Chip | Verdict of `make signoff` | Record |
 |---|---|---|---|---|
 | 1.0 | 8335537 | run 16, flow of bfc5e25 | SIGNOFF OPEN, routing tool row | `runs/16_release.rst` |
-| 1.1 | the commit that adds `runs/18_release.rst` | run 18, flow of 7020247 | SIGNOFF OPEN, routing tool row | `runs/18_release.rst` |
+| 1.1 | 3f1c58c | run 18, flow of 7020247 | SIGNOFF OPEN, routing tool row | `runs/18_release.rst` |
 
 Release 1.1 sizes the clock trees by level (buf_8 roots and inner levels,
 buf_4 leaves, where release 1.0 had buf_16 throughout), buffers each
@@ -111,7 +111,7 @@ Each release rebuilds from its own commit. In a fresh clone with an empty
 `build/`:
 
 ```
-git checkout 8335537        # release 1.0; release 1.1 is the commit that adds runs/18_release.rst
+git checkout 8335537        # release 1.0; release 1.1 is 3f1c58c
 make gds THREADS=12
 make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"
 signoff run signoff/camden.toml --release -j 12 --out build/signoff_release
