@@ -214,6 +214,74 @@ mbist-final-fault:
 	grep "^BENCH FAIL mbist: MBIST fails on u_dly1 (" $(MBIST_DIR)/fault/mbist.log
 	test $$(grep -cE "^mbist: u_(snap[0-3]|dly0|hist[01]) +pass$$" $(MBIST_DIR)/fault/mbist.log) -eq 7
 
+# The lane array gate against a copy with a free-running array clock, on
+# seeds 1 to 3 of random jobs, mid-job resets and scan pulses.
+LANE_GATE_DIR ?= $(OWN_DIR)/lane_gate
+
+.PHONY: lane-gate lane-gate-fault
+
+lane-gate:
+	scripts/lane_gate.sh --work $(LANE_GATE_DIR)/rtl
+
+# Without its drain the gate stops the array through every reset, so later
+# jobs start from stale lane registers and freeze other weights. Without
+# job_take the take-up edge is lost, which no output or array register shows,
+# so only the clock check can catch it. A drain loaded with 5 holds the gate
+# open in F + 5, a cycle in which it must be closed. With bit 2 of its
+# decrement inverted the drain counts 4, 7, 2, 5 and closes the gate on time,
+# so only the drain count check catches it.
+lane-gate-fault:
+	@mkdir -p $(LANE_GATE_DIR)
+	! scripts/lane_gate.sh --work $(LANE_GATE_DIR)/no_drain \
+	    --fault rtl/lane_seq.v tests/cases/lane_gate_no_drain.sed > $(LANE_GATE_DIR)/no_drain.log 2>&1
+	grep -m 1 "^FAIL  seed 1 cycle [0-9]* array clock 0 in a reset cycle" $(LANE_GATE_DIR)/no_drain.log
+	grep -m 1 "^FAIL  seed 1 cycle [0-9]* take-up [0-9]* register " $(LANE_GATE_DIR)/no_drain.log
+	grep -m 1 "^FAIL  seed 1 cycle [0-9]* output " $(LANE_GATE_DIR)/no_drain.log
+	! scripts/lane_gate.sh --work $(LANE_GATE_DIR)/no_take \
+	    --fault rtl/lane_seq.v tests/cases/lane_gate_no_take.sed > $(LANE_GATE_DIR)/no_take.log 2>&1
+	grep -m 1 "^FAIL  seed 1 cycle [0-9]* array clock 0 in a take-up cycle" $(LANE_GATE_DIR)/no_take.log
+	grep "^lane_gate: FAIL seed 1, " $(LANE_GATE_DIR)/no_take.log
+	! scripts/lane_gate.sh --work $(LANE_GATE_DIR)/long_drain \
+	    --fault rtl/lane_seq.v tests/cases/lane_gate_long_drain.sed > $(LANE_GATE_DIR)/long_drain.log 2>&1
+	grep -m 1 "^FAIL  seed 1 cycle [0-9]* array clock 1 in a closed cycle, state 0, enable 1$$" $(LANE_GATE_DIR)/long_drain.log
+	grep "^lane_gate: FAIL seed 1, " $(LANE_GATE_DIR)/long_drain.log
+	! scripts/lane_gate.sh --work $(LANE_GATE_DIR)/drain_bit \
+	    --fault rtl/lane_seq.v tests/cases/lane_gate_drain_bit.sed > $(LANE_GATE_DIR)/drain_bit.log 2>&1
+	grep -m 1 "^FAIL  seed 1 cycle [0-9]* drain count 7, 3 expected, state 0$$" $(LANE_GATE_DIR)/drain_bit.log
+	grep "^lane_gate: FAIL seed 1, " $(LANE_GATE_DIR)/drain_bit.log
+
+# The locked bench on the RTL of COMPARE_BASE and on this tree, compared by
+# the output ports of every time step and by the printed lines. COMPARE_BASE
+# is a release's rtl/, tb/, tests/ and design.json and has no default.
+COMPARE_BASE ?=
+COMPARE_DIR  ?= $(OWN_DIR)/bench_compare
+COMPARE_TREE := $(COMPARE_DIR)/fault_tree
+
+.PHONY: bench-compare bench-compare-fault
+
+bench-compare:
+	@test -n "$(COMPARE_BASE)" || { echo "bench-compare: FAIL COMPARE_BASE not set"; exit 1; }
+	@mkdir -p $(COMPARE_DIR)
+	scripts/compare_bench.sh $(COMPARE_BASE) . $(COMPARE_DIR)/run 2>&1 | tee $(COMPARE_DIR)/run.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# A copy of this tree with the low bit of soft0 inverted must differ on
+# tx_data in the seven cases that send soft bits, config and testmode
+# included although their benches pass. The resets, mbist and jtag cases
+# send none and must stay the same.
+bench-compare-fault:
+	rm -rf $(COMPARE_TREE)
+	mkdir -p $(COMPARE_TREE)
+	cp -r rtl tb tests design.json $(COMPARE_TREE)/
+	sed -f tests/cases/compare_fault.sed rtl/d8psk_det.v > $(COMPARE_TREE)/rtl/d8psk_det.v
+	! cmp -s rtl/d8psk_det.v $(COMPARE_TREE)/rtl/d8psk_det.v
+	! scripts/compare_bench.sh . $(COMPARE_TREE) $(COMPARE_DIR)/fault > $(COMPARE_DIR)/fault.log 2>&1
+	test $$(grep -cE "^DIFFERENT  test=[a-z]+  first at [0-9.]+ ns on tx_data " $(COMPARE_DIR)/fault.log) -eq 7
+	grep -E "^DIFFERENT  test=config  first at [0-9.]+ ns on tx_data " $(COMPARE_DIR)/fault.log
+	grep -E "^DIFFERENT  test=testmode  first at [0-9.]+ ns on tx_data " $(COMPARE_DIR)/fault.log
+	test $$(grep -cE "^same       test=(resets|mbist|jtag) " $(COMPARE_DIR)/fault.log) -eq 3
+	grep "^compare_bench: FAIL 7 of 10 cases DIFFERENT" $(COMPARE_DIR)/fault.log
+
 # ------------------------------------------------------------------------------
 # IR drop report
 # ------------------------------------------------------------------------------
@@ -465,7 +533,7 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory --keep-going signoff-run four-state check-floorplan \
 	    check-floorplan-final scan-shift-final check-layers check-layers-fault mbist-final \
-	    mbist-final-fault views views-fault ir-report ir-report-fault
+	    mbist-final-fault views views-fault ir-report ir-report-fault lane-gate lane-gate-fault
 
 # SIGNOFF_ARGS takes the command's own options, such as -j 8 --record.
 SIGNOFF_ARGS ?=

@@ -12,6 +12,9 @@ Camden-MRC design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the same two documents.
+The clock gate at the root of the lane array, added after the freeze, was
+reviewed in the same way from the requirements and the specification
+(findings 16 to 20).
 Each finding below is a case that failed on the plan as it then stood. The
 fix is in the specification, and the last column names the testbench run or
 flow check that covers it.
@@ -155,3 +158,55 @@ flow check that covers it.
        found the sequence, and its own peak instant places the windows.
      - ``cochannel``: soft bits against the model, and hard-bit errors under
        the case's bar.
+   * - 16
+     - After a core reset the array gate closes. If the tree stage had moved
+       a free leaf or hung an SRAM clock pin on a net below the gate, that
+       SRAM or those registers would get no edge until the next job, and
+       MBIST after the reset would fail.
+     - High
+     - The tree stage moves a leaf or gate input only onto a net of the
+       free tree, and hangs the SRAM clock pins only there. Both searches
+       start at the clock mux and pass buffers alone, never a gate.
+     - ``make mbist-final`` on the final netlist, and the sign-off's gate
+       simulation of every bench run on it.
+   * - 17
+     - With the array idle until the first take-up, a virus power averaged
+       over the whole workload run would fall below that of alignment and
+       training back to back.
+     - Medium
+     - The virus power is taken from the first take-up to the last freeze
+       before a burst ends, as the specification now states.
+     - Sign-off power and IR over the workload's ``virus_start_ns`` to
+       ``virus_end_ns`` window.
+   * - 18
+     - The text claimed that every array input is constant while idle, yet
+       host writes, grants and job fields change then. The claim could not
+       be tested as written.
+     - Low
+     - The rule is restated: every register below the gate loads only under
+       a sequencer control that is low while idle, or from inputs that the
+       sequencer holds while idle. Step and pass count are sampled at
+       take-up on the free clock.
+     - ``make lane-gate``: the gated copy against one with the enable held
+       high, every output in every cycle and every array register at every
+       take-up.
+   * - 19
+     - The enable was given by reasons, so "four cycles after idle" and
+       "after reset release" could each be read two ways, and a test
+       written to one reading fails a design built to the other.
+     - Low
+     - The enable is given once as an expression, with a table of cycles
+       counted from take-up, the last freeze cycle and the reset
+       synchronizer's release.
+     - ``make lane-gate``: the gated clock against that table in every
+       cycle.
+   * - 20
+     - Scan shift in mid-job replaces the sequencer's state, and nothing
+       said how the chip returns to function, so the gate could stay open
+       with no job.
+     - Low
+     - The interface specification requires ``test_mode`` to be cleared and
+       both core and link resets pulsed after a scan shift. Test mode
+       without a shift keeps the state.
+     - ``testmode``: test mode in mid-burst without a shift, and the burst
+       trained and combined after it.

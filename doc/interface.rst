@@ -194,4 +194,11 @@ The fail bits are in SRAM order ``u_snap0..3``, ``u_dly0``, ``u_dly1``,
 ``u_hist0``, ``u_hist1`` from bit 1 of the captured value. A March run reads
 and writes every word of every SRAM, so the SRAM contents are undefined
 after it. The MBIST enable must be cleared and ``rst_core_n`` pulsed before
-functional use.
+functional use. Setting ``test_mode`` alone moves the core and link trees to
+``tck`` and keeps every register's state, so a job in flight resumes when
+``test_mode`` is cleared. A scan shift (``scan_en`` high in test mode)
+replaces the state of every register on the chains, so after one
+``test_mode`` must be cleared and ``rst_core_n`` and ``rst_link_n`` pulsed
+before functional use. In functional use ``scan_en`` must be held at 0,
+because it drives the scan enable of every flop and the test enable of every
+clock gate directly.

@@ -417,6 +417,60 @@ The capture mode times the scan capture cycle, in which ``tck`` drives the core
 and link trees through their muxes and paths between the two trees are
 synchronous.
 
+The lane array is clocked only while the sequencer has work. One clock gate,
+``u_array_gate`` in ``lane_seq``, stands at the root of the tree that clocks
+the whole lane array, including the lanes' own operand and weight gates, and
+the sequencer's registers that have no reset (the readout metric and peak,
+the anchor and step shift, and the NLMS sums and error). The sequencer's
+state, fetch, stream buffer and job registers stay on the free clock. The
+gate's enable is::
+
+    array_enable = job_take | (state != S_IDLE) | (array_drain != 0)
+
+where ``state`` is the sequencer state and S_IDLE its idle state, and
+``array_drain`` is a 3-bit count that the synchronized core reset ``rst_n``
+sets to 4, that is loaded with 4 at every clock edge at which the state is
+not idle, and that counts down by one at every other edge until it reaches
+0. The gate is latch-based, so an enable that is high in a cycle passes the
+clock edge at the end of that cycle. With T the take-up cycle and F the last
+freeze cycle (the cycle of the ``weight_bank`` write, after which the state is
+idle), the enable is high in the cycles below.
+
+========================================  ================================================
+Situation                                 Cycles with the enable high
+========================================  ================================================
+One job                                   T to F + 4
+Jobs back to back (next take-up F + 1)    Every cycle from the first T to the last F + 4
+Core reset                                Every cycle with ``rst_n`` low, then X to X + 3
+========================================  ================================================
+
+X is the first cycle with ``rst_n`` high after a reset, which comes two edges
+after the ``rst_core_n`` pin is released. At the end of T the array loads
+nothing that the job uses: the first lane control of the power pass is
+asserted no earlier than T + 5, once the first snapshot words have landed.
+Every register below the gate either loads only under a sequencer control
+that is low while the state is idle, or loads in every cycle from inputs
+that the sequencer holds constant while idle (the stream words, the error
+and the lane controls). The step and pass count are sampled into the job
+bank at take-up, on the free clock. The array registers therefore reach the
+values that a free-running clock would leave in them within three edges of
+F, and the fourth open cycle is margin, so each job starts from the same
+array state as with a free clock. A take-up in F + 1 to F + 4 finds the gate
+open, and one after F + 4 opens it in T. The weight loop of 7 cycles lies
+between T and F, in which every edge passes, so it is unchanged.
+
+In scan shift the test enable holds the gate open, as for every other gate.
+A core reset in mid-job returns the sequencer to idle, and the gate follows
+the reset row above. A link reset or a TAP reset leaves the lane array
+running. While the MBIST enable is set, BIST owns every SRAM and functional
+results are undefined, but the sequencer keeps its schedule, so the gate
+opens and closes with it as above.
+
+The power-virus power is taken over the workload's window from the first
+take-up to the last freeze before a burst ends, in which the lane array runs
+alignment and training back to back. Before the first take-up, the array is
+idle and its clock stopped.
+
 7. Budgets
 ==========
 
@@ -578,9 +632,7 @@ middle gap of the snapshot rows. Its loads are split at the middle of each
 snapshot row into the south band, the lane channel and the north band, and
 each band gets a tap buffer at the centre of its loads with a tree of its
 own. A trunk of buf_16 repeaters, at most 400 um apart, runs from the mux
-through the gap to each tap. The bands are then balanced by buf_16 stages
-at the head of the early trunks, to within 0.06 ns of the latest band mean.
-Each clock gate is moved beforehand to the centre of its registers in the
+through the gap to each tap. Each clock gate is moved beforehand to the centre of its registers in the
 band that holds most of them. A gate with at least eight registers in
 another band gets a copy there, on the same clock, enable and test enable,
 which takes those registers (each of the 16 weight bank gates clocks about
@@ -590,13 +642,33 @@ snapshot rows (303 nets in run 11), a register in the south band clocked
 from the lane channel had 373 ps of clock-pin slew (run 12), and the weight
 bank's gated trees across the upper snapshot row had up to 351 ps (run 13).
 
-Once the tree is built, each clock gate and each leaf buffer whose
-registers miss the median arrival by more than 0.08 ns has its input moved
-to a tree net within 200 um whose arrival brings them to it, in three
-rounds. This balances gated against free branches. SRAM clock pins, the
-BIST clock pins with them, are hung on the register tree 0.1 to 0.3 ns ahead
-of the register mean, to help the read path, or on the nearest tree net in
-arrival where no net within 300 um falls in that window. ``tck`` enters at
+The gate at the root of the lane array clocks about 1,800 registers, and its
+tree is as deep as its band's free tree. It therefore hangs on the lane
+channel's tap itself, beside the roots of the tap's own trees, and so does
+any gate above 512 registers. The tree builder builds every gated net from
+its own gate and every band from its tap in one call, and the clock nets then
+get one electrical repair, since a repair after balancing would undo it.
+
+The free trees are then balanced against the gated trees' insertion delay,
+from the leaves up. At every net, from the deepest level to the taps, each
+buffer or gate that it drives, and the group of registers that it drives
+itself, is a child. A child whose registers arrive earlier than those of
+the latest child by more than 0.05 ns gets buf_2 stages (0.11 ns each at
+the slow corner) in front of it, so every subtree arrives at one time
+before its parent is balanced. The bands are then brought to one mean by
+buf_16 stages at the head of the early trunks, to within 0.06 ns. Each clock
+gate and each leaf buffer of the free tree whose registers still miss the
+median by more than 0.08 ns has its input moved to a free-tree net within
+200 um whose arrival brings them to it, in three rounds. Before that, each
+tree buffer or gate with a load across an SRAM from it moves to the nearest
+point within 200 um, outside every halo, from which fewer of its loads lie
+across a macro. SRAM clock pins, the BIST clock pins with them, are hung on
+the free register tree 0.1 to 0.3 ns ahead of the register mean, to help
+the read path, or on the nearest free-tree net in arrival where no net
+within 300 um falls in that window. The searches for leaf moves and SRAM
+clock nets start at the clock mux and pass buffers alone, never a gate, so
+no free load comes to hang below a gate. The levels and the bands are
+balanced once more after the SRAM clock pins are hung. ``tck`` enters at
 the north edge beside the TAP.
 
 In shift and capture the link ports are timed against ``tck`` at the link

@@ -105,6 +105,11 @@ module lane_seq #(
     reg  [2:0]   passes;
     wire         job_clk;
 
+    // lane array clock
+    reg  [2:0]   array_drain;
+    wire         array_enable;
+    wire         array_clk;
+
     // sequencer
     reg  [2:0]   state;
     reg  [6:0]   step_count;
@@ -292,6 +297,32 @@ module lane_seq #(
         step    <= cfg_step;
         passes  <= cfg_passes;
     end
+
+    // ------------------------------------------------------------------------
+    // Lane array clock
+    // ------------------------------------------------------------------------
+
+    // The gate stays open through reset and for four cycles after the state
+    // returns to idle, so every array register settles to the value that a
+    // free-running clock would leave in it before the clock stops.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            array_drain <= 3'd4;
+        end else if (state != S_IDLE) begin
+            array_drain <= 3'd4;
+        end else if (array_drain != 3'd0) begin
+            array_drain <= array_drain - 3'd1;
+        end
+    end
+
+    assign array_enable = job_take | (state != S_IDLE) | (array_drain != 3'd0);
+
+    camden_clock_gate u_array_gate (
+        .clk     (clk),
+        .enable  (array_enable),
+        .scan_en (scan_en),
+        .gclk    (array_clk)
+    );
 
     // ------------------------------------------------------------------------
     // Pass geometry
@@ -782,7 +813,7 @@ module lane_seq #(
     lane_array #(
         .LANES (LANES)
     ) u_array (
-        .clk               (clk),
+        .clk               (array_clk),
         .scan_en           (scan_en),
         .shift             (shift),
         .inject_lane       (inject_lane),
@@ -915,7 +946,7 @@ module lane_seq #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge array_clk) begin
         if (pick_active) begin
             metric <= flipped_re + flipped_im + {22'd0, read_re[23]} + {22'd0, read_im[23]};
         end
@@ -942,7 +973,7 @@ module lane_seq #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge array_clk) begin
         if (reference_ready) begin
             anchor      <= burst_e + {2'd0, offsets[6*reference +: 6]} - 8'd3;
             shift_total <= {2'd0, step} + power_shift;
@@ -985,7 +1016,7 @@ module lane_seq #(
                      + {{2{train_im[95]}}, train_im[95:72]}
                      + {14'd0, sum_round, 11'd0};
 
-    always @(posedge clk) begin
+    always @(posedge array_clk) begin
         if (sum_load) begin
             sum_re <= total_re[25:6];
             sum_im <= total_im[25:12];
@@ -1006,7 +1037,7 @@ module lane_seq #(
     assign step_im   = (scaled_im[30:15] == {16{scaled_im[30]}}) ? scaled_im[15:0] : {scaled_im[30], {15{~scaled_im[30]}}};
 
     // registered at the source, so the lanes see a plain broadcast
-    always @(posedge clk) begin
+    always @(posedge array_clk) begin
         error <= {step_re, step_im};
     end
 

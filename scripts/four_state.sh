@@ -20,11 +20,8 @@ fi
 # Tools and sources
 # ------------------------------------------------------------------------------
 
-for tool in iverilog vvp python3 timeout; do
-    command -v $tool > /dev/null || fail "$tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT not set"
-
+source scripts/icarus_common.sh
+icarus_tools
 source scripts/kit_models.sh
 models=("${kit_models[@]}" $kit_cells)
 bench=tests/four_state_tb.v
@@ -47,35 +44,13 @@ fi
 rm -rf $work
 mkdir -p $work
 
-if [ -n "$fault_file" ]; then
-    [ -f "$fault_file" ] && [ -f "$fault_script" ] || fail "fault input missing"
-    printf '%s\n' "${rtl[@]}" | grep -qx "$fault_file" || fail "$fault_file is not in design.json"
-    broken=$work/$(basename "$fault_file")
-    sed -f "$fault_script" "$fault_file" > "$broken" || fail "sed step failed"
-    cmp -s "$fault_file" "$broken" && fail "$fault_script changes nothing in $fault_file"
-    echo "four_state: fault $fault_script on $fault_file"
-    diff "$fault_file" "$broken" | sed 's/^/    /'
-    for index in "${!rtl[@]}"; do
-        [ "${rtl[$index]}" = "$fault_file" ] && rtl[$index]=$broken
-    done
-fi
+[ -n "$fault_file" ] && apply_rtl_fault four_state "$fault_file" "$fault_script" "$work"
 
 # ------------------------------------------------------------------------------
 # Build and run
 # ------------------------------------------------------------------------------
 
-# The kit models' specify blocks draw one "sorry" line each from Icarus and
-# are otherwise ignored, because the check needs no cell delays.
-timeout 300 iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o $work/four_state.vvp \
-    $bench "${rtl[@]}" "${models[@]}" > $work/build.log 2>&1
-status=$?
-grep -v "sorry: ifnone with an edge-sensitive path" $work/build.log
-[ $status -eq 0 ] || fail "iverilog exit $status"
-
-# Icarus 12 leaves the delayed nets of the timing checks undriven, which
-# turns every clock gate output into X.
-grep -q "delayed signal .* will not be driven" $work/build.log \
-    && fail "$(command -v iverilog) leaves the kit models' delayed signals undriven"
+icarus_build four_state_tb $work/four_state.vvp $work $bench "${rtl[@]}" "${models[@]}"
 
 timeout 300 vvp -n $work/four_state.vvp > $work/run.log 2>&1
 status=$?
