@@ -358,20 +358,62 @@ dict for {band points} $routes {
 # Trees
 # ------------------------------------------------------------------------------
 
+# Register clock pins below a driver, through buffers and clock gates
+proc register_pins {driver} {
+    set pins {}
+    set pending [list $driver]
+    while {[llength $pending]} {
+        set pending [lassign $pending output]
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[string match sg13g2_slgcp_* $master]} {
+                lappend pending [$inst findITerm GCLK]
+            } elseif {$master in $::cts_buffers} {
+                lappend pending [$inst findITerm X]
+            } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
 # With a list of nets the tree builder builds only those, so every gated
-# clock net is listed with the band taps and the other clocks' roots. The
-# list is joined as plain text, since the builder splits it at spaces and
-# takes the braces of a Tcl list into the names.
+# clock net is listed with the band taps and the other clocks' roots, and
+# each is built from its own gate. A second call of the builder in one
+# session stopped on its characterization (CTS-0065) or crashed, so the
+# gated and free trees are built in one call, and the free trees are
+# balanced against the gated trees' insertion delay afterwards. The list is
+# joined as plain text, since the builder splits it at spaces and takes the
+# braces of a Tcl list into the names.
 set gated_nets {}
 foreach inst [[block] getInsts] {
     if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} { lappend gated_nets [$net getName] }
 }
+
+# A gate above a few hundred registers (the lane array's root gate) has a
+# tree as deep as its band's free tree. Left on the tap's tree of gates, its
+# registers came up to 1.2 ns after the free ones, so it hangs on the band
+# tap itself, beside the roots of the tap's own trees.
+set root_gates {}
+foreach inst [[block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[lsearch $tap_nets [[$clock_pin getNet] getName]] < 0} continue
+    if {[llength [register_pins [$inst findITerm GCLK]]] < $root_gate_registers} continue
+    lappend root_gates [list $clock_pin [$clock_pin getNet]]
+    $clock_pin disconnect
+    puts "root gate [$inst getName] on [[lindex $root_gates end 1] getName]"
+}
+
 set link_root_name [$link_root_net getName]
 set tck_root_name [[[[block] findInst u_pad_tck] findITerm p2c] getNet]
 set tck_root_name [$tck_root_name getName]
-
 clock_tree_synthesis \
     -clk_nets                     [join [list {*}$tap_nets $link_root_name $tck_root_name {*}$gated_nets] " "] \
     -buf_list                     $cts_buffer_list \
@@ -384,6 +426,11 @@ clock_tree_synthesis \
     -distance_between_buffers     $cts_buffer_distance \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+foreach root_gate $root_gates {
+    lassign $root_gate clock_pin net
+    $clock_pin connect $net
+}
 
 # The builder's copy of the link mux carries the original's hierarchical name
 # at the top, which the flow's own SPEF reader cannot match (run 16: STA-1648
@@ -557,15 +604,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Leaf balancing
+# Tree timing
 # ------------------------------------------------------------------------------
 
-# The tree builder left register arrivals 0.96 ns apart at the slow corner
-# on run 08's placement (0.66 ns between 5% and 95%), with gated branches
-# late by the gate and its own tree.
-# Each clock gate and each leaf buffer of the free tree whose registers miss
-# the median by more than the tolerance has its input moved to a nearby tree
-# net whose arrival brings them to it.
 proc pin_of {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -590,42 +631,236 @@ proc free_tree_nets {} {
     return $nets
 }
 
-# Register clock pins below a driver, through buffers and clock gates
 proc register_arrivals {driver} {
-    set arrivals {}
-    set pending [list $driver]
-    while {[llength $pending]} {
-        set pending [lassign $pending output]
-        foreach iterm [[$output getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[[$inst getMaster] isBlock]} continue
-            if {[string match sg13g2_slgcp_* $master] || $master in $::cts_buffers} {
-                lappend pending [$inst findITerm [expr {[string match sg13g2_slgcp_* $master] ? "GCLK" : "X"}]]
-            } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend arrivals [get_property [pin_of $iterm] arrival_max_rise]
+    return [lmap iterm [register_pins $driver] {get_property [pin_of $iterm] arrival_max_rise}]
+}
+
+# ------------------------------------------------------------------------------
+# Tree elements clear of the SRAM corners
+# ------------------------------------------------------------------------------
+
+# The tree builder places a buffer at a grid point of its parent's tree, not
+# among its loads. Beside a macro corner that leaves the buffer on one side
+# and its registers on the other (run 17: 16 leaves of the detector queue
+# gates above the top corner of u_hist0, their registers west of it), and
+# the wire runs round the corner. Each buffer or gate whose own net or input
+# wire has such a load moves to the nearest point that has fewer, inside
+# 200 um and outside every macro's halo.
+proc crossing_count {x y points} {
+    set count 0
+    foreach {load_x load_y} $points {
+        if {[crosses_macro $x $y $load_x $load_y]} { incr count }
+    }
+    return $count
+}
+
+proc in_halo {x y} {
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left - $::halo && $x < $right + $::halo && $y > $bottom - $::halo && $y < $top + $::halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set corner_reach [dbu 200.0]
+set corner_step  [dbu 10.0]
+set corner_moved 0
+set corner_left  0
+foreach net [macro_crossing_clock_nets] {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni $cts_buffers && ![string match sg13g2_slgcp_* $master]} continue
+    set input [$inst findITerm [expr {[string match sg13g2_slgcp_* $master] ? "CLK" : "A"}]]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    set points [list {*}[$parent getLocation]]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend points {*}[[$iterm getInst] getLocation]
+        incr registers
+    }
+    if {$registers == 0} continue
+    lassign [$inst getLocation] x y
+    set best_count [crossing_count $x $y $points]
+    set best_length 0
+    set best ""
+    for {set dx -$corner_reach} {$dx <= $corner_reach} {incr dx $corner_step} {
+        for {set dy -$corner_reach} {$dy <= $corner_reach} {incr dy $corner_step} {
+            set length [expr {abs($dx) + abs($dy)}]
+            if {$length > $corner_reach} continue
+            set new_x [expr {$x + $dx}]
+            set new_y [expr {$y + $dy}]
+            if {[in_halo $new_x $new_y]} continue
+            set count [crossing_count $new_x $new_y $points]
+            if {$count < $best_count || ($count == $best_count && $best ne "" && $length < $best_length)} {
+                set best [list $new_x $new_y]
+                set best_count $count
+                set best_length $length
             }
         }
     }
-    return $arrivals
+    if {$best eq ""} {
+        incr corner_left
+        continue
+    }
+    $inst setLocation {*}$best
+    incr corner_moved
+    if {$best_count > 0} { incr corner_left }
+}
+puts "tree elements moved clear of SRAM corners $corner_moved, $corner_left still across"
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Subtree balancing
+# ------------------------------------------------------------------------------
+
+# Each band tap drives the roots of the tree builder's two trees, one for its
+# registers and one for its clock gates, and any root gate. Below each gate
+# lies a gated tree whose depth follows its register count, so gated
+# registers came up to 1.2 ns after free ones. Every net of a band is
+# balanced from the leaves up. Each buffer or gate on it whose registers
+# come earlier than those of its latest sibling by more than the tolerance
+# gets small buffer stages in front of it, so every subtree arrives at one
+# time before its parent net is balanced.
+proc tree_nets_by_depth {root_net} {
+    set levels [dict create]
+    set pending [list $root_net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net depth]
+        dict lappend levels $depth $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_slgcp_* $master]} {
+                set next [[$inst findITerm GCLK] getNet]
+            } elseif {$master in $::cts_buffers} {
+                set next [[$inst findITerm X] getNet]
+            } else {
+                continue
+            }
+            if {$next ne "NULL"} { lappend pending $next [expr {$depth + 1}] }
+        }
+    }
+    return $levels
 }
 
-# The bands' trees differ in depth and the short trunks are padded beside
-# the mux, so early bands get stages at the head of their trunks.
-for {set round 0} {$round < 4} {incr round} {
-    set arrivals [dict create]
-    foreach band [dict keys $taps] {
-        set tap [[block] findInst core_trunk_${band}_tap]
-        dict set arrivals core_trunk_$band [lindex [spread [register_arrivals [$tap findITerm X]]] 0]
+proc mean_arrival {iterms} {
+    return [lindex [spread [lmap iterm $iterms {get_property [pin_of $iterm] arrival_max_rise}]] 0]
+}
+
+proc balance_net {net} {
+    set children {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match sg13g2_slgcp_* $master]} {
+            set pins [register_pins [$inst findITerm GCLK]]
+        } elseif {$master in $::cts_buffers} {
+            set pins [register_pins [$inst findITerm X]]
+        } else {
+            lappend registers $iterm
+            continue
+        }
+        if {[llength $pins]} { lappend children [list [list $iterm] [mean_arrival $pins]] }
     }
-    set padded [pad_early_branches $core_root_net $arrivals $core_mux_x $core_mux_y $band_balance_tolerance $round]
-    puts "band balancing round $round: [join [lmap {name mean} $arrivals {format "%s %.3f" $name $mean}] {, }] ns, $padded padded"
-    if {$padded == 0} break
+    if {[llength $children] + ([llength $registers] > 0) < 2} { return 0 }
+
+    # The registers that an inner net drives itself form one more child,
+    # which is padded as a group.
+    if {[llength $registers]} { lappend children [list $registers [mean_arrival $registers]] }
+    set latest [tcl::mathfunc::max {*}[lmap child $children {lindex $child 1}]]
+    set padded 0
+    foreach child $children {
+        lassign $child iterms mean
+        set count [expr {int(round(($latest - $mean) / $::subtree_pad_delay))}]
+        if {$latest - $mean <= $::subtree_balance_tolerance || $count == 0} continue
+        lassign [load_centre $iterms [band_of [lindex [[[lindex $iterms 0] getInst] getLocation] 1]]] x y
+        set source $net
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set source [add_buffer subtree_pad_[incr ::subtree_pads] $::subtree_pad_buffer $x $y $source]
+        }
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $source
+        }
+        incr padded $count
+    }
+    return $padded
+}
+
+# Bands are balanced level by level from the deepest, with the timing
+# brought up to date after each level that took stages.
+proc balance_subtrees {pass} {
+    set band_levels [dict create]
+    set deepest 0
+    foreach tap_net_name $::tap_nets {
+        set levels [tree_nets_by_depth [[block] findNet $tap_net_name]]
+        dict set band_levels $tap_net_name $levels
+        set deepest [expr {max($deepest, [tcl::mathfunc::max {*}[dict keys $levels]])}]
+    }
+    for {set depth $deepest} {$depth >= 0} {incr depth -1} {
+        set padded 0
+        dict for {tap_net_name levels} $band_levels {
+            if {![dict exists $levels $depth]} continue
+            foreach net [dict get $levels $depth] {
+                incr padded [balance_net $net]
+            }
+        }
+        if {$padded == 0} continue
+        estimate_parasitics -placement
+        lassign [spread [pin_arrivals [clock_sink_pins clk_core] max]] mean low high
+        puts [format "subtree balancing pass %d depth %d: %d stages, registers %.3f to %.3f ns" \
+            $pass $depth $padded $low $high]
+    }
     detailed_placement
     estimate_parasitics -placement
 }
 
+# The tree builder leaves long gate nets (up to 0.9 ns of wire on one leaf
+# of clock gates) that the electrical repair would buffer after the fact and
+# undo the balance, so the clock nets are repaired first.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+set subtree_pads 0
+balance_subtrees 1
+
+# ------------------------------------------------------------------------------
+# Band and leaf balancing
+# ------------------------------------------------------------------------------
+
+# The bands' trees differ in depth and the short trunks are padded beside
+# the mux, so early bands get stages at the head of their trunks.
+proc balance_bands {pass} {
+    for {set round 0} {$round < 4} {incr round} {
+        set arrivals [dict create]
+        foreach band [dict keys $::taps] {
+            set tap [[block] findInst core_trunk_${band}_tap]
+            dict set arrivals core_trunk_$band [lindex [spread [register_arrivals [$tap findITerm X]]] 0]
+        }
+        set padded [pad_early_branches $::core_root_net $arrivals $::core_mux_x $::core_mux_y \
+            $::band_balance_tolerance ${pass}_$round]
+        puts "band balancing pass $pass round $round: [join [lmap {name mean} $arrivals {format "%s %.3f" $name $mean}] {, }] ns, $padded padded"
+        if {$padded == 0} break
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+balance_bands 1
+
+# Each clock gate and each leaf buffer of the free tree whose registers miss
+# the median by more than the tolerance has its input moved to a nearby tree
+# net whose arrival brings them to it.
 # A branch wire may not pass an SRAM (crosses_macro), since it would be
 # routed round the row (run 10: a register in the north band on a tree net
 # south of the upper snapshot row, 733 ps of clock slew at the typical
@@ -771,15 +1006,7 @@ foreach iterm $sram_clock_pins {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # The pin lies inside the macro's outline, so the point that the
-    # crossing test takes is moved just past the nearest macro edge.
-    set outline [$inst getBBox]
-    set edges [list \
-        [expr {$pin_x - [$outline xMin]}] [list [expr {[$outline xMin] - 1}] $pin_y] \
-        [expr {[$outline xMax] - $pin_x}] [list [expr {[$outline xMax] + 1}] $pin_y] \
-        [expr {$pin_y - [$outline yMin]}] [list $pin_x [expr {[$outline yMin] - 1}]] \
-        [expr {[$outline yMax] - $pin_y}] [list $pin_x [expr {[$outline yMax] + 1}]]]
-    lassign [lindex [lsort -stride 2 -index 0 -integer $edges] 1] edge_x edge_y
+    lassign [crossing_point $iterm] edge_x edge_y
     # A net inside the early window is taken first, else the nearest in
     # arrival to the target.
     set best ""
@@ -804,6 +1031,11 @@ foreach iterm $sram_clock_pins {
     [$inst findITerm A_BIST_CLK] connect $best
     puts [format "%-28s on %s" [$inst getName] [$best getName]]
 }
+
+# The SRAM clock pins and the removed buffers change a few nets, so the
+# bands are balanced once more.
+balance_subtrees 2
+balance_bands 2
 
 # ------------------------------------------------------------------------------
 # Mode nets

@@ -28,8 +28,13 @@ proc spread {values} {
     return [list $mean [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# The cells between a link pad and its link register: buffers, the test mux
-# and the register itself. Shared nets such as test_mode are not followed.
+# The cells between a link pad and its link register: buffers, hold delay
+# cells, the test mux and the register itself. Shared nets such as test_mode
+# are not followed.
+# Hold repair puts chains of up to five delay cells behind a receive pad, so
+# a delay cell is passed in both directions and does not count against the
+# depth. The pattern ends in dlygate because the kit's latches also begin
+# with sg13g2_dl.
 proc link_port_cells {net upstream} {
     set cells {}
     set pending [list $net 0]
@@ -51,14 +56,16 @@ proc link_port_cells {net upstream} {
             if {$register && ([string match */u_fifo/* [$inst getName]] ||
                               ![string match u_core/u_link_?x/* [$inst getName]])} continue
             lappend cells $inst
-            if {$register || $depth >= 4} continue
-            if {!$upstream && ![string match sg13g2_buf_* $master]} continue
+            set delay [string match sg13g2_dlygate* $master]
+            if {$register || (!$delay && $depth >= 4)} continue
+            if {!$upstream && !$delay && ![string match sg13g2_buf_* $master]} continue
+            set next_depth [expr {$delay ? $depth : $depth + 1}]
             foreach pin [$inst getITerms] {
                 set next [$pin getNet]
                 if {$next eq "NULL" || [$next getSigType] in {POWER GROUND CLOCK}} continue
                 if {[llength [$next getITerms]] > 4} continue
                 if {($upstream && [$pin isInputSignal]) || (!$upstream && [$pin isOutputSignal])} {
-                    lappend pending $next [expr {$depth + 1}]
+                    lappend pending $next $next_depth
                 }
             }
         }
@@ -115,6 +122,25 @@ proc crosses_macro {x0 y0 x1 y1} {
     return 0
 }
 
+# The point of a pin that the crossing test takes. An SRAM pin lies inside
+# the macro outline, and the macro origin is a corner away from it, so the
+# pin's centre is moved just past the nearest macro edge. A standard cell
+# keeps its location, as in the tree stage's own crossing tests.
+proc crossing_point {iterm} {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} { return [$inst getLocation] }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outline [$inst getBBox]
+    set edges [list \
+        [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - 1}] $y] \
+        [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + 1}] $y] \
+        [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - 1}]] \
+        [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + 1}]]]
+    return [lindex [lsort -stride 2 -index 0 -integer $edges] 1]
+}
+
 # Clock nets with a load on the far side of an SRAM from their driver
 proc macro_crossing_clock_nets {} {
     set crossing {}
@@ -122,10 +148,10 @@ proc macro_crossing_clock_nets {} {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [crossing_point $driver] x0 y0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] x1 y1
+            lassign [crossing_point $iterm] x1 y1
             if {[crosses_macro $x0 $y0 $x1 $y1]} {
                 lappend crossing $net
                 break
@@ -150,7 +176,14 @@ proc report_clock_tree {file_name} {
 
     lappend lines "" [format "%-10s %-6s %7s %9s %9s %9s %9s" \
         ports corner sinks mean_ns min_ns max_ns worst_ns]
+    # One register behind each of the 19 receive pads and one in front of
+    # each of the 19 output pads. Any other count means the trace stopped
+    # short of a port register or took a register that is not one, and the
+    # figures below would be wrong without showing it.
     set ports [link_port_registers]
+    if {[llength $ports] != 38} {
+        error "link port registers found [llength $ports] of 38"
+    }
     foreach {corner side} {slow max fast min} {
         lassign [spread [pin_arrivals $ports $side]] mean low high
         set worst [expr {max($high - $mean, $mean - $low)}]

@@ -138,7 +138,15 @@ set cts_leaf_buffer      sg13g2_buf_4
 set cts_buffer_list      {sg13g2_buf_4 sg13g2_buf_8}
 
 # Every buffer size that a clock tree may hold, trunk and padding included
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# A gate above this many registers hangs on its band tap
+set root_gate_registers  512
+
+# Subtree balancing stages, with the delay of one at the slow corner
+set subtree_pad_buffer       sg13g2_buf_2
+set subtree_pad_delay        0.11
+set subtree_balance_tolerance 0.05
 
 # SRAM clock pins hang on the register tree this far ahead of the register
 # mean, to give the read path time. Write paths have several ns to spare.

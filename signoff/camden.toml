@@ -38,10 +38,11 @@ to_ns   = "virus_end_ns"
 # The timer prices each SRAM clock edge from the enables taken one at a time.
 # Each macro adds the power of its clock edges counted by the enable state at
 # each edge over the virus window, less the timer's own price of those edges,
-# at the busiest instance of the type (u_dly0 and u_hist1). The figures come
-# from make sram-power on release 1.0's final netlist.
+# at the instance of the type with the largest difference (u_dly0 and
+# u_hist0), so that no instance is carried short. The figures come from make
+# sram-power on the final netlists of releases 1.0 and 1.1.
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.542
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.940
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.324
 
 # ------------------------------------------------------------------------------
 # Modes
