@@ -425,6 +425,43 @@ views-fault: $(VIEWS_DIR)/camden.lef $(NETLISTS) $(VIEWS_DIR)/camden_slow.spef $
 	grep -m 1 "STA-1650.* net clk_link_pad not found" $(VIEWS_DIR)/fault/read_views_slow.log
 	rm $(VIEWS_DIR)/fault/camden_slow.spef
 
+# The clk_core register clock spread, each corner in a session of its own.
+# The views are read as plain files and never start the flow.
+SPREAD_DIR       ?= build/clock_spread
+SPREAD_CORNERS   := slow fast
+SPREAD_FAULT_NET := clknet_leaf_0_core_trunk_lane_tap_clock_regs
+
+.PHONY: clock-spread clock-spread-fault
+
+clock-spread clock-spread-fault: THREADS = 2
+
+clock-spread:
+	@mkdir -p $(SPREAD_DIR)
+	@status=0; for corner in $(SPREAD_CORNERS); do \
+	    CORNER=$$corner $(OPENROAD) scripts/clock_spread.tcl 2>&1 | tee $(SPREAD_DIR)/clock_spread_$$corner.log | \
+	        grep -E "^(ok|FAIL|note|clock_spread)"; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
+
+# One leaf net of the lane tap's register tree, its capacitance made a
+# hundredfold, must fail the slow spread by 0.5 ns more than the views give.
+# The views may miss the limit on their own, so their run is not judged here.
+clock-spread-fault:
+	@mkdir -p $(SPREAD_DIR)/fault
+	awk -v net=$(SPREAD_FAULT_NET) -f tests/cases/clock_spread_fault.awk $(VIEWS_DIR)/camden_slow.spef \
+	    > $(SPREAD_DIR)/fault/camden_slow.spef
+	CORNER=slow $(OPENROAD) scripts/clock_spread.tcl > $(SPREAD_DIR)/fault/clock_spread_views.log 2>&1 || true
+	! CORNER=slow SPEF=$(SPREAD_DIR)/fault/camden_slow.spef $(OPENROAD) scripts/clock_spread.tcl \
+	    > $(SPREAD_DIR)/fault/clock_spread_slow.log 2>&1
+	grep -E "^FAIL  slow: clk_core spread [0-9.]+ ns" $(SPREAD_DIR)/fault/clock_spread_slow.log
+	grep -E "^note  slow  latest 1 .*  $(SPREAD_FAULT_NET)$$" $(SPREAD_DIR)/fault/clock_spread_slow.log
+	@awk '/^(ok|FAIL)  slow: clk_core spread / { spread[FILENAME] = $$5 + 0; judged[FILENAME] = $$1 } END { \
+	    views = ARGV[1]; fault = ARGV[2]; \
+	    good = (views in spread) && judged[fault] == "FAIL" && spread[fault] >= spread[views] + 0.5; \
+	    printf "%s  slow spread %.3f ns with the fault, %.3f ns without\n", good ? "ok  " : "FAIL", spread[fault], spread[views]; \
+	    exit !good }' $(SPREAD_DIR)/fault/clock_spread_views.log $(SPREAD_DIR)/fault/clock_spread_slow.log
+	rm $(SPREAD_DIR)/fault/camden_slow.spef
+
 # ------------------------------------------------------------------------------
 # Power in real-time traffic
 # ------------------------------------------------------------------------------
@@ -533,7 +570,8 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory --keep-going signoff-run four-state check-floorplan \
 	    check-floorplan-final scan-shift-final check-layers check-layers-fault mbist-final \
-	    mbist-final-fault views views-fault ir-report ir-report-fault lane-gate lane-gate-fault
+	    mbist-final-fault views views-fault clock-spread clock-spread-fault ir-report ir-report-fault \
+	    lane-gate lane-gate-fault
 
 # SIGNOFF_ARGS takes the command's own options, such as -j 8 --record.
 SIGNOFF_ARGS ?=
