@@ -179,6 +179,18 @@ foreach entry [lreverse [lrange $sorted end-[expr {$list_length - 1}] end]] {
     puts [format "note  %-5s %-14s %9.3f  %s  %s" $corner "latest [incr rank]" $arrival $pin $net]
 }
 
+# Worst clock-pin slew, registers and SRAMs apart
+set worst [dict create registers {0.0 ""} srams {0.0 ""}]
+foreach pin [all_registers -clock_pins] {
+    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $view_srams ? "srams" : "registers"}]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $slew [get_full_name $pin]] }
+}
+dict for {kind entry} $worst {
+    lassign $entry slew pin
+    puts [format "note  %-5s %-19s %9.1f  %s" $corner "slew_ps $kind" [expr {1000.0 * $slew}] $pin]
+}
+
 # Only the slow corner is held to the limit.
 if {$corner eq "slow"} {
     result [expr {$spread <= $spread_limit}] \
