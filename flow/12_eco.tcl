@@ -34,6 +34,43 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ------------------------------------------------------------------------------
+# Clock pins far from their leaf
+# ------------------------------------------------------------------------------
+
+# The link tree's register tree ended on one buf_8 with its registers 1,560
+# um apart, and a lockup latch's clock pin saw 224 ps at the typical corner
+# against the sign-off's 150 (run 19). Each clock net with register clock
+# pins over 220 ps at the slow corner, which is 150 ps at the typical corner
+# by release 1.1's worst pins, gets a buf_8 among those pins that takes them.
+set far_slew 0.22
+set far_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $far_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend far_nets [[$iterm getNet] getName] $iterm
+}
+set index 0
+dict for {net_name iterms} $far_nets {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [microns [expr {$sum_x / [llength $iterms]}]]
+    set y [microns [expr {$sum_y / [llength $iterms]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list $x $y] \
+        -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -buffer_name eco_clock_leaf_$index -net_name eco_clock_leaf_${index}_clock
+    puts "clock leaf eco_clock_leaf_$index on $net_name takes [llength $iterms] pins"
+    incr index
+}
+puts "clock nets with far pins given a leaf $index"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
