@@ -39,10 +39,12 @@ report_worst_slack -min -digits 3
 
 # The link tree's register tree ended on one buf_8 with its registers 1,560
 # um apart, and a lockup latch's clock pin saw 224 ps at the typical corner
-# against the sign-off's 150 (run 19). Each clock net with register clock
-# pins over 220 ps at the slow corner, which is 150 ps at the typical corner
-# by release 1.1's worst pins, gets a buf_8 among those pins that takes them.
-set far_slew 0.22
+# against the sign-off's 150 (run 19). The register clock pins of a clock net
+# that see more than 220 ps at the slow corner, which is 150 ps at the
+# typical corner by release 1.1's worst pins, are grouped by place, and each
+# group gets a buf_8 among its pins, fed from the net, that takes them.
+set far_slew  0.22
+set far_reach [dbu 150.0]
 set far_nets [dict create]
 foreach pin [all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -53,22 +55,39 @@ foreach pin [all_registers -clock_pins] {
 }
 set index 0
 dict for {net_name iterms} $far_nets {
-    set sum_x 0
-    set sum_y 0
+    set groups {}
     foreach iterm $iterms {
         lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+        set placed 0
+        for {set group 0} {$group < [llength $groups]} {incr group} {
+            lassign [lindex $groups $group 0] first_x first_y
+            if {abs($x - $first_x) + abs($y - $first_y) <= $far_reach} {
+                lset groups $group 1 [list {*}[lindex $groups $group 1] $iterm]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list [list $x $y] [list $iterm]] }
     }
-    set x [microns [expr {$sum_x / [llength $iterms]}]]
-    set y [microns [expr {$sum_y / [llength $iterms]}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list $x $y] \
-        -load_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-        -buffer_name eco_clock_leaf_$index -net_name eco_clock_leaf_${index}_clock
-    puts "clock leaf eco_clock_leaf_$index on $net_name takes [llength $iterms] pins"
-    incr index
+    foreach group $groups {
+        set members [lindex $group 1]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [microns [expr {$sum_x / [llength $members]}]]
+        set y [microns [expr {$sum_y / [llength $members]}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list $x $y] \
+            -load_pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+            -buffer_name eco_clock_leaf_$index -net_name eco_clock_leaf_${index}_clock
+        puts "clock leaf eco_clock_leaf_$index on $net_name takes [llength $members] pins"
+        incr index
+    }
 }
-puts "clock nets with far pins given a leaf $index"
+puts "clock leaves for far pins $index on [dict size $far_nets] nets"
 
 # ------------------------------------------------------------------------------
 # Repair
