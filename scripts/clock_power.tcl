@@ -107,7 +107,7 @@ proc clock_power_breakdown {window prefix} {
     # Class of each buffer from its name and place in the tree
     dict for {name kind} $klass {
         if {$kind ne "buffer"} continue
-        if {[regexp {_balance_\d+_\d+$|^core_trunk_\w+_pad_\d+$|^link_port_\w+_pad_\d+$} $name]} {
+        if {[regexp {_balance_\d+(_\d+)+$|^subtree_pad_\d+$|^core_trunk_\w+_pad_\d+$|^link_port_\w+_pad_\d+$} $name]} {
             set kind balancing
         } elseif {[regexp {^core_trunk_\w+_tap$} $name]} {
             set kind band_tap
