@@ -34,6 +34,8 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 16   bfc5e25  sign-off       +0.330    0.0       +0.052     0         clean    66,393  16_release.rst
 17   975d703  sign-off       +0.212    0.0       +0.042     0         clean    66,393  17_clock_power.rst
 18   7020247  sign-off       +0.215    0.0       +0.041     0         clean    66,393  18_release.rst
+19   272a260  sign-off       +0.160    0.0       +0.037     0         not run  66,421  19_release.rst
+19e  c6104df  sign-off       +0.160    0.0       +0.036     0         clean    66,421  19_release.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -111,3 +113,13 @@ it is release 1.1. Its sign-off verdict is SIGNOFF OPEN with the routing
 tool row as the only open item, and its release bars fail on that row
 alone. Its hold figure is in shift mode at the fast corner, and its figures
 are in ``signoff.csv``.
+
+Run 19 is a clean rebuild of commit 272a260 in one pass at 12 threads,
+with the lane array's clock gate in the RTL and the tree balanced against
+the gated trees. Its sign-off was stopped after the clock check failed on
+four clock pins, so its row gives the flow's final figures, and DRC did not
+finish. Run 19e took run 19's routed database through the ECO stages of
+commit c6104df, which give such pins a leaf of their own, and it is release
+1.2. Its sign-off verdict is SIGNOFF OPEN with the routing tool row as the
+only open item, its hold figure is in func at the fast corner, and its
+figures are in ``signoff.csv``.

@@ -15,16 +15,16 @@ camden,bench_virus_snap1_per_cycle,0.1709
 camden,bench_virus_snap2_per_cycle,0.171
 camden,bench_virus_snap3_per_cycle,0.171
 camden,bench_virus_start_ns,209772
-camden,cell_area_um2,1.33301e+06
+camden,cell_area_um2,1.35128e+06
 camden,core_area_um2,4.2471e+06
 camden,die_area_um2,7.8512e+06
-camden,excepted_endpoints,68294
+camden,excepted_endpoints,68298
 camden,exceptions,15
-camden,hold_slack_ns,0.041435
+camden,hold_slack_ns,0.035543
 camden,max_delays_ns,58.267
 camden,period_ns,8.267
-camden,power_mw,77.8645
-camden,setup_slack_ns,0.214842
-camden,synth_cells,66393
-camden,timed_endpoints,86098
-camden,wire_length_um,4.74692e+06
+camden,power_mw,80.1332
+camden,setup_slack_ns,0.160147
+camden,synth_cells,66421
+camden,timed_endpoints,86102
+camden,wire_length_um,4.78816e+06
