@@ -14,8 +14,9 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-The measured figures are those of release 1.2, run 19e, unless a table
-names another source. Run 19 built the chip from a clean checkout of commit
+The measured figures are those of release 1.2 (commit 8f86175), run 19e,
+unless a table names another source. Run 19 built the chip from a clean
+checkout of commit
 272a260 (RTL of commit 89d3734, which gates the lane array's clock) with an
 empty build folder, and run 19e took its routed database through the ECO
 stages of commit c6104df, the only stages whose inputs changed. The figures

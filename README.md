@@ -18,7 +18,7 @@ channel.
 
 ## Status
 
-**Release 1.2 (this commit) is the current release.** Its chip is run 19e.
+**Release 1.2 (commit 8f86175) is the current release.** Its chip is run 19e.
 Run 19 built commit 272a260 from a clean checkout with an empty build
 folder, in one pass at 12 threads, and its sign-off failed the clock-pin
 slew at four pins. Run 19e took run 19's routed database through the ECO
@@ -109,7 +109,7 @@ route (run 19) and continued from the functional ECO at the release's flow
 |---|---|---|---|---|
 | 1.0 | 8335537 | run 16, flow of bfc5e25 | SIGNOFF OPEN, routing tool row | `runs/16_release.rst` |
 | 1.1 | 3f1c58c | run 18, flow of 7020247 | SIGNOFF OPEN, routing tool row | `runs/18_release.rst` |
-| 1.2 | this commit | run 19e, flow of c6104df | SIGNOFF OPEN, routing tool row | `runs/19_release.rst` |
+| 1.2 | 8f86175 | run 19e, flow of c6104df | SIGNOFF OPEN, routing tool row | `runs/19_release.rst` |
 
 Release 1.1 sizes the clock trees by level (buf_8 roots and inner levels,
 buf_4 leaves, where release 1.0 had buf_16 throughout), buffers each
@@ -128,7 +128,7 @@ Each release rebuilds from its own commit. In a fresh clone with an empty
 `build/`:
 
 ```
-git checkout 8335537        # release 1.0; release 1.1 is 3f1c58c
+git checkout 8335537        # release 1.0; release 1.1 is 3f1c58c, 1.2 is 8f86175
 make gds THREADS=12
 make signoff THREADS=12 SIGNOFF_ARGS="-j 12 --record"
 signoff run signoff/camden.toml --release -j 12 --out build/signoff_release
