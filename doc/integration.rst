@@ -19,7 +19,9 @@ unless a table names another source. Run 19 built the chip from a clean
 checkout of commit
 272a260 (RTL of commit 89d3734, which gates the lane array's clock) with an
 empty build folder, and run 19e took its routed database through the ECO
-stages of commit c6104df, the only stages whose inputs changed. The figures
+stages of commit c6104df, the only stages whose inputs changed. Run 20
+rebuilt the release's flow in one pass from a clean checkout and gave the
+same chip and the same sign-off figures. The figures
 come from run 19e's sign-off run and the project's own checks on it. The
 power in real-time traffic was measured on run 19e's final netlist with
 ``make power-typical``. Releases 1.1 (run 18) and 1.0 (run 16) are given
@@ -486,12 +488,14 @@ Power over the virus window                 80.13 mW against release 1.1's 77.86
 Clock-pin slew at the slow corner           180.8 ps at a link port register and 182.6 ps at an SRAM clock pin; the
                                             sign-off's bar of 150 ps at the typical corner is met (123.73 ps)
 Port skew margins                           ``clk_link`` 0.450 ns against 0.744, ``tck`` 1.296 ns against 1.5
-Build of release 1.2                        Run 19 through the detailed route, then run 19e from the functional ECO; no
-                                            one-pass rebuild of the release commit
+Setup with the kit's Liberty                The views timed with the kit's revision 0.1.4 miss setup at the slow corner
+                                            on 11 snapshot queue gate enables, by up to 0.106 ns; the sign-off reads the
+                                            platform's revision 0.1.3, in which the same path has +0.160 ns
 ==========================================  ==============================================================================
 
 Setup is met at +0.160 ns and hold at +0.036 ns in run 19e, over every
-mode and corner, so ``clk_core`` meets 120.96 MHz at the slow corner. The
+mode and corner with the Liberty that the sign-off reads, so ``clk_core``
+meets 120.96 MHz at the slow corner there. The
 sign-off's clock-pin slew, slew and capacitance, antenna, DRC with fill and
 density, LVS and IR checks pass. The register spread of ``clk_core`` and
 the clock nets across an SRAM are within what the sign-off's timing and

@@ -36,6 +36,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 18   7020247  sign-off       +0.215    0.0       +0.041     0         clean    66,393  18_release.rst
 19   272a260  sign-off       +0.160    0.0       +0.037     0         not run  66,421  19_release.rst
 19e  c6104df  sign-off       +0.160    0.0       +0.036     0         clean    66,421  19_release.rst
+20   25487b3  sign-off       +0.160    0.0       +0.036     0         clean    66,421  20_rebuild.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -123,3 +124,8 @@ commit c6104df, which give such pins a leaf of their own, and it is release
 1.2. Its sign-off verdict is SIGNOFF OPEN with the routing tool row as the
 only open item, its hold figure is in func at the fast corner, and its
 figures are in ``signoff.csv``.
+
+Run 20 is a clean rebuild of commit 25487b3, whose flow is release 1.2's,
+in one pass at 12 threads. Its chip and every sign-off figure equal run
+19e's, its sign-off verdict is SIGNOFF OPEN with the routing tool row as
+the only open item, and its ``--record`` wrote ``signoff.csv`` unchanged.

@@ -23,9 +23,14 @@ Run 19 built commit 272a260 from a clean checkout with an empty build
 folder, in one pass at 12 threads, and its sign-off failed the clock-pin
 slew at four pins. Run 19e took run 19's routed database through the ECO
 stages of commit c6104df, the only stages whose inputs changed, which give
-such pins a leaf of their own (`runs/19_release.rst`). Against release 1.1
-it gates the lane array's clock while the lanes are idle, the one RTL
-change since the freeze, and it balances the clock tree against the gated
+such pins a leaf of their own (`runs/19_release.rst`). Run 20 then built
+the release's flow in one pass from a clean checkout of commit 25487b3,
+which differs from 8f86175 only in documents, and ran `make signoff` and
+the release bars on it. Its chip is run 19e's cell for cell and wire for
+wire, apart from 22 net names, and every sign-off figure is the same
+(`runs/20_rebuild.rst`). Against release 1.1, release 1.2 gates the lane
+array's clock while the lanes are idle, the one RTL change since the
+freeze, and it balances the clock tree against the gated
 trees, moves tree buffers clear of the SRAM corners and prices every SRAM
 in full in the sign-off's power. `make signoff`'s sign-off command ran
 on run 19e with `--record` (figures in `runs/signoff.csv`), and the
@@ -73,7 +78,7 @@ and `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
 of run 19e (release 1.2, flow of commit c6104df, RTL of 89d3734) and of
-`make test`.
+`make test`. Run 20, the one-pass rebuild, gave each run figure again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -99,17 +104,18 @@ of run 19e (release 1.2, flow of commit c6104df, RTL of 89d3734) and of
 
 ## Releases
 
-A release is named by its commit. Releases 1.0 and 1.1 were built in one
-clean clone with an empty build folder and an empty home folder, at 12
-threads. Release 1.2's chip was built in the same way up to the detailed
-route (run 19) and continued from the functional ECO at the release's flow
-(run 19e), since only the ECO stage had changed.
+A release is named by its commit. Each was built in one clean clone with
+an empty build folder and an empty home folder, at 12 threads. Release
+1.2's chip was first built up to the detailed route (run 19) and continued
+from the functional ECO at the release's flow (run 19e), since only the
+ECO stage had changed, and run 20 rebuilt it in one pass with the same
+result.
 
 | Release | Commit | Chip | Verdict of `make signoff` | Record |
 |---|---|---|---|---|
 | 1.0 | 8335537 | run 16, flow of bfc5e25 | SIGNOFF OPEN, routing tool row | `runs/16_release.rst` |
 | 1.1 | 3f1c58c | run 18, flow of 7020247 | SIGNOFF OPEN, routing tool row | `runs/18_release.rst` |
-| 1.2 | 8f86175 | run 19e, flow of c6104df | SIGNOFF OPEN, routing tool row | `runs/19_release.rst` |
+| 1.2 | 8f86175 | run 19e, flow of c6104df; run 20 in one pass | SIGNOFF OPEN, routing tool row | `runs/19_release.rst`, `runs/20_rebuild.rst` |
 
 Release 1.1 sizes the clock trees by level (buf_8 roots and inner levels,
 buf_4 leaves, where release 1.0 had buf_16 throughout), buffers each
@@ -138,9 +144,9 @@ Release 1.0's flow, constraints and sign-off configuration are those of
 bfc5e25, which run 16 built, and its sign-off prices the SRAMs with the
 timer alone. Release 1.1's are those of 7020247, which run 18 built.
 Release 1.2's are those of c6104df. Each release's `runs/signoff.csv` holds
-its chip's figures for the release bars' record check. A one-pass rebuild
-of release 1.2's commit has not been run; its stages before the ECO have
-the inputs that run 19 built them from.
+its chip's figures for the release bars' record check. The final netlist
+and DEF of a rebuild differ from the release's in 22 net names only, which
+synthesis takes from the checkout's folder.
 
 ## Tools
 
@@ -219,7 +225,7 @@ fail on a SPEF with one net renamed.
 
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
-  runs 14 to 19e). That is a fault of the command for a padded chip;
+  runs 14 to 20). That is a fault of the command for a padded chip;
   `make check-layers` stands in for it, and it is the first row of
   `signoff/pending`. The release bars of every release fail on it alone.
 - No scan test patterns have been generated. The chains are flushed on the
@@ -231,9 +237,13 @@ fail on a SPEF with one net renamed.
   and the ECO's two far-pin leaves on a balancing stage make its registers
   the latest. This is the fourth change to the tree that misses the aim
   (three in `runs/17_clock_power.rst`, section 4, and the balancing of
-  `runs/19_release.rst`, section 2); a trim of the leaves on the routed
-  chip, as a scripted ECO, is the step that remains. Sign-off timing
-  passes with the spread. `make clock-spread` fails on it, so `make
+  `runs/19_release.rst`, section 2). A fifth, on run 19e's routed
+  database, gives far clock pins a copy of their leaf in place of a new
+  stage (`runs/20_trials/leaf_copies.patch`) and reads 0.369 ns in the
+  flow's report; buf_1 stages ahead of early subtrees did not move them,
+  because a clock gate behind one switches faster by as much
+  (`runs/20_rebuild.rst`, section 6). Neither is in release 1.2. Sign-off
+  timing passes with the spread. `make clock-spread` fails on it, so `make
   signoff` does, and it is the second row of `signoff/pending`.
 - The flow's report counts 21 clock nets of run 19e with a load across an
   SRAM box from the driver, 9 of them with a register across (release 1.1:
@@ -258,14 +268,21 @@ fail on a SPEF with one net renamed.
   (123.73 ps against 150) and stays under 150 ps at the fast corner (95.0
   ps), but reaches 180.8 ps at a link port register and 182.6 ps at an
   SRAM clock pin at the slow corner (`make clock-spread` on the views;
-  release 1.1: 202.5 and 222.8 ps).
+  release 1.1: 202.5 and 222.8 ps). The leaf copies of the fifth spread
+  change leave no clock pin over 150 ps at the slow corner in the flow's
+  extraction (worst 144.7 ps), with the worst hold at +0.023 ns.
 - The final chip holds 3,823 hold delay cells against release 1.1's 2,986.
   The test-mode hold repair before the global route inserted 3,519 of them
   (release 1.1: 2,676) with the core tree's insertion 0.9 ns longer; the
   paths that took them were not read one by one.
 - The views are timed with the kit's Liberty (revision 0.1.4), while the
-  flow and the sign-off read the platform's copy (0.1.3). On release 1.1's
-  views that made the slow arrivals 0.03 ns later.
+  flow and the sign-off read the platform's copy (0.1.3). With the kit's
+  revision, 11 enables of the snapshot queue's clock gates miss setup at
+  the slow corner on release 1.2's views, by up to 0.106 ns (total -0.639
+  ns), where the sign-off reads +0.160 ns on the same path; its 29 cells
+  are 0.23 ns slower in that revision (`runs/20_rebuild.rst`, section 5).
+  Release 1.1's views read +0.184 ns with the kit's revision. The flow
+  repairs against the platform's copy alone.
 - The sign-off prices each SRAM type at its instance with the largest
   difference between the enable-state count and the timer's price, which
   carries no instance short and the chip 1.66 mW over the count.
