@@ -203,6 +203,19 @@ Link port registers, worst from mean        0.188 ns          0.183 ns          
 Clock nets across an SRAM box               21                20                20
 ==========================================  ================  ================  ================
 
+Trial H2's views were written and read by ``scripts/clock_spread.tcl``
+as ``make clock-spread`` does, one corner a session, with the kit's
+Liberty.
+
+==========================================  ================  ================
+Views figure                                Run 19e           Trial H2
+==========================================  ================  ================
+``clk_core`` registers, slow                3.941 to 4.356    3.940 to 4.310
+``clk_core`` spread, slow and fast          0.415, 0.192 ns   0.370, 0.192 ns
+Clock-pin slew, slow, registers and SRAMs   180.8, 182.6 ps   146.9, 142.6 ps
+Clock-pin slew, fast, registers and SRAMs   95.0, 81.1 ps     60.9, 62.5 ps
+==========================================  ================  ================
+
 In trial H2 no clock pin is over 150 ps at the slow corner, and the two
 registers behind the balancing stages are no longer the latest. The
 latest registers are now on ordinary leaves of the north band and the
@@ -216,9 +229,37 @@ ECO's own stage, where the hold repair works to a margin of 0.05 ns. The
 early subtree needs a delay that does not sharpen the gate's input, such
 as a smaller leaf behind the gate.
 
+Trial H2's chip was streamed to GDS and the sign-off command ran on it
+in the scratch clone without ``--record``, 65 minutes, DRC at 3,922 s::
+
+    OPEN  routing      5 of 6 items passed, 564 s
+    PASS  lvs          24 of 24 items passed, 1506 s
+    PASS  drc          3 of 3 items passed, 3922 s
+    SIGNOFF OPEN camden (not signed off): 28 passed; open: routing; not
+    applicable: lock, frozen, rebuilt, levels, faults
+
+===========================================  =================  =================
+Item                                         Run 20             Trial H2
+===========================================  =================  =================
+Setup, func and mbist, slow                  +0.160 ns          +0.160 ns
+Hold, worst over every mode, fast            +0.036 ns (func)   +0.023 ns (func)
+Clock-pin slew, typical (bar 150 ps)         123.73 ps          90.30 ps
+Port skew, worst (tck in shift, bar 1.5)     1.296 ns           1.349 ns
+Power over the virus window                  80.13 mW           80.25 mW
+Clock trees over the virus window            15.79 mW           15.90 mW
+IR drop, VDD                                 0.40%              0.40%
+Cells placed                                 86,143             86,174
+===========================================  =================  =================
+
+The record check, against ``runs/signoff.csv``, passes as well. Trial H2
+is thus a candidate for the next release's ECO, with hold and the ``tck``
+port skew to watch, but it was built from run 19e's database in two steps
+and not in a clean pass, and the own checks other than the spread measure
+were not run on it.
+
 The patches are ``20_trials/leaf_copies_trim.patch`` (H1) and
 ``20_trials/leaf_copies.patch`` (H2), each against ``flow/12_eco.tcl`` of
-release 1.2. Neither is in the release, and neither had a sign-off run.
+release 1.2. Neither is in the release.
 
 7. What was not run
 ===================
@@ -226,6 +267,6 @@ release 1.2. Neither is in the release, and neither had a sign-off run.
 Run 20 took no change of design or flow, so the targets of release 1.2
 stand as run 19e gave them, and the routing tool row keeps the design
 from being signed off. ``power-typical`` and ``sram-power`` were not run
-on run 20. The trials were judged by the flow's own report and extraction,
-not by the sign-off command or the views. No scan test patterns have been
+on run 20. Trial H1 was judged by the flow's own report and extraction
+alone, and trial H2 also by its views' spread and a sign-off run. No scan test patterns have been
 generated.

@@ -269,8 +269,10 @@ fail on a SPEF with one net renamed.
   ps), but reaches 180.8 ps at a link port register and 182.6 ps at an
   SRAM clock pin at the slow corner (`make clock-spread` on the views;
   release 1.1: 202.5 and 222.8 ps). The leaf copies of the fifth spread
-  change leave no clock pin over 150 ps at the slow corner in the flow's
-  extraction (worst 144.7 ps), with the worst hold at +0.023 ns.
+  change leave no clock pin over 150 ps at the slow corner (146.9 ps on
+  the views); the sign-off ran on that trial chip and gave SIGNOFF OPEN on
+  the routing tool row alone, with clock-pin slew 90.30 ps at the typical
+  corner and the worst hold at +0.023 ns.
 - The final chip holds 3,823 hold delay cells against release 1.1's 2,986.
   The test-mode hold repair before the global route inserted 3,519 of them
   (release 1.1: 2,676) with the core tree's insertion 0.9 ns longer; the
