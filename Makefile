@@ -21,7 +21,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair cts global_route route eco finish gds units \
+.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair cts global_route route eco finish gds timing-eco units \
         check-constraints check-floorplan check-floorplan-fault early images ci-flow clean-flow
 
 all: place
@@ -116,6 +116,46 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ------------------------------------------------------------------------------
+# Timing ECO on release 1.2's chip
+# ------------------------------------------------------------------------------
+
+# The ECO reads release 1.2's final database, which the stages above build
+# unchanged, and writes its own folder. Each of its routed stages is
+# extracted in a session of its own, as the release's are.
+ECO_DIR      := build/eco
+ECO_SETTINGS := eco/settings.tcl $(SETTINGS)
+
+define eco_stage
+$(ECO_DIR)/$(1).odb: $(2) eco/$(1).tcl $(ECO_SETTINGS)
+	@mkdir -p $(ECO_DIR)
+	ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/$(1).tcl 2>&1 | tee $(ECO_DIR)/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+$(eval $(call eco_stage,1_clock,$(FLOW_DIR)/13_finish.odb))
+$(eval $(call eco_stage,2_timing,$(ECO_DIR)/1_clock.spef $(SDC)))
+$(eval $(call eco_stage,3_test,$(ECO_DIR)/2_timing.spef $(SDC)))
+$(eval $(call eco_stage,4_finish,$(ECO_DIR)/3_test.odb $(SDC) flow/report_timing.tcl flow/clock_report.tcl))
+
+$(ECO_DIR)/%.spef: $(ECO_DIR)/%.odb flow/extract.tcl
+	FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_DIR)/$*_extract.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/4_finish.odb flow/14_gds.py
+	klayout -n sg13g2 -zz -rd flow_dir=$(ECO_DIR) -r flow/14_gds.py 2>&1 | tee $(ECO_DIR)/14_gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The ECO's cells by class against release 1.2's
+$(ECO_DIR)/cost.txt: $(ECO_DIR)/4_finish.odb eco/cost_report.py
+	python3 eco/cost_report.py $(FLOW_DIR)/final.v $(ECO_DIR)/final.v | tee $@; test $${PIPESTATUS[0]} -eq 0
+
+timing-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/cost.txt
+
+# The views, the own checks on the final chip and the sign-off read the
+# ECO's chip.
+CHIP_DIR     := $(ECO_DIR)
+SIGNOFF_NAME := camden_eco
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -196,7 +236,7 @@ scan-shift-fault:
 
 # The bench's MBIST run through the TAP on a netlist, with the kit's cell and
 # SRAM models. The netlist is read as a plain file and never starts the flow.
-MBIST_NETLIST ?= $(FLOW_DIR)/final.v
+MBIST_NETLIST ?= $(CHIP_DIR)/final.v
 MBIST_DIR     ?= $(OWN_DIR)/mbist_final
 
 .PHONY: mbist-final mbist-final-fault
@@ -286,7 +326,7 @@ bench-compare-fault:
 # IR drop report
 # ------------------------------------------------------------------------------
 
-IR_SIGNOFF_DIR ?= build/signoff/camden
+IR_SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
 IR_REPORT_DIR  ?= build/ir_report
 IR_FAULT_DIR   := $(IR_REPORT_DIR)/fault
 IR_INPUTS      := report.json ir/VDD.log ir/VSS.log ir/VSS.voltage.csv power/instances.tsv power/clocks.log
@@ -319,7 +359,7 @@ ir-report-fault:
 
 VIEWS_DIR := build/views
 VIEW_LOGS  = $(VIEWS_DIR)/logs
-FINAL_DB  := $(FLOW_DIR)/final.odb
+FINAL_DB  := $(CHIP_DIR)/final.odb
 CORNERS   := slow typ fast
 DIE_SIDE  := 2802
 STA        = sta -no_init -no_splash -exit
@@ -352,12 +392,12 @@ views: $(VIEW_READS)
 # flow.
 $(VIEWS_DIR)/camden.lef $(NETLISTS) &: $(FINAL_DB) scripts/write_views.tcl
 	@mkdir -p $(VIEW_LOGS)
-	$(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEW_LOGS)/write_views.log; \
+	FLOW_DIR=$(CHIP_DIR) $(OPENROAD) scripts/write_views.tcl 2>&1 | tee $(VIEW_LOGS)/write_views.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 $(CORNER_SPEFS) &: $(FINAL_DB) scripts/write_spef.tcl
 	@mkdir -p $(VIEW_LOGS)
-	$(OPENROAD) scripts/write_spef.tcl 2>&1 | tee $(VIEW_LOGS)/write_spef.log; \
+	FLOW_DIR=$(CHIP_DIR) $(OPENROAD) scripts/write_spef.tcl 2>&1 | tee $(VIEW_LOGS)/write_spef.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Each corner's model is written in an OpenROAD session of its own.
@@ -370,7 +410,7 @@ $(CORNER_LIBS): $(VIEWS_DIR)/camden_%.lib: $(VIEWS_DIR)/camden_%.spef $(VIEWS_DI
 
 $(MODE_SDCS): $(VIEWS_DIR)/camden_%.sdc: $(FINAL_DB) scripts/write_mode_sdc.tcl $(SDC)
 	@mkdir -p $(VIEW_LOGS)
-	MODE=$* $(OPENROAD) scripts/write_mode_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log; \
+	FLOW_DIR=$(CHIP_DIR) MODE=$* $(OPENROAD) scripts/write_mode_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 # Each read runs on every make views, and only its results reach the terminal.
@@ -409,7 +449,7 @@ views-read-sdc: $(NETLISTS) $(MODE_SDCS)
 # is newer.
 views-read-gds:
 	@mkdir -p $(VIEW_LOGS)
-	cp --preserve=timestamps --update $(FLOW_DIR)/final.gds $(VIEWS_DIR)/camden.gds
+	cp --preserve=timestamps --update $(CHIP_DIR)/final.gds $(VIEWS_DIR)/camden.gds
 	klayout -b -r scripts/read_gds.py -rd gds_file=$(VIEWS_DIR)/camden.gds -rd die_side=$(DIE_SIDE) \
 	    2>&1 | tee $(VIEW_LOGS)/read_gds.log; \
 	test $${PIPESTATUS[0]} -eq 0
@@ -561,14 +601,14 @@ tree-estimate:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run check-floorplan-final scan-shift-final check-layers check-layers-fault
+.PHONY: signoff signoff-run platform-timing check-floorplan-final scan-shift-final check-layers check-layers-fault
 
 # The second make keeps going past a failed goal and exits non-zero at the end,
 # so every own check runs even after the sign-off command has failed. Goals run
 # in the order given, so the IR report reads this run's sign-off results.
 signoff:
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory --keep-going signoff-run four-state check-floorplan \
+	$(MAKE) --no-print-directory gds timing-eco
+	$(MAKE) --no-print-directory --keep-going signoff-run platform-timing four-state check-floorplan \
 	    check-floorplan-final scan-shift-final check-layers check-layers-fault mbist-final \
 	    mbist-final-fault views views-fault clock-spread clock-spread-fault ir-report ir-report-fault \
 	    lane-gate lane-gate-fault
@@ -577,7 +617,12 @@ signoff:
 SIGNOFF_ARGS ?=
 
 signoff-run:
-	signoff run signoff/camden.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS)
+
+# The ECO's chip timed with the flow platform's Liberty, which release 1.2's
+# configuration reads
+platform-timing:
+	signoff run signoff/camden.toml --only timing -D chip=$(ECO_DIR) -j $(THREADS) --out build/signoff_platform
 
 check-floorplan-final:
 	CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | \
@@ -590,7 +635,7 @@ scan-shift-final:
 # Routed signal wires and vias stay on Metal1 to Metal5. The fault input has a
 # net lifted to TopMetal1 through a generated via and must fail.
 check-layers:
-	python3 scripts/check_signal_layers.py $(FLOW_DIR)/final.def
+	python3 scripts/check_signal_layers.py $(CHIP_DIR)/final.def
 
 check-layers-fault:
 	@mkdir -p $(OWN_DIR)
