@@ -4,29 +4,7 @@
 
 source eco/settings.tcl
 
-read_db [stage_db 1_clock]
-read_timing_libraries
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_parasitic_settings
-
-routing_settings
-set_dont_use [get_lib_cells $repair_dont_use]
-
-# ------------------------------------------------------------------------------
-# Extracted parasitics
-# ------------------------------------------------------------------------------
-
-remove_fillers
-set before [net_signatures]
-
-# The incremental route comes first, or the estimate is refused (EST-0104).
-global_route -start_incremental
-estimate_parasitics -placement
-read_corner_spefs [file join $flow_dir 1_clock.spef]
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set before [open_routed_stage [stage_db 1_clock] constraints/func.sdc [file join $flow_dir 1_clock.spef]]
 
 # ------------------------------------------------------------------------------
 # Leaf copies on the extraction

@@ -4,28 +4,7 @@
 
 source eco/settings.tcl
 
-read_db [stage_db 2_timing]
-read_timing_libraries
-set ::clock_tree_built 1
-read_sdc constraints/scan.sdc
-set_propagated_clock [all_clocks]
-read_parasitic_settings
-
-routing_settings
-set_dont_use [get_lib_cells $repair_dont_use]
-
-# ------------------------------------------------------------------------------
-# Extracted parasitics
-# ------------------------------------------------------------------------------
-
-remove_fillers
-set before [net_signatures]
-
-# The incremental route comes first, or the estimate is refused (EST-0104).
-global_route -start_incremental
-estimate_parasitics -placement
-read_corner_spefs [file join $flow_dir 2_timing.spef]
-report_worst_slack -min -digits 3
+set before [open_routed_stage [stage_db 2_timing] constraints/scan.sdc [file join $flow_dir 2_timing.spef]]
 report_tns -min -digits 3
 
 # ------------------------------------------------------------------------------

@@ -151,3 +151,31 @@ proc centre_of {iterms} {
     }
     return [list [microns [expr {$sum_x / [llength $iterms]}]] [microns [expr {$sum_y / [llength $iterms]}]]]
 }
+
+# A routed database opened for repair in one mode: the kit's Liberty, the
+# mode's constraints with the tree built, fill taken out, the incremental
+# route started and the extraction read over wire estimates, so that nets
+# the repair changes are estimated from placement (release 1.2's flow, run
+# 10). It returns the nets' signatures for route_eco_changes.
+proc open_routed_stage {database constraints parasitics} {
+    global repair_dont_use
+    read_db $database
+    read_timing_libraries
+    set ::clock_tree_built 1
+    uplevel #0 [list read_sdc $constraints]
+    set_propagated_clock [all_clocks]
+    read_parasitic_settings
+
+    routing_settings
+    set_dont_use [get_lib_cells $repair_dont_use]
+    remove_fillers
+    set before [net_signatures]
+
+    # The incremental route comes first, or the estimate is refused (EST-0104).
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_corner_spefs $parasitics
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    return $before
+}
