@@ -40,9 +40,10 @@ copy_far_leaves 0.15 eco_leaf_copy
 # Far-side copies
 # ------------------------------------------------------------------------------
 
-# A buffer whose registers lie on both sides of an SRAM stays across
-# wherever it stands. Its far registers get a copy of it among them, fed
-# from its own input net, where that net has room under the fanout limit.
+# A buffer whose registers or lockup latches lie on both sides of an SRAM
+# stays across wherever it stands. Its far ones get a copy of it among
+# them, fed from its own input net, where that net has room under the
+# fanout limit.
 source flow/clock_report.tcl
 set far_side 0
 set far_side_left {}
@@ -53,7 +54,7 @@ foreach net [macro_crossing_clock_nets] {
     set far {}
     foreach iterm [input_loads $net] {
         set load [$iterm getInst]
-        if {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
         if {[string match sg13g2_slgcp_* [[$load getMaster] getName]]} continue
         lassign [$load getLocation] load_x load_y
         if {[crosses_macro $x $y $load_x $load_y]} { lappend far $iterm }
@@ -86,15 +87,15 @@ puts "far-side copies $far_side; left with a full input net: [llength $far_side_
 # queue gate reached its four registers through three buf_8, and its enable
 # missed setup by 0.106 ns at the slow corner with the kit's Liberty. Where a
 # gate's enable has less than the aim and its tree ends on at most a leaf's
-# worth of clock pins, one branch of that tree moves ahead of the gate, the
-# gate drives the pins itself and the other buffers go. The registers keep
-# their arrival, and the gate's clock comes later by the moved buffers. A
-# gate (sg13g2_slgcp_1, the kit's only size) that drives four or five pins
-# sees 141 to 163 ps at the slow corner, so a gate with more than three
-# pins gets copies, each with the same enables and clock, among its pins.
+# worth of clock pins, the branch from the gate to its first leaf moves
+# ahead of the gate, one other buffer of the tree stays below it as the leaf
+# of all its pins, and the rest goes. The gate's clock comes later by the
+# moved buffers. The gate (sg13g2_slgcp_1, the kit's only size) keeps a leaf
+# because it sees 141 to 163 ps at the slow corner when it drives four or
+# five pins itself, and copies of it would load the enable twice (trial of
+# run 21).
 set gate_slack_aim 0.3
 set gate_pins_most 8
-set gate_pins_direct 3
 
 proc gated_tree {net} {
     set buffers {}
@@ -116,12 +117,7 @@ proc gated_tree {net} {
 set gates [lmap inst [[block] getInsts] {
     expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]}
 }]
-proc compare_x {first second} {
-    return [expr {[lindex [[$first getInst] getLocation] 0] - [lindex [[$second getInst] getLocation] 0]}]
-}
-
 set moved_gates 0
-set gate_copies 0
 foreach gate $gates {
     set slack [get_property [pin_of [$gate findITerm GATE]] slack_max]
     if {$slack >= $gate_slack_aim} continue
@@ -144,17 +140,31 @@ foreach gate $gates {
         lappend branch $next
         set net [[$next findITerm X] getNet]
     }
+    set leaf ""
+    foreach inst $buffers {
+        if {$inst ni $branch} { set leaf $inst; break }
+    }
 
+    # The leaf takes every pin, below the gate
+    set leaf_net $gated_net
+    if {$leaf ne ""} {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect $gated_net
+        set leaf_net [[$leaf findITerm X] getNet]
+    }
     foreach iterm $sinks {
         $iterm disconnect
-        $iterm connect $gated_net
+        $iterm connect $leaf_net
     }
     foreach inst $buffers {
-        if {$inst in $branch} continue
+        if {$inst in $branch || $inst eq $leaf} continue
         set net [[$inst findITerm X] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
     }
+
+    # The branch ahead of the gate
     set clock_pin [$gate findITerm CLK]
     set clock_net [$clock_pin getNet]
     set first [[lindex $branch 0] findITerm A]
@@ -162,34 +172,12 @@ foreach gate $gates {
     $first connect $clock_net
     $clock_pin disconnect
     $clock_pin connect [[[lindex $branch end] findITerm X] getNet]
-
-    # Copies of the gate, each taking a run of pins in x order
-    set groups [expr {([llength $sinks] + $gate_pins_direct - 1) / $gate_pins_direct}]
-    set ordered [lsort -command compare_x $sinks]
-    set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set copy [odb::dbInst_create [block] [$gate getMaster] [$gate getName]_copy_$group]
-        foreach pin_name {GATE SCE CLK} {
-            [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
-        }
-        set net [odb::dbNet_create [block] eco_gate_copy_${gate_copies}_clock]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lassign [centre_of $members] x y
-        $copy setLocation [expr {int([dbu $x])}] [expr {int([dbu $y])}]
-        $copy setPlacementStatus PLACED
-        incr gate_copies
-    }
     puts "clock gate [$gate getName] enable [format %.3f $slack] ns: [llength $branch] buffers ahead,\
-        [expr {[llength $buffers] - [llength $branch]}] removed, [llength $sinks] pins on $groups gates"
+        [expr {$leaf eq "" ? 0 : 1}] leaf below, [expr {[llength $buffers] - [llength $branch] - ($leaf eq "" ? 0 : 1)}]\
+        removed, [llength $sinks] pins"
     incr moved_gates
 }
-puts "clock gates with their tree moved ahead $moved_gates, gate copies $gate_copies"
+puts "clock gates with their tree moved ahead $moved_gates"
 
 # The moved pins leave the extracted wires of their nets behind.
 estimate_parasitics -placement
