@@ -132,9 +132,9 @@ $(ECO_DIR)/$(1).odb: $(2) eco/$(1).tcl $(ECO_SETTINGS)
 endef
 
 $(eval $(call eco_stage,1_clock,$(FLOW_DIR)/13_finish.odb))
-$(eval $(call eco_stage,2_timing,$(ECO_DIR)/1_clock.spef $(SDC)))
-$(eval $(call eco_stage,3_test,$(ECO_DIR)/2_timing.spef $(SDC)))
-$(eval $(call eco_stage,4_finish,$(ECO_DIR)/3_test.odb $(SDC) flow/report_timing.tcl flow/clock_report.tcl))
+$(eval $(call eco_stage,2_test,$(ECO_DIR)/1_clock.spef $(SDC)))
+$(eval $(call eco_stage,3_timing,$(ECO_DIR)/2_test.spef $(SDC)))
+$(eval $(call eco_stage,4_finish,$(ECO_DIR)/3_timing.odb $(SDC) flow/report_timing.tcl flow/clock_report.tcl))
 
 $(ECO_DIR)/%.spef: $(ECO_DIR)/%.odb flow/extract.tcl
 	FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_DIR)/$*_extract.log; \

@@ -4,7 +4,7 @@
 
 source eco/settings.tcl
 
-read_db [stage_db 3_test]
+read_db [stage_db 3_timing]
 read_timing_libraries
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
