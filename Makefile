@@ -629,8 +629,9 @@ check-floorplan-final:
 	    tee $(FLOW_DIR)/check_floorplan_final.log | grep -E "^(ok|FAIL|note|check_)"; \
 	test $${PIPESTATUS[0]} -eq 0
 
+# The ECO keeps every chain, so the chain report is the release's.
 scan-shift-final:
-	python3 scripts/scan_shift.py $(FINAL_DB) --work $(OWN_DIR)/scan_shift_final
+	python3 scripts/scan_shift.py $(FINAL_DB) --report $(FLOW_DIR)/7_scan_chains.log --work $(OWN_DIR)/scan_shift_final
 
 # Routed signal wires and vias stay on Metal1 to Metal5. The fault input has a
 # net lifted to TopMetal1 through a generated via and must fail.

@@ -14,7 +14,7 @@ power_arguments "$@"
 for tool in sta awk python3; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in signoff/camden.toml design.json; do
+for file in signoff/camden_chip.toml design.json; do
     [ -f "$file" ] || fail "$file missing"
 done
 
@@ -34,11 +34,11 @@ if len(runs) == 1:
 
 read -r from_figure to_figure < <(python3 -c '
 import tomllib
-power = tomllib.load(open("signoff/camden.toml", "rb")).get("power", {})
+power = tomllib.load(open("signoff/camden_chip.toml", "rb")).get("power", {})
 if "workload" not in power and isinstance(power.get("from_ns"), str) and isinstance(power.get("to_ns"), str):
     print(power["from_ns"], power["to_ns"])
 ')
-[ -n "${to_figure:-}" ] || fail "signoff/camden.toml [power] names no window figures, or names its own workload"
+[ -n "${to_figure:-}" ] || fail "signoff/camden_chip.toml [power] names no window figures, or names its own workload"
 
 scope=camden_tb/dut
 sim=$output/sim
