@@ -37,6 +37,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 19   272a260  sign-off       +0.160    0.0       +0.037     0         not run  66,421  19_release.rst
 19e  c6104df  sign-off       +0.160    0.0       +0.036     0         clean    66,421  19_release.rst
 20   25487b3  sign-off       +0.160    0.0       +0.036     0         clean    66,421  20_rebuild.rst
+21   71d0884  sign-off       +0.117    0.0       -0.040     0         clean    66,421  21_eco.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -129,3 +130,10 @@ Run 20 is a clean rebuild of commit 25487b3, whose flow is release 1.2's,
 in one pass at 12 threads. Its chip and every sign-off figure equal run
 19e's, its sign-off verdict is SIGNOFF OPEN with the routing tool row as
 the only open item, and its ``--record`` wrote ``signoff.csv`` unchanged.
+
+Run 21 is the timing ECO of ``eco/`` on release 1.2's chip, rebuilt from a
+clean checkout of adbe2ea, with the ECO's stages of commit 71d0884. Its
+figures are the sign-off command's with ``signoff/camden_eco.toml`` and
+the kit's Liberty. The verdict is SIGNOFF FAIL on hold in shift and
+capture at the fast corner, with the routing tool row open, so its figures
+are not in ``signoff.csv``.

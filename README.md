@@ -42,6 +42,20 @@ The release bars allow nothing open, so `signoff run signoff/camden.toml
 therefore not signed off. The table of targets further down gives release
 1.2's figures.
 
+**Release 1.3 is not made yet.** A timing ECO on release 1.2's routed
+chip (`eco/`, `make timing-eco`, `signoff/camden_eco.toml`, which reads
+the kit's installed Liberty, revision 0.1.4) ran as run 21
+(`runs/21_eco.rst`, ECO stages of commit 71d0884). On its chip the
+snapshot queue enables that missed setup by 0.106 ns with the kit's
+revision have +0.395 ns, the worst setup is +0.117 ns, no clock pin is
+over 150 ps at the slow corner (144.2 ps) and no clock net has a register
+across an SRAM. Its sign-off ended in SIGNOFF FAIL: hold in shift and
+capture misses by 0.040 ns at one link FIFO path, which the functional
+setup repair, run after the test-mode hold repair, sped up, and the
+`clk_core` spread grew to 0.433 ns. A last test-mode hold stage and a
+queue-gate leaf that does not delay its registers are the fixes that
+remain. Release 1.2 stays the current release.
+
 Signed off by the command on run 19e: function, equivalence, crossings,
 gate-level simulation (the MBIST run through the TAP included), setup and
 hold in every mode at every corner, port skew, clock-pin slew, slew and
@@ -172,7 +186,9 @@ signal-layer and lane gate checks, each with its fault input.
 | `make synth` .. `make place` | ORFS synthesis, then the project's stages to `build/flow/8_place.odb` |
 | `make repair`, `make cts`, `make global_route`, `make route`, `make eco`, `make finish` | The later stages, each from the one before |
 | `make gds` | `build/flow/final.gds` with seal ring and metal fill |
-| `make signoff` | The GDS, the whole sign-off run, the own checks and the views |
+| `make timing-eco` | The timing ECO on release 1.2's final database, to `build/eco/final.gds`, with its cells by class against release 1.2 |
+| `make platform-timing` | The ECO's chip timed by `signoff/camden.toml`, which reads the flow platform's Liberty |
+| `make signoff` | Release 1.2's GDS, the ECO, the sign-off of the ECO's chip with `signoff/camden_eco.toml`, the own checks and the views, all on the ECO's chip |
 | `make views` | GDS, LEF, Liberty and SPEF at each corner, netlists and SDC per mode in `build/views`, each read back |
 | `make mbist-final` | The bench's MBIST run through the TAP on the final netlist, one line per SRAM |
 | `make ir-report` | Drop maps, power by group, worst instances and clock cells, and hot spots from a sign-off run |
@@ -217,6 +233,7 @@ fail on a SPEF with one net renamed.
 | `tests/` | Own simulation benches, generated cases and fault inputs |
 | `constraints/` | SDC for the func, mbist, shift and capture modes, and the flow's scan mode |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
+| `eco/` | The timing ECO's stages on release 1.2's chip |
 | `scripts/` | The project's own checks, reports and view writers |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
 | `runs/` | Run table and records |
