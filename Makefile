@@ -21,7 +21,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair cts global_route route eco finish gds timing-eco units \
+.PHONY: all test cases synth floorplan macros scan pdn global_place scan_chains place repair cts global_route route eco finish gds units \
         check-constraints check-floorplan check-floorplan-fault early images ci-flow clean-flow
 
 all: place
@@ -115,45 +115,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_finish.odb flow/14_gds.py
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# ------------------------------------------------------------------------------
-# Timing ECO on release 1.2's chip
-# ------------------------------------------------------------------------------
-
-# The ECO reads release 1.2's final database, which the stages above build
-# unchanged, and writes its own folder. Each of its routed stages is
-# extracted in a session of its own, as the release's are.
-ECO_DIR      := build/eco
-ECO_SETTINGS := eco/settings.tcl $(SETTINGS)
-
-define eco_stage
-$(ECO_DIR)/$(1).odb: $(2) eco/$(1).tcl $(ECO_SETTINGS)
-	@mkdir -p $(ECO_DIR)
-	ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/$(1).tcl 2>&1 | tee $(ECO_DIR)/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
-endef
-
-$(eval $(call eco_stage,1_clock,$(FLOW_DIR)/13_finish.odb))
-$(eval $(call eco_stage,2_test,$(ECO_DIR)/1_clock.spef $(SDC)))
-$(eval $(call eco_stage,3_timing,$(ECO_DIR)/2_test.spef $(SDC)))
-$(eval $(call eco_stage,4_finish,$(ECO_DIR)/3_timing.odb $(SDC) flow/report_timing.tcl flow/clock_report.tcl))
-
-$(ECO_DIR)/%.spef: $(ECO_DIR)/%.odb flow/extract.tcl
-	FLOW_DIR=$(ECO_DIR) EXTRACT_STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_DIR)/$*_extract.log; \
-	test $${PIPESTATUS[0]} -eq 0
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/4_finish.odb flow/14_gds.py
-	klayout -n sg13g2 -zz -rd flow_dir=$(ECO_DIR) -r flow/14_gds.py 2>&1 | tee $(ECO_DIR)/14_gds.log; \
-	test $${PIPESTATUS[0]} -eq 0
-
-# The ECO's cells by class against release 1.2's
-$(ECO_DIR)/cost.txt: $(ECO_DIR)/4_finish.odb eco/cost_report.py
-	python3 eco/cost_report.py $(FLOW_DIR)/final.v $(ECO_DIR)/final.v | tee $@; test $${PIPESTATUS[0]} -eq 0
-
-timing-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/cost.txt
-
 # The views, the own checks on the final chip and the sign-off read the
-# ECO's chip.
-CHIP_DIR     := $(ECO_DIR)
-SIGNOFF_NAME := camden_eco
+# flow's chip.
+CHIP_DIR     := $(FLOW_DIR)
+SIGNOFF_NAME := camden
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -184,6 +149,7 @@ check-floorplan-fault: $(FLOW_DIR)/8_place.odb
 	    > $(FLOW_DIR)/check_floorplan_fault.log 2>&1
 	grep "FAIL  u_core/u_snap0/u_macro orientation" $(FLOW_DIR)/check_floorplan_fault.log
 	grep -E "FAIL  [1-9][0-9]* cells within" $(FLOW_DIR)/check_floorplan_fault.log
+	grep -E "FAIL  .*1 are not: u_core/u_burst_det/stage1_valid" $(FLOW_DIR)/check_floorplan_fault.log
 
 early: $(FLOW_DIR)/8_place.odb
 	signoff run signoff/camden.toml --early $(FLOW_DIR)/8_place.odb
@@ -601,14 +567,14 @@ tree-estimate:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run platform-timing check-floorplan-final scan-shift-final check-layers check-layers-fault
+.PHONY: signoff signoff-run check-floorplan-final scan-shift-final check-layers check-layers-fault
 
 # The second make keeps going past a failed goal and exits non-zero at the end,
 # so every own check runs even after the sign-off command has failed. Goals run
 # in the order given, so the IR report reads this run's sign-off results.
 signoff:
-	$(MAKE) --no-print-directory gds timing-eco
-	$(MAKE) --no-print-directory --keep-going signoff-run platform-timing four-state check-floorplan \
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory --keep-going signoff-run four-state check-floorplan \
 	    check-floorplan-final scan-shift-final check-layers check-layers-fault mbist-final \
 	    mbist-final-fault views views-fault clock-spread clock-spread-fault ir-report ir-report-fault \
 	    lane-gate lane-gate-fault
@@ -619,17 +585,11 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS)
 
-# The ECO's chip timed with the flow platform's Liberty, which release 1.2's
-# configuration reads
-platform-timing:
-	signoff run signoff/camden.toml --only timing -D chip=$(ECO_DIR) -j $(THREADS) --out build/signoff_platform
-
 check-floorplan-final:
 	CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | \
 	    tee $(FLOW_DIR)/check_floorplan_final.log | grep -E "^(ok|FAIL|note|check_)"; \
 	test $${PIPESTATUS[0]} -eq 0
 
-# The ECO keeps every chain, so the chain report is the release's.
 scan-shift-final:
 	python3 scripts/scan_shift.py $(FINAL_DB) --report $(FLOW_DIR)/7_scan_chains.log --work $(OWN_DIR)/scan_shift_final
 

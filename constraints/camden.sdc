@@ -150,7 +150,7 @@ if {!$test} {
     # pointers, the link restart, the MBIST enable into clk_core, MBIST done
     # and fail into tck). One core period bounds the skew between the bits of
     # a Gray pointer, and metastability leaves no hold relation.
-    set first_stages [get_pins -hierarchical */stage1*/D]
+    set first_stages [get_pins -hierarchical *_sync/stage1*/D]
     set_max_delay $core_period -ignore_clock_latency -to $first_stages
     set_false_path -hold -to $first_stages
 

@@ -97,8 +97,9 @@ set scan_swap     {
 }
 set scan_lockup   sg13g2_dllrq_1
 
-# TAP registers and the first stage of every synchronizer stay out of the chains.
-set scan_excluded {u_core/u_jtag_tap/* */stage1*}
+# TAP registers and the first stage of every synchronizer (instances named
+# *_sync) stay out of the chains.
+set scan_excluded {u_core/u_jtag_tap/* *_sync/stage1*}
 
 # ------------------------------------------------------------------------------
 # Repair

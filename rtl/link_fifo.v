@@ -131,14 +131,14 @@ module link_fifo #(
 
     generate
         for (index = 0; index < 6; index = index + 1) begin : gen_sync
-            camden_sync u_read_to_write (
+            camden_sync u_read_sync (
                 .clk   (write_clk),
                 .rst_n (write_rst_n),
                 .d     (read_gray[index]),
                 .q     (read_gray_sync[index])
             );
 
-            camden_sync u_write_to_read (
+            camden_sync u_write_sync (
                 .clk   (read_clk),
                 .rst_n (read_rst_n),
                 .d     (write_gray[index]),

@@ -371,6 +371,23 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 result [expr {$longest - $shortest <= 1}] "chains balanced, $shortest to $longest flops"
 result [expr {$traced == $scan_flops && $scan_flops > 0}] "$traced of $scan_flops stitched scan flops on the chains"
 
+# Every flop off the chains must be a TAP register or a synchronizer's first
+# stage, which the settings name by instance.
+set left_out {}
+set stray {}
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_s?df} $master]} continue
+    if {$master in $scan_masters && [[$inst findITerm SCD] getNet] ne "NULL"} continue
+    set name [$inst getName]
+    set allowed 0
+    foreach pattern $scan_excluded {
+        if {[string match $pattern $name]} { set allowed 1 }
+    }
+    if {$allowed} { lappend left_out $name } else { lappend stray $name }
+}
+result [expr {[llength $stray] == 0}] "[llength $left_out] flops off the chains are TAP registers or synchronizer first stages[expr {[llength $stray] ? ", [llength $stray] are not: [lrange $stray 0 5]" : ""}]"
+
 set latch_ok 1
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ne $scan_lockup} continue

@@ -21,4 +21,12 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# Take one detector pipeline register off its chain.
+foreach inst [[block] getInsts] {
+    if {[string match u_core/u_burst_det/stage1_valid* [$inst getName]]} {
+        [$inst findITerm SCD] disconnect
+        break
+    }
+}
+
 write_db [file join $flow_dir floorplan_fault.odb]
