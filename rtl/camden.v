@@ -56,6 +56,7 @@ module camden (
     wire        test_mode;
     wire        link_reset_n;
     wire        rst_n;
+    wire        restart_sync_n;
     wire        restart_n;
     wire        link_restart_n;
     wire [15:0] scan_out;
@@ -179,11 +180,21 @@ module camden (
         .rst_out_n (rst_n)
     );
 
-    camden_reset_sync u_restart_core_sync (
-        .clk       (clk_core_root),
-        .rst_in_n  (link_reset_n),
-        .test_mode (test_mode),
-        .rst_out_n (restart_n)
+    // The core side of a link restart asserts on a clk_core edge as well as
+    // releasing on one, because the registers that it clears feed registers
+    // that only the core reset clears. A core reset still asserts it at once.
+    camden_sync u_restart_core_sync (
+        .clk   (clk_core_root),
+        .rst_n (rst_core_n_in),
+        .d     (rst_link_n_in),
+        .q     (restart_sync_n)
+    );
+
+    camden_clock_mux u_restart_core_bypass (
+        .clk0   (restart_sync_n),
+        .clk1   (link_reset_n),
+        .select (test_mode),
+        .clk    (restart_n)
     );
 
     camden_reset_sync u_restart_link_sync (

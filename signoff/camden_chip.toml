@@ -111,7 +111,7 @@ reason = "MBIST done and fail flags, levels synchronized into tck before the TAP
 scheme = "reset"
 from   = ["rst_core_n", "rst_link_n"]
 modes  = ["func", "mbist"]
-reason = "Core and link resets assert asynchronously and are released through two-stage synchronizers."
+reason = "Core and link resets assert asynchronously and are released through two-stage synchronizers, except that rst_link_n reaches the core side of the link restart through a two-stage synchronizer, so it asserts there on a clk_core edge."
 
 [[crossing]]
 scheme = "other"
