@@ -57,7 +57,9 @@
       "+test=mbist",
       "+test=jtag",
       "+test=corners",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=rebursts",
+      "+test=timing"
     ]
   },
   "spec": "doc/specification.rst",

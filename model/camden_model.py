@@ -4,7 +4,9 @@
 # ==============================================================================
 
 import argparse
+import bisect
 import dataclasses
+import os
 import sys
 
 # ==============================================================================
@@ -22,12 +24,15 @@ CHANNELS = 16
 WORDS_PER_INSTANT = 68
 CYCLES_PER_WORD = 3
 CYCLES_PER_INSTANT = WORDS_PER_INSTANT * CYCLES_PER_WORD
+REAL_TIME_CYCLES = 2880
 
 BLANK_INSTANTS = 64
 HOLD_OFF = 7
 MARK_LIMIT = 31
 READY_AFTER = 32
 CLOSE_LIMIT = 45
+SLOTS = 128
+WINDOW_BEFORE = SLOTS - CLOSE_LIMIT - 1
 MAX_LAG = 16
 LAGS = tuple(range(-MAX_LAG, MAX_LAG + 1))
 DELAY_AGE = 60
@@ -230,7 +235,7 @@ class Burst:
     scores: dict = dataclasses.field(default_factory=dict)
     offsets: dict = dataclasses.field(default_factory=dict)
     ignored: list = dataclasses.field(default_factory=list)
-    stray: list = dataclasses.field(default_factory=list)
+    stale: bool = False
     powers: list = None
     reference: int = 0
     m: int = 0
@@ -238,6 +243,7 @@ class Burst:
     pshift: int = 0
     metrics: dict = None
     delays: list = None
+    timing: list = None
     training: list = None
     passes: list = None
     weights: list = None
@@ -251,6 +257,8 @@ class Burst:
     freeze_instant: int = 0
     queued: bool = False
     lost: int = 0
+    end_instant: int = None
+    dropped: tuple = None
 
     @property
     def dmin(self):
@@ -262,7 +270,7 @@ class Burst:
 
     def packed(self):
         words = []
-        for s2, s1, s0 in self.soft:
+        for s2, s1, s0 in self.soft or []:
             words.append(((s2 & 31) << 10) | ((s1 & 31) << 5) | (s0 & 31))
         return words
 
@@ -270,21 +278,36 @@ class Burst:
         # A soft value of zero stands for [0, 512) before the floor, so the
         # hard bit is the inverted sign bit.
         return [(int(s2 >= 0) << 2) | (int(s1 >= 0) << 1) | int(s0 >= 0)
-                for s2, s1, s0 in self.soft]
+                for s2, s1, s0 in self.soft or []]
 
 
-def open_windows(detections):
-    bursts = {}
+def open_windows(detections, samples, config, starts, train_cycles=TRAIN_CYCLES):
+    # A channel carries one burst at a time and is idle again once that burst
+    # ends, so the end of each burst is needed before the next detection on
+    # its channel can be placed. It depends on the take-up queue, and the
+    # bursts ahead in the queue have their marks settled by then.
+    bursts = []
+    current = {}
+    hole = {}
     for det in detections:
-        burst = bursts.get(det.channel)
+        burst = current.get(det.channel)
+        if burst is not None and det.fire > burst.e + MARK_LIMIT:
+            if burst.end_instant is None:
+                settled = [b for b in bursts if b.e + MARK_LIMIT < det.fire]
+                for b in settled:
+                    if b.frozen is None:
+                        train(samples, b, config)
+                schedule(settled, config, len(starts), train_cycles=train_cycles, starts=starts)
+            if det.fire > burst.end_instant:
+                if burst.dropped is not None:
+                    hole[det.channel] = burst.dropped[1]
+                burst = None
         if burst is None:
             burst = Burst(det.channel, det.peak)
-            bursts[det.channel] = burst
-        elif det.fire > burst.e + MARK_LIMIT + MAX_LAG:
-            # The chip opens a new window only once the burst has ended, which
-            # the model does not follow, so late detections are only listed.
-            burst.stray.append(det)
-            continue
+            last = hole.get(det.channel)
+            burst.stale = last is not None and last >= burst.e - WINDOW_BEFORE
+            current[det.channel] = burst
+            bursts.append(burst)
         elif (burst.mask >> det.antenna) & 1 or det.fire > burst.e + MARK_LIMIT:
             burst.ignored.append(det)
             continue
@@ -293,12 +316,33 @@ def open_windows(detections):
         burst.fires[det.antenna] = det.fire
         burst.scores[det.antenna] = det.score
         burst.offsets[det.antenna] = (det.peak - burst.e + 3) & 0x3F
-    return [bursts[channel] for channel in sorted(bursts)]
+    return sorted(bursts, key=lambda b: (b.channel, b.e))
 
 
 # ==============================================================================
 # Power, alignment and training
 # ==============================================================================
+
+
+def fine_timing(x, e, m, delays):
+    # A later anchor is taken only while its last training sample lies inside
+    # the snapshot at take-up, so its metric is not formed otherwise.
+    metrics = []
+    for offset in (0, 1):
+        if offset and m + offset + max(delays) > e + READY_AFTER:
+            metrics.append(None)
+            continue
+        total = 0
+        for a in range(ANTENNAS):
+            re = im = 0
+            for k in range(16):
+                s = CONST[sum(SYNC[:k + 1]) % 8]
+                pr, pi = cmul_conj(x(a, m - 60 + 4 * k + delays[a] + offset), s)
+                re, im = wrap(re + pr, 24), wrap(im + pi, 24)
+            total += abs(re) + abs(im)
+        metrics.append(total)
+    late = metrics[1] is not None and metrics[1] > metrics[0]
+    return m + int(late), metrics
 
 
 def train(samples, burst, config):
@@ -343,6 +387,9 @@ def train(samples, burst, config):
         delays[b] = LAGS[row.index(max(row))]
     burst.metrics, burst.delays = metrics, delays
 
+    # fine timing
+    anchor, burst.timing = fine_timing(x, burst.e, m, delays)
+
     # nlms
     shift = config.step_value + pshift
     w = [(0, 0)] * ANTENNAS
@@ -350,7 +397,7 @@ def train(samples, burst, config):
     training = []
     for pass_index in range(config.passes_value):
         for k in range(16):
-            t_k = m - 60 + 4 * k
+            t_k = anchor - 60 + 4 * k
             xs = [x(a, t_k + delays[a]) for a in range(ANTENNAS)]
             s = CONST[sum(SYNC[:k + 1]) % 8]
             yr = yi = 0
@@ -368,6 +415,7 @@ def train(samples, burst, config):
             w = new
             training.append((pass_index, k, t_k, xs, s, y, e, es, list(w)))
         passes.append(list(w))
+    burst.m = anchor
     burst.training, burst.passes, burst.weights = training, passes, w
     burst.frozen = [(sat((wr + 8) >> 4, 12), sat((wi + 8) >> 4, 12)) for wr, wi in w]
     return burst
@@ -408,25 +456,41 @@ def combine(samples, burst, config):
 # ==============================================================================
 
 
-def schedule(bursts, config, instants, start_cycle=0, train_cycles=TRAIN_CYCLES):
+def schedule(bursts, config, instants, start_cycle=0, train_cycles=TRAIN_CYCLES, starts=None):
     # Cycle-level timing is not part of the bit-exact definition, so the lost
-    # symbol counts here are estimates from the nominal training time.
+    # symbol counts, burst ends and dropped instants here are estimates from
+    # the nominal training time.
+    if starts is None:
+        starts = [start_cycle + n * CYCLES_PER_INSTANT for n in range(instants)]
+
+    def start_of(instant):
+        if instant < len(starts):
+            return starts[instant]
+        return starts[-1] + (instant - len(starts) + 1) * CYCLES_PER_INSTANT
+
     queue = sorted(bursts, key=lambda burst: (burst.e + READY_AFTER + 1, burst.channel))
     free_cycle = 0
+    burst_len = config.burst_len_value
     for burst in queue:
         burst.ready_instant = burst.e + READY_AFTER + 1
-        ready_cycle = start_cycle + burst.ready_instant * CYCLES_PER_INSTANT
-        burst.takeup_cycle = max(ready_cycle, free_cycle)
-        burst.queued = burst.takeup_cycle >= start_cycle + (burst.e + CLOSE_LIMIT + 1) * CYCLES_PER_INSTANT
+        burst.takeup_cycle = max(start_of(burst.ready_instant), free_cycle)
+        burst.queued = burst.takeup_cycle >= start_of(burst.e + CLOSE_LIMIT + 1)
         burst.freeze_cycle = burst.takeup_cycle + train_cycles
         free_cycle = burst.freeze_cycle
-        burst.freeze_instant = min((burst.freeze_cycle - start_cycle) // CYCLES_PER_INSTANT,
-                                   instants - 1)
+        burst.freeze_instant = min(bisect.bisect_right(starts, burst.freeze_cycle) - 1, instants - 1)
         first = 1
-        while first <= config.burst_len_value and \
+        while first <= burst_len and \
                 burst.freeze_instant - (burst.m + 4 * (first - 1) + burst.dmin) > DELAY_AGE:
             first += 1
-        burst.lost = first - 1
+        burst.lost = burst_len if burst.stale else first - 1
+
+        # samples after E+45 that arrive before the freeze are dropped
+        burst.dropped = None
+        if burst.freeze_instant > burst.e + CLOSE_LIMIT:
+            burst.dropped = (burst.e + CLOSE_LIMIT + 1, burst.freeze_instant)
+        burst.end_instant = burst.freeze_instant
+        if burst.lost < burst_len:
+            burst.end_instant = max(burst.freeze_instant, burst.m + 4 * burst_len + burst.dmax + 1)
     return queue
 
 
@@ -487,6 +551,24 @@ def sample_words(samples, config):
     return words
 
 
+def instant_starts(words, pace=None):
+    # Core cycle of each antenna-0 sample header at one word per link cycle.
+    # The testbench holds the headers of instants pace[0]+1 to pace[1] until
+    # a real-time instant has passed since the header before.
+    starts = []
+    cycle = 0
+    header = True
+    for valid, last, data in words:
+        if valid and header and data >> 12 == 0:
+            if pace is not None and pace[0] < len(starts) <= pace[1]:
+                cycle = max(cycle, starts[-1] + REAL_TIME_CYCLES)
+            starts.append(cycle)
+        if valid:
+            header = bool(last)
+        cycle += CYCLES_PER_WORD
+    return starts
+
+
 def read_stim(path):
     words = []
     with open(path) as handle:
@@ -506,13 +588,18 @@ def read_stim(path):
 # ==============================================================================
 
 
-def run(samples, config, start_cycle=0, traces=None):
+def run(samples, config, start_cycle=0, traces=None, starts=None):
+    if starts is None:
+        starts = [start_cycle + n * CYCLES_PER_INSTANT for n in range(len(samples))]
     detections = detect(samples, config, traces)
-    bursts = open_windows(detections)
+    bursts = open_windows(detections, samples, config, starts)
     for burst in bursts:
-        train(samples, burst, config)
-        combine(samples, burst, config)
-    schedule(bursts, config, len(samples), start_cycle)
+        if burst.frozen is None:
+            train(samples, burst, config)
+    schedule(bursts, config, len(samples), starts=starts)
+    for burst in bursts:
+        if not burst.stale:
+            combine(samples, burst, config)
     return bursts, detections
 
 
@@ -531,13 +618,17 @@ def describe(burst):
     for det in burst.ignored:
         lines.append(f"  ignored  antenna {det.antenna}  peak {det.peak}  fire {det.fire}  score {det.score}")
     lines.append(f"  powers {' '.join(str(p) for p in burst.powers)}")
-    lines.append(f"  reference {burst.reference}  M {burst.m} (N {burst.m & 0xFF})  "
+    peak = burst.peaks[burst.reference]
+    lines.append(f"  reference {burst.reference}  M {peak} (N {peak & 0xFF})  "
                  f"Pb {burst.pb}  pshift {burst.pshift}")
     for b, row in burst.metrics.items():
         lines.append(f"  metric antenna {b}, lags -16..16")
         for start in range(0, len(row), 11):
             lines.append("    " + " ".join(f"{value:7d}" for value in row[start:start + 11]))
     lines.append(f"  delays {' '.join(str(d) for d in burst.delays)}  dmin {burst.dmin}  dmax {burst.dmax}")
+    late = "-" if burst.timing[1] is None else burst.timing[1]
+    lines.append(f"  timing metrics {burst.timing[0]} at M, {late} at M+1  "
+                 f"anchor A {burst.m} (N {burst.m & 0xFF})")
     lines.append("  nlms updates (pass k t_k y e es w0..w3)")
     for pass_index, k, t_k, xs, s, y, e, es, w in burst.training:
         weights = " ".join(f"{wr},{wi}" for wr, wi in w)
@@ -549,7 +640,11 @@ def describe(burst):
     lines.append("  frozen " + " ".join(f"{wr},{wi}" for wr, wi in burst.frozen))
     lines.append(f"  schedule  ready N {burst.ready_instant}  take-up cycle {burst.takeup_cycle}  "
                  f"freeze cycle {burst.freeze_cycle}  freeze N {burst.freeze_instant}  "
-                 f"queued {int(burst.queued)}  lost {burst.lost} (estimate)")
+                 f"queued {int(burst.queued)}  lost {burst.lost}  end N {burst.end_instant}  "
+                 f"dropped {burst.dropped} (estimate)")
+    if burst.stale:
+        lines.append("  stale, never combined")
+        return lines
     lines.append("  symbols (j z_j soft2 soft1 soft0 word)")
     packed = burst.packed()
     lines.append(f"    0 {burst.z[0][0]:6d} {burst.z[0][1]:6d}")
@@ -560,18 +655,38 @@ def describe(burst):
     return lines
 
 
-def read_expect(path):
-    values = {}
+def expect_words(bursts, config):
+    # One line per symbol, bursts in channel order and each channel's bursts
+    # in time order. Bit 16 marks a stale burst, whose symbols are never sent.
+    words = []
+    for burst in bursts:
+        if burst.stale:
+            words += [(burst.channel << 28) | (j << 20) | (1 << 16)
+                      for j in range(1, config.burst_len_value + 1)]
+        else:
+            words += [(burst.channel << 28) | (j << 20) | word
+                      for j, word in enumerate(burst.packed(), start=1)]
+    return words
+
+
+def read_hex(path, digits):
+    values = []
     with open(path) as handle:
         for line in handle:
             line = line.strip()
             if not line or line.startswith("//"):
                 continue
-            value = int(line, 16)
-            if value == 0xFFFFFFFF:
+            if line == "F" * digits:
                 break
-            values[(value >> 28, (value >> 20) & 0xFF)] = value & 0x7FFF
+            values.append(int(line, 16))
     return values
+
+
+def read_pace(path):
+    entries = {value >> 24: value & 0xFFFFFF for value in read_hex(path, 8)}
+    if 0x07 in entries and 0x08 in entries:
+        return entries[0x07], entries[0x08]
+    return None
 
 
 def main():
@@ -581,9 +696,12 @@ def main():
     parser.add_argument("--debug", action="store_true", help="print every intermediate value")
     args = parser.parse_args()
 
+    # real-time instants are taken from the case's info file beside the stimulus
     words = read_stim(args.stim)
+    info = args.stim.replace(".stim.hex", ".info.hex")
+    pace = read_pace(info) if info != args.stim and os.path.exists(info) else None
     samples, config, leading = parse_link(words)
-    bursts, _ = run(samples, config, leading * CYCLES_PER_WORD)
+    bursts, _ = run(samples, config, starts=instant_starts(words, pace)[:len(samples)])
     print(f"{len(words)} link words, {len(samples)} instants, {len(bursts)} bursts")
     for burst in bursts:
         if args.debug:
@@ -591,18 +709,16 @@ def main():
         else:
             print(f"channel {burst.channel:2d}  E {burst.e}  mask {burst.mask:04b}  "
                   f"reference {burst.reference}  M {burst.m}  delays {burst.delays}  "
-                  f"lost {burst.lost}")
+                  f"lost {burst.lost}{'  stale' if burst.stale else ''}")
 
+    # bit 17 of an expectation only allows a loss, so it is not compared
     if args.expect:
-        expected = read_expect(args.expect)
-        mismatches = 0
-        for burst in bursts:
-            for j, word in enumerate(burst.packed(), start=1):
-                if expected.get((burst.channel, j)) != word:
-                    mismatches += 1
-        count = sum(len(burst.soft) for burst in bursts)
-        print(f"{count} symbols, {len(expected)} expected, {mismatches} mismatches")
-        return 1 if mismatches or count != len(expected) else 0
+        expected = [value & ~(1 << 17) for value in read_hex(args.expect, 8)]
+        modelled = expect_words(bursts, config)
+        mismatches = sum(a != b for a, b in zip(expected, modelled))
+        mismatches += abs(len(expected) - len(modelled))
+        print(f"{len(modelled)} symbols, {len(expected)} expected, {mismatches} mismatches")
+        return 1 if mismatches else 0
     return 0
 
 

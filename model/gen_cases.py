@@ -3,6 +3,7 @@
 # gen_cases.py    Testbench stimulus and expectation writer
 # ==============================================================================
 
+import bisect
 import dataclasses
 import pathlib
 import sys
@@ -23,27 +24,34 @@ PULSE_SPAN = 3
 PREAMBLE = 4
 MIN_E = 88
 ERROR_MARGIN = 2
+MARGIN = 3
 
 # ==============================================================================
 # Signal synthesis
 # ==============================================================================
 
 
-def pulse():
-    n = np.arange(-PULSE_SPAN * SPS, PULSE_SPAN * SPS + 1) / SPS
-    return np.sinc(n) * np.cos(np.pi * ROLLOFF * n) / (1.0 - (2.0 * ROLLOFF * n) ** 2)
+def pulse(offset=0.0):
+    n = (np.arange(-PULSE_SPAN * SPS, PULSE_SPAN * SPS + 1) - offset) / SPS
+    denominator = 1.0 - (2.0 * ROLLOFF * n) ** 2
+    edge = np.abs(denominator) < 1e-9
+    taps = np.sinc(n) * np.cos(np.pi * ROLLOFF * n) / np.where(edge, 1.0, denominator)
+    return np.where(edge, np.pi / 4.0 * np.sinc(1.0 / (2.0 * ROLLOFF)), taps)
 
 
 TAPS = pulse()
 HALF = PULSE_SPAN * SPS
 
 
-def shaped(symbols, first, length):
+# A timing phase puts every symbol centre that fraction of a sample after
+# the sample at which it would otherwise lie.
+def shaped(symbols, first, length, phase=0.0):
+    taps = TAPS if phase == 0.0 else pulse(phase)
     wave = np.zeros(length + 2 * HALF, complex)
     for n, symbol in enumerate(symbols):
         centre = first + SPS * n + HALF
         if HALF <= centre < length + HALF:
-            wave[centre - HALF:centre + HALF + 1] += symbol * TAPS
+            wave[centre - HALF:centre + HALF + 1] += symbol * taps
     return wave[HALF:HALF + length]
 
 
@@ -62,24 +70,30 @@ class Plan:
     interferer: tuple = None
     gap: int = None
     craft: str = None
+    preamble: int = PREAMBLE
+    phase: float = 0.0
+    covers_drop: bool = False
+    sent: int = None
 
 
-def synthesize(rng, plans, config, instants, noise):
+def synthesize(rng, plans, config, instants, noise, lead=None):
     field = np.zeros((instants, model.ANTENNAS, model.CHANNELS), complex)
     truth = {}
     burst_len = config.burst_len_value
 
-    for plan in plans:
+    for index, plan in enumerate(plans):
         if plan.craft is not None:
             continue
         data = rng.integers(0, 8, max(plan.payload, burst_len))
-        changes = np.concatenate([rng.integers(0, 8, PREAMBLE), model.SYNC, data])
+        changes = np.concatenate([rng.integers(0, 8, plan.preamble), model.SYNC, data])
         symbols = d8psk(rng, changes)
-        first = plan.anchor - SPS * (PREAMBLE + 15)
-        truth[plan.channel] = [model.GRAY[k] for k in data[:burst_len]]
+        if plan.sent is not None:
+            symbols = symbols[:plan.preamble + 16 + plan.sent]
+        first = plan.anchor - SPS * (plan.preamble + 15)
+        truth[index] = [model.GRAY[k] for k in data[:burst_len]]
         for a in range(model.ANTENNAS):
             rotation = np.exp(1j * rng.uniform(0.0, 2.0 * np.pi))
-            wave = shaped(symbols, first + plan.delays[a], instants)
+            wave = shaped(symbols, first + plan.delays[a], instants, plan.phase)
             field[:, a, plan.channel] += plan.gains[a] * rotation * wave
 
         # The co-channel aircraft keeps its own symbol clock, half a symbol
@@ -92,14 +106,27 @@ def synthesize(rng, plans, config, instants, noise):
                 wave = shaped(other, 2 - SPS * PULSE_SPAN + plan.delays[a], instants)
                 field[:, a, plan.channel] += plan.interferer[a] * rotation * wave
 
+    # A lead-in of held symbols fills the slots that release 1.2 kept in
+    # place of the instants it dropped, so that training on them goes clearly
+    # wrong. It ends before the window of the channel's first burst.
+    if lead is not None:
+        channels, amplitude = lead
+        for channel in channels:
+            first = min(plan.anchor + min(plan.delays) for plan in plans if plan.channel == channel)
+            held = np.repeat(d8psk(rng, rng.integers(0, 8, instants // SPS + 1)), SPS)
+            end = first - model.WINDOW_BEFORE - 2
+            for a in range(model.ANTENNAS):
+                rotation = np.exp(1j * rng.uniform(0.0, 2.0 * np.pi))
+                field[:end, a, channel] += amplitude * rotation * held[:end]
+
     field += noise * (rng.standard_normal(field.shape) + 1j * rng.standard_normal(field.shape))
     i = np.clip(np.rint(field.real), -128, 127).astype(int)
     q = np.clip(np.rint(field.imag), -128, 127).astype(int)
     samples = [[[(int(i[t, a, c]), int(q[t, a, c])) for c in range(model.CHANNELS)]
                 for a in range(model.ANTENNAS)] for t in range(instants)]
-    for plan in plans:
+    for index, plan in enumerate(plans):
         if plan.craft is not None:
-            truth[plan.channel] = CRAFTS[plan.craft](rng, plan, samples, config)
+            truth[index] = CRAFTS[plan.craft](rng, plan, samples, config)
     return samples, truth
 
 
@@ -283,29 +310,39 @@ def single_antenna_errors(samples, burst, antenna, delay, truth, burst_len):
     return bit_errors(hard, truth)
 
 
+def owners(bursts, plans):
+    # The plan of each burst, the one on its channel with the nearest anchor.
+    owner = []
+    for burst in bursts:
+        candidates = [index for index, plan in enumerate(plans) if plan.channel == burst.channel]
+        owner.append(min(candidates, key=lambda index: abs(burst.e - plans[index].anchor
+                                                           - min(plans[index].delays)))
+                     if candidates else None)
+    return owner
+
+
 def window_problems(bursts, plans, config, instants):
     found = []
     channels = sorted(plan.channel for plan in plans)
     if [burst.channel for burst in bursts] != channels:
         found.append(f"bursts on {[burst.channel for burst in bursts]}, planned {channels}")
+    elif len(set(owners(bursts, plans))) != len(plans):
+        found.append("bursts do not match their plans one to one")
     for burst in bursts:
         if not burst.window_ok:
             found.append(f"channel {burst.channel} M {burst.m} outside E-3..E+16 of E {burst.e}")
         if burst.e < MIN_E:
             found.append(f"channel {burst.channel} E {burst.e} below {MIN_E}")
-        if burst.stray:
-            found.append(f"channel {burst.channel} stray detections {burst.stray}")
         last = burst.m + 4 * config.burst_len_value + burst.dmax
         if last >= instants:
             found.append(f"channel {burst.channel} needs instant {last}")
     return found
 
 
-def case_problems(case, plans, bursts, config, instants, errors):
+def case_problems(case, plans, bursts, owner, config, instants, errors, starts):
     found = []
-    plan_of = {plan.channel: plan for plan in plans}
-    for burst in bursts:
-        plan = plan_of[burst.channel]
+    for burst, index, burst_errors in zip(bursts, owner, errors):
+        plan = plans[index]
         generated = [plan.delays[a] - plan.delays[burst.reference] for a in range(model.ANTENNAS)]
         if case["clean"]:
             late = [a for a in range(model.ANTENNAS) if generated[a] > 12]
@@ -315,8 +352,8 @@ def case_problems(case, plans, bursts, config, instants, errors):
                 found.append(f"channel {burst.channel} scores {burst.scores}")
             if burst.delays != generated:
                 found.append(f"channel {burst.channel} delays {burst.delays}, generated {generated}")
-            if errors[burst.channel]:
-                found.append(f"channel {burst.channel} has {errors[burst.channel]} bit errors")
+            if burst_errors:
+                found.append(f"channel {burst.channel} E {burst.e} has {burst_errors} bit errors")
         if plan.interferer is not None:
             strongest = max(range(model.ANTENNAS), key=lambda a: plan.interferer[a])
             if (burst.mask >> strongest) & 1 or burst.reference == strongest:
@@ -325,20 +362,121 @@ def case_problems(case, plans, bursts, config, instants, errors):
                 found.append(f"channel {burst.channel} mask {burst.mask:04b} has one antenna")
 
     # losses with the nominal and the budgeted training time
-    start = 2 * len(config.writes()) * model.CYCLES_PER_WORD
     if case["idle"]:
-        waits = [burst.channel for burst in bursts
-                 if burst.takeup_cycle > start + burst.ready_instant * model.CYCLES_PER_INSTANT]
+        waits = [burst.channel for burst in bursts if burst.takeup_cycle > starts[burst.ready_instant]]
         if waits:
             found.append(f"channels {waits} wait for the lane array")
     if not case["overload"]:
         for cycles in (model.TRAIN_CYCLES, 1500):
-            model.schedule(bursts, config, instants, start, cycles)
+            model.schedule(bursts, config, instants, train_cycles=cycles, starts=starts)
             lost = [burst.channel for burst in bursts if burst.lost or burst.queued]
             if lost:
                 found.append(f"channels {lost} lose symbols at {cycles} training cycles")
-        model.schedule(bursts, config, instants, start)
+        model.schedule(bursts, config, instants, starts=starts)
     return found
+
+
+def margin_problems(bursts, detections, starts):
+    # Burst ends, freezes and dropped instants are estimates, so a case keeps
+    # every outcome that hangs on them several instants clear of its bound.
+    found = []
+    for burst in bursts:
+        later = [b for b in bursts if b.channel == burst.channel and b.e > burst.e]
+        if later:
+            near = [det.fire for det in detections if det.channel == burst.channel
+                    and abs(det.fire - burst.end_instant) < MARGIN]
+            if near:
+                found.append(f"channel {burst.channel} detections at {near} near the burst end "
+                             f"N {burst.end_instant}")
+        before = [b for b in bursts if b.channel == burst.channel and b.e < burst.e]
+        if before:
+            last = before[-1]
+            outcomes = set()
+            for freeze in range(last.freeze_instant - MARGIN, last.freeze_instant + MARGIN + 1):
+                holes = [b.dropped[1] for b in before[:-1] if b.dropped]
+                if freeze > last.e + model.CLOSE_LIMIT:
+                    holes.append(freeze)
+                outcomes.add(bool(holes) and holes[-1] >= burst.e - model.WINDOW_BEFORE)
+            if len(outcomes) > 1:
+                found.append(f"channel {burst.channel} E {burst.e} is stale or not by a few instants "
+                             f"of the freeze at N {last.freeze_instant}")
+    return found
+
+
+def training_problems(bursts, detections, samples, config, starts):
+    # The bursts that open, and which of them are stale, must not change when
+    # every training takes the budget of 1,500 cycles.
+    slow = model.open_windows(detections, samples, config, starts, train_cycles=1500)
+    if [(b.channel, b.e, b.stale) for b in slow] != [(b.channel, b.e, b.stale) for b in bursts]:
+        return ["the bursts differ when every training takes 1,500 cycles"]
+    return []
+
+
+def loss_possible(burst, config):
+    # A start within MARGIN instants of the age limit may or may not be lost.
+    if burst.stale or burst.lost or burst.queued:
+        return True
+    return burst.freeze_instant - (burst.m + burst.dmin) > model.DELAY_AGE - MARGIN
+
+
+def release_samples(samples, bursts, starts):
+    # Snapshot contents under release 1.2, which wrote no sample of a closed
+    # or training channel, so its slot kept the instant 128 earlier. Only the
+    # instants that were surely missed are replaced: a take-up at the start of
+    # an instant comes ahead of the samples of every channel above 1, and
+    # the instants after it up to the one before the freeze are missed whole.
+    held = [[list(row) for row in instant] for instant in samples]
+    for burst in bursts:
+        missed = [(n, a) for n in range(burst.e + model.CLOSE_LIMIT + 1, burst.freeze_instant)
+                  for a in range(model.ANTENNAS)]
+        if not burst.queued:
+            takeup = bisect.bisect_right(starts, burst.takeup_cycle) - 1
+            missed = [(n, a) for n in range(takeup, max(burst.freeze_instant, takeup + 1))
+                      for a in range(model.ANTENNAS)
+                      if n > takeup or (burst.channel > 1 and burst.takeup_cycle == starts[takeup])]
+        for n, a in missed:
+            if n < model.SLOTS:
+                raise SystemExit(f"channel {burst.channel}: instant {n} has no older slot")
+            held[n][a][burst.channel] = held[n - model.SLOTS][a][burst.channel]
+    return held
+
+
+def release_problems(plans, samples, bursts, owner, config, starts):
+    found = []
+    held = None
+    for burst, index in zip(bursts, owner):
+        if not plans[index].covers_drop:
+            continue
+        if burst.stale:
+            found.append(f"channel {burst.channel} E {burst.e} is stale")
+            continue
+        if held is None:
+            held = release_samples(samples, bursts, starts)
+        twin = dataclasses.replace(burst, frozen=None)
+        model.train(held, twin, config)
+        model.combine(samples, twin, config)
+        if twin.soft == burst.soft:
+            found.append(f"channel {burst.channel} E {burst.e} decodes alike under release 1.2")
+    return found
+
+
+def timing_lines(plans, samples, bursts, owner, truth, config):
+    # Errors with every burst timed at its detection peak alone, as release
+    # 1.2 did, show that the case catches a burst timed a sample early.
+    lines = []
+    coarse = 0
+    fine, model.fine_timing = model.fine_timing, lambda x, e, m, delays: (m, None)
+    for burst, index in zip(bursts, owner):
+        twin = dataclasses.replace(burst, frozen=None)
+        model.train(samples, twin, config)
+        model.combine(samples, twin, config)
+        errors = bit_errors(twin.hard_bits(), truth[index])
+        coarse += bool(errors)
+        lines.append(f"  ch {burst.channel:2d}  phase {plans[index].phase:.2f}  M {burst.m}  "
+                     f"peak timing M {twin.m}  errors {errors}")
+    model.fine_timing = fine
+    found = [] if coarse >= 2 else [f"{coarse} bursts decode with bit errors when timed at their peak"]
+    return lines, found
 
 
 def soft_with_delays(samples, burst, config, delays):
@@ -409,22 +547,28 @@ def write_hex(path, values, digits):
         handle.write("F" * digits + "\n")
 
 
-def write_case(name, words, config, bursts, truth, allowed):
+# Bit 16 of an expectation marks a stale burst and bit 17 a burst whose
+# start may be lost.
+def write_case(name, words, config, bursts, owner, truth, allowed, marked, pace):
     stim = [(valid << 17) | (last << 16) | data for valid, last, data in words]
     expect = []
     truth_lines = []
-    for burst in bursts:
-        for j, word in enumerate(burst.packed(), start=1):
-            expect.append((burst.channel << 28) | (j << 20) | word)
-        for j, bits in enumerate(truth[burst.channel], start=1):
+    for burst, index in zip(bursts, owner):
+        flag = (1 << 17) if marked and loss_possible(burst, config) else 0
+        expect += [value | flag for value in model.expect_words([burst], config)]
+        for j, bits in enumerate(truth[index], start=1):
             truth_lines.append((burst.channel << 28) | (j << 20) | bits)
-    mask = sum(1 << burst.channel for burst in bursts)
+    mask = 0
+    for burst in bursts:
+        mask |= 1 << burst.channel
     info = [(0x01 << 24) | len(bursts),
             (0x02 << 24) | config.burst_len_value,
             (0x03 << 24) | mask,
             (0x04 << 24) | allowed,
             (0x05 << 24) | len(stim),
             (0x06 << 24) | 2 * len(config.writes())]
+    if pace is not None:
+        info += [(0x07 << 24) | pace[0], (0x08 << 24) | pace[1]]
     write_hex(CASE_DIR / f"{name}.stim.hex", stim, 5)
     write_hex(CASE_DIR / f"{name}.expect.hex", expect, 8)
     write_hex(CASE_DIR / f"{name}.truth.hex", truth_lines, 8)
@@ -478,6 +622,49 @@ def cochannel_plans(rng):
                  interferer=(14.0, 16.0, 15.0, 96.0))]
 
 
+# Channel 2 is taken up at E+33 and channel 7 after a wait, and both freeze
+# before E+46. Channels 12 and 9 freeze after E+45 and drop instants. The
+# second bursts of 2 and 7 train on instants that release 1.2 dropped, that
+# of 9 is stale, and that of 12 opens after its dropped instants.
+REBURSTS = ((2, 100, 185, True), (7, 104, 189, True), (9, 107, 200, False),
+            (12, 105, 252, False))
+FIRST_SENT = 2
+
+
+# First bursts send FIRST_SENT data symbols, so that a second burst can train
+# on the instants after E+32 with nothing of the first one in its sync.
+def rebursts_plans(rng):
+    plans = []
+    for channel, anchor, again, covers in REBURSTS:
+        gains = tuple(float(g) for g in rng.uniform(50.0, 90.0, model.ANTENNAS))
+        delays = tuple(int(d) for d in rng.integers(0, 3, model.ANTENNAS))
+        plans.append(Plan(channel, anchor, gains, delays, sent=FIRST_SENT))
+        plans.append(Plan(channel, again, gains, delays, preamble=1, covers_drop=covers))
+
+    # Channels 5, 10 and 14 are taken up at E+33 during the real-time
+    # instants, so only E+33 arrives while they train. Equal delays make
+    # every antenna read it.
+    for channel, anchor in ((5, 140), (10, 142), (14, 144)):
+        gains = tuple(float(g) for g in rng.uniform(50.0, 90.0, model.ANTENNAS))
+        plans.append(Plan(channel, anchor, gains, (0, 0, 0, 0), sent=FIRST_SENT))
+        plans.append(Plan(channel, anchor + 85, gains, (0, 0, 0, 0), preamble=1, covers_drop=True))
+    return plans
+
+
+def timing_plans(rng):
+    plans = []
+    for channel in range(model.CHANNELS):
+        delays = tuple(int(d) for d in rng.integers(-3, 4, model.ANTENNAS))
+        gains = tuple(float(g) for g in rng.uniform(40.0, 50.0, model.ANTENNAS))
+        anchor = 101 + 7 * channel - min(delays)
+
+        # At these phases the earlier of two samples that tie on the score
+        # lies a fifth of a symbol from the centre.
+        phase = float(rng.uniform(0.75, 0.9))
+        plans.append(Plan(channel, anchor, gains, delays, gap=7, phase=phase))
+    return plans
+
+
 # The workload stream stops near 43,000 core cycles, so its last bursts are
 # frozen after the final instant and lose the symbols that age past 60.
 CASES = {
@@ -491,6 +678,12 @@ CASES = {
                       config=model.Config(burst_len=24), clean=False, overload=False, idle=False),
     "corners": dict(seed=1505, plans=corners_plans, noise=3.0, instants=None,
                     config=model.Config(burst_len=8), clean=False, overload=False, idle=False),
+    "rebursts": dict(seed=1606, plans=rebursts_plans, noise=2.0, instants=None, horizon=300,
+                     config=model.Config(burst_len=8), clean=True, overload=True, idle=False,
+                     marked=True, pace=(170, 180), lead=((2, 5, 7, 10, 14), 90.0)),
+    "timing": dict(seed=1707, plans=timing_plans, noise=1.4, instants=None, horizon=500,
+                   config=model.Config(burst_len=64), clean=True, overload=False, idle=True,
+                   allowed=0),
 }
 
 
@@ -501,7 +694,8 @@ CASES = {
 
 def build(name, case):
     config = case["config"]
-    length = case["instants"] or 260
+    length = case["instants"] or case.get("horizon", 260)
+    pace = case.get("pace")
 
     # Peak jitter moves E by an instant, so a burst that opens too soon after
     # the one before is pushed later together with every burst after it.
@@ -511,8 +705,9 @@ def build(name, case):
         plans = case["plans"](rng)
         for index, plan in enumerate(plans):
             plan.anchor += sum(step for start, step in late.items() if index >= start)
-        samples, truth = synthesize(rng, plans, config, length, case["noise"])
-        bursts, _ = model.run(samples, config)
+        samples, truth = synthesize(rng, plans, config, length, case["noise"], case.get("lead"))
+        starts = model.instant_starts(model.sample_words(samples, config), pace)
+        bursts, _ = model.run(samples, config, starts=starts)
         e_of = {burst.channel: burst.e for burst in bursts}
         short = [(index, plan.gap - (e_of[plan.channel] - e_of[plans[index - 1].channel]))
                  for index, plan in enumerate(plans)
@@ -539,13 +734,14 @@ def build(name, case):
 
     # rerun from the link words to check the writer and the parser
     words = model.sample_words(samples, config)
-    parsed, parsed_config, leading = model.parse_link(words)
+    parsed, parsed_config, _ = model.parse_link(words)
     traces = {}
-    bursts, detections = model.run(parsed, parsed_config, leading * model.CYCLES_PER_WORD, traces)
+    starts = model.instant_starts(words, pace)
+    bursts, detections = model.run(parsed, parsed_config, traces=traces, starts=starts)
     found = window_problems(bursts, plans, config, length)
     if found:
         raise SystemExit(f"{name}: " + "; ".join(found))
-    return plans, parsed, truth, bursts, detections, traces, words
+    return plans, parsed, truth, bursts, detections, traces, words, starts
 
 
 def debug_lines(name, config, samples, words, detections, bursts, traces, report):
@@ -580,40 +776,56 @@ def main():
     for name, case in CASES.items():
         config = case["config"]
         burst_len = config.burst_len_value
-        plans, samples, truth, bursts, detections, traces, words = build(name, case)
-        plan_of = {plan.channel: plan for plan in plans}
+        plans, samples, truth, bursts, detections, traces, words, starts = build(name, case)
+        owner = owners(bursts, plans)
 
-        errors = {}
+        # Symbols after a transmission carry no bits, so their truth is the
+        # model's own decision and they count no error.
+        for burst, index in zip(bursts, owner):
+            sent = plans[index].sent
+            if sent is not None and not burst.stale:
+                truth[index] = truth[index][:sent] + burst.hard_bits()[sent:]
+
+        errors = []
         report = []
-        for burst in bursts:
-            errors[burst.channel] = bit_errors(burst.hard_bits(), truth[burst.channel])
+        for burst, index in zip(bursts, owner):
+            errors.append(bit_errors(burst.hard_bits(), truth[index]))
             line = (f"  ch {burst.channel:2d}  E {burst.e:3d}  mask {burst.mask:04b}  "
                     f"ref {burst.reference}  M {burst.m:3d}  pshift {burst.pshift:2d}  "
                     f"delays {' '.join(f'{d:3d}' for d in burst.delays)}  "
-                    f"errors {errors[burst.channel]:2d}  lost {burst.lost:2d}"
-                    f"{'  queued' if burst.queued else ''}")
-            plan = plan_of[burst.channel]
+                    f"errors {errors[-1]:2d}  lost {burst.lost:2d}"
+                    f"{'  queued' if burst.queued else ''}{'  stale' if burst.stale else ''}")
+            if burst.dropped:
+                line += f"  dropped {burst.dropped[0]}..{burst.dropped[1]}"
+            plan = plans[index]
             if plan.interferer is not None:
                 antenna = max(range(model.ANTENNAS), key=lambda a: plan.interferer[a])
                 delay = plan.delays[antenna] - plan.delays[burst.reference]
-                alone = single_antenna_errors(samples, burst, antenna, delay,
-                                              truth[burst.channel], burst_len)
+                alone = single_antenna_errors(samples, burst, antenna, delay, truth[index], burst_len)
                 line += f"  antenna {antenna} alone {alone}"
             report.append(line)
 
         streams = sum(bin(burst.mask).count("1") for burst in bursts)
-        found = case_problems(case, plans, bursts, config, len(samples), errors)
+        found = case_problems(case, plans, bursts, owner, config, len(samples), errors, starts)
         found += craft_problems(plans, samples, bursts, config)
-        worst = max(errors.values())
-        allowed = worst + ERROR_MARGIN
-        write_case(name, words, config, bursts, truth, allowed)
+        found += margin_problems(bursts, detections, starts)
+        if case.get("marked"):
+            found += training_problems(bursts, detections, samples, config, starts)
+        found += release_problems(plans, samples, bursts, owner, config, starts)
+        if any(plan.phase for plan in plans):
+            lines, problems = timing_lines(plans, samples, bursts, owner, truth, config)
+            report += lines
+            found += problems
+        allowed = case.get("allowed", max(errors) + ERROR_MARGIN)
+        write_case(name, words, config, bursts, owner, truth, allowed, case.get("marked", False),
+                   case.get("pace"))
         lines = debug_lines(name, config, samples, words, detections, bursts, traces, report)
         (DEBUG_DIR / f"{name}.debug.txt").write_text("\n".join(lines) + "\n")
 
         cycles = len(words) * model.CYCLES_PER_WORD
         print(f"{name}: {len(bursts)} bursts, {streams} detecting streams, {len(samples)} instants, "
               f"{len(words)} link words, {cycles} core cycles, "
-              f"{sum(errors.values())} bit errors, allowed {allowed}")
+              f"{sum(errors)} bit errors, allowed {allowed}")
         for line in report:
             print(line)
         for problem in found:

@@ -157,7 +157,9 @@ module camden_core (
     wire         ev_frozen_queued;
     wire         ev_overrun;
     wire [3:0]   ev_overrun_channel;
+    wire         ev_overrun_stale;
     wire [7:0]   ev_overrun_lost;
+    wire [15:0]  stale_channels;
 
     // SRAM functional ports
     wire         snap0_men;
@@ -391,6 +393,7 @@ module camden_core (
         .ev_frozen_queued   (ev_frozen_queued),
         .ev_overrun         (ev_overrun),
         .ev_overrun_channel (ev_overrun_channel),
+        .ev_overrun_stale   (ev_overrun_stale),
         .ev_overrun_lost    (ev_overrun_lost),
         .ev_error           (ev_error),
         .ev_error_code      (ev_error_code),
@@ -509,6 +512,7 @@ module camden_core (
         .train_channel     (train_channel),
         .burst_end         (wb_end),
         .burst_end_channel (wb_end_channel),
+        .stale             (stale_channels),
         .queue_max         (queue_max)
     );
 
@@ -646,6 +650,7 @@ module camden_core (
         .wb_rd_delay3       (wb_rd_delay3),
         .wb_rd_anchor       (wb_rd_anchor),
         .wb_live            (wb_live),
+        .stale              (stale_channels),
         .dl_rd_req          (dl_rd_req),
         .dl_rd_antenna      (dl_rd_antenna),
         .dl_rd_channel      (dl_rd_channel),
@@ -662,6 +667,7 @@ module camden_core (
         .wb_end_channel     (wb_end_channel),
         .ev_overrun         (ev_overrun),
         .ev_overrun_channel (ev_overrun_channel),
+        .ev_overrun_stale   (ev_overrun_stale),
         .ev_overrun_lost    (ev_overrun_lost)
     );
 

@@ -21,6 +21,7 @@ module combiner (
     input  wire [5:0]  wb_rd_delay3,
     input  wire [7:0]  wb_rd_anchor,
     input  wire [15:0] wb_live,
+    input  wire [15:0] stale,
     output reg         wb_end,
     output reg  [3:0]  wb_end_channel,
 
@@ -44,6 +45,7 @@ module combiner (
     // overrun event
     output reg         ev_overrun,
     output reg  [3:0]  ev_overrun_channel,
+    output reg         ev_overrun_stale,
     output reg  [7:0]  ev_overrun_lost
 );
 
@@ -63,6 +65,7 @@ module combiner (
     reg  [7:0]  j_look;
     reg         active_look;
     reg         live_look;
+    reg         stale_look;
     reg  [5:0]  dmin_look;
     reg  [5:0]  dmax_look;
     reg  [7:0]  read_base;
@@ -153,6 +156,7 @@ module combiner (
     always @(posedge clk) begin
         if (state == LOOK) begin
             live_look <= wb_rd_live;
+            stale_look <= stale[visit_channel];
             dmin_look <= dmin;
             dmax_look <= dmax;
             read_base <= wb_rd_anchor + {j_look[5:0] - 6'd1, 2'b00};
@@ -194,7 +198,7 @@ module combiner (
     assign next_ready   = ((next_age != 6'd0) | (newest_age[1:0] != 2'b00)) & ~next_age[5];
     assign late         = first_age > AGE_LIMIT;
     assign lost         = late ? (first_age - AGE_LIMIT + 8'd3) >> 2 : 8'd0;
-    assign all_lost     = lost >= cfg_burst_len;
+    assign all_lost     = stale_look | (lost >= cfg_burst_len);
 
     assign first_visit = (state == DECIDE) & live_look & ~active_look;
     assign running     = live_look & active_look & (j_look != 8'd0);
@@ -554,16 +558,18 @@ module combiner (
             wb_end_channel     <= 4'd0;
             ev_overrun         <= 1'b0;
             ev_overrun_channel <= 4'd0;
+            ev_overrun_stale   <= 1'b0;
             ev_overrun_lost    <= 8'd0;
         end else begin
             sym_valid  <= finish;
             wb_end     <= (first_visit & all_lost) | (finish & final_symbol);
-            ev_overrun <= first_visit & late;
+            ev_overrun <= first_visit & (late | stale_look);
             if (first_visit | finish) begin
                 wb_end_channel <= visit_channel;
             end
             if (first_visit) begin
                 ev_overrun_channel <= visit_channel;
+                ev_overrun_stale   <= stale_look;
                 ev_overrun_lost    <= all_lost ? cfg_burst_len : lost;
             end
         end

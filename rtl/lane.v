@@ -24,7 +24,7 @@ module lane #(
     input  wire        acc_enable,
     input  wire        acc_first,
 
-    // training controls, left open in alignment lanes
+    // training controls, mostly left open in alignment lanes
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        direct_load,
     input  wire [15:0] direct,
@@ -200,14 +200,24 @@ module lane #(
 
         end else begin : g_align
 
+            reg         direct_load_q;
             reg  [15:0] held_reference;
+
+            always @(posedge clk) begin
+                direct_load_q <= direct_load;
+            end
 
             // ----------------------------------------------------------------
             // Sample and reference registers
             // ----------------------------------------------------------------
 
+            // Fine timing loads the lane from its own antenna's stream, and
+            // the training point comes on the low bytes of the error broadcast.
             always @(posedge clk) begin
-                if (shift_q) begin
+                if (direct_load_q) begin
+                    sample         <= direct;
+                    held_reference <= {error[23:16], error[7:0]};
+                end else if (shift_q) begin
                     sample         <= inject_q ? feed : chain_in;
                     held_reference <= reference;
                 end

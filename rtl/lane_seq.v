@@ -1,5 +1,5 @@
 // ============================================================================
-// lane_seq.v    Power, alignment and NLMS schedule of the lanes
+// lane_seq.v    Power, alignment, timing and NLMS schedule of the lanes
 // ============================================================================
 
 module lane_seq #(
@@ -64,27 +64,30 @@ module lane_seq #(
     localparam integer PASS_END  = LANES + 62;
     localparam integer FILL_END  = LANES - 1;
 
-    localparam [6:0] LAST_STEP   = PASS_END[6:0];
-    localparam [6:0] FILL_STEPS  = FILL_END[6:0];
-    localparam [6:0] LANE_STEPS  = LANES[6:0];
-    localparam [5:0] LANE_LAG    = LANES[5:0];
-    localparam [3:0] LANE_COUNT  = LANES[3:0];
-    localparam [3:0] LAST_LANE   = FILL_END[3:0];
+    localparam [6:0] LAST_STEP    = PASS_END[6:0];
+    localparam [6:0] FILL_STEPS   = FILL_END[6:0];
+    localparam [6:0] LANE_STEPS   = LANES[6:0];
+    localparam [5:0] LANE_LAG     = LANES[5:0];
+    localparam [3:0] LANE_COUNT   = LANES[3:0];
+    localparam [3:0] LAST_LANE    = FILL_END[3:0];
+    localparam [6:0] TIMING_STEPS = 7'd62;
 
-    localparam S_IDLE       = 3'd0;
-    localparam S_POWER      = 3'd1;
-    localparam S_REFERENCE  = 3'd2;
-    localparam S_ALIGN      = 3'd3;
-    localparam S_DELAYS     = 3'd4;
-    localparam S_LOAD       = 3'd5;
-    localparam S_UPDATE     = 3'd6;
-    localparam S_FREEZE     = 3'd7;
+    localparam S_IDLE       = 4'd0;
+    localparam S_POWER      = 4'd1;
+    localparam S_REFERENCE  = 4'd2;
+    localparam S_ALIGN      = 4'd3;
+    localparam S_DELAYS     = 4'd4;
+    localparam S_LOAD       = 4'd5;
+    localparam S_UPDATE     = 4'd6;
+    localparam S_FREEZE     = 4'd7;
+    localparam S_TIMING     = 4'd8;
 
     localparam F_IDLE       = 3'd0;
     localparam F_POWER      = 3'd1;
     localparam F_HOLD       = 3'd2;
     localparam F_ALIGN      = 3'd3;
     localparam F_NLMS       = 3'd4;
+    localparam F_TIMING     = 3'd5;
 
     localparam SOURCE_REF    = 2'd0;
     localparam SOURCE_SAMPLE = 2'd1;
@@ -111,7 +114,7 @@ module lane_seq #(
     wire         array_clk;
 
     // sequencer
-    reg  [2:0]   state;
+    reg  [3:0]   state;
     reg  [6:0]   step_count;
     reg  [1:0]   low_group;
     reg  [5:0]   low_lag;
@@ -159,13 +162,18 @@ module lane_seq #(
     reg          power_end_d2;
     reg          power_end_d3;
     reg          power_end_d4;
+    reg          timing_end_d1;
+    reg          timing_end_d2;
+    reg          timing_end_d3;
 
     // readout and peak search
     reg          read_active;
     reg          read_power;
+    reg          read_timing;
     reg  [3:0]   read_lane;
     reg          pick_active;
     reg          pick_power;
+    reg          pick_timing;
     reg  [3:0]   pick_lane;
     reg  [1:0]   pair_group;
     reg  [5:0]   pair_lag;
@@ -174,6 +182,8 @@ module lane_seq #(
     reg          tag_first;
     reg          tag_last;
     reg          tag_power;
+    reg          tag_timing;
+    reg          tag_late;
     reg          tag_end;
     reg  [5:0]   tag_lag;
     reg  [1:0]   tag_antenna;
@@ -183,6 +193,12 @@ module lane_seq #(
     reg          found;
     reg          reference_ready;
     reg          delays_ready;
+
+    // fine timing
+    reg  [22:0]  timing_diff;
+    reg          timing_ready;
+    wire [3:0]   timing_over;
+    wire         timing_late;
 
     // NLMS error
     reg  [19:0]  sum_re;
@@ -364,10 +380,11 @@ module lane_seq #(
                              | (4'd1 << fetch_low_antenna)
                              | ((fetch_high_count != 4'd0) ? (4'd1 << fetch_high_antenna) : 4'd0);
 
-    assign fetch_need        = (fetch_state == F_POWER) ? 4'b1111 :
-                               (fetch_state == F_ALIGN) ? fetch_align_need :
-                               (fetch_state == F_NLMS)  ? 4'b1111 :
-                                                          4'b0000;
+    assign fetch_need        = (fetch_state == F_POWER)  ? 4'b1111 :
+                               (fetch_state == F_ALIGN)  ? fetch_align_need :
+                               (fetch_state == F_TIMING) ? 4'b1111 :
+                               (fetch_state == F_NLMS)   ? 4'b1111 :
+                                                           4'b0000;
 
     assign offer             = fetch_need & ~fetch_done;
     assign fetch_all         = ((fetch_done | accept) & fetch_need) == fetch_need;
@@ -381,6 +398,7 @@ module lane_seq #(
             wire [7:0] align_start;
             wire [6:0] align_len;
             wire [7:0] delay_wide;
+            wire [7:0] reach;
 
             // peak instant m_a of a marked antenna, E for the others
             assign window_end  = mask[a] ? burst_e + {2'd0, offsets[6*a +: 6]} - 8'd3 : burst_e;
@@ -394,12 +412,17 @@ module lane_seq #(
 
             assign delay_wide  = {{2{delays[6*a+5]}}, delays[6*a +: 6]};
 
+            // M + d_a - E, which must stay below 32 for the anchor to move to M + 1
+            assign reach          = anchor + delay_wide - burst_e;
+            assign timing_over[a] = ~reach[7] & (reach[6:0] > 7'd31);
+
             assign offer_start[8*a +: 8] = (fetch_state == F_POWER) ? window_end - 8'd63 :
                                            (fetch_state == F_ALIGN) ? align_start :
                                                                       anchor - 8'd60 + {2'd0, fetch_symbol, 2'd0} + delay_wide;
-            assign offer_len[7*a +: 7]   = (fetch_state == F_POWER) ? 7'd64 :
-                                           (fetch_state == F_ALIGN) ? align_len :
-                                                                      7'd1;
+            assign offer_len[7*a +: 7]   = (fetch_state == F_POWER)  ? 7'd64 :
+                                           (fetch_state == F_ALIGN)  ? align_len :
+                                           (fetch_state == F_TIMING) ? TIMING_STEPS :
+                                                                       7'd1;
         end
     endgenerate
 
@@ -433,6 +456,10 @@ module lane_seq #(
                         fetch_lag   <= 6'd0;
                     end
                     if (delays_ready) begin
+                        fetch_state  <= F_TIMING;
+                        fetch_symbol <= 4'd0;
+                    end
+                    if (timing_ready) begin
                         fetch_state  <= F_NLMS;
                         fetch_symbol <= 4'd0;
                         fetch_pass   <= 3'd0;
@@ -451,6 +478,13 @@ module lane_seq #(
                         if (fetch_last_pass) begin
                             fetch_state <= F_HOLD;
                         end
+                    end
+                end
+                F_TIMING: begin
+                    fetch_done <= fetch_done | accept;
+                    if (fetch_all) begin
+                        fetch_state <= F_HOLD;
+                        fetch_done  <= 4'd0;
                     end
                 end
                 F_NLMS: begin
@@ -622,6 +656,7 @@ module lane_seq #(
     wire        low_need;
     wire        high_need;
     wire        advance_align;
+    wire        advance_timing;
     wire        last_symbol;
     wire        symbol_load;
     wire        freeze_load;
@@ -639,6 +674,9 @@ module lane_seq #(
                           & (~low_need | avail[low_antenna])
                           & (~high_need | avail[high_antenna]);
 
+    // Fine timing takes one sample of every antenna per step, as the power pass does.
+    assign advance_timing = (state == S_TIMING) & (step_count != TIMING_STEPS) & (&avail);
+
     assign last_symbol    = (symbol == 4'd15) & ({1'b0, pass} + 4'd1 >= {1'b0, passes});
     assign symbol_load    = (&avail) & ((state == S_LOAD) | ((state == S_UPDATE) & (phase == 3'd6) & ~last_symbol));
     assign freeze_load    = (state == S_UPDATE) & (phase == 3'd6) & last_symbol;
@@ -647,6 +685,7 @@ module lane_seq #(
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_pop
             assign pop[a] = advance_power
+                          | advance_timing
                           | symbol_load
                           | (advance_align & reference_need & (reference == a))
                           | (advance_align & low_need & (low_antenna == a))
@@ -709,6 +748,15 @@ module lane_seq #(
                 end
                 S_DELAYS: begin
                     if (delays_ready) begin
+                        state      <= S_TIMING;
+                        step_count <= 7'd0;
+                    end
+                end
+                S_TIMING: begin
+                    if (advance_timing) begin
+                        step_count <= step_count + 7'd1;
+                    end
+                    if (timing_ready) begin
                         state  <= S_LOAD;
                         symbol <= 4'd0;
                         pass   <= 3'd0;
@@ -764,10 +812,15 @@ module lane_seq #(
             power_end_d2  <= 1'b0;
             power_end_d3  <= 1'b0;
             power_end_d4  <= 1'b0;
+            timing_end_d1 <= 1'b0;
+            timing_end_d2 <= 1'b0;
+            timing_end_d3 <= 1'b0;
         end else begin
-            step_valid_d1 <= advance_power | (advance_align & reference_need);
-            step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == FILL_STEPS));
-            step_align_d1 <= advance_align & reference_need;
+            // In fine timing the training lanes take offset 0 and the alignment lanes offset 1.
+            step_valid_d1 <= advance_power | (advance_align & reference_need) | (advance_timing & (step_count[1:0] == 2'd0));
+            step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == FILL_STEPS)) | (advance_timing & (step_count[5:2] == 4'd0));
+            step_align_d1 <= (advance_align & reference_need) | (advance_timing & (step_count[1:0] == 2'd1));
+            timing_end_d1 <= advance_timing & (step_count == TIMING_STEPS - 7'd1);
             pass_end_d1   <= advance_align & (step_count == LAST_STEP);
             power_end_d1  <= advance_power & (step_count == 7'd63);
             step_valid_d2 <= step_valid_d1;
@@ -778,6 +831,8 @@ module lane_seq #(
             power_end_d2  <= power_end_d1;
             power_end_d3  <= power_end_d2;
             power_end_d4  <= power_end_d3;
+            timing_end_d2 <= timing_end_d1;
+            timing_end_d3 <= timing_end_d2;
         end
     end
 
@@ -791,15 +846,15 @@ module lane_seq #(
     assign inject_lane    = low_count - 4'd1;
 
     // The final rounding reuses the lanes: sample (1, 0) and base 8 give w + 8.
-    assign direct_load    = advance_power | symbol_load | freeze_load;
+    assign direct_load    = advance_power | advance_timing | symbol_load | freeze_load;
     assign direct_unit    = freeze_load;
 
     assign error_load     = (state == S_UPDATE) & (phase == 3'd4);
     assign operand_load   = advance_align | direct_load | error_load;
-    assign operand_source = advance_align ? SOURCE_REF :
-                            advance_power ? SOURCE_SAMPLE :
-                            error_load    ? SOURCE_ERROR :
-                                            SOURCE_WEIGHT;
+    assign operand_source = advance_align                  ? SOURCE_REF :
+                            advance_power                  ? SOURCE_SAMPLE :
+                            (error_load | advance_timing)  ? SOURCE_ERROR :
+                                                             SOURCE_WEIGHT;
 
     assign weight_clear   = (state == S_DELAYS) & delays_ready;
     assign weight_update  = (state == S_UPDATE) & (phase == 3'd6);
@@ -848,11 +903,16 @@ module lane_seq #(
     wire [22:0] flipped_im;
     wire        better;
     wire        take_peak;
+    wire [3:0]  read_last;
+    wire [3:0]  pick_last;
     integer     antenna;
 
     // |Re| + |Im| as one sum, the two negations become carry-ins
     assign flipped_re = read_re[22:0] ^ {23{read_re[23]}};
     assign flipped_im = read_im[22:0] ^ {23{read_im[23]}};
+
+    assign read_last = read_power ? 4'd3 : read_timing ? 4'd7 : LAST_LANE;
+    assign pick_last = pick_power ? 4'd3 : pick_timing ? 4'd7 : LAST_LANE;
 
     assign better    = (metric > best);
     assign take_peak = tag_valid & (tag_first | (tag_power & ~found) | better);
@@ -861,9 +921,11 @@ module lane_seq #(
         if (!rst_n) begin
             read_active     <= 1'b0;
             read_power      <= 1'b0;
+            read_timing     <= 1'b0;
             read_lane       <= 4'd0;
             pick_active     <= 1'b0;
             pick_power      <= 1'b0;
+            pick_timing     <= 1'b0;
             pick_lane       <= 4'd0;
             pair_group      <= 2'd0;
             pair_lag        <= 6'd0;
@@ -872,6 +934,8 @@ module lane_seq #(
             tag_first       <= 1'b0;
             tag_last        <= 1'b0;
             tag_power       <= 1'b0;
+            tag_timing      <= 1'b0;
+            tag_late        <= 1'b0;
             tag_end         <= 1'b0;
             tag_lag         <= 6'd0;
             tag_antenna     <= 2'd0;
@@ -880,17 +944,20 @@ module lane_seq #(
             delays          <= 24'd0;
             reference_ready <= 1'b0;
             delays_ready    <= 1'b0;
+            timing_diff     <= 23'd0;
+            timing_ready    <= 1'b0;
         end else begin
 
             // The lanes are read during the next pass's fill. The first accumulate
             // of that pass comes no earlier than the cycle after the last read.
-            if (pass_end_d3 | power_end_d3) begin
+            if (pass_end_d3 | power_end_d3 | timing_end_d3) begin
                 read_active <= 1'b1;
                 read_power  <= power_end_d3;
+                read_timing <= timing_end_d3;
                 read_lane   <= 4'd0;
             end else if (read_active) begin
                 read_lane <= read_lane + 4'd1;
-                if (read_lane == (read_power ? 4'd3 : LAST_LANE)) begin
+                if (read_lane == read_last) begin
                     read_active <= 1'b0;
                 end
             end
@@ -898,17 +965,20 @@ module lane_seq #(
             // read port stage
             pick_active <= read_active;
             pick_power  <= read_power;
+            pick_timing <= read_timing;
             pick_lane   <= read_lane;
 
             // metric stage tags
             tag_active  <= pick_active;
             tag_power   <= pick_power;
-            tag_valid   <= pick_power ? mask[pick_lane[1:0]] : (pair_group != 2'd3);
+            tag_timing  <= pick_timing;
+            tag_late    <= pick_lane[2];
+            tag_valid   <= pick_power ? mask[pick_lane[1:0]] : ~pick_timing & (pair_group != 2'd3);
             tag_first   <= ~pick_power & (pair_lag == 6'd0);
             tag_last    <= ~pick_power & (pair_lag == 6'd32);
             tag_lag     <= pair_lag - 6'd16;
             tag_antenna <= pick_power ? pick_lane[1:0] : group_antenna(pair_group, reference);
-            tag_end     <= pick_active & (pick_lane == (pick_power ? 4'd3 : LAST_LANE));
+            tag_end     <= pick_active & (pick_lane == pick_last);
 
             if (state == S_REFERENCE) begin
                 pair_group <= 2'd0;
@@ -943,8 +1013,22 @@ module lane_seq #(
 
             reference_ready <= tag_active & tag_end & tag_power;
             delays_ready    <= tag_active & tag_end & ~tag_power & (state == S_DELAYS);
+
+            // offset 1 less offset 0, summed over the four antennas
+            if (delays_ready) begin
+                timing_diff <= 23'd0;
+            end else if (tag_active & tag_timing & tag_late) begin
+                timing_diff <= timing_diff + metric;
+            end else if (tag_active & tag_timing) begin
+                timing_diff <= timing_diff - metric;
+            end
+
+            timing_ready <= tag_active & tag_end & tag_timing;
         end
     end
+
+    // a tie keeps M
+    assign timing_late = ~timing_diff[22] & (timing_diff != 23'd0) & ~(|timing_over);
 
     always @(posedge array_clk) begin
         if (pick_active) begin
@@ -977,6 +1061,8 @@ module lane_seq #(
         if (reference_ready) begin
             anchor      <= burst_e + {2'd0, offsets[6*reference +: 6]} - 8'd3;
             shift_total <= {2'd0, step} + power_shift;
+        end else if (timing_ready & timing_late) begin
+            anchor      <= anchor + 8'd1;
         end
     end
 
@@ -990,6 +1076,7 @@ module lane_seq #(
     wire [25:0]        total_im;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0]        desired;
+    wire [15:0]        timing_point;
     wire [14:0]        error_re;
     wire [14:0]        error_im;
     wire signed [30:0] wide_re;
@@ -1036,9 +1123,16 @@ module lane_seq #(
     assign step_re   = (scaled_re[30:15] == {16{scaled_re[30]}}) ? scaled_re[15:0] : {scaled_re[30], {15{~scaled_re[30]}}};
     assign step_im   = (scaled_im[30:15] == {16{scaled_im[30]}}) ? scaled_im[15:0] : {scaled_im[30], {15{~scaled_im[30]}}};
 
-    // registered at the source, so the lanes see a plain broadcast
+    assign timing_point = training_point(training_index(step_count[5:2]));
+
+    // Registered at the source, so the lanes see a plain broadcast. Fine
+    // timing sends the training point of each step on it instead.
     always @(posedge array_clk) begin
-        error <= {step_re, step_im};
+        if (state == S_TIMING) begin
+            error <= {{8{timing_point[15]}}, timing_point[15:8], {8{timing_point[7]}}, timing_point[7:0]};
+        end else begin
+            error <= {step_re, step_im};
+        end
     end
 
     // ------------------------------------------------------------------------

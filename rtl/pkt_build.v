@@ -28,6 +28,7 @@ module pkt_build (
     input  wire        ev_frozen_queued,
     input  wire        ev_overrun,
     input  wire [3:0]  ev_overrun_channel,
+    input  wire        ev_overrun_stale,
     input  wire [7:0]  ev_overrun_lost,
     input  wire        ev_error,
     input  wire [7:0]  ev_error_code,
@@ -151,6 +152,7 @@ module pkt_build (
     reg [15:0] frozen_value;
     reg        overrun_valid;
     reg [3:0]  overrun_channel;
+    reg        overrun_stale;
     reg [7:0]  overrun_lost;
     reg        error_valid;
     reg [7:0]  error_code;
@@ -171,6 +173,7 @@ module pkt_build (
         frozen_channel  <= ev_frozen_channel;
         frozen_value    <= {ev_frozen_queued, ev_frozen_cycles[14:0]};
         overrun_channel <= ev_overrun_channel;
+        overrun_stale   <= ev_overrun_stale;
         overrun_lost    <= ev_overrun_lost;
         error_code      <= ev_error_code;
     end
@@ -187,7 +190,7 @@ module pkt_build (
     wire [21:0] error_entry;
 
     assign frozen_entry  = {frozen_channel, EVENT_FROZEN, frozen_value};
-    assign overrun_entry = {overrun_channel, EVENT_OVERRUN, 8'd0, overrun_lost};
+    assign overrun_entry = {overrun_channel, EVENT_OVERRUN, overrun_stale, 7'd0, overrun_lost};
     assign error_entry   = {4'd0, EVENT_ERROR, 8'd0, error_code};
 
     reg  [1:0] event_head;

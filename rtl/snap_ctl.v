@@ -90,6 +90,7 @@ module snap_ctl (
     input  wire        burst_end,
     input  wire [3:0]  burst_end_channel,
 
+    output wire [15:0] stale,
     output wire [4:0]  queue_max
 );
 
@@ -107,11 +108,15 @@ module snap_ctl (
     wire [63:0]  state_bank;
     wire [15:0]  blocked_bank;
     wire [15:0]  training_bank;
+    wire [15:0]  late_bank;
+    wire [15:0]  hole_bank;
+    wire [127:0] hole_instant_bank;
     wire [127:0] peak_bank;
     wire [63:0]  mask_bank;
     wire [511:0] offset_bank;
 
     wire         take;
+    wire         sample_drop;
     wire         scan_ready;
     wire         scan_close;
     reg          scan_active;
@@ -158,6 +163,8 @@ module snap_ctl (
     wire [2:0]  look_state   = state_bank[4*look_channel +: 3];
     wire [7:0]  look_e       = peak_bank[8*look_channel +: 8];
     wire [7:0]  look_age     = (found_valid ? found_fire : instant) - look_e;
+    wire        look_hole    = hole_bank[look_channel];
+    wire [7:0]  look_hole_at = hole_instant_bank[8*look_channel +: 8];
 
     // ------------------------------------------------------------------------
     // Detections
@@ -171,10 +178,15 @@ module snap_ctl (
     // the window of an unmarked antenna.
     wire [5:0]  offset_data = open_accept ? 6'd3 : found_peak[5:0] - look_e[5:0] + 6'd3;
 
+    // A burst is stale when its window E-82 to E+45 reaches a dropped instant.
+    wire [7:0]  hole_distance = look_hole_at - found_peak + 8'd82;
+    wire        stale_data    = look_hole && !hole_distance[7];
+
     // decision register
     wire [3:0]  found_antennas = 4'd1 << found_antenna;
 
     reg         accept_open;
+    reg         accept_stale;
     reg  [3:0]  accept_load;
     reg  [3:0]  accept_marks;
     reg  [5:0]  accept_offset;
@@ -184,6 +196,7 @@ module snap_ctl (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_open     <= 1'b0;
+            accept_stale    <= 1'b0;
             accept_load     <= 4'd0;
             accept_marks    <= 4'd0;
             accept_offset   <= 6'd3;
@@ -191,6 +204,7 @@ module snap_ctl (
             accept_channels <= 16'd0;
         end else begin
             accept_open     <= open_accept;
+            accept_stale    <= stale_data;
             accept_load     <= {4{open_accept}} | ({4{mark_accept}} & found_antennas);
             accept_marks    <= open_accept ? found_antennas : 4'hF;
             accept_offset   <= offset_data;
@@ -226,6 +240,13 @@ module snap_ctl (
     assign scan_ready = scan_step && (look_state == OPEN) && (look_age == 8'd33);
     assign scan_close = scan_step && (look_state == READY) && (look_age == 8'd46);
 
+    // From the end of E+45 a closed or training channel drops its samples.
+    wire        scan_late = scan_step && (look_age == 8'd46);
+
+    // A dropped instant is forgotten once its slot has been written again.
+    wire [7:0]  hole_age   = instant - look_hole_at;
+    wire        hole_clear = scan_step && hole_age[7];
+
     // ------------------------------------------------------------------------
     // Channel state and burst fields
     // ------------------------------------------------------------------------
@@ -236,7 +257,12 @@ module snap_ctl (
         for (channel = 0; channel < 16; channel = channel + 1) begin : g_channel
             reg  [2:0] state;
             reg  [7:0] peak;
+            reg        stale_burst;
+            reg        late;
+            reg        hole;
+            reg  [7:0] hole_instant;
             wire       peak_clk;
+            wire       hole_clk;
             wire       det_here   = accept_channels[channel];
             wire       scan_here  = (scan_channel == channel);
             wire       open_here  = accept_open && det_here;
@@ -245,6 +271,7 @@ module snap_ctl (
             wire       take_here  = take && (job_channel == channel);
             wire       done_here  = train_done && (train_channel == channel) && (state == TRAINING);
             wire       end_here   = burst_end && (burst_end_channel == channel) && (state == LIVE);
+            wire       drop_here  = sample_drop && (smp_channel == channel);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -270,13 +297,54 @@ module snap_ctl (
 
             always @(posedge peak_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    peak <= 8'd0;
+                    peak        <= 8'd0;
+                    stale_burst <= 1'b0;
                 end else begin
-                    peak <= accept_peak;
+                    peak        <= accept_peak;
+                    stale_burst <= accept_stale;
                 end
             end
 
             assign peak_bank[8*channel +: 8] = peak;
+            assign stale[channel]            = stale_burst;
+
+            // window passed, cleared by the next opening
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    late <= 1'b0;
+                end else begin
+                    late <= (scan_late && scan_here) || (late && !open_here);
+                end
+            end
+
+            assign late_bank[channel] = late;
+
+            // last dropped instant
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    hole <= 1'b0;
+                end else begin
+                    hole <= drop_here || (hole && !(hole_clear && scan_here));
+                end
+            end
+
+            camden_clock_gate u_hole_gate (
+                .clk     (clk),
+                .enable  (drop_here),
+                .scan_en (scan_en),
+                .gclk    (hole_clk)
+            );
+
+            always @(posedge hole_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    hole_instant <= 8'd0;
+                end else begin
+                    hole_instant <= smp_instant;
+                end
+            end
+
+            assign hole_bank[channel]                = hole;
+            assign hole_instant_bank[8*channel +: 8] = hole_instant;
 
             // mark and offset of each antenna
             for (antenna = 0; antenna < 4; antenna = antenna + 1) begin : g_antenna
@@ -382,15 +450,17 @@ module snap_ctl (
 
     // The write is decided in the cycle of the sample, one cycle ahead of
     // the macro access, so the channel state is taken as it will be in the
-    // access cycle. A forced close and the end of training are bypassed
-    // here. A take-up in the same cycle is not, because the take comes back
-    // from lane_seq through the queue state and made the longest path of
-    // the chip. Such a sample belongs to instant E+33 or later, and its slot
-    // (E-95 modulo 128) lies outside the alignment window.
+    // access cycle. A forced close, the end of the window and the end of
+    // training are bypassed here. A take-up needs no bypass, because it
+    // comes no later than E+45 and the samples up to E+45 are written.
     wire        close_match    = scan_close && (scan_channel == smp_channel);
+    wire        late_match     = scan_late && (scan_channel == smp_channel);
     wire        done_match     = train_done && (train_channel == smp_channel) && training_bank[smp_channel];
-    wire        sample_blocked = (blocked_bank[smp_channel] && !done_match) || close_match;
+    wire        window_kept    = blocked_bank[smp_channel] && !done_match && (late_bank[smp_channel] || late_match);
+    wire        sample_blocked = window_kept || close_match;
     wire        sample_enable  = smp_valid && !sample_blocked;
+
+    assign sample_drop = smp_valid && sample_blocked;
 
     reg  [3:0]  write_here;
     reg  [3:0]  read_free;

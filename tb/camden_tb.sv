@@ -1001,6 +1001,8 @@ module camden_tb;
     int case_bit_errors  = -1;
     int case_stim_lines  = -1;
     int case_config      = -1;
+    int case_pace_from   = -1;
+    int case_pace_to     = -1;
     int expect_lines     = 0;
     int truth_lines      = 0;
 
@@ -1024,6 +1026,8 @@ module camden_tb;
                 8'h04: case_bit_errors = int'(info_memory[i][23:0]);
                 8'h05: case_stim_lines = int'(info_memory[i][23:0]);
                 8'h06: case_config     = int'(info_memory[i][23:0]);
+                8'h07: case_pace_from  = int'(info_memory[i][23:0]);
+                8'h08: case_pace_to    = int'(info_memory[i][23:0]);
                 default: ;
             endcase
         end
@@ -1054,6 +1058,8 @@ module camden_tb;
     int burst_received [0:MAX_BURSTS-1];
     int burst_first    [0:MAX_BURSTS-1];
     int burst_errors   [0:MAX_BURSTS-1];
+    bit burst_stale    [0:MAX_BURSTS-1];
+    bit burst_loss_ok  [0:MAX_BURSTS-1];
 
     int figure_bursts_dropped;
     int figure_bursts_overrun;
@@ -1063,7 +1069,8 @@ module camden_tb;
     int overrun_events;
 
     // Splits the expectation into bursts: a channel starts a new burst
-    // whenever its symbol index fails to increase.
+    // whenever its symbol index fails to increase. Bit 16 of a line marks a
+    // stale burst and bit 17 a burst whose start may be lost.
     task automatic index_bursts();
         int last_j    [0:15];
         int current   [0:15];
@@ -1084,6 +1091,8 @@ module camden_tb;
                     fail("too many bursts in the expectation");
                 current[channel] = burst_count;
                 burst_channel[burst_count] = channel;
+                burst_stale[burst_count]   = expect_memory[i][16];
+                burst_loss_ok[burst_count] = expect_memory[i][17];
                 for (int k = 0; k < 256; k++)
                     burst_line[burst_count][k] = -1;
                 burst_count++;
@@ -1102,11 +1111,13 @@ module camden_tb;
         check_equal("bursts in the expectation", burst_count, case_bursts);
     endtask
 
+    // A soft value of zero stands for [0, 512) before the floor, so the hard
+    // bit is the inverted sign bit, as in the model.
     function automatic int hard_errors(input logic [14:0] soft_bits, input logic [2:0] truth);
         int errors;
         errors = 0;
         for (int b = 0; b < 3; b++)
-            if ((($signed(soft_bits[5*b +: 5]) > 0) ? 1'b1 : 1'b0) != truth[b])
+            if (!soft_bits[5*b + 4] != truth[b])
                 errors++;
         return errors;
     endfunction
@@ -1161,8 +1172,6 @@ module camden_tb;
                 EVENT_OVERRUN: begin
                     overrun_values[channel].push_back(value);
                     overrun_events++;
-                    if (!allow_loss)
-                        fail($sformatf("overrun event on channel %0d, %0d symbols lost", channel, value));
                 end
                 default:
                     fail($sformatf("error event %0d during a case run", value));
@@ -1179,13 +1188,14 @@ module camden_tb;
                 burst = -1;
                 for (int b = 0; b < burst_count && burst < 0; b++)
                     if (burst_channel[b] == channel && b >= next_burst[channel] && burst_received[b] == 0
-                        && j >= 1 && j <= case_burst_len
+                        && !burst_stale[b] && j >= 1 && j <= case_burst_len
                         && expect_memory[burst_line[b][j]][14:0] == packet[14:0])
                         burst = b;
                 if (burst < 0) begin
                     line = -1;
                     for (int b = 0; b < burst_count && line < 0; b++)
-                        if (burst_channel[b] == channel && b >= next_burst[channel] && j >= 1 && j <= case_burst_len)
+                        if (burst_channel[b] == channel && b >= next_burst[channel] && !burst_stale[b]
+                            && j >= 1 && j <= case_burst_len)
                             line = burst_line[b][j];
                     if (line < 0)
                         fail($sformatf("soft bits for channel %0d symbol %0d, which has no expected burst", channel, j));
@@ -1214,13 +1224,32 @@ module camden_tb;
             burst_errors[burst] += hard_errors(packet[14:0], truth_memory[line][2:0]);
         end
 
-        // Loss accounting, one overrun event per burst that lost its start
+        // Loss accounting, one overrun event per burst that lost its start.
+        // A stale burst sends no soft bits, and its event has bit 15 set and
+        // counts the whole burst.
         figure_bursts_dropped = 0;
         figure_bursts_overrun = 0;
         figure_symbols_lost   = 0;
         for (int b = 0; b < burst_count; b++) begin
             channel = burst_channel[b];
             lost = (burst_received[b] == 0) ? case_burst_len : burst_first[b] - 1;
+            if (burst_stale[b]) begin
+                if (burst_received[b] != 0)
+                    fail($sformatf("stale burst on channel %0d sent %0d soft-bit packets", channel,
+                                   burst_received[b]));
+                figure_bursts_overrun++;
+                figure_bursts_dropped++;
+                figure_symbols_lost += case_burst_len;
+                if (overrun_values[channel].size() == 0)
+                    fail($sformatf("stale burst on channel %0d has no overrun event", channel));
+                else begin
+                    value = overrun_values[channel].pop_front();
+                    if (value != ('h8000 | case_burst_len))
+                        fail($sformatf("stale burst on channel %0d has overrun value %04h, expected %04h",
+                                       channel, value, 'h8000 | case_burst_len));
+                end
+                continue;
+            end
             if (burst_received[b] != 0 && burst_first[b] + burst_received[b] - 1 != case_burst_len)
                 fail($sformatf("channel %0d burst ends at symbol %0d, not %0d", channel,
                                burst_first[b] + burst_received[b] - 1, case_burst_len));
@@ -1229,7 +1258,7 @@ module camden_tb;
                 figure_symbols_lost += lost;
                 if (lost == case_burst_len)
                     figure_bursts_dropped++;
-                if (!allow_loss)
+                if (!allow_loss && !burst_loss_ok[b])
                     fail($sformatf("channel %0d lost %0d symbols", channel, lost));
                 else if (overrun_values[channel].size() == 0)
                     fail($sformatf("channel %0d lost %0d symbols with no overrun event", channel, lost));
@@ -1424,6 +1453,11 @@ module camden_tb;
         load_case(name);
         index_bursts();
         watchdog_cycles = longint'(case_stim_lines) + 40000;
+        if (case_pace_from >= 0) begin
+            real_time = 1'b1;
+            pace_from = case_pace_from;
+            pace_to   = case_pace_to;
+        end
         if (real_time) begin
             // At the default clocks an instant is exactly 960 link cycles,
             // and the offset keeps rounding from adding one more.
@@ -1459,7 +1493,7 @@ module camden_tb;
             lost_announced = 0;
             foreach (event_log[i])
                 if (event_log[i][25:24] == 2'(EVENT_OVERRUN))
-                    lost_announced += int'(event_log[i][15:0]);
+                    lost_announced += int'(event_log[i][7:0]);
             if (soft_log.size() + lost_announced >= expected_total && link_cycle - last_receive_cycle > 100)
                 break;
             if (link_cycle - last_receive_cycle > 3000 && waited > 3000)
@@ -2283,6 +2317,8 @@ module camden_tb;
             "edges":     test_case("edges",     1'b0, 1'b0);
             "cochannel": test_case("cochannel", 1'b0, 1'b0);
             "corners":   test_case("corners",   1'b0, 1'b0);
+            "rebursts":  test_case("rebursts",  1'b0, 1'b0);
+            "timing":    test_case("timing",    1'b0, 1'b0);
             "config":    test_config();
             "resets":    test_resets();
             "mbist":     test_mbist();
