@@ -202,19 +202,19 @@ Clock         Frequency   Period     Setup uncertainty  Hold uncertainty
 ``tck``       20 MHz      50.0 ns    1.5 ns             50 ps
 ============  ==========  =========  =================  ================
 
-The setup uncertainty is 3% of each period. The sign-off times every tree
-propagated from its pin, with 5% early and late derates on cells and wires,
-so the insertion, skew and on-chip variation of the trees are not drawn from
-the uncertainty. The setup uncertainty is left for the clock at the pin, and
-the integrator may spend all of it on the period jitter of the source (the
-largest shortening of a single period). ``tdo`` is launched on the falling
-edge of ``tck``, so a duty-cycle error of ``tck`` also shortens its path,
-which has 1.219 ns to spare at the slow corner. The hold uncertainty is a
-margin on the timer's result and is not available for jitter, because a hold
-check compares two paths from one edge. The skew between the host's clock
-and the ``clk_link`` pin lies outside the chip, since the link budgets count
-from that pin, and the host must fit it and the board flight time within its
-own 16.1 ns.
+Each clock must be within 100 ppm of its frequency. The setup uncertainty is
+3% of each period. The sign-off times every tree propagated from its pin, with
+5% early and late derates on cells and wires, so the insertion, skew and
+on-chip variation of the trees are not drawn from the uncertainty. The setup
+uncertainty is left for the clock at the pin, and the integrator may spend all
+of it on the period jitter of the source (the largest shortening of a single
+period). ``tdo`` is launched on the falling edge of ``tck``, so a duty-cycle
+error of ``tck`` also shortens its path, which has 1.219 ns to spare at the
+slow corner. The hold uncertainty is a margin on the timer's result and is not
+available for jitter, because a hold check compares two paths from one edge.
+The skew between the host's clock and the ``clk_link`` pin lies outside the
+chip, since the link budgets count from that pin, and the host must fit it and
+the board flight time within its own 16.1 ns.
 
 ``clk_core`` and ``clk_link`` are asynchronous to each other and to
 ``tck``, and may come from separate sources. No phase relation between them
@@ -233,7 +233,9 @@ section 6), which no port or register outside the array can see.
 ===========================
 
 Each reset pin asserts asynchronously and is released through a two-stage
-synchronizer in its domain. The minimum length of every reset is 200 ns (8
+synchronizer in its domain, except that a link restart reaches the core side
+two ``clk_core`` cycles after ``rst_link_n`` falls (design specification,
+section 6). The minimum length of every reset is 200 ns (8
 link cycles), which covers the synchronizers of the slowest domain and the
 emptying of both link FIFOs. Each reset acts as follows.
 
@@ -459,7 +461,7 @@ The host runs MBIST as follows.
 2. Keep ``clk_core`` running, ``rst_core_n`` high and ``test_mode`` at 0.
 3. Load MBIST_RUN, shift in a 1 and pass Update-DR.
 4. Load MBIST_STATUS and read it until bit 0 is 1. The fail flags are then
-   valid. They are kept until the next rise of the enable.
+   valid. They are kept until the next rise of the enable or a core reset.
 5. Load MBIST_RUN and shift in a 0 to clear the enable. Clearing it in
    mid-run aborts the run with done left at 0.
 6. Pulse ``rst_core_n`` for at least 200 ns and follow the host's duties at

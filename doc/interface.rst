@@ -76,10 +76,13 @@ Case                                           Outcome                          
 Sample packet with ``last`` before channel 15  Remaining channels of the instant get (0, 0)  1
 Packet longer than its type allows             Performed, extra words dropped to ``last``    2
 Reserved type                                  Packet dropped                                3
-Write with ``last`` on its header              Ignored                                       4
+Write with ``last`` on its header              Ignored, error 4 alone                        4
 Write to an unknown or read-only address       Ignored                                       5
 Read while a read response is pending          Ignored, no response                          6
 =============================================  ============================================  ====
+
+A read is pending from its header until its response enters the transmit
+FIFO.
 
 2.2 Transmit packets
 --------------------
@@ -95,13 +98,13 @@ Type    Packet     Words
 Every transmit packet is two words, with ``tx_last`` on the second. Soft bits
 are two's complement, positive for a one. The events are listed below.
 
-====  =======  =========================================================================
+====  =======  =====================================================================================================
 Code  Event    Value
-====  =======  =========================================================================
+====  =======  =====================================================================================================
 0     Frozen   Bit 15 queued (closed before take-up); 14:0 cycles from take-up to freeze
-1     Overrun  Symbols lost at the start of the burst
+1     Overrun  Bit 15 stale snapshot (design specification, section 5.3); 7:0 symbols lost at the start of the burst
 2     Error    Error code of section 2.1 (channel field 0)
-====  =======  =========================================================================
+====  =======  =====================================================================================================
 
 2.3 Transmit ordering and room
 ------------------------------
@@ -143,14 +146,18 @@ Address  Name              Access   Reset   Function
 0x09     ``OVERRUNS``      Counter  0       Bursts with lost symbols
 0x0A     ``LOST_SYMBOLS``  Counter  0       Symbols lost
 0x0B     ``SOFT_DROPPED``  Counter  0       Soft-bit packets dropped for lack of room
-0x0C     ``ERRORS``        Counter  0       Malformed packets
+0x0C     ``ERRORS``        Counter  0       Error events
 0x0D     ``EVENTS_LOST``   Counter  0       Events lost with the event queue full
 0x0E     ``QUEUE_MAX``     Counter  0       Longest take-up queue
 0x0F     ``TRAIN_MAX``     Counter  0       Longest take-up to freeze, core cycles
 =======  ================  =======  ======  ==============================================================
 
 A value written outside a field's range is stored as written in the field's
-bits. THRESHOLD 0 behaves as 1, PASSES 0 as 1 and BURST_LEN 0 as 1.
+bits. THRESHOLD 0 behaves as 1, PASSES 0 as 1 and BURST_LEN 0 as 1. PASSES 5
+to 7 run that many passes, which takes longer than the burst latency of the
+design specification, section 7. Bits outside a register's fields read 0. A
+new BURST_LEN applies at once to live bursts, and a burst already past it
+ends after its next symbol.
 
 4. Shared resources
 ===================
@@ -162,7 +169,7 @@ Requests                                     Outcome
 ===========================================  ==================================================================================
 Write and read of one register               Packets are handled in arrival order; the read returns the written value
 Two snapshots becoming ready in one instant  Queued by channel number
-Snapshot write and lane-array read           Never one address (a channel is closed while read); write first at the macro
+Snapshot write and lane-array read           A read never uses a sample written after its channel closed; write first at the macro
 Delay-line write and combiner read           Write first; the read waits for a free cycle
 Functional access and BIST access            BIST owns every SRAM while MBIST is enabled; functional results are then undefined
 Detection on a channel in training or live   Ignored
@@ -187,18 +194,16 @@ BYPASS        1111    1            Bypass; every other code selects it too
 ============  ======  ===========  ================================================
 
 Test-Logic-Reset also clears ``test_mode`` and the MBIST enable. A March
-run's results are kept until the next rise of the MBIST enable, and a fall
-of the enable in mid-run aborts the run with done left at 0.
+run's results are kept until the next rise of the enable or a core reset,
+and a fall of the enable in mid-run aborts the run with done left at 0.
 
 The fail bits are in SRAM order ``u_snap0..3``, ``u_dly0``, ``u_dly1``,
 ``u_hist0``, ``u_hist1`` from bit 1 of the captured value. A March run reads
 and writes every word of every SRAM, so the SRAM contents are undefined
 after it. The MBIST enable must be cleared and ``rst_core_n`` pulsed before
-functional use. Setting ``test_mode`` alone moves the core and link trees to
-``tck`` and keeps every register's state, so a job in flight resumes when
-``test_mode`` is cleared. A scan shift (``scan_en`` high in test mode)
-replaces the state of every register on the chains, so after one
-``test_mode`` must be cleared and ``rst_core_n`` and ``rst_link_n`` pulsed
-before functional use. In functional use ``scan_en`` must be held at 0,
-because it drives the scan enable of every flop and the test enable of every
-clock gate directly.
+functional use. While ``test_mode`` is set, every ``tck`` edge clocks the
+core and link registers with the SRAM enables held off, so a job in flight
+is lost. After ``test_mode`` is cleared, ``rst_core_n`` and ``rst_link_n``
+must be pulsed before functional use. In functional use ``scan_en`` must be
+held at 0, because it drives the scan enable of every flop and the test
+enable of every clock gate directly.

@@ -79,7 +79,7 @@ Unit             Clock       Function                                           
 ``burst_det``    core        Phase, differential symbols, correlation, peak         2,600   3,074
 ``snap_ctl``     core        Snapshot writes, channel windows, take-up queue        1,800   2,814
 ``lane_array``   core        ``LANES`` complex multiply-accumulate lanes            13,600  with lane_seq
-``lane_seq``     core        Power, alignment and NLMS schedule                     1,800   34,128
+``lane_seq``     core        Power, alignment, timing and NLMS schedule             1,800   34,128
 ``weight_bank``  core        Frozen weights, delays and anchors of 16 channels      2,400   6,917
 ``delay_ctl``    core        Delay-line writes and aligned reads                    1,000   481
 ``combiner``     core        Four-antenna combine of the live burst                 1,300   3,065
@@ -238,7 +238,8 @@ For the first 64 instants after a core reset (instants 0 to 63, counting
 the first instant after the reset as 0) the detector is blanked: the state
 read is taken as zero, the state written is zero, and it never fires, so the
 undefined contents of the history macros at power-up cannot raise a
-detection.
+detection. A burst with M below 79 after a core reset reads snapshot words
+from before the reset, so its weights and soft bits are undefined.
 
 A detection carries (antenna, channel, m). The detector's input queue holds
 four samples, and an assertion holds it within that depth.
@@ -257,12 +258,24 @@ Each channel has a state: idle, open, ready, closed, training or live.
 * At the end of instant E+32 (when the instant index passes it) the channel
   becomes ready and joins the take-up queue.
 * A ready channel is closed when the lane sequencer takes it up, or at the
-  end of instant E+45 at the latest. A closed channel's snapshot is not
-  written. At that point the snapshot still holds instants E-82 to E+45.
+  end of instant E+45 at the latest.
 * Training: the lane sequencer works on the channel.
-* Live: the weights are frozen and the combiner works on the channel. The
-  snapshot is written again. Detections are ignored until the combiner ends
-  the burst, and the channel then returns to idle.
+* Live: the weights are frozen and the combiner works on the channel.
+  Detections are ignored until the combiner ends the burst, and the channel
+  then returns to idle.
+
+Every sample is written to the slot of its instant modulo 128, except that a
+closed or training channel keeps its window E-82 to E+45. Its samples of
+instants after E+45 are dropped, because their slots hold that window. At the
+real-time rate every burst is frozen well before E+46, so no sample is
+dropped.
+
+For each channel the chip keeps the last instant H whose samples it dropped,
+and forgets it 128 instants later. A burst that opens with H at E-82 or
+later would read slots that were never written. Such a burst is stale. It is
+trained and frozen as usual, but it is never combined, and it ends at its
+first combiner visit with an overrun event whose value has bit 15 set and a
+count of ``BURST_LEN`` (section 5.7).
 
 The take-up queue is served in the order in which channels became ready, and
 channels that become ready at the same instant are queued by channel number.
@@ -282,8 +295,8 @@ of the reference places alignment and training. Write ``M = m_r``.
 The burst power is ``Pb = (P_0 + P_1 + P_2 + P_3) >> 6`` and
 ``pshift = floor(log2(Pb))``, or 0 when Pb = 0.
 
-5.5 Alignment
--------------
+5.5 Alignment and fine timing
+-----------------------------
 
 Every antenna b other than r is correlated against r at 33 lags L from -16
 to +16::
@@ -294,10 +307,28 @@ with 24-bit real and imaginary sums. The metric is ``|Re C| + |Im C|``. The
 delay d_b is the lag of the largest metric, the lowest lag winning a tie.
 The reference has d_r = 0. Delays are kept as 6-bit signed values.
 
+Fine timing then sets the anchor A, the instant of the last sync symbol that
+training and combining use. The detector keeps the first of equal scores,
+and at a good signal-to-noise ratio two or three neighbouring samples reach
+the top score, so M often lies one sample before the sample nearest the
+symbol centre. Each antenna is correlated with the training points s_k of
+section 5.6 at its own delay, at the offsets f = 0 and f = 1::
+
+    C_a(f) = sum for k = 0 .. 15 of x_a[M - 60 + 4k + d_a + f] * conj(s_k)
+    T(f)   = sum over a of (|Re C_a(f)| + |Im C_a(f)|)
+
+with 24-bit real and imaginary sums. The anchor is ``A = M + 1`` when
+T(1) > T(0) and ``M + 1 + dmax <= E + 32``, where dmax is the largest of the
+four delays, and ``A = M`` otherwise, so a tie keeps M. The second condition
+keeps every training sample within the instants that the snapshot holds at
+take-up. No anchor before M is tried, because the detector seldom places M
+after the nearest sample, and the two offsets of the four antennas fill the
+eight lanes in one pass.
+
 5.6 NLMS training
 -----------------
 
-The training symbols are k = 0 to 15 at instants ``t_k = M - 60 + 4k``. The
+The training symbols are k = 0 to 15 at instants ``t_k = A - 60 + 4k``. The
 sample of antenna a for symbol k is ``x_a = x_a[t_k + d_a]`` from its
 snapshot. The desired point is ``s_k = CONST[D_k]`` with
 ``D_k = (SYNC[0] + ... + SYNC[k]) mod 8``.
@@ -326,10 +357,10 @@ and the third pass adds little.
 ---------------------------
 
 Data symbol j of a live burst (j = 1 to ``BURST_LEN``) lies at instant
-``M + 4j``, and symbol 0 is the last sync symbol, its differential reference.
+``A + 4j``, and symbol 0 is the last sync symbol, its differential reference.
 The combined point of symbol j is::
 
-    z_j = sat12((sum over a of W_a * x_a[M + 4j + d_a] + 128) >>> 8)
+    z_j = sat12((sum over a of W_a * x_a[A + 4j + d_a] + 128) >>> 8)
 
 with samples from the delay lines. The differential product
 ``v = z_j * conj(z_{j-1})`` is rotated by 22.5 degrees::
@@ -344,13 +375,13 @@ and the soft bits, positive for a one, are::
     soft0 = clamp((|aq| - |ar|) >>> 9, -15, 15)
 
 Symbol j is ready once every sample it needs has been written, that is when
-``N >= M + 4j + dmax + 1``, where dmin and dmax are the least and the
+``N >= A + 4j + dmax + 1``, where dmin and dmax are the least and the
 largest of the four delays. A sample at instant t is read only while
 ``N - t <= 60``. The age of a burst is judged at the instant N in which its
 weights are frozen. Its first symbol is the least j >= 1 whose oldest sample
-``M + 4(j-1) + dmin`` meets that age, and the symbols before it are lost.
+``A + 4(j-1) + dmin`` meets that age, and the symbols before it are lost.
 Ages and readiness are differences of 8-bit instant indices, and a symbol is
-ready only while ``N - (M + 4j + dmax)`` lies between 1 and 127. A
+ready only while ``N - (A + 4j + dmax)`` lies between 1 and 127. A
 burst with lost symbols is reported by one overrun event carrying the count,
 and a burst whose every symbol is lost ends at once. Late bursts are still
 trained and combined, which keeps the combiner and the delay lines at their
@@ -374,7 +405,12 @@ asynchronous to each other and to ``tck``. In test mode a clock mux at the root
 of each of the core and link trees selects ``tck``.
 
 Each reset pin asserts asynchronously and is released through a two-stage
-synchronizer in its domain. The resets act as follows.
+synchronizer in its domain. The core side of a link restart is the exception.
+``rst_link_n`` reaches it through a two-stage synchronizer on ``clk_core``, so
+it asserts and releases on a core clock edge two cycles after the pin. This is
+needed because registers on the core reset alone take inputs from registers
+that the restart clears, and an asynchronous assertion could catch them in
+mid-update. The resets act as follows.
 
 ================  ============================================================
 Reset             Effect
@@ -392,14 +428,17 @@ is returned as 32 pulses of ``rx_credit``. The first ``rx_credit`` pulse is sent
 only once the transmit credit counter counts, and the host must send no
 ``tx_credit`` before it sees that pulse. Samples of a sample packet cut short
 by a link restart are discarded with the rest of the receive FIFO, and the
-core's buffers keep the instants already taken in.
+core's buffers keep the instants already taken in. A link restart drops every
+read response that has not left the chip. While it is asserted, the transmit
+FIFO has no room, so soft-bit packets are dropped and counted in
+``SOFT_DROPPED``, and events wait in their queue (interface specification,
+section 2.3).
 
 The minimum length of each reset is 8 link cycles (200 ns). This covers the
 two synchronizer stages of the slowest domain that the reset clears and the
-emptying of both FIFOs, which are reset asynchronously on both sides. At
-power-up all three resets must be asserted together, so that ``test_mode`` and
-the MBIST enable start at 0. In test mode the synchronizers are bypassed so
-that the tester controls the resets.
+emptying of both FIFOs. At power-up all three resets must be asserted
+together, so that ``test_mode`` and the MBIST enable start at 0. In test mode
+the synchronizers are bypassed so that the tester controls the resets.
 
 The sign-off modes set ``test_mode``, ``scan_en`` and the MBIST enable by case
 analysis.
@@ -485,14 +524,17 @@ about 1.9 ns at the fast corner.
 **Snapshot window.** The reference may lag or lead the other antennas by up
 to 16 samples. A detection that fires after the first can still peak up to
 3 instants before E, so E-3 <= M <= E+16. Alignment reads instants M-79 to
-M+16, which lie within E-82 to E+32. The snapshot therefore closes no
-earlier than the end of E+32 and no later than the end of E+45, when
-instant E-82 would be overwritten. A reference that peaks outside this range
-lies outside the specified spread of the antennas, and its alignment may
-then use samples older than the window.
+M+16, which lie within E-82 to E+32. Training reads no instant after
+A+dmax, which the rule of section 5.5 holds within E+32. When that rule keeps
+A at M, the unused metric T(1) may have read E+33, which the snapshot need
+not hold. The snapshot therefore closes no earlier than the end of E+32 and
+no later than the end of E+45, when instant E-82 would be overwritten. A
+reference that peaks outside this range lies outside the specified spread of
+the antennas, and its alignment may then use samples older than the window.
 
-**Burst latency.** At 8 lanes a burst finishes alignment and training within
-1,500 core cycles of its snapshot closing. The cycles are spent as follows.
+**Burst latency.** At 8 lanes a burst finishes alignment, fine timing and
+training within 1,500 core cycles of its snapshot closing. The cycles are
+spent as follows.
 
 =====================================================  ======
 Step                                                   Cycles
@@ -500,21 +542,24 @@ Step                                                   Cycles
 Power of the four antennas, 64 samples on lanes 0-3      70
 Alignment, 13 passes of 64 samples plus fill             910
 Delays from the peaks, weights cleared                    40
+Fine timing, 62 samples on lanes 0-7 plus readout         81
 NLMS, 3 passes of 16 symbols at 7 cycles                 336
 Weights written to ``weight_bank``                         20
-Total                                                  1,376
+Total                                                  1,457
 =====================================================  ======
 
-The measured time from take-up to frozen weights is 1,370 to 1,382 cycles at
-8 lanes and 3 passes, and 1,379 is the largest in the ``staggered`` run.
+The measured time from take-up to frozen weights is 1,450 to 1,460 cycles at
+8 lanes and 3 passes, and 1,460 is the largest in the ``staggered`` run.
 
 The 99 antenna and lag pairs are dealt to the lanes in order of antenna and
 lag, 8 to a pass, with the reference sample broadcast and each antenna's
-samples shifted along the lanes. A pass can span two antennas. At 7 lanes
-alignment takes 15 passes and the total is 1,516 cycles, so ``LANES`` is never
-set below 8.
+samples shifted along the lanes. A pass can span two antennas. Fine timing
+loads every lane from its own antenna's stream, offset 0 on lanes 0-3 and
+offset 1 on lanes 4-7. At 7 lanes alignment alone takes 15 passes, which
+brings the total to about 1,600 cycles, and fine timing needs eight lanes, so
+``LANES`` is never set below 8.
 
-**Delay lines.** The oldest sample that combining needs is M+dmin >= E-16.
+**Delay lines.** The oldest sample that combining needs is A+dmin >= E-16.
 At the real-time rate every burst is frozen well within 60 instants of it.
 At the full link rate, bursts that wait in the take-up queue lose their first
 symbols by the rule of section 5.7.
@@ -767,7 +812,7 @@ channel live); ``burst_end``, ``burst_end_channel[3:0]`` in;
 ``lane_seq`` and ``lane_array``: job and snapshot read port as above;
 ``cfg_step[2:0]``, ``cfg_passes[2:0]``; out to ``weight_bank``
 ``wb_valid``, ``wb_channel[3:0]``, ``wb_weight0..3[23:0]`` ({I, Q}, 12 bits
-each), ``wb_delay0..3[5:0]``, ``wb_anchor[7:0]`` (M), and ``train_done``,
+each), ``wb_delay0..3[5:0]``, ``wb_anchor[7:0]`` (A), and ``train_done``,
 ``train_channel[3:0]``; event out ``ev_frozen``, ``ev_frozen_channel[3:0]``,
 ``ev_frozen_cycles[15:0]`` (take-up to freeze), ``ev_frozen_queued``.
 
