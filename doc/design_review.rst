@@ -14,8 +14,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the same two documents.
 The clock gate at the root of the lane array, added after the freeze, was
 reviewed in the same way from the requirements and the specification
-(findings 16 to 20).
-Each finding below is a case that failed on the plan as it then stood. The
+(findings 16 to 20). The snapshot drop and stale rules, the fine timing
+step and the synchronized core side of the link restart were reviewed in the
+same way (findings 21 to 24).
+Each finding below is a case worked against the plan as it then stood. The
 fix is in the specification, and the last column names the testbench run or
 flow check that covers it.
 
@@ -206,7 +208,53 @@ flow check that covers it.
        with no job.
      - Low
      - The interface specification requires ``test_mode`` to be cleared and
-       both core and link resets pulsed after a scan shift. Test mode
-       without a shift keeps the state.
-     - ``testmode``: test mode in mid-burst without a shift, and the burst
-       trained and combined after it.
+       both core and link resets pulsed before functional use, because every
+       ``tck`` edge in test mode clocks the core and link registers with the
+       SRAM enables held off.
+     - ``testmode``: test mode in a burst's sync sequence without a shift,
+       and the burst trained and combined after it.
+   * - 21
+     - A link restart now reaches the core side two ``clk_core`` cycles
+       after the pin, while the link side clears its FIFO pointers at once.
+       A Gray pointer cleared in several bits could be caught wrongly by the
+       core's pointer synchronizer and make the receive FIFO look full of
+       old words.
+     - Medium
+     - No change. The core reads its FIFO flags from registers behind the
+       pointer synchronizers, so a wrongly caught pointer reaches the core
+       logic one edge after the restart synchronizer has asserted the core
+       side.
+     - No simulation: zero-delay simulation cannot catch a pointer wrongly.
+       Run 23's record traces the restart from the pin to each register.
+   * - 22
+     - In those two core cycles the core can still write events and soft
+       bits into the transmit FIFO, which the restart then empties, so they
+       are lost and counted nowhere, against a text that said they wait or
+       are counted.
+     - Medium
+     - The design specification, section 6, states the loss in those two
+       cycles and lists what the link restart clears and keeps.
+     - Not covered: the ``resets`` run restarts the link with no burst in
+       progress.
+   * - 23
+     - With all 16 channels bursting together at the real-time rate, the
+       last burst is frozen by E+41 with its oldest sample at E-19 (M = E-3
+       and a delay of -16), which is 60 instants, exactly the delay-line
+       limit. The text gave E-16 and called the margin wide.
+     - Low
+     - The bound and its margin of about 2,500 cycles are stated, with the
+       loss of first symbols at 5 or more passes.
+     - ``edges`` with delays of -16 and +16, and ``workload`` for the age
+       rule under overload.
+   * - 24
+     - The fine timing clamp and the stale test compare 8-bit instant
+       indices, a channel can stay closed for more than 127 instants at
+       7 passes, and the last dropped instant survived a core reset in one
+       reading. Two readers could build different chips.
+     - Low
+     - Both comparisons are stated as signed 8-bit differences, samples are
+       dropped from E+45 until the freeze however long that takes, the
+       dropped instant is cleared by a core reset, and stale bursts count
+       in ``OVERRUNS`` and ``LOST_SYMBOLS``.
+     - ``rebursts``: second bursts over written and dropped instants, and a
+       stale burst's overrun event.

@@ -265,17 +265,20 @@ Each channel has a state: idle, open, ready, closed, training or live.
   then returns to idle.
 
 Every sample is written to the slot of its instant modulo 128, except that a
-closed or training channel keeps its window E-82 to E+45. Its samples of
-instants after E+45 are dropped, because their slots hold that window. At the
+closed or training channel keeps its window E-82 to E+45. From the end of
+instant E+45 until the weights are frozen, its samples are dropped, because
+their slots hold that window. At the
 real-time rate every burst is frozen well before E+46, so no sample is
 dropped.
 
 For each channel the chip keeps the last instant H whose samples it dropped,
-and forgets it 128 instants later. A burst that opens with H at E-82 or
-later would read slots that were never written. Such a burst is stale. It is
-trained and frozen as usual, but it is never combined, and it ends at its
-first combiner visit with an overrun event whose value has bit 15 set and a
-count of ``BURST_LEN`` (section 5.7).
+and forgets it 128 instants later or at a core reset. A burst that opens with
+H at E-82 or later, judged on the signed 8-bit difference ``H - (E - 82)``,
+would read slots that were never written. Such a burst is stale. It is trained
+and frozen as usual, but it is never combined, and it ends at its first
+combiner visit with an overrun event whose value has bit 15 set and a count of
+``BURST_LEN`` (at least 1), which ``OVERRUNS`` and ``LOST_SYMBOLS`` count like
+any other overrun (section 5.7).
 
 The take-up queue is served in the order in which channels became ready, and
 channels that become ready at the same instant are queued by channel number.
@@ -319,7 +322,9 @@ section 5.6 at its own delay, at the offsets f = 0 and f = 1::
 
 with 24-bit real and imaginary sums. The anchor is ``A = M + 1`` when
 T(1) > T(0) and ``M + 1 + dmax <= E + 32``, where dmax is the largest of the
-four delays, and ``A = M`` otherwise, so a tie keeps M. The second condition
+four delays, and ``A = M`` otherwise, so a tie keeps M. The comparison is
+taken on the signed 8-bit difference ``M + 1 + dmax - E``, so it holds across
+the wrap of the instant index. The second condition
 keeps every training sample within the instants that the snapshot holds at
 take-up. No anchor before M is tried, because the detector seldom places M
 after the nearest sample, and the two offsets of the four antennas fill the
@@ -385,7 +390,8 @@ ready only while ``N - (A + 4j + dmax)`` lies between 1 and 127. A
 burst with lost symbols is reported by one overrun event carrying the count,
 and a burst whose every symbol is lost ends at once. Late bursts are still
 trained and combined, which keeps the combiner and the delay lines at their
-full access rate under overload.
+full access rate under overload. A stale burst (section 5.3) is trained but
+not combined.
 
 6. Clocks, resets and modes
 ===========================
@@ -423,16 +429,24 @@ Reset             Effect
 A link restart empties both link FIFOs. While ``rst_core_n`` or ``rst_link_n``
 is asserted, receive words are dropped and ``rx_credit`` and ``tx_valid`` are
 held low. At release the transmit credit count is zero, framing restarts at a
-header in ``pkt_parse`` and ``link_tx``, and the full receive credit of 32 words
-is returned as 32 pulses of ``rx_credit``. The first ``rx_credit`` pulse is sent
-only once the transmit credit counter counts, and the host must send no
-``tx_credit`` before it sees that pulse. Samples of a sample packet cut short
-by a link restart are discarded with the rest of the receive FIFO, and the
-core's buffers keep the instants already taken in. A link restart drops every
-read response that has not left the chip. While it is asserted, the transmit
-FIFO has no room, so soft-bit packets are dropped and counted in
+header in ``pkt_parse`` and ``link_tx``, and the full receive credit of 32
+words is returned as 32 pulses of ``rx_credit``. The first ``rx_credit`` pulse
+is sent only once the transmit credit counter counts, and the host must send
+no ``tx_credit`` before it sees that pulse. Samples of a sample packet cut
+short by a link restart are discarded with the rest of the receive FIFO, and
+the core's buffers keep the instants already taken in. A link restart drops
+every read response that has not left the chip. While it is asserted, the
+transmit FIFO has no room, so soft-bit packets are dropped and counted in
 ``SOFT_DROPPED``, and events wait in their queue (interface specification,
-section 2.3).
+section 2.3). In the two core cycles between the pin and the core side, the
+core can still take words from the receive FIFO and write packets to the
+transmit FIFO, and such packets are lost with the FIFO's contents and not
+counted.
+
+The link restart clears the link FIFOs, the framing and register access of
+``pkt_parse``, the pending response of ``pkt_build`` and the receive overflow
+flag. It keeps the configuration, the instant index, the detector, the
+snapshots and the bursts in progress.
 
 The minimum length of each reset is 8 link cycles (200 ns). This covers the
 two synchronizer stages of the slowest domain that the reset clears and the
@@ -549,7 +563,7 @@ Total                                                  1,457
 =====================================================  ======
 
 The measured time from take-up to frozen weights is 1,450 to 1,460 cycles at
-8 lanes and 3 passes, and 1,460 is the largest in the ``staggered`` run.
+8 lanes and 3 passes, and the ``staggered`` run measures 1,459.
 
 The 99 antenna and lag pairs are dealt to the lanes in order of antenna and
 lag, 8 to a pass, with the reference sample broadcast and each antenna's
@@ -559,10 +573,14 @@ offset 1 on lanes 4-7. At 7 lanes alignment alone takes 15 passes, which
 brings the total to about 1,600 cycles, and fine timing needs eight lanes, so
 ``LANES`` is never set below 8.
 
-**Delay lines.** The oldest sample that combining needs is A+dmin >= E-16.
-At the real-time rate every burst is frozen well within 60 instants of it.
-At the full link rate, bursts that wait in the take-up queue lose their first
-symbols by the rule of section 5.7.
+**Delay lines.** The oldest sample that combining needs is A+dmin >= E-19. At
+the real-time rate with all 16 channels bursting together at 3 passes, the
+last burst is frozen about 23,400 core cycles after the end of E+32, which is
+within E+41, so its oldest sample is at most 60 instants old and every symbol
+is kept. The margin is about 2,500 core cycles, and at 5 or more passes the
+last of them can lose their first symbols even at the real-time rate. At the
+full link rate, bursts that wait in the take-up queue lose their first symbols
+by the rule of section 5.7.
 
 8. Floorplan
 ============

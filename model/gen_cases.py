@@ -590,13 +590,15 @@ def workload_plans(rng):
     return plans
 
 
+# Bursts 8 instants apart come 1,632 core cycles apart at the link rate, more
+# than the budget of 1,500 cycles, so each finds the lane array idle.
 def staggered_plans(rng):
     plans = []
     for channel in range(model.CHANNELS):
         delays = tuple(int(d) for d in rng.integers(-3, 4, model.ANTENNAS))
         gains = tuple(float(g) for g in rng.uniform(40.0, 90.0, model.ANTENNAS))
-        anchor = 101 + 7 * channel - min(delays)
-        plans.append(Plan(channel, anchor, gains, delays, gap=7))
+        anchor = 101 + 8 * channel - min(delays)
+        plans.append(Plan(channel, anchor, gains, delays, gap=8))
     return plans
 
 
@@ -626,7 +628,7 @@ def cochannel_plans(rng):
 # before E+46. Channels 12 and 9 freeze after E+45 and drop instants. The
 # second bursts of 2 and 7 train on instants that release 1.2 dropped, that
 # of 9 is stale, and that of 12 opens after its dropped instants.
-REBURSTS = ((2, 100, 185, True), (7, 104, 189, True), (9, 107, 200, False),
+REBURSTS = ((2, 99, 185, True), (7, 104, 189, True), (9, 107, 200, False),
             (12, 105, 252, False))
 FIRST_SENT = 2
 
@@ -656,12 +658,12 @@ def timing_plans(rng):
     for channel in range(model.CHANNELS):
         delays = tuple(int(d) for d in rng.integers(-3, 4, model.ANTENNAS))
         gains = tuple(float(g) for g in rng.uniform(40.0, 50.0, model.ANTENNAS))
-        anchor = 101 + 7 * channel - min(delays)
+        anchor = 101 + 8 * channel - min(delays)
 
         # At these phases the earlier of two samples that tie on the score
         # lies a fifth of a symbol from the centre.
         phase = float(rng.uniform(0.75, 0.9))
-        plans.append(Plan(channel, anchor, gains, delays, gap=7, phase=phase))
+        plans.append(Plan(channel, anchor, gains, delays, gap=8, phase=phase))
     return plans
 
 

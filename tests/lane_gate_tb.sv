@@ -38,6 +38,7 @@
 
 `define SAME_ALIGN_LANE(index) \
     `SAME_LANE(index, g_align) \
+    `SAME(u_array.g_lane[index].g_align.u_lane.g_align.direct_load_q) \
     `SAME(u_array.g_lane[index].g_align.u_lane.g_align.held_reference)
 
 module lane_gate_tb;
@@ -335,6 +336,7 @@ module lane_gate_tb;
     integer     scan_at      = -1;
     integer     grant_odds   = 1;
     integer     end_left     = END_CYCLES;
+    integer     short_gap    = 0;
     real        reset_offset;
     event       reset_event;
 
@@ -365,11 +367,15 @@ module lane_gate_tb;
         end
     endtask
 
+    // Gaps of 1 to 4 cycles are taken in turn, not drawn, so that every seed
+    // has take-ups at each of them while the drain is still counting.
     function automatic integer draw_gap();
         case (draw(8))
             0, 1:    draw_gap = 0;
-            2:       draw_gap = 1 + draw(4);
-            3:       draw_gap = draw(5);
+            2, 3: begin
+                short_gap = short_gap % 4 + 1;
+                draw_gap  = short_gap;
+            end
             4, 5:    draw_gap = 5 + draw(20);
             default: draw_gap = 25 + draw(200);
         endcase

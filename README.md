@@ -100,7 +100,7 @@ of run 19e (release 1.2, flow of commit c6104df, RTL of 89d3734) and of
 | Hold, every corner | 0 ns or better | met in every mode, worst +0.036 ns (func and mbist, fast) | run 19e sign-off |
 | Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.450 ns of their mean (bar 0.744) | run 19e sign-off |
 | Test clock | 20 MHz | setup and hold met; link port registers within 1.296 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 19e sign-off |
-| Burst latency at 8 lanes | at most 1,500 cycles | 1,379 cycles (`bench_train_cycles`) | `make test` |
+| Burst latency at 8 lanes | at most 1,500 cycles | 1,459 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
 | Power | virus window and real-time traffic | 80.13 mW over the virus window with the SRAMs counted by enable state; in real-time traffic 56.75 mW while 16 bursts train and 25.38 mW while they combine | run 19e sign-off, `make power-typical` on run 19e |
 | Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,421 cells after synthesis, 60,515 without buffers (lane array about twice its estimate); size check passes | run 19e sign-off, units of run 07 |
@@ -229,7 +229,7 @@ fail on a SPEF with one net renamed.
 | `doc/` | Specification, interface, integration notes and design review |
 | `rtl/` | Verilog, one module per file; `camden` is the top |
 | `model/` | Bit-exact reference model and the case generator |
-| `tb/` | Self-checking top-level testbench with ten runs |
+| `tb/` | Self-checking top-level testbench with twelve runs |
 | `tests/` | Own simulation benches, generated cases and fault inputs |
 | `constraints/` | SDC for the func, mbist, shift and capture modes, and the flow's scan mode |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
