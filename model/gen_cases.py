@@ -73,6 +73,7 @@ class Plan:
     preamble: int = PREAMBLE
     phase: float = 0.0
     covers_drop: bool = False
+    after_drop: bool = False
     sent: int = None
 
 
@@ -134,13 +135,15 @@ def synthesize(rng, plans, config, instants, noise, lead=None):
 # Crafted bursts
 # ==============================================================================
 
-# Both crafted bursts hold each symbol for all four samples and carry no
+# The crafted bursts hold each symbol for all four samples and carry no
 # noise, so every timing phase of a stream sees the same values.
 EDGE_SYNC = (2, 6, 10, 14)
 EDGE_STEP = 3
 EDGE_ERROR = 4
-TIE_LAGS = (2, 6)
+TIE_LAGS = {"lag_tie": (2, 9), "lane_tie": (0, 7)}
 TIE_LIMIT = 4000
+LANES = 8
+FAULT_LANE = 7
 
 
 def cordic(i, q, error=0):
@@ -216,17 +219,37 @@ def phase_edge_burst(rng, plan, samples, config):
     return [model.GRAY[k] for k in data]
 
 
-def lag_metrics(samples, channel, reference, antenna, m, fault=False):
-    # |Re C| + |Im C| over the alignment lags. With fault set, bit 7 of every
-    # Im C reads as one.
+def read_fault(re, im):
+    # bit 7 of Im C read out as one
+    return re, model.wrap(im | 0x80, 24)
+
+
+def lane_fault(lane, point):
+    # bit 1 of the reference Q held in alignment lane 7 read as zero
+    return (point[0], point[1] & ~2) if lane == FAULT_LANE else point
+
+
+FAULTS = {"lag_tie": dict(read=read_fault, text="bit 7 of Im C set"),
+          "lane_tie": dict(lane=lane_fault, text="reference Q bit 1 clear in lane 7")}
+
+
+def lag_metrics(samples, channel, reference, antenna, m, fault=None):
+    # |Re C| + |Im C| over the alignment lags, pair by pair on the lanes in
+    # order of antenna and lag
+    fault = fault or {}
+    group = antenna - int(antenna > reference)
     row = []
-    for lag in model.LAGS:
+    for index, lag in enumerate(model.LAGS):
+        lane = (len(model.LAGS) * group + index) % LANES
         re = im = 0
         for n in range(m - 63, m + 1):
-            pr, pi = model.cmul_conj(samples[n + lag][antenna][channel], samples[n][reference][channel])
+            point = samples[n][reference][channel]
+            if "lane" in fault:
+                point = fault["lane"](lane, point)
+            pr, pi = model.cmul_conj(samples[n + lag][antenna][channel], point)
             re, im = model.wrap(re + pr, 24), model.wrap(im + pi, 24)
-        if fault:
-            im = model.wrap(im | 0x80, 24)
+        if "read" in fault:
+            re, im = fault["read"](re, im)
         row.append(abs(re) + abs(im))
     return row
 
@@ -235,11 +258,13 @@ def best_lag(row):
     return model.LAGS[row.index(max(row))]
 
 
-def lag_tie_burst(rng, plan, samples, config):
-    # Antenna 1 hears the burst over two equal paths, TIE_LAGS apart, and its
-    # samples are nudged until the two best lags lie so close that bit 7 of
-    # Im C decides between them. The other antennas are plain copies.
+def tie_burst(rng, plan, samples, config):
+    # Antenna 1 hears the burst over two equal paths at TIE_LAGS, and its
+    # samples are nudged until the two best lags lie so close that the fault
+    # of the craft decides between them. The other antennas are plain copies.
     burst_len = config.burst_len_value
+    lags = TIE_LAGS[plan.craft]
+    fault = FAULTS[plan.craft]
     data = [int(d) for d in rng.integers(0, 8, burst_len)]
     changes = [int(d) for d in rng.integers(0, 8, PREAMBLE)] + list(model.SYNC) + data
     _, middle = point_tables()
@@ -256,15 +281,15 @@ def lag_tie_burst(rng, plan, samples, config):
                          plan.delays[a])
     reference = 0
     for t in range(len(samples)):
-        pair = [samples[t - lag][reference][plan.channel] if t >= lag else (0, 0) for lag in TIE_LAGS]
+        pair = [samples[t - lag][reference][plan.channel] if t >= lag else (0, 0) for lag in lags]
         samples[t][1][plan.channel] = ((pair[0][0] + pair[1][0]) // 2, (pair[0][1] + pair[1][1]) // 2)
 
     bursts, _ = model.run(samples, config)
     burst = next(burst for burst in bursts if burst.channel == plan.channel)
-    m = burst.m
+    m = burst.peaks[burst.reference]
     for _ in range(TIE_LIMIT):
         row = lag_metrics(samples, plan.channel, reference, 1, m)
-        if best_lag(row) != best_lag(lag_metrics(samples, plan.channel, reference, 1, m, True)):
+        if best_lag(row) != best_lag(lag_metrics(samples, plan.channel, reference, 1, m, fault)):
             break
         ranked = sorted(range(len(row)), key=lambda index: -row[index])
         gap = row[ranked[0]] - row[ranked[1]]
@@ -279,11 +304,11 @@ def lag_tie_burst(rng, plan, samples, config):
         if row[ranked[0]] - row[ranked[1]] > gap:
             samples[n][1][plan.channel] = (i, q)
     else:
-        raise SystemExit("antenna 1 lags never came close enough")
+        raise SystemExit(f"channel {plan.channel}: antenna 1 lags never came close enough")
     return [model.GRAY[k] for k in data]
 
 
-CRAFTS = {"phase_edges": phase_edge_burst, "lag_tie": lag_tie_burst}
+CRAFTS = {"phase_edges": phase_edge_burst, "lag_tie": tie_burst, "lane_tie": tie_burst}
 
 
 # ==============================================================================
@@ -412,6 +437,23 @@ def training_problems(bursts, detections, samples, config, starts):
     return []
 
 
+def foreign_drop_problems(plans, bursts, owner):
+    # A burst placed after the drops of other channels must drop nothing
+    # itself, and their last dropped instant must lie inside its window.
+    found = []
+    for burst, index in zip(bursts, owner):
+        if not plans[index].after_drop:
+            continue
+        own = [b for b in bursts if b.channel == burst.channel and b.dropped]
+        near = [b.channel for b in bursts if b.channel != burst.channel and b.dropped
+                and burst.e - model.WINDOW_BEFORE + MARGIN <= b.dropped[1] < burst.e - MARGIN]
+        if burst.stale or own:
+            found.append(f"channel {burst.channel} E {burst.e} drops instants or is stale")
+        if not near:
+            found.append(f"channel {burst.channel} E {burst.e} opens clear of other channels' drops")
+    return found
+
+
 def loss_possible(burst, config):
     # A start within MARGIN instants of the age limit may or may not be lost.
     if burst.stale or burst.lost or burst.queued:
@@ -479,8 +521,8 @@ def timing_lines(plans, samples, bursts, owner, truth, config):
     return lines, found
 
 
-def soft_with_delays(samples, burst, config, delays):
-    # The model's NLMS and combining, rerun with the delays given.
+def soft_with_delays(samples, burst, config, delays, anchor):
+    # The model's NLMS and combining, rerun with the delays and anchor given.
     def x(antenna, t):
         return samples[t][antenna][burst.channel]
 
@@ -488,7 +530,7 @@ def soft_with_delays(samples, burst, config, delays):
     w = [(0, 0)] * model.ANTENNAS
     for _ in range(config.passes_value):
         for k in range(16):
-            t_k = burst.m - 60 + 4 * k
+            t_k = anchor - 60 + 4 * k
             xs = [x(a, t_k + delays[a]) for a in range(model.ANTENNAS)]
             s = model.CONST[sum(model.SYNC[:k + 1]) % 8]
             yr = yi = 0
@@ -501,9 +543,55 @@ def soft_with_delays(samples, burst, config, delays):
             w = [(model.sat(w[a][0] + ((model.cmul_conj(es, xs[a])[0] + 8) >> 4), 16),
                   model.sat(w[a][1] + ((model.cmul_conj(es, xs[a])[1] + 8) >> 4), 16))
                  for a in range(model.ANTENNAS)]
-    twin = dataclasses.replace(burst, delays=list(delays))
+    twin = dataclasses.replace(burst, delays=list(delays), m=anchor)
     twin.frozen = [(model.sat((wr + 8) >> 4, 12), model.sat((wi + 8) >> 4, 12)) for wr, wi in w]
     return model.combine(samples, twin, config).soft
+
+
+def faulted_soft(samples, burst, config, fault):
+    # The burst rerun from the reference choice on, with the fault in every
+    # metric that it reaches.
+    def x(antenna, t):
+        return samples[t][antenna][burst.channel]
+
+    def read(re, im):
+        return fault["read"](re, im) if "read" in fault else (re, im)
+
+    # reference
+    marked = [a for a in range(model.ANTENNAS) if (burst.mask >> a) & 1]
+    power = {a: sum(abs(value) for value in read(burst.powers[a], 0)) for a in marked}
+    reference = max(marked, key=lambda a: (power[a], -a))
+    m = burst.peaks[reference]
+
+    # alignment
+    delays = [0] * model.ANTENNAS
+    for b in range(model.ANTENNAS):
+        if b != reference:
+            delays[b] = best_lag(lag_metrics(samples, burst.channel, reference, b, m, fault))
+
+    # fine timing
+    totals = []
+    for offset in (0, 1):
+        total = 0
+        for a in range(model.ANTENNAS):
+            re = im = 0
+            for k in range(16):
+                s = model.CONST[sum(model.SYNC[:k + 1]) % 8]
+                pr, pi = model.cmul_conj(x(a, m - 60 + 4 * k + delays[a] + offset), s)
+                re, im = model.wrap(re + pr, 24), model.wrap(im + pi, 24)
+            re, im = read(re, im)
+            total += abs(re) + abs(im)
+        totals.append(total)
+    late = totals[1] > totals[0] and m + 1 + max(delays) <= burst.e + model.READY_AFTER
+    anchor = m + int(late)
+
+    # Symbols past the end of the stream never arrive, so the list is cut
+    # short.
+    symbols = min(config.burst_len_value, (len(samples) - 1 - anchor - max(delays)) // 4)
+    if symbols < 1:
+        return []
+    short = dataclasses.replace(config, burst_len=symbols)
+    return soft_with_delays(samples, burst, short, delays, anchor)
 
 
 def craft_problems(plans, samples, bursts, config):
@@ -524,13 +612,11 @@ def craft_problems(plans, samples, bursts, config):
             model.phase = exact
             if missed:
                 found.append(f"channel {plan.channel} still detected with a phase error")
-        elif plan.craft == "lag_tie":
-            delays = list(burst.delays)
-            delays[1] = best_lag(lag_metrics(samples, plan.channel, burst.reference, 1, burst.m, True))
-            if burst.reference != 0 or delays == burst.delays:
-                found.append(f"channel {plan.channel} delays {burst.delays} stand with Im bit 7 set")
-            elif soft_with_delays(samples, burst, config, delays) == burst.soft:
-                found.append(f"channel {plan.channel} soft bits do not depend on antenna 1's delay")
+        elif plan.craft in FAULTS:
+            if burst.reference != 0:
+                found.append(f"channel {plan.channel} reference {burst.reference}, not antenna 0")
+            elif faulted_soft(samples, burst, config, FAULTS[plan.craft]) == burst.soft:
+                found.append(f"channel {plan.channel} soft bits stand with {FAULTS[plan.craft]['text']}")
     return found
 
 
@@ -614,7 +700,8 @@ def edges_plans(rng):
 
 def corners_plans(rng):
     return [Plan(4, 112, (100.0, 100.0, 100.0, 100.0), (0, 0, 0, 0), craft="phase_edges"),
-            Plan(9, 124, (100.0, 100.0, 70.0, 60.0), (0, 0, 1, -2), craft="lag_tie")]
+            Plan(9, 124, (100.0, 100.0, 70.0, 60.0), (0, 0, 1, -2), craft="lag_tie"),
+            Plan(14, 134, (100.0, 100.0, 80.0, 65.0), (0, 0, -1, 2), craft="lane_tie")]
 
 
 def cochannel_plans(rng):
@@ -631,6 +718,7 @@ def cochannel_plans(rng):
 REBURSTS = ((2, 99, 185, True), (7, 104, 189, True), (9, 107, 200, False),
             (12, 105, 252, False))
 FIRST_SENT = 2
+SIDE_ANCHOR = 168
 
 
 # First bursts send FIRST_SENT data symbols, so that a second burst can train
@@ -650,6 +738,12 @@ def rebursts_plans(rng):
         gains = tuple(float(g) for g in rng.uniform(50.0, 90.0, model.ANTENNAS))
         plans.append(Plan(channel, anchor, gains, (0, 0, 0, 0), sent=FIRST_SENT))
         plans.append(Plan(channel, anchor + 85, gains, (0, 0, 0, 0), preamble=1, covers_drop=True))
+
+    # Channel 6 opens a few instants after channels 9 and 12 drop theirs and
+    # drops none itself. Only a channel's own drops make its burst stale.
+    gains = tuple(float(g) for g in rng.uniform(50.0, 90.0, model.ANTENNAS))
+    delays = tuple(int(d) for d in rng.integers(0, 3, model.ANTENNAS))
+    plans.append(Plan(6, SIDE_ANCHOR, gains, delays, after_drop=True))
     return plans
 
 
@@ -814,6 +908,7 @@ def main():
         if case.get("marked"):
             found += training_problems(bursts, detections, samples, config, starts)
         found += release_problems(plans, samples, bursts, owner, config, starts)
+        found += foreign_drop_problems(plans, bursts, owner)
         if any(plan.phase for plan in plans):
             lines, problems = timing_lines(plans, samples, bursts, owner, truth, config)
             report += lines
