@@ -43,14 +43,27 @@ report_worst_slack -min -digits 3
 # that see more than 220 ps at the slow corner, which is 150 ps at the
 # typical corner by release 1.1's worst pins, are grouped by place, and each
 # group gets a buf_8 among its pins, fed from the net, that takes them.
+#
+# That ratio holds where the driver's cell sets the slew. Two link FIFO
+# synchronizer pins 1,220 um from their tree buffer saw 208 ps at the slow
+# corner and 166 ps at the typical one (run 23), because the wire sets it. Pins
+# farther than 800 um from their net's driver therefore get a leaf as well.
 set far_slew  0.22
+set far_wire  [dbu 800.0]
 set far_reach [dbu 150.0]
 set far_nets [dict create]
 foreach pin [all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $far_slew} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set wire 0
+    foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set wire [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }
+    if {$slew <= $far_slew && $wire <= $far_wire} continue
     dict lappend far_nets [[$iterm getNet] getName] $iterm
 }
 set index 0
