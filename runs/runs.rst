@@ -38,6 +38,9 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 19e  c6104df  sign-off       +0.160    0.0       +0.036     0         clean    66,421  19_release.rst
 20   25487b3  sign-off       +0.160    0.0       +0.036     0         clean    66,421  20_rebuild.rst
 21   71d0884  sign-off       +0.117    0.0       -0.040     0         clean    66,421  21_eco.rst
+22   7e34247  12_route       +0.277    0.0       -0.198     not run   not run  ..      23_fixes.rst
+23   5dbe51e  sign-off       +0.094    0.0       +0.048     0         clean    68,112  23_fixes.rst
+23e  cc02d23  14_gds         +0.094    0.0       +0.050     0         not run  68,112  23_fixes.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -137,3 +140,11 @@ figures are the sign-off command's with ``signoff/camden_eco.toml`` and
 the kit's Liberty. The verdict is SIGNOFF FAIL on hold in shift and
 capture at the fast corner, with the routing tool row open, so its figures
 are not in ``signoff.csv``.
+
+Run 22 built the snapshot, restart and scan mends alone from the working
+tree over commit 7e34247 and was stopped in the detailed route when the
+fine timing landed, so its figures are those of the ``repair`` stage. Run
+23 is the first layout of all four mends, built in one pass from a clean
+checkout. Its sign-off failed the clock-pin slew at two pins, and run 23e
+took its routed database through the ECO stages of commit cc02d23; its
+figures are the flow's own report.

@@ -9,112 +9,104 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 19e, release 1.2](runs/19_layout.png)
+![Routed chip, run 23](runs/23_layout.png)
 
-The picture is the routed chip of run 19e, release 1.2: pads in grey, SRAMs
+The picture is the routed chip of run 23: pads in grey, SRAMs
 in yellow, cells in blue and flops in red, with the TopMetal grid over
 them. The eight lanes stand in one row across the middle of the lane
 channel.
 
 ## Status
 
-**Release 1.2 (commit 8f86175) is the current release.** Its chip is run 19e.
-Run 19 built commit 272a260 from a clean checkout with an empty build
-folder, in one pass at 12 threads, and its sign-off failed the clock-pin
-slew at four pins. Run 19e took run 19's routed database through the ECO
-stages of commit c6104df, the only stages whose inputs changed, which give
-such pins a leaf of their own (`runs/19_release.rst`). Run 20 then built
-the release's flow in one pass from a clean checkout of commit 25487b3,
-which differs from 8f86175 only in documents, and ran `make signoff` and
-the release bars on it. Its chip is run 19e's cell for cell and wire for
-wire, apart from 22 net names, and every sign-off figure is the same
-(`runs/20_rebuild.rst`). Against release 1.1, release 1.2 gates the lane
-array's clock while the lanes are idle, the one RTL change since the
-freeze, and it balances the clock tree against the gated
-trees, moves tree buffers clear of the SRAM corners and prices every SRAM
-in full in the sign-off's power. `make signoff`'s sign-off command ran
-on run 19e with `--record` (figures in `runs/signoff.csv`), and the
-verdict is SIGNOFF OPEN. The one open item is the routing row that the
-command gets wrong for a padded chip, listed in `signoff/pending` with a
-reason that starts with 'tool:', and `make check-layers` stands in for it.
-The release bars allow nothing open, so `signoff run signoff/camden.toml
---release` ends in SIGNOFF FAIL on that row alone (28 checks passed, and the record check found all 31 main figures within 2% of `runs/signoff.csv`). The design is
-therefore not signed off. The table of targets further down gives release
-1.2's figures.
+**Release 1.2 (commit 8f86175) is the current release**, and its chip is
+run 19e (`runs/19_release.rst`, `runs/20_rebuild.rst`). Main carries four
+mends to release 1.2 and a new layout of them, which is not a release
+(`runs/23_fixes.rst`):
 
-**Release 1.3 is not made yet.** A timing ECO on release 1.2's routed
-chip (`eco/`, `make timing-eco`, `signoff/camden_eco.toml`, which reads
-the kit's installed Liberty, revision 0.1.4) ran as run 21
-(`runs/21_eco.rst`, ECO stages of commit 71d0884). On its chip the
-snapshot queue enables that missed setup by 0.106 ns with the kit's
-revision have +0.395 ns, the worst setup is +0.117 ns, no clock pin is
-over 150 ps at the slow corner (144.2 ps) and no clock net has a register
-across an SRAM. Its sign-off ended in SIGNOFF FAIL: hold in shift and
-capture misses by 0.040 ns at one link FIFO path, which the functional
-setup repair, run after the test-mode hold repair, sped up, and the
-`clk_core` spread grew to 0.433 ns. A last test-mode hold stage and a
-queue-gate leaf that does not delay its registers are the fixes that
-remain. Release 1.2 stays the current release.
+- a closed or training channel keeps writing its snapshot up to E+45, and
+  a later burst whose window reaches a dropped instant is reported as stale
+  instead of being trained on old samples (specification, section 5.3);
+- a fine timing pass moves each burst's anchor to the nearer of M and M+1,
+  so clean bursts are sampled at the sample nearest the symbol centre
+  (section 5.5);
+- the core side of a link restart asserts on a `clk_core` edge (section 6);
+- the burst detector's 16 `stage1_*` pipeline registers are scanned and
+  held to hold checks, and the scan check fails on any other flop left off
+  the chains.
 
-Signed off by the command on run 19e: function, equivalence, crossings,
-gate-level simulation (the MBIST run through the TAP included), setup and
-hold in every mode at every corner, port skew, clock-pin slew, slew and
-capacitance, antennas, DRC with fill and density, LVS, the power grid and
-IR drop over the power-virus window. Every own check passes on run 19e, the IR
-hot-spot report included, except `make clock-spread`, which holds the
-`clk_core` spread to its aim of 0.3 ns and reads 0.415 ns (open items).
+Run 23 built commit 5dbe51e from a clean checkout in one pass at 12 threads.
+Its sign-off ended in SIGNOFF FAIL on the clock-pin slew alone (166.27 ps
+at two link FIFO synchronizer pins against 150 ps at the typical corner),
+beside the routing tool row. The routed-chip ECO now gives a leaf to clock
+pins more than 800 um from their driver (commit cc02d23), and run 23e took
+run 23's routed database through the ECO stages of that commit. Run 23e's
+sign-off had not ended when these figures were written, so the layout of
+the four mends is not signed off. The figures below are run 23's.
 
-The table compares release 1.2 with release 1.1. Both count the SRAM
-power by enable state over the virus window.
+The timing ECO of run 21 on release 1.2's chip is no longer built. Its
+scripts stay in `eco/` with `signoff/camden_eco.toml`, and they run at
+commit 5674dd7 (`make timing-eco`, `runs/21_eco.rst`).
 
-| Figure | Release 1.1 (run 18) | Release 1.2 (run 19e) |
+On run 23 the command passed function (bench, coverage and mutants),
+equivalence, crossings, gate-level simulation (the MBIST run through the TAP
+included), setup and hold in every mode at every corner, port skew, slew
+and capacitance, antennas, DRC with fill and density, LVS, the power grid
+and IR drop over the power-virus window. It failed the clock-pin slew at
+two pins, and the routing row is the command's fault for a padded chip
+(open items). Every own check passed on run 23, the IR hot-spot report
+included, except `make clock-spread`, which holds the `clk_core` spread to
+its aim of 0.3 ns and reads 0.456 ns.
+
+The table compares run 23 with release 1.2.
+
+| Figure | Release 1.2 (run 19e) | Run 23 |
 |---|---|---|
-| Setup, func and mbist, slow | +0.215 ns | +0.160 ns |
-| Hold, worst, fast | +0.041 ns (shift) | +0.036 ns (func) |
-| Clock-pin slew, typical (bar 150 ps) | 137.91 ps | 123.73 ps |
-| Port skew, `clk_link` and `tck` (bars 0.744 and 1.5 ns) | 0.259 and 0.693 ns | 0.450 and 1.296 ns |
-| `clk_core` spread, slow, flow's report and views | 0.718 and 0.727 ns | 0.411 and 0.415 ns |
-| Clock nets with a register across an SRAM | 28 | 9 |
-| Power over the virus window | 77.86 mW | 80.13 mW (79.37 mW at release 1.1's SRAM price) |
-| IR drop, VDD and VSS | 0.39% and 0.32% | 0.40% and 0.34% |
-| Clock network, real-time training and combining | 14.48 and 13.96 mW | 15.23 and 11.32 mW |
-| Chip, real-time training and combining | 56.78 and 35.95 mW | 56.75 and 25.38 mW |
+| Setup, func and mbist, slow | +0.160 ns | +0.094 ns |
+| Hold, worst, fast | +0.036 ns (func) | +0.048 ns (shift) |
+| Clock-pin slew, typical (bar 150 ps) | 123.73 ps | 166.27 ps at 2 pins |
+| Port skew, worst (bar 1.5 ns) | 1.296 ns | 0.952 ns |
+| `clk_core` spread, slow, flow's report | 0.411 ns | 0.456 ns |
+| Power over the virus window | 80.13 mW | 80.85 mW |
+| IR drop, VDD and VSS | 0.40% and 0.34% | 0.42% and 0.34% |
+| Burst latency, take-up to freeze | 1,379 cycles | 1,459 cycles |
+| Cells after synthesis | 66,421 | 68,112 |
+| Flops off the scan chains | 123 | 107 |
 
-**RTL freeze.** The RTL was frozen at commit 5154cd2. One change has been
-made since, at commit 89d3734: a clock gate at the root of the lane array
-(specification, section 6), reviewed from the requirements and the
-specification (design review, findings 16 to 20) and checked against
-release 1.1's RTL by the locked bench's output ports (`make
-bench-compare`) and against a free-running copy (`make lane-gate`). Other
-fixes are in the flow, the constraints and the bench. The outline that 53% utilization gives at freeze is a core of
-2,062 um and a die of 2,802 um, both square (specification, section 8),
-and `flow/settings.tcl` holds it fixed.
+**RTL freeze.** The RTL was frozen at commit 5154cd2. Since then, a clock
+gate at the root of the lane array came in at commit 89d3734 (release 1.2,
+design review findings 16 to 20), and the snapshot, fine timing and link
+restart mends at commits e22ce93 and 7e34247 (design review findings 21
+to 24). Other fixes are in the flow, the constraints and the bench. The
+outline that 53% utilization gives at freeze is a core of 2,062 um and a
+die of 2,802 um, both square (specification, section 8), and
+`flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 19e (release 1.2, flow of commit c6104df, RTL of 89d3734) and of
-`make test`. Run 20, the one-pass rebuild, gave each run figure again.
+of run 23 (flow of commit 5dbe51e) and of `make test` at the README's
+commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.160 ns in func and mbist | run 19e sign-off |
-| Hold, every corner | 0 ns or better | met in every mode, worst +0.036 ns (func and mbist, fast) | run 19e sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist, port registers within 0.450 ns of their mean (bar 0.744) | run 19e sign-off |
-| Test clock | 20 MHz | setup and hold met; link port registers within 1.296 ns of the mean (bar 1.5), TAP registers clocked apart for `tdo` | run 19e sign-off |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.094 ns in func and mbist | run 23 sign-off |
+| Hold, every corner | 0 ns or better | met in every mode, worst +0.048 ns (shift, fast) | run 23 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist | run 23 sign-off |
+| Test clock | 20 MHz | setup and hold met; port skew 0.952 ns (bar 1.5) | run 23 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,459 cycles (`bench_train_cycles`) | `make test` |
-| Power-virus run | under 50,000 cycles | 48,579 cycles | `make test` |
-| Power | virus window and real-time traffic | 80.13 mW over the virus window with the SRAMs counted by enable state; in real-time traffic 56.75 mW while 16 bursts train and 25.38 mW while they combine | run 19e sign-off, `make power-typical` on run 19e |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 66,421 cells after synthesis, 60,515 without buffers (lane array about twice its estimate); size check passes | run 19e sign-off, units of run 07 |
-| Core utilization | 53% | 52.8% placed (56.8% on the final chip) | `make check-floorplan`, runs 19 and 19e |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2, the goal), 72 pads by side as planned | run 19e sign-off |
-| Scan | full scan, 16 chains | 16 chains of 570 to 571 flops (9,130) from rx_data to tx_data port registers, flushed on the final netlist in 1,270 shift cycles | `make scan-shift-final`, run 19e |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 (1,801,922 segments) | `make check-layers`, run 19e |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines, straps 12 um wide | `make check-floorplan-final`, run 19e |
-| Static IR drop | 2% at 1.25 times the virus power | 0.40% VDD, 0.34% VSS over the virus window (0.50% and 0.42% at 1.25 times); no hot spot, worst clock cell 10.85 mV against the own bar of 12 | run 19e sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | both pass, fill and density included | run 19e sign-off |
-| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 19e |
-| Four-state start | no control output unknown after reset | all known | `make four-state` |
-| Coverage | 90% lines and branches | 98.6% lines, 96.1% branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make test` |
+| Power-virus run | under 50,000 cycles | 49,866 cycles | `make test` |
+| Power | virus window and real-time traffic | 80.85 mW over the virus window; real-time traffic not measured on run 23 (release 1.2: 56.75 mW while 16 bursts train, 25.38 mW while they combine) | run 23 sign-off |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 68,112 cells after synthesis; size check passes | run 23 sign-off |
+| Core utilization | 53% | 53.4% placed | `make check-floorplan`, run 23 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2), 72 pads by side as planned | run 23 sign-off |
+| Scan | full scan, 16 chains | 16 chains of 585 to 586 flops (9,365) from rx_data to tx_data port registers, flushed on the final netlist in 1,300 shift cycles; 107 flops off the chains, all TAP registers or synchronizer first stages | `make scan-shift-final`, `make check-floorplan-final`, run 23 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 23 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines | `make check-floorplan-final`, run 23 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.42% VDD, 0.34% VSS over the virus window (0.52% and 0.43% at 1.25 times); no hot spot | run 23 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | both pass, fill and density included | run 23 sign-off |
+| Clock-pin slew | 150 ps at the typical corner (sign-off) | 166.27 ps at 2 of 9,504 pins; ECO in run 23e | run 23 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 23 |
+| Four-state start | no control output unknown after reset | all known | `make four-state`, run 23 |
+| Coverage | 90% lines and branches | 98.7% lines, 96.4% branches | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `make test` |
 
 ## Releases
 
@@ -186,9 +178,7 @@ signal-layer and lane gate checks, each with its fault input.
 | `make synth` .. `make place` | ORFS synthesis, then the project's stages to `build/flow/8_place.odb` |
 | `make repair`, `make cts`, `make global_route`, `make route`, `make eco`, `make finish` | The later stages, each from the one before |
 | `make gds` | `build/flow/final.gds` with seal ring and metal fill |
-| `make timing-eco` | The timing ECO on release 1.2's final database, to `build/eco/final.gds`, with its cells by class against release 1.2 |
-| `make platform-timing` | The ECO's chip timed by `signoff/camden.toml`, which reads the flow platform's Liberty |
-| `make signoff` | Release 1.2's GDS, the ECO, the sign-off of the ECO's chip with `signoff/camden_eco.toml`, the own checks and the views, all on the ECO's chip |
+| `make signoff` | The GDS, its sign-off with `signoff/camden.toml`, the own checks and the views |
 | `make views` | GDS, LEF, Liberty and SPEF at each corner, netlists and SDC per mode in `build/views`, each read back |
 | `make mbist-final` | The bench's MBIST run through the TAP on the final netlist, one line per SRAM |
 | `make ir-report` | Drop maps, power by group, worst instances and clock cells, and hot spots from a sign-off run |
@@ -233,7 +223,7 @@ fail on a SPEF with one net renamed.
 | `tests/` | Own simulation benches, generated cases and fault inputs |
 | `constraints/` | SDC for the func, mbist, shift and capture modes, and the flow's scan mode |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `eco/` | The timing ECO's stages on release 1.2's chip |
+| `eco/` | The timing ECO of run 21 on release 1.2's chip, not built (it runs at commit 5674dd7) |
 | `scripts/` | The project's own checks, reports and view writers |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
 | `runs/` | Run table and records |
@@ -242,74 +232,46 @@ fail on a SPEF with one net renamed.
 
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
-  runs 14 to 20). That is a fault of the command for a padded chip;
+  runs 14 to 23). That is a fault of the command for a padded chip;
   `make check-layers` stands in for it, and it is the first row of
   `signoff/pending`. The release bars of every release fail on it alone.
+- Run 23 misses the clock-pin slew at two link FIFO synchronizer pins
+  (166.27 ps against 150 ps at the typical corner), whose tree buffer
+  stands 1,220 um away. The routed-chip ECO of commit cc02d23 gives them a
+  leaf of their own (run 23e), and run 23e's sign-off had not ended when
+  this README was written.
 - No scan test patterns have been generated. The chains are flushed on the
   final netlist (`make scan-shift-final`).
-- The core clock's registers spread over 0.411 ns at the slow corner in the
-  flow's report of run 19e (0.415 ns on the views by `make clock-spread`,
-  release 1.1: 0.718 ns), against the aim of 0.3 ns. The tree stage leaves
-  0.278 ns with placement parasitics, the routed wires add about 0.10 ns,
-  and the ECO's two far-pin leaves on a balancing stage make its registers
-  the latest. This is the fourth change to the tree that misses the aim
+- The core clock's registers spread over 0.456 ns at the slow corner in the
+  flow's report of run 23 (release 1.2: 0.411 ns, release 1.1: 0.718 ns),
+  against the aim of 0.3 ns. Four changes to the tree missed the aim
   (three in `runs/17_clock_power.rst`, section 4, and the balancing of
-  `runs/19_release.rst`, section 2). A fifth, on run 19e's routed
-  database, gives far clock pins a copy of their leaf in place of a new
-  stage (`runs/20_trials/leaf_copies.patch`) and reads 0.369 ns in the
-  flow's report; buf_1 stages ahead of early subtrees did not move them,
-  because a clock gate behind one switches faster by as much
-  (`runs/20_rebuild.rst`, section 6). Neither is in release 1.2. Sign-off
+  `runs/19_release.rst`, section 2), and a fifth on release 1.2's routed
+  database read 0.369 ns (`runs/20_rebuild.rst`, section 6). Sign-off
   timing passes with the spread. `make clock-spread` fails on it, so `make
   signoff` does, and it is the second row of `signoff/pending`.
-- The flow's report counts 21 clock nets of run 19e with a load across an
-  SRAM box from the driver, 9 of them with a register across (release 1.1:
-  46 and 28 by the same count), six of them leaves of the link tree whose
-  registers lie on both sides of a macro corner. A change that gives such
-  a leaf a copy among its far registers (`runs/19_trials/far_side_copies.patch`)
-  left one at the tree stage and passed the global route, and is not in
-  release 1.2.
-- The virus window draws 80.13 mW against release 1.1's 77.86 mW, 79.37
-  mW at release 1.1's SRAM price. The lanes train back to back there, so
-  the array gate saves nothing, and the clock network draws 15.79 mW
-  against 14.44 mW with the balancing stages. The real-time training
-  window stays under release 1.1's (56.75 against 56.78 mW).
-- Setup and hold are met but below release 1.1's: +0.160 ns against
-  +0.215 ns for setup, and +0.036 ns against +0.041 ns for hold. The worst
-  setup paths end at the enables of the snapshot queue's clock gates,
-  whose clocks the balancing brings ahead of their registers by the depth
-  of their own trees. The worst hold path runs from a burst detector
-  register into the inputs of `u_hist0` at the fast corner (+0.036 ns),
-  under the ECO's hold margin of 0.05 ns.
-- The clock-pin slew meets the sign-off's bar at the typical corner
-  (123.73 ps against 150) and stays under 150 ps at the fast corner (95.0
-  ps), but reaches 180.8 ps at a link port register and 182.6 ps at an
-  SRAM clock pin at the slow corner (`make clock-spread` on the views;
-  release 1.1: 202.5 and 222.8 ps). The leaf copies of the fifth spread
-  change leave no clock pin over 150 ps at the slow corner (146.9 ps on
-  the views); the sign-off ran on that trial chip and gave SIGNOFF OPEN on
-  the routing tool row alone, with clock-pin slew 90.30 ps at the typical
-  corner and the worst hold at +0.023 ns.
-- The final chip holds 3,823 hold delay cells against release 1.1's 2,986.
-  The test-mode hold repair before the global route inserted 3,519 of them
-  (release 1.1: 2,676) with the core tree's insertion 0.9 ns longer; the
-  paths that took them were not read one by one.
+- Setup is met with +0.094 ns at the slow corner, below release 1.2's
+  +0.160 ns. Run 23's worst paths were not read one by one.
+- The flow's report counts 17 clock nets of run 23 with a load across an
+  SRAM box from the driver (release 1.2: 21).
 - The views are timed with the kit's Liberty (revision 0.1.4), while the
   flow and the sign-off read the platform's copy (0.1.3). With the kit's
-  revision, 11 enables of the snapshot queue's clock gates miss setup at
-  the slow corner on release 1.2's views, by up to 0.106 ns (total -0.639
-  ns), where the sign-off reads +0.160 ns on the same path; its 29 cells
-  are 0.23 ns slower in that revision (`runs/20_rebuild.rst`, section 5).
-  Release 1.1's views read +0.184 ns with the kit's revision. The flow
-  repairs against the platform's copy alone.
-- The sign-off prices each SRAM type at its instance with the largest
-  difference between the enable-state count and the timer's price, which
-  carries no instance short and the chip 1.66 mW over the count.
-- Real-time power covers instants 122 to 135 with one seed, and glitch
-  power is left out.
-- The mutant draw of the sign-off keeps one survivor in the lane array
-  gate's drain count, which no port shows; `make lane-gate` catches it by
-  the count itself.
+  revision, release 1.2's views missed setup by up to 0.106 ns at the
+  enables of the snapshot queue's clock gates (`runs/20_rebuild.rst`,
+  section 5). Run 23's views were not timed for that.
+- Real-time power (`make power-typical`) and the SRAM prices (`make
+  sram-power`) were not measured on run 23. The sign-off prices the SRAMs
+  with release 1.2's figures, and the real-time figures above are
+  release 1.2's.
+- The `resets` run restarts the link with no burst in progress, so the loss
+  of packets written in the two core cycles between the pin and the core
+  side (specification, section 6) is stated but not simulated.
+- Two mutants of the all draw survive and change no output: `read_timing`
+  without a reset, which every readout reloads before use, and weight bank
+  5's gate enabled without `wb_valid`, which rewrites the word it holds.
+  Four of the control draw survive: one in an MBIST collar, one in the
+  MBIST controller, a snapshot mark gate's enable and the lane array
+  gate's drain count, which `make lane-gate` checks.
 
 ## Own checks
 
