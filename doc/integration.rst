@@ -14,19 +14,24 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-The measured figures are those of release 1.2 (commit 8f86175), run 19e,
-unless a table names another source. Run 19 built the chip from a clean
-checkout of commit
-272a260 (RTL of commit 89d3734, which gates the lane array's clock) with an
-empty build folder, and run 19e took its routed database through the ECO
-stages of commit c6104df, the only stages whose inputs changed. Run 20
-rebuilt the release's flow in one pass from a clean checkout and gave the
-same chip and the same sign-off figures. The figures
-come from run 19e's sign-off run and the project's own checks on it. The
-power in real-time traffic was measured on run 19e's final netlist with
-``make power-typical``. Releases 1.1 (run 18) and 1.0 (run 16) are given
-beside it in section 5. The chip is not signed off, and the open items are
-listed in section 8.
+The measured figures are those of run 23 unless a table or sentence names
+another source. Run 23 built the chip in one pass from a clean clone with the
+flow of commit 5dbe51e, whose RTL has not changed since, at 12 threads, and
+``make gds`` took 106 minutes. Its RTL mends four faults of release 1.2.
+Snapshot samples are kept while a channel trains, and stale bursts are
+reported (overrun event bit 15). Every burst is fine-timed to M or M+1. The
+core side of a link restart asserts on a ``clk_core`` edge through a
+two-stage synchronizer. The burst detector's 16 stage1 pipeline registers
+are scanned and hold-checked. The figures come from run 23's sign-off run
+and the project's own checks on it, and the power in real-time traffic from
+``make power-typical`` on run 23's final netlist.
+
+Run 23 is not a release. Release 1.2 (commit 8f86175, run 19e) remains the
+current release. Run 19e took the routed database of run 19, a clean build
+of commit 272a260, through the ECO stages of commit c6104df. A figure that
+run 23 did not measure is given as release 1.2's (run 19e) and is named as
+such. Releases 1.2, 1.1 (run 18) and 1.0 (run 16) are compared in section
+5. Run 23 is not signed off, and the open items are listed in section 8.
 
 1. Pads
 =======
@@ -109,51 +114,51 @@ A receive input may change no earlier than 2.0 ns after the rising edge of
 ``clk_link`` at the chip's pin and is valid no later than 16.1 ns after it.
 The host needs the chip's outputs 16.1 ns before the next rising edge, into
 a board load of 10 pF, and no hold time after it. The budget is derived in
-the design specification, section 7. The worst slack of run 19e against it
+the design specification, section 7. The worst slack of run 23 against it
 is given below, in modes ``func`` and ``mbist``, which give the same
 figures. The figures of this section are the sign-off command's timing of
-run 19e, on its own extraction at each corner.
+run 23, on its own extraction at each corner.
 
 =======================  =============  ===================  ====================
 Check                    Budget         Slow corner          Fast corner
 =======================  =============  ===================  ====================
-Input setup              16.1 ns        +4.271 ns            +6.422 ns
-Input hold               2.0 ns         +2.592 ns            +2.235 ns
-Output setup, 10 pF      16.1 ns        +0.328 ns            +4.679 ns
-Output hold              0 ns           +6.218 ns            +2.374 ns
+Input setup              16.1 ns        +4.820 ns            +6.660 ns
+Input hold               2.0 ns         +2.603 ns            +2.221 ns
+Output setup, 10 pF      16.1 ns        +0.363 ns            +4.680 ns
+Output hold              0 ns           +6.228 ns            +2.384 ns
 =======================  =============  ===================  ====================
 
 The inputs are ``rx_data``, ``rx_valid``, ``rx_last`` and ``tx_credit``, and
-the worst of them is ``rx_data[12]`` for setup and ``rx_last`` (slow) or
-``tx_credit`` (fast) for hold.
+the worst of them is ``rx_data[12]`` for setup and ``tx_credit`` for hold.
 The outputs are ``tx_data``, ``tx_valid``, ``tx_last`` and ``rx_credit``.
-The worst output for setup is ``tx_data[0]``, which reaches its pin 7.629 ns
-after the clock edge at the slow corner, 4.449 ns of it in the output pad
-into 10 pF. The worst for hold is ``tx_valid``.
+The worst output for setup is ``tx_data[2]`` at the slow corner
+(``tx_data[0]`` at the fast corner). It reaches its pin 7.594 ns after the
+clock edge at the slow corner, 4.337 ns of it in the output pad into 10 pF.
+The worst for hold is ``tx_valid``.
 
 The 38 link port registers have a clock tree of their own from the
 ``clk_link`` pad. Its insertion is budgeted at 2.5 ns at the slow corner and
 1.9 ns at the fast corner, where input hold limits it (design specification,
 section 7). The sign-off also holds each port register within 3% of the
 period (0.744 ns) of the mean clock arrival of the link domain. The budgets
-and run 19e's figures are given below, as the sign-off command measured them
+and run 23's figures are given below, as the sign-off command measured them
 in ``func`` and ``mbist``.
 
 ===========================================  ==================  ==================
 Item                                         Slow corner         Fast corner
 ===========================================  ==================  ==================
 Insertion budget at the port registers       2.5 ns              1.9 ns
-Port register farthest from the mean         2.156 ns            0.884 ns
-(``tx_data[3]``)
-Mean arrival over the link domain            2.606 ns            1.082 ns
-Port skew of ``clk_link``                    0.450 ns            0.198 ns
+Port register farthest from the mean         2.164 ns            0.894 ns
+Mean arrival over the link domain            2.541 ns            1.050 ns
+Port skew of ``clk_link``                    0.376 ns            0.156 ns
 Port skew of ``clk_link``, bar               0.744 ns            0.744 ns
 ===========================================  ==================  ==================
 
-The flow's own report of run 19e clocks the latest port register 2.615 ns
-after the pin at the slow corner (0.955 ns at the fast corner), over the
-plan's 2.5 ns. The port budgets above hold with it, with +0.328 ns to spare
-at the outputs.
+The port register farthest from the mean is ``tx_data[14]`` at the slow
+corner and ``tx_data[3]`` at the fast corner. The flow's own report of run 23
+clocks the latest port register 2.542 ns after the pin at the slow corner
+(0.937 ns at the fast corner), over the plan's 2.5 ns. The port budgets above
+hold with it, with +0.363 ns to spare at the outputs.
 
 2.2 JTAG and scan ports
 -----------------------
@@ -161,30 +166,32 @@ at the outputs.
 The JTAG ports are timed against the ``tck`` pin in every mode. ``tdo``
 changes on the falling edge of ``tck``. In scan shift the link pads carry
 the scan chains and are timed against ``tck`` as well. The budgets and the
-worst slack of run 19e's sign-off are given below.
+worst slack of run 23's sign-off are given below.
 
 ==================  ======  =================  ==============================================
-Ports               Mode    Budget             Run 19e, worst
+Ports               Mode    Budget             Run 23, worst
 ==================  ======  =================  ==============================================
-``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +27.081 ns (slow), hold met
-``tdo``             all     out 0 to 15.0 ns   setup +1.219 ns (slow), hold +27.398 ns (fast)
-``rx_data``         shift   in 2.0 to 20.0 ns  setup +25.635 ns (slow), hold +1.261 ns (slow)
-``tx_data``         shift   out 0 to 20.0 ns   setup +19.694 ns (slow), hold +2.934 ns (fast)
+``tms``, ``tdi``    all     in 2.0 to 20.0 ns  setup +27.281 ns (slow), hold met
+``tdo``             all     out 0 to 15.0 ns   setup +1.019 ns (slow), hold +27.460 ns (fast)
+``rx_data``         shift   in 2.0 to 20.0 ns  setup +26.350 ns (slow), hold +1.082 ns (slow)
+``tx_data``         shift   out 0 to 20.0 ns   setup +19.620 ns (slow), hold +3.031 ns (fast)
 ``scan_en``         test    static             held by case analysis
 ==================  ======  =================  ==============================================
 
-The scan input hold of +1.261 ns is at ``rx_data[0]`` at the slow corner
-(+1.589 ns at the fast corner). In mode ``capture`` the link inputs hold by
-+1.811 ns and the outputs by +2.934 ns. The sign-off keeps the worst path of
+The scan input hold of +1.082 ns is at ``rx_data[15]`` at the slow corner
+(+1.482 ns at the fast corner). In mode ``capture`` the link inputs hold by
++1.513 ns (``tx_credit``, slow corner) and the outputs by +2.916 ns
+(``tx_valid``, fast corner). The sign-off keeps the worst path of
 each endpoint, and at the TAP registers that path starts inside the chip,
 so the hold of ``tms`` and ``tdi`` is met with a margin that this table does
 not give. The TAP registers are clocked straight from the ``tck`` pad,
 ahead of the other ``tck`` registers, because ``tdo`` leaves on the falling
 edge with 10 ns of the half period for the clock, the register and the pad.
 They are listed in the sign-off configuration as clocked apart for pin
-timing, and the 38 link port registers lie within 1.296 ns of the mean
+timing, and the 38 link port registers lie within 0.952 ns of the mean
 ``tck`` arrival in shift and capture (bar 1.5 ns), since the core tree that
-``tck`` drives in test mode now reaches its registers 4.3 ns after the pin. ``scan_en`` is changed
+``tck`` drives in test mode reaches its registers 4.155 ns after the pin on
+average at the slow corner. ``scan_en`` is changed
 only while ``tck`` is stopped, so it has no hold relation. The reset pins
 assert asynchronously in every mode.
 
@@ -209,7 +216,7 @@ on-chip variation of the trees are not drawn from the uncertainty. The setup
 uncertainty is left for the clock at the pin, and the integrator may spend all
 of it on the period jitter of the source (the largest shortening of a single
 period). ``tdo`` is launched on the falling edge of ``tck``, so a duty-cycle
-error of ``tck`` also shortens its path, which has 1.219 ns to spare at the
+error of ``tck`` also shortens its path, which has 1.019 ns to spare at the
 slow corner. The hold uncertainty is a margin on the timer's result and is not
 available for jitter, because a hold check compares two paths from one edge.
 The skew between the host's clock and the ``clk_link`` pin lies outside the
@@ -222,10 +229,10 @@ is assumed. Every signal between domains passes a two-stage synchronizer,
 or a link FIFO whose Gray-coded pointers do. In test mode both clock muxes
 select ``tck``, and ``clk_core`` and ``clk_link`` must then be held low.
 
-On run 19e the ``clk_core`` tree reaches its 8,537 registers between 3.910
-and 4.321 ns after the pin at the slow corner, by the flow's own
-extraction, a spread of 0.411 ns (0.195 ns at the fast corner), and the
-eight SRAM clock pins 0.15 to 0.29 ns ahead of the register mean. The lane
+On run 23 the ``clk_core`` tree reaches its 8,756 registers between 3.596
+and 4.052 ns after the pin at the slow corner, by the flow's own
+extraction, a spread of 0.456 ns (0.192 ns at the fast corner), and the
+eight SRAM clock pins 0.17 to 0.33 ns ahead of the register mean. The lane
 array's clock stops while the lanes have no job (design specification,
 section 6), which no port or register outside the array can see.
 
@@ -290,7 +297,7 @@ transmit credit at any time without stopping the receive side.
 The sign-off measures power on the bench's ``workload`` run, which is also
 the power-virus run. It sends at the full link rate, 14 times the real-time
 sample load, and its power-virus window runs from the first take-up of a
-burst to the last freeze, 209.8 to 312.2 us of the run, while all 16
+burst to the last freeze, 209.8 to 318.2 us of the run, while all 16
 channels burst and the lanes train back to back. ``make power-typical``
 runs the same case on the final netlist with its bursts at the real-time
 sample rate, one instant every 2,880 core cycles, and reads the activity of
@@ -306,69 +313,72 @@ given below.
 Group (mW)                             Virus       Real-time   Real-time
                                        window      training    combining
 =====================================  ==========  ==========  ==========
-Clock trees                            15.79       15.23       11.32
-Registers                              25.68       22.37       11.26
-Combinational logic                    15.87       12.71       1.36
-SRAMs                                  20.23       5.27        1.14
-Pad cells                              2.57        1.17        0.30
-Total                                  80.13       56.75       25.38
+Clock trees                            16.07       15.76       11.60
+Registers                              25.95       23.32       11.60
+Combinational logic                    16.07       13.47       1.30
+SRAMs                                  20.26       5.62        1.14
+Pad cells                              2.50        1.17        0.29
+Total                                  80.85       59.34       25.93
 =====================================  ==========  ==========  ==========
 
-The virus window's figures are run 19e's sign-off power check, and the
-real-time figures are ``make power-typical`` on run 19e's final netlist.
+The virus window's figures are run 23's sign-off power check, and the
+real-time figures are ``make power-typical`` on run 23's final netlist.
 The SRAMs are counted by the state of their enables at each clock edge in
 every column. The timer alone prices an SRAM clock edge from the
-probabilities of its enables taken one at a time, which gives 0.68 mW in
+probabilities of its enables taken one at a time, which gives 0.77 mW in
 the training window. ``make power-typical`` counts each clock edge from the
-dump instead. Over the virus window ``make sram-power`` counts 17.13 mW
-for the eight SRAMs on run 19e's final netlist, as on the netlists of runs
-16 and 17, and the sign-off configuration adds the largest difference
-between that count and the timer's price within each macro type (``[power]
-macro_mw``), so that no SRAM is carried short. Leakage is 0.02 mW. The
-activity comes from simulations without cell delays, so glitch power is
-left out.
+dump instead. Over the virus window ``make sram-power`` counts 17.13 mW for
+the eight SRAMs on run 19e's final netlist, as on the netlists of runs 16
+and 17. That figure is release 1.2's (run 19e) and was not measured again on
+run 23, whose ``make sram-power`` ended in an error without a figure. The
+sign-off configuration adds the largest difference between that count and
+the timer's price within each macro type (``[power] macro_mw``), so that no
+SRAM is carried short. Leakage is 0.02 mW. The activity comes from
+simulations without cell delays, so glitch power is left out.
 
-While combining, the lane array's clock is stopped, and the clock trees
-and the registers draw 11.32 and 11.26 mW against 13.96 and 19.23 mW in
-release 1.1. Releases 1.1 (run 18) and 1.0 (run 16) drew the power below in
-the same windows. Release 1.0's clock trees were built of buf_16 throughout,
-and its virus column carries the timer's SRAM price.
+While combining, the lane array's clock is stopped, and the clock trees and
+the registers draw 11.60 and 11.60 mW, against 11.32 and 11.26 mW in release
+1.2 and 13.96 and 19.23 mW in release 1.1. Releases 1.2 (run 19e), 1.1 (run
+18) and 1.0 (run 16) drew the power below in the same windows. Release 1.0's
+clock trees were built of buf_16 throughout, and its virus column carries
+the timer's SRAM price.
 
-=====================================  ==========  ==========  ==========  ==========  ==========  ==========
-Group (mW)                             Virus,      Training,   Combining,  Virus,      Training,   Combining,
-                                       1.1         1.1         1.1         1.0         1.0         1.0
-=====================================  ==========  ==========  ==========  ==========  ==========  ==========
-Clock trees                            14.44       14.48       13.96       26.89       26.95       26.08
-Registers                              25.66       23.24       19.23       25.85       23.43       19.45
-Combinational logic                    15.74       12.62       1.33        15.84       12.68       1.35
-SRAMs                                  19.47       5.27        1.14        8.33        5.27        1.14
-Pad cells                              2.56        1.16        0.29        2.56        1.16        0.29
-Total                                  77.86       56.78       35.95       79.47       69.50       48.30
-=====================================  ==========  ==========  ==========  ==========  ==========  ==========
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Group (mW)                             Virus,      Training,   Combining,  Virus,      Training,   Combining,  Virus,      Training,   Combining,
+                                       1.2         1.2         1.2         1.1         1.1         1.1         1.0         1.0         1.0
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock trees                            15.79       15.23       11.32       14.44       14.48       13.96       26.89       26.95       26.08
+Registers                              25.68       22.37       11.26       25.66       23.24       19.23       25.85       23.43       19.45
+Combinational logic                    15.87       12.71       1.36        15.74       12.62       1.33        15.84       12.68       1.35
+SRAMs                                  20.23       5.27        1.14        19.47       5.27        1.14        8.33        5.27        1.14
+Pad cells                              2.57        1.17        0.30        2.56        1.16        0.29        2.56        1.16        0.29
+Total                                  80.13       56.75       25.38       77.86       56.78       35.95       79.47       69.50       48.30
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-At 80.13 mW with the pad cells, the core supply carries about 65 mA. The
-sign-off's static IR drop over the virus window is 0.40% on VDD (4.80 mV)
-and 0.34% on VSS (4.02 mV), against a limit of 1.6% at that power (2% at
-1.25 times it). The IR analysis leaves out the pads' own current and does
-not cover IOVDD and IOVSS.
+At 80.85 mW with the pad cells, the core supply carries about 65 mA. The
+sign-off's static IR drop over the virus window is 0.42% on VDD (4.98 mV)
+and 0.34% on VSS (4.11 mV), against a limit of 1.6% at that power. At 1.25
+times the load the IR report of run 23 scales them to 0.52% and 0.43%,
+against a limit of 2%. The IR analysis leaves out the pads' own current and
+does not cover IOVDD and IOVSS.
 
 6. Scan test
 ============
 
 Full scan uses 16 chains, with ``rx_data[i]`` as the scan input of chain i
 and ``tx_data[i]`` as its scan output while ``test_mode`` is set. The chains
-of run 19e are listed below. Run 19e's scan-shift check flushed a pattern
-through all of them on the final netlist in 1,270 shift cycles.
+of run 23 are listed below. Run 23's scan-shift check flushed a pattern
+through all of them on the final netlist in 1,300 shift cycles.
 
 =====================================  ===============  ===============  ==========
 Chain i                                Scan input       Scan output      Scan flops
 =====================================  ===============  ===============  ==========
-0, 2, 5, 8, 10, 13                     ``rx_data[i]``   ``tx_data[i]``   570 each
-1, 3, 4, 6, 7, 9, 11, 12, 14, 15       ``rx_data[i]``   ``tx_data[i]``   571 each
-Total                                                                    9,130
+0, 1, 2, 4, 5, 7, 8, 10, 11, 13, 14    ``rx_data[i]``   ``tx_data[i]``   585 each
+3, 6, 9, 12, 15                        ``rx_data[i]``   ``tx_data[i]``   586 each
+Total                                                                    9,365
 =====================================  ===============  ===============  ==========
 
-A load takes 571 ``tck`` cycles, 28.6 us at 20 MHz. Each chain starts on
+A load takes 586 ``tck`` cycles, 29.3 us at 20 MHz. Each chain starts on
 link port registers, passes through core registers and ends on a link port
 register, so it crosses between the link and core trees twice. At each
 crossing a lockup latch (``sg13g2_dllrq_1``) on the launching clock holds
@@ -376,7 +386,7 @@ the bit for half a cycle, 32 latches in all (``u_scan_lockup_0`` to
 ``u_scan_lockup_31``). Clock gates are ``sg13g2_slgcp_1`` with ``scan_en``
 on the test enable, so every register is clocked in shift.
 
-The 123 registers that are left out of the chains are the TAP registers and
+The 107 registers that are left out of the chains are the TAP registers and
 the first stage of every synchronizer. The SRAMs are not scanned, and their
 enables are held off in test mode. MBIST covers them (section 7). No test
 patterns have been generated (section 8).
@@ -405,7 +415,7 @@ A scan test runs as follows.
    leave every register in an arbitrary state.
 
 In capture ``tck`` drives the core and link trees through their muxes, so
-paths between the two trees are timed as synchronous. Run 19e meets setup
+paths between the two trees are timed as synchronous. Run 23 meets setup
 and hold in shift and in capture at every corner, and the port skew of
 ``tck`` in both.
 
@@ -446,7 +456,7 @@ Bit    Meaning
 
 A run makes 10 accesses to each of the 512 words, 5,120 core cycles, and
 with the enable synchronizer and the drain of the read pipeline it takes
-about 5,130 core cycles (42.4 us). On run 19e's final netlist, ``make
+about 5,130 core cycles (42.4 us). On run 23's final netlist, ``make
 mbist-final`` saw done within 5,570 core cycles of the update, a figure that
 includes its polling interval of 50 ``tck`` cycles, with status 0x001 (done,
 no fail on any of the eight SRAMs). The sign-off's gate-level simulation
@@ -470,35 +480,43 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-Release 1.2 is run 19e. Its sign-off ends in SIGNOFF OPEN with one open
-item, and every own check of the project but the spread measure passes on
-it. The release bars, which allow nothing open, fail on that item alone. The open items and the known
-weaknesses are listed below.
+Run 23's sign-off ends in SIGNOFF FAIL. It fails the clock-pin slew in its
+clock check and leaves the top-layer item of its routing check open, and
+every own check of the project but the spread measure passes on it. Release
+1.2 (run 19e) ended in SIGNOFF OPEN on the routing item alone. Run 23e takes
+run 23's routed chip through the ECO stages of commit cc02d23, which give a
+leaf to clock pins farther than 800 um from their driver, and is being
+signed off. The open items and the known weaknesses of run 23 are listed
+below.
 
 ==========================================  ==============================================================================
-Item                                        State in run 19e
+Item                                        State in run 23
 ==========================================  ==============================================================================
 Routing top layer (sign-off command)        The check counts the 48 bond-pad ports on TopMetal2 as wiring above Metal5;
                                             every routed signal wire and via is on Metal1 to Metal5 (``make check-layers``)
 Scan test patterns                          None generated; the chains are flushed on the final netlist
-``clk_core`` register spread                0.411 ns at the slow corner in the flow's report, 0.415 ns on the views
-                                            (release 1.1: 0.718 ns), against an aim of 0.3 ns
-Clock nets across an SRAM                   21 in the flow's report, 9 of them with a register across (release 1.1: 46
-                                            and 28); the routed wires go round the macro corners
-Setup and hold against release 1.1          +0.160 ns and +0.036 ns, against +0.215 ns and +0.041 ns
-Power over the virus window                 80.13 mW against release 1.1's 77.86 mW (79.37 mW at its SRAM price)
-Clock-pin slew at the slow corner           180.8 ps at a link port register and 182.6 ps at an SRAM clock pin; the
-                                            sign-off's bar of 150 ps at the typical corner is met (123.73 ps)
-Port skew margins                           ``clk_link`` 0.450 ns against 0.744, ``tck`` 1.296 ns against 1.5
+``clk_core`` register spread                0.456 ns at the slow corner in the flow's report and on the views
+                                            (release 1.2: 0.411 ns, release 1.1: 0.718 ns), against an aim of 0.3 ns
+Clock nets across an SRAM                   17 in the flow's report, which does not count those with a register across
+                                            (release 1.2: 21, 9 of them with a register across, release 1.1: 46 and 28)
+Setup and hold against releases             +0.094 ns and +0.048 ns, against +0.160 ns and +0.036 ns in release 1.2
+                                            and +0.215 ns and +0.041 ns in release 1.1
+Power over the virus window                 80.85 mW against release 1.2's 80.13 mW and release 1.1's 77.86 mW
+                                            (79.37 mW at its SRAM price)
+Clock-pin slew (sign-off command)           166.27 ps at the typical corner against the bar of 150 ps, at 2 of 9,504
+                                            clock pins, both link FIFO synchronizer pins (release 1.2: 123.73 ps, met)
+Clock-pin slew at the slow corner           208.9 ps at a link FIFO synchronizer register and 263.2 ps at an SRAM
+                                            clock pin on the views (release 1.2: 180.8 ps and 182.6 ps)
+Port skew margins                           ``clk_link`` 0.376 ns against 0.744, ``tck`` 0.952 ns against 1.5
 Setup with the kit's Liberty                The views timed with the kit's revision 0.1.4 miss setup at the slow corner
-                                            on 11 snapshot queue gate enables, by up to 0.106 ns; the sign-off reads the
-                                            platform's revision 0.1.3, in which the same path has +0.160 ns
+                                            at a snapshot queue gate enable, by 0.151 ns at worst, where the platform's
+                                            revision 0.1.3 that the sign-off reads gives the same path +0.094 ns
 ==========================================  ==============================================================================
 
-Setup is met at +0.160 ns and hold at +0.036 ns in run 19e, over every
-mode and corner with the Liberty that the sign-off reads, so ``clk_core``
-meets 120.96 MHz at the slow corner there. The
-sign-off's clock-pin slew, slew and capacitance, antenna, DRC with fill and
-density, LVS and IR checks pass. The register spread of ``clk_core`` and
-the clock nets across an SRAM are within what the sign-off's timing and
+Setup is met at +0.094 ns and hold at +0.048 ns in run 23, over every mode
+and corner with the Liberty that the sign-off reads, so ``clk_core`` meets
+120.96 MHz at the slow corner there. The sign-off's slew and capacitance,
+antenna, DRC with fill and density, LVS and IR checks pass, and its clock
+check fails on the clock-pin slew alone. The register spread of ``clk_core``
+and the clock nets across an SRAM are within what the sign-off's timing and
 clock checks accept.

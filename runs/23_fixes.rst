@@ -157,7 +157,10 @@ whose 0.456 ns misses the aim of 0.3 ns as before (``signoff/pending``).
 5. Not done
 ===========
 
-``make power-typical`` and ``make sram-power`` were not run on run 23, so
-the real-time power and the SRAM prices are release 1.2's. The ``resets``
+``make power-typical`` passed on run 23's views netlist (59.34 mW while 16
+bursts train and 25.93 mW while they combine, release 1.2: 56.75 and 25.38
+mW). ``make sram-power`` stopped with a timer error ("stoll") after reading
+its dump, the cause was not read, and the sign-off still prices the SRAMs
+with release 1.2's figures. The ``resets``
 run restarts the link with no burst in progress, so the loss of packets in
 the two cycles after the pin is stated but not simulated.

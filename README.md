@@ -69,6 +69,8 @@ The table compares run 23 with release 1.2.
 | Power over the virus window | 80.13 mW | 80.85 mW |
 | IR drop, VDD and VSS | 0.40% and 0.34% | 0.42% and 0.34% |
 | Burst latency, take-up to freeze | 1,379 cycles | 1,459 cycles |
+| Chip, real-time training and combining | 56.75 and 25.38 mW | 59.34 and 25.93 mW |
+| Clock network, real-time training and combining | 15.23 and 11.32 mW | 15.76 and 11.60 mW |
 | Cells after synthesis | 66,421 | 68,112 |
 | Flops off the scan chains | 123 | 107 |
 
@@ -93,7 +95,7 @@ commit.
 | Test clock | 20 MHz | setup and hold met; port skew 0.952 ns (bar 1.5) | run 23 sign-off |
 | Burst latency at 8 lanes | at most 1,500 cycles | 1,459 cycles (`bench_train_cycles`) | `make test` |
 | Power-virus run | under 50,000 cycles | 49,866 cycles | `make test` |
-| Power | virus window and real-time traffic | 80.85 mW over the virus window; real-time traffic not measured on run 23 (release 1.2: 56.75 mW while 16 bursts train, 25.38 mW while they combine) | run 23 sign-off |
+| Power | virus window and real-time traffic | 80.85 mW over the virus window; in real-time traffic 59.34 mW while 16 bursts train and 25.93 mW while they combine | run 23 sign-off, `make power-typical` on run 23 |
 | Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 68,112 cells after synthesis; size check passes | run 23 sign-off |
 | Core utilization | 53% | 53.4% placed | `make check-floorplan`, run 23 |
 | Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2), 72 pads by side as planned | run 23 sign-off |
@@ -259,10 +261,11 @@ fail on a SPEF with one net renamed.
   revision, release 1.2's views missed setup by up to 0.106 ns at the
   enables of the snapshot queue's clock gates (`runs/20_rebuild.rst`,
   section 5). Run 23's views were not timed for that.
-- Real-time power (`make power-typical`) and the SRAM prices (`make
-  sram-power`) were not measured on run 23. The sign-off prices the SRAMs
-  with release 1.2's figures, and the real-time figures above are
-  release 1.2's.
+- `make sram-power` on run 23 stopped with an error of the timer
+  ("stoll") after reading its 1,096 MB dump, and the cause was not read, so
+  the sign-off prices the SRAMs with release 1.2's figures. The fine timing
+  pass runs the lanes 81 cycles longer per burst, which real-time training
+  shows (59.34 mW against 56.75 mW).
 - The `resets` run restarts the link with no burst in progress, so the loss
   of packets written in the two core cycles between the pin and the core
   side (specification, section 6) is stated but not simulated.
