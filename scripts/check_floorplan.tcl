@@ -386,7 +386,7 @@ foreach inst $cells {
     }
     if {$allowed} { lappend left_out $name } else { lappend stray $name }
 }
-result [expr {[llength $stray] == 0}] "[llength $left_out] flops off the chains are TAP registers or synchronizer first stages[expr {[llength $stray] ? ", [llength $stray] are not: [lrange $stray 0 5]" : ""}]"
+result [expr {[llength $stray] == 0}] "[llength $left_out] flops off the chains are TAP registers or synchronizer first stages[expr {[llength $stray] ? ", [llength $stray] are not: [join [lrange $stray 0 5] " "]" : ""}]"
 
 set latch_ok 1
 foreach inst [[block] getInsts] {
