@@ -26,7 +26,14 @@ are scanned and hold-checked. The figures come from run 23's sign-off run
 and the project's own checks on it, and the power in real-time traffic from
 ``make power-typical`` on run 23's final netlist.
 
-Run 23 is not a release. Release 1.2 (commit 8f86175, run 19e) remains the
+The chip on main is run 23e, run 23's routed database taken through the ECO
+stages of commit cc02d23, which add one clock leaf for two link FIFO
+synchronizer pins. Its sign-off ended in SIGNOFF OPEN on the routing tool
+row alone. Its setup, hold, power and IR figures equal run 23's within
+0.001 ns and 0.01 mW, and its clock-pin slew is 124.07 ps at the typical
+corner, where run 23 had 166.27 ps.
+
+Run 23e is not a release. Release 1.2 (commit 8f86175, run 19e) remains the
 current release. Run 19e took the routed database of run 19, a clean build
 of commit 272a260, through the ECO stages of commit c6104df. A figure that
 run 23 did not measure is given as release 1.2's (run 19e) and is named as
@@ -480,14 +487,11 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-Run 23's sign-off ends in SIGNOFF FAIL. It fails the clock-pin slew in its
-clock check and leaves the top-layer item of its routing check open, and
-every own check of the project but the spread measure passes on it. Release
-1.2 (run 19e) ended in SIGNOFF OPEN on the routing item alone. Run 23e takes
-run 23's routed chip through the ECO stages of commit cc02d23, which give a
-leaf to clock pins farther than 800 um from their driver, and is being
-signed off. The open items and the known weaknesses of run 23 are listed
-below.
+Run 23's sign-off ended in SIGNOFF FAIL on the clock-pin slew, and run
+23e, which gives a leaf to clock pins farther than 800 um from their driver
+(commit cc02d23), ended in SIGNOFF OPEN with the top-layer item of the
+routing check as the only item open, as release 1.2 (run 19e) did. The open
+items and the known weaknesses of run 23 and run 23e are listed below.
 
 ==========================================  ==============================================================================
 Item                                        State in run 23
@@ -503,8 +507,8 @@ Setup and hold against releases             +0.094 ns and +0.048 ns, against +0.
                                             and +0.215 ns and +0.041 ns in release 1.1
 Power over the virus window                 80.85 mW against release 1.2's 80.13 mW and release 1.1's 77.86 mW
                                             (79.37 mW at its SRAM price)
-Clock-pin slew (sign-off command)           166.27 ps at the typical corner against the bar of 150 ps, at 2 of 9,504
-                                            clock pins, both link FIFO synchronizer pins (release 1.2: 123.73 ps, met)
+Clock-pin slew (sign-off command)           124.07 ps at the typical corner in run 23e, met; run 23 had 166.27 ps at
+                                            2 of 9,504 clock pins, both link FIFO synchronizer pins (release 1.2: 123.73 ps)
 Clock-pin slew at the slow corner           208.9 ps at a link FIFO synchronizer register and 263.2 ps at an SRAM
                                             clock pin on the views (release 1.2: 180.8 ps and 182.6 ps)
 Port skew margins                           ``clk_link`` 0.376 ns against 0.744, ``tck`` 0.952 ns against 1.5
@@ -516,7 +520,7 @@ Setup with the kit's Liberty                The views timed with the kit's revis
 Setup is met at +0.094 ns and hold at +0.048 ns in run 23, over every mode
 and corner with the Liberty that the sign-off reads, so ``clk_core`` meets
 120.96 MHz at the slow corner there. The sign-off's slew and capacitance,
-antenna, DRC with fill and density, LVS and IR checks pass, and its clock
-check fails on the clock-pin slew alone. The register spread of ``clk_core``
+antenna, DRC with fill and density, LVS and IR checks pass. Its clock check
+failed on the clock-pin slew alone, which run 23e's clock check passes. The register spread of ``clk_core``
 and the clock nets across an SRAM are within what the sign-off's timing and
 clock checks accept.

@@ -126,7 +126,19 @@ The ECO now also gives a leaf to register clock pins farther than 800 um
 from their driver (commit cc02d23). On run 23 only these two pins are that
 far. Run 23e took run 23's detailed route through the ECO stages of
 cc02d23, which placed one new leaf on that net; its flow report equals run
-23's within 0.003 ns, and its sign-off was started.
+23's within 0.003 ns. ``make signoff THREADS=10 SIGNOFF_ARGS="-j 12
+--record"`` on run 23e ended in SIGNOFF OPEN with the routing tool row as
+the only item open::
+
+    PASS  clocks       20 of 20 items passed, 313 s
+    OPEN  routing      5 of 6 items passed, 691 s
+    PASS  lvs          24 of 24 items passed, 2048 s
+    PASS  drc          3 of 3 items passed, 4986 s
+    SIGNOFF OPEN camden (not signed off): 27 passed; open: routing
+
+Its clock-pin slew is 124.07 ps at the typical corner, setup +0.094 ns,
+hold +0.047 ns (shift, fast), power 80.86 mW and IR drop 0.42%, and its
+figures are in ``signoff.csv``.
 
 The figures below are run 23's sign-off and own checks against release
 1.2's (run 20, which equals run 19e).

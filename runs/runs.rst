@@ -40,7 +40,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 21   71d0884  sign-off       +0.117    0.0       -0.040     0         clean    66,421  21_eco.rst
 22   7e34247  12_route       +0.277    0.0       -0.198     not run   not run  ..      23_fixes.rst
 23   5dbe51e  sign-off       +0.094    0.0       +0.048     0         clean    68,112  23_fixes.rst
-23e  cc02d23  14_gds         +0.094    0.0       +0.050     0         not run  68,112  23_fixes.rst
+23e  cc02d23  sign-off       +0.094    0.0       +0.047     0         clean    68,112  23_fixes.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -146,5 +146,6 @@ tree over commit 7e34247 and was stopped in the detailed route when the
 fine timing landed, so its figures are those of the ``repair`` stage. Run
 23 is the first layout of all four mends, built in one pass from a clean
 checkout. Its sign-off failed the clock-pin slew at two pins, and run 23e
-took its routed database through the ECO stages of commit cc02d23; its
-figures are the flow's own report.
+took its routed database through the ECO stages of commit cc02d23 and
+signed off OPEN on the routing tool row alone (figures in
+``signoff.csv``).

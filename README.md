@@ -39,9 +39,15 @@ Its sign-off ended in SIGNOFF FAIL on the clock-pin slew alone (166.27 ps
 at two link FIFO synchronizer pins against 150 ps at the typical corner),
 beside the routing tool row. The routed-chip ECO now gives a leaf to clock
 pins more than 800 um from their driver (commit cc02d23), and run 23e took
-run 23's routed database through the ECO stages of that commit. Run 23e's
-sign-off had not ended when these figures were written, so the layout of
-the four mends is not signed off. The figures below are run 23's.
+run 23's routed database through the ECO stages of that commit, which
+added one clock leaf. Run 23e is main's chip. `make signoff`'s sign-off
+command on it (`--record`, figures in `runs/signoff.csv`) ended in SIGNOFF
+OPEN: every check passed (clock-pin slew 124.07 ps) but the routing row
+that the command gets wrong for a padded chip, which `signoff/pending`
+lists with a reason that starts with 'tool:' and `make check-layers` stands
+in for. The design is therefore not signed off. Run 23e's setup, hold,
+power and IR figures equal run 23's within 0.001 ns and 0.01 mW, so the
+figures below are run 23's unless they name run 23e.
 
 The timing ECO of run 21 on release 1.2's chip is no longer built. Its
 scripts stay in `eco/` with `signoff/camden_eco.toml`, and they run at
@@ -52,8 +58,8 @@ equivalence, crossings, gate-level simulation (the MBIST run through the TAP
 included), setup and hold in every mode at every corner, port skew, slew
 and capacitance, antennas, DRC with fill and density, LVS, the power grid
 and IR drop over the power-virus window. It failed the clock-pin slew at
-two pins, and the routing row is the command's fault for a padded chip
-(open items). Every own check passed on run 23, the IR hot-spot report
+two pins, which run 23e passes, and the routing row is the command's fault
+for a padded chip (open items). Every own check passed on run 23, the IR hot-spot report
 included, except `make clock-spread`, which holds the `clk_core` spread to
 its aim of 0.3 ns and reads 0.456 ns.
 
@@ -63,7 +69,7 @@ The table compares run 23 with release 1.2.
 |---|---|---|
 | Setup, func and mbist, slow | +0.160 ns | +0.094 ns |
 | Hold, worst, fast | +0.036 ns (func) | +0.048 ns (shift) |
-| Clock-pin slew, typical (bar 150 ps) | 123.73 ps | 166.27 ps at 2 pins |
+| Clock-pin slew, typical (bar 150 ps) | 123.73 ps | 166.27 ps at 2 pins (run 23e: 124.07 ps) |
 | Port skew, worst (bar 1.5 ns) | 1.296 ns | 0.952 ns |
 | `clk_core` spread, slow, flow's report | 0.411 ns | 0.456 ns |
 | Power over the virus window | 80.13 mW | 80.85 mW |
@@ -104,7 +110,7 @@ commit.
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines | `make check-floorplan-final`, run 23 |
 | Static IR drop | 2% at 1.25 times the virus power | 0.42% VDD, 0.34% VSS over the virus window (0.52% and 0.43% at 1.25 times); no hot spot | run 23 sign-off, `make ir-report` |
 | DRC and LVS | clean, no waiver | both pass, fill and density included | run 23 sign-off |
-| Clock-pin slew | 150 ps at the typical corner (sign-off) | 166.27 ps at 2 of 9,504 pins; ECO in run 23e | run 23 sign-off |
+| Clock-pin slew | 150 ps at the typical corner (sign-off) | 124.07 ps (run 23: 166.27 ps at 2 of 9,504 pins) | run 23e sign-off |
 | MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 23 |
 | Four-state start | no control output unknown after reset | all known | `make four-state`, run 23 |
 | Coverage | 90% lines and branches | 98.7% lines, 96.4% branches | `make test` |
@@ -237,11 +243,6 @@ fail on a SPEF with one net renamed.
   runs 14 to 23). That is a fault of the command for a padded chip;
   `make check-layers` stands in for it, and it is the first row of
   `signoff/pending`. The release bars of every release fail on it alone.
-- Run 23 misses the clock-pin slew at two link FIFO synchronizer pins
-  (166.27 ps against 150 ps at the typical corner), whose tree buffer
-  stands 1,220 um away. The routed-chip ECO of commit cc02d23 gives them a
-  leaf of their own (run 23e), and run 23e's sign-off had not ended when
-  this README was written.
 - No scan test patterns have been generated. The chains are flushed on the
   final netlist (`make scan-shift-final`).
 - The core clock's registers spread over 0.456 ns at the slow corner in the
