@@ -509,8 +509,8 @@ Power over the virus window                 80.85 mW against release 1.2's 80.13
                                             (79.37 mW at its SRAM price)
 Clock-pin slew (sign-off command)           124.07 ps at the typical corner in run 23e, met; run 23 had 166.27 ps at
                                             2 of 9,504 clock pins, both link FIFO synchronizer pins (release 1.2: 123.73 ps)
-Clock-pin slew at the slow corner           208.9 ps at a link FIFO synchronizer register and 263.2 ps at an SRAM
-                                            clock pin on the views (release 1.2: 180.8 ps and 182.6 ps)
+Clock-pin slew at the slow corner           201.6 ps at a link port register and 262.8 ps at an SRAM clock pin on
+                                            run 23e's views (run 23: 208.9 and 263.2 ps, release 1.2: 180.8 and 182.6 ps)
 Port skew margins                           ``clk_link`` 0.376 ns against 0.744, ``tck`` 0.952 ns against 1.5
 Setup with the kit's Liberty                The views timed with the kit's revision 0.1.4 miss setup at the slow corner
                                             at a snapshot queue gate enable, by 0.151 ns at worst, where the platform's

@@ -138,7 +138,10 @@ the only item open::
 
 Its clock-pin slew is 124.07 ps at the typical corner, setup +0.094 ns,
 hold +0.047 ns (shift, fast), power 80.86 mW and IR drop 0.42%, and its
-figures are in ``signoff.csv``.
+figures are in ``signoff.csv``. Its own checks gave run 23's results: all
+pass but ``make clock-spread`` (0.457 ns on the views), and the worst
+slow-corner clock-pin slews on the views are 201.6 ps at a link port
+register and 262.8 ps at ``u_dly1``'s clock pin.
 
 The figures below are run 23's sign-off and own checks against release
 1.2's (run 20, which equals run 19e).
