@@ -37,15 +37,8 @@ module lane #(
     input  wire        weight_update,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // fine timing against the training points
-    input  wire        timing_enable,
-    input  wire        timing_first,
-    input  wire [2:0]  timing_index,
-
     output reg  [23:0] acc_re,
-    output reg  [23:0] acc_im,
-    output reg  [18:0] timing_re,
-    output reg  [18:0] timing_im
+    output reg  [23:0] acc_im
 );
 
     localparam WIDTH           = TRAIN ? 16 : 8;
@@ -218,10 +211,12 @@ module lane #(
             // Sample and reference registers
             // ----------------------------------------------------------------
 
-            // The power pass loads the lane from its own antenna's stream for fine timing.
+            // Fine timing loads the lane from its own antenna's stream, and
+            // the training point comes on the low bytes of the error broadcast.
             always @(posedge clk) begin
                 if (direct_load_q) begin
                     sample         <= direct;
+                    held_reference <= {error[23:16], error[7:0]};
                 end else if (shift_q) begin
                     sample         <= inject_q ? feed : chain_in;
                     held_reference <= reference;
@@ -264,58 +259,6 @@ module lane #(
         if (acc_enable_q) begin
             acc_re <= (acc_first_q ? start : acc_re) + term_ii + term_qq + {23'd0, negate_qq};
             acc_im <= (acc_first_q ? start : acc_im) + term_iq + term_qi + {23'd0, negate_qi};
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Fine timing
-    // ------------------------------------------------------------------------
-
-    reg         timing_enable_q;
-    reg         timing_first_q;
-    reg  [2:0]  timing_index_q;
-    wire [8:0]  wide_i;
-    wire [8:0]  wide_q;
-    wire [8:0]  turned_i;
-    wire [8:0]  turned_q;
-    wire [15:0] diagonal_i;
-    wire [15:0] diagonal_q;
-    wire [15:0] scaled_i;
-    wire [15:0] scaled_q;
-    wire [15:0] timing_term_i;
-    wire [15:0] timing_term_q;
-
-    always @(posedge clk) begin
-        timing_enable_q <= timing_enable;
-        timing_first_q  <= timing_first;
-        timing_index_q  <= timing_index;
-    end
-
-    assign wide_i = {sample_i[7], sample_i};
-    assign wide_q = {sample_q[7], sample_q};
-
-    // x * conj(s): a quarter turn back for every two points, then 64 on the
-    // axes or 45 (1 - j) on the diagonals, so the lane needs no multiplier
-    assign turned_i = (timing_index_q[2:1] == 2'd0) ?  wide_i :
-                      (timing_index_q[2:1] == 2'd1) ?  wide_q :
-                      (timing_index_q[2:1] == 2'd2) ? -wide_i :
-                                                      -wide_q;
-    assign turned_q = (timing_index_q[2:1] == 2'd0) ?  wide_q :
-                      (timing_index_q[2:1] == 2'd1) ? -wide_i :
-                      (timing_index_q[2:1] == 2'd2) ? -wide_q :
-                                                       wide_i;
-
-    assign diagonal_i    = {{7{turned_i[8]}}, turned_i} + {{7{turned_q[8]}}, turned_q};
-    assign diagonal_q    = {{7{turned_q[8]}}, turned_q} - {{7{turned_i[8]}}, turned_i};
-    assign scaled_i      = (diagonal_i << 5) + (diagonal_i << 3) + (diagonal_i << 2) + diagonal_i;
-    assign scaled_q      = (diagonal_q << 5) + (diagonal_q << 3) + (diagonal_q << 2) + diagonal_q;
-    assign timing_term_i = timing_index_q[0] ? scaled_i : {turned_i[8], turned_i, 6'd0};
-    assign timing_term_q = timing_index_q[0] ? scaled_q : {turned_q[8], turned_q, 6'd0};
-
-    always @(posedge clk) begin
-        if (timing_enable_q) begin
-            timing_re <= (timing_first_q ? 19'd0 : timing_re) + {{3{timing_term_i[15]}}, timing_term_i};
-            timing_im <= (timing_first_q ? 19'd0 : timing_im) + {{3{timing_term_q[15]}}, timing_term_q};
         end
     end
 

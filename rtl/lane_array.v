@@ -32,20 +32,10 @@ module lane_array #(
     input  wire        acc_round,
     input  wire        acc_mult,
 
-    // fine timing, lanes 0-3 and 4-7 enabled apart in the power pass
-    input  wire        timing_low,
-    input  wire        timing_high,
-    input  wire        timing_first,
-    input  wire [2:0]  timing_index,
-
     // results
     input  wire [3:0]  read_lane,
     output reg  [23:0] read_re,
     output reg  [23:0] read_im,
-    output reg  [18:0] read_early_re,
-    output reg  [18:0] read_early_im,
-    output reg  [18:0] read_late_re,
-    output reg  [18:0] read_late_im,
     output wire [95:0] train_re,
     output wire [95:0] train_im
 );
@@ -64,8 +54,6 @@ module lane_array #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [24*LANES-1:0]  lane_re;
     wire [24*LANES-1:0]  lane_im;
-    wire [19*LANES-1:0]  lane_timing_re;
-    wire [19*LANES-1:0]  lane_timing_im;
 
     // ------------------------------------------------------------------------
     // Input stage
@@ -125,13 +113,8 @@ module lane_array #(
                     .acc_mult       (acc_mult),
                     .weight_clear   (weight_clear),
                     .weight_update  (weight_update),
-                    .timing_enable  ((j < 4) ? timing_low : timing_high),
-                    .timing_first   (timing_first),
-                    .timing_index   (timing_index),
                     .acc_re         (lane_re[24*j +: 24]),
-                    .acc_im         (lane_im[24*j +: 24]),
-                    .timing_re      (lane_timing_re[19*j +: 19]),
-                    .timing_im      (lane_timing_im[19*j +: 19])
+                    .acc_im         (lane_im[24*j +: 24])
                 );
             end else begin : g_align
                 lane #(
@@ -156,13 +139,8 @@ module lane_array #(
                     .acc_mult       (1'b0),
                     .weight_clear   (1'b0),
                     .weight_update  (1'b0),
-                    .timing_enable  ((j < 4) ? timing_low : timing_high),
-                    .timing_first   (timing_first),
-                    .timing_index   (timing_index),
                     .acc_re         (lane_re[24*j +: 24]),
-                    .acc_im         (lane_im[24*j +: 24]),
-                    .timing_re      (lane_timing_re[19*j +: 19]),
-                    .timing_im      (lane_timing_im[19*j +: 19])
+                    .acc_im         (lane_im[24*j +: 24])
                 );
             end
         end
@@ -172,16 +150,10 @@ module lane_array #(
     // Results
     // ------------------------------------------------------------------------
 
-    // Registered read ports, the metrics are formed on the next cycle. The
-    // late port reads the lane four above, which holds offset 1 after the
-    // power pass.
+    // registered read port, the metric is formed on the next cycle
     always @(posedge clk) begin
-        read_re       <= lane_re[24*read_lane +: 24];
-        read_im       <= lane_im[24*read_lane +: 24];
-        read_early_re <= lane_timing_re[19*read_lane +: 19];
-        read_early_im <= lane_timing_im[19*read_lane +: 19];
-        read_late_re  <= lane_timing_re[19*{2'b01, read_lane[1:0]} +: 19];
-        read_late_im  <= lane_timing_im[19*{2'b01, read_lane[1:0]} +: 19];
+        read_re <= lane_re[24*read_lane +: 24];
+        read_im <= lane_im[24*read_lane +: 24];
     end
 
     assign train_re = lane_re[95:0];

@@ -70,7 +70,7 @@ module lane_seq #(
     localparam [5:0] LANE_LAG     = LANES[5:0];
     localparam [3:0] LANE_COUNT   = LANES[3:0];
     localparam [3:0] LAST_LANE    = FILL_END[3:0];
-    localparam [5:0] LAG_PAIRS    = 6'd34;
+    localparam [6:0] TIMING_STEPS = 7'd62;
 
     localparam S_IDLE       = 4'd0;
     localparam S_POWER      = 4'd1;
@@ -80,12 +80,14 @@ module lane_seq #(
     localparam S_LOAD       = 4'd5;
     localparam S_UPDATE     = 4'd6;
     localparam S_FREEZE     = 4'd7;
+    localparam S_TIMING     = 4'd8;
 
     localparam F_IDLE       = 3'd0;
     localparam F_POWER      = 3'd1;
     localparam F_HOLD       = 3'd2;
     localparam F_ALIGN      = 3'd3;
     localparam F_NLMS       = 3'd4;
+    localparam F_TIMING     = 3'd5;
 
     localparam SOURCE_REF    = 2'd0;
     localparam SOURCE_SAMPLE = 2'd1;
@@ -160,17 +162,18 @@ module lane_seq #(
     reg          power_end_d2;
     reg          power_end_d3;
     reg          power_end_d4;
-    reg          timing_low_d1;
-    reg          timing_high_d1;
-    reg          timing_first_d1;
-    reg  [2:0]   timing_index_d1;
+    reg          timing_end_d1;
+    reg          timing_end_d2;
+    reg          timing_end_d3;
 
     // readout and peak search
     reg          read_active;
     reg          read_power;
+    reg          read_timing;
     reg  [3:0]   read_lane;
     reg          pick_active;
     reg          pick_power;
+    reg          pick_timing;
     reg  [3:0]   pick_lane;
     reg  [1:0]   pair_group;
     reg  [5:0]   pair_lag;
@@ -179,7 +182,8 @@ module lane_seq #(
     reg          tag_first;
     reg          tag_last;
     reg          tag_power;
-    reg          tag_extra;
+    reg          tag_timing;
+    reg          tag_late;
     reg          tag_end;
     reg  [5:0]   tag_lag;
     reg  [1:0]   tag_antenna;
@@ -191,12 +195,8 @@ module lane_seq #(
     reg          delays_ready;
 
     // fine timing
-    reg  [19:0]  early_metric;
-    reg  [19:0]  late_metric;
-    reg  [19:0]  best_early;
-    reg  [19:0]  best_late;
-    reg          took_last;
     reg  [22:0]  timing_diff;
+    reg          timing_ready;
     wire [3:0]   timing_over;
     wire         timing_late;
 
@@ -222,10 +222,6 @@ module lane_seq #(
     wire         acc_mult;
     wire [23:0]  read_re;
     wire [23:0]  read_im;
-    wire [18:0]  read_early_re;
-    wire [18:0]  read_early_im;
-    wire [18:0]  read_late_re;
-    wire [18:0]  read_late_im;
     wire [95:0]  train_re;
     wire [95:0]  train_im;
 
@@ -247,7 +243,7 @@ module lane_seq #(
         input [5:0] lag;
         reg   [5:0] left;
         begin
-            left      = LAG_PAIRS - lag;
+            left      = 6'd33 - lag;
             low_lanes = (left < LANE_LAG) ? left[3:0] : LANE_COUNT;
         end
     endfunction
@@ -363,13 +359,13 @@ module lane_seq #(
     assign high_count         = (low_group == 2'd2) ? 4'd0 : LANE_COUNT - low_count;
     assign low_antenna        = group_antenna(low_group, reference);
     assign high_antenna       = group_antenna(low_group + 2'd1, reference);
-    assign last_pass          = (low_group == 2'd2) & ({1'b0, low_lag} + {1'b0, LANE_LAG} >= {1'b0, LAG_PAIRS});
+    assign last_pass          = (low_group == 2'd2) & ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33);
 
     assign fetch_low_count    = low_lanes(fetch_lag);
     assign fetch_high_count   = (fetch_group == 2'd2) ? 4'd0 : LANE_COUNT - fetch_low_count;
     assign fetch_low_antenna  = group_antenna(fetch_group, reference);
     assign fetch_high_antenna = group_antenna(fetch_group + 2'd1, reference);
-    assign fetch_last_pass    = (fetch_group == 2'd2) & ({1'b0, fetch_lag} + {1'b0, LANE_LAG} >= {1'b0, LAG_PAIRS});
+    assign fetch_last_pass    = (fetch_group == 2'd2) & ({1'b0, fetch_lag} + {1'b0, LANE_LAG} >= 7'd33);
 
     // ------------------------------------------------------------------------
     // Fetch schedule
@@ -384,17 +380,17 @@ module lane_seq #(
                              | (4'd1 << fetch_low_antenna)
                              | ((fetch_high_count != 4'd0) ? (4'd1 << fetch_high_antenna) : 4'd0);
 
-    assign fetch_need        = (fetch_state == F_POWER) ? 4'b1111 :
-                               (fetch_state == F_ALIGN) ? fetch_align_need :
-                               (fetch_state == F_NLMS)  ? 4'b1111 :
-                                                          4'b0000;
+    assign fetch_need        = (fetch_state == F_POWER)  ? 4'b1111 :
+                               (fetch_state == F_ALIGN)  ? fetch_align_need :
+                               (fetch_state == F_TIMING) ? 4'b1111 :
+                               (fetch_state == F_NLMS)   ? 4'b1111 :
+                                                           4'b0000;
 
     assign offer             = fetch_need & ~fetch_done;
     assign fetch_all         = ((fetch_done | accept) & fetch_need) == fetch_need;
     assign fetch_last_symbol = (fetch_symbol == 4'd15) & ({1'b0, fetch_pass} + 4'd1 >= {1'b0, passes});
 
     genvar a;
-    genvar k;
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_offer
 
@@ -423,10 +419,10 @@ module lane_seq #(
             assign offer_start[8*a +: 8] = (fetch_state == F_POWER) ? window_end - 8'd63 :
                                            (fetch_state == F_ALIGN) ? align_start :
                                                                       anchor - 8'd60 + {2'd0, fetch_symbol, 2'd0} + delay_wide;
-            // The power window runs one instant past the peak for fine timing.
-            assign offer_len[7*a +: 7]   = (fetch_state == F_POWER) ? 7'd65 :
-                                           (fetch_state == F_ALIGN) ? align_len :
-                                                                      7'd1;
+            assign offer_len[7*a +: 7]   = (fetch_state == F_POWER)  ? 7'd64 :
+                                           (fetch_state == F_ALIGN)  ? align_len :
+                                           (fetch_state == F_TIMING) ? TIMING_STEPS :
+                                                                       7'd1;
         end
     endgenerate
 
@@ -460,6 +456,10 @@ module lane_seq #(
                         fetch_lag   <= 6'd0;
                     end
                     if (delays_ready) begin
+                        fetch_state  <= F_TIMING;
+                        fetch_symbol <= 4'd0;
+                    end
+                    if (timing_ready) begin
                         fetch_state  <= F_NLMS;
                         fetch_symbol <= 4'd0;
                         fetch_pass   <= 3'd0;
@@ -469,15 +469,22 @@ module lane_seq #(
                     fetch_done <= fetch_done | accept;
                     if (fetch_all) begin
                         fetch_done <= 4'd0;
-                        if ({1'b0, fetch_lag} + {1'b0, LANE_LAG} >= {1'b0, LAG_PAIRS}) begin
+                        if ({1'b0, fetch_lag} + {1'b0, LANE_LAG} >= 7'd33) begin
                             fetch_group <= fetch_group + 2'd1;
-                            fetch_lag   <= fetch_lag + LANE_LAG - LAG_PAIRS;
+                            fetch_lag   <= fetch_lag + LANE_LAG - 6'd33;
                         end else begin
                             fetch_lag   <= fetch_lag + LANE_LAG;
                         end
                         if (fetch_last_pass) begin
                             fetch_state <= F_HOLD;
                         end
+                    end
+                end
+                F_TIMING: begin
+                    fetch_done <= fetch_done | accept;
+                    if (fetch_all) begin
+                        fetch_state <= F_HOLD;
+                        fetch_done  <= 4'd0;
                     end
                 end
                 F_NLMS: begin
@@ -520,43 +527,38 @@ module lane_seq #(
             reg         arriving;
             reg  [3:0]  granted_range;
             reg  [3:0]  arriving_range;
-            reg  [5:0]  ptrs;
-            reg  [5:0]  lasts;
-            reg  [2:0]  valid;
-            reg  [1:0]  head;
-            wire [191:0] words;
-            wire [63:0] head_word;
-            wire [1:0]  head_ptr;
-            wire [1:0]  stored;
-            wire [2:0]  held;
-            wire [2:0]  ring;
-            wire [1:0]  tail;
-            wire [1:0]  next_head;
+            reg  [63:0] slot0;
+            reg  [63:0] slot1;
+            reg  [1:0]  ptr0;
+            reg  [1:0]  ptr1;
+            reg  [1:0]  end0;
+            reg  [1:0]  end1;
+            reg         valid0;
+            reg         valid1;
+            reg         head;
+            wire [1:0]  held;
             wire [2:0]  span;
             wire [2:0]  take;
-            wire [2:0]  fill;
-            integer     slot_index;
+            wire        tail;
+            wire        fill0;
+            wire        fill1;
+            wire        slot0_clk;
+            wire        slot1_clk;
 
-            assign stored    = {1'b0, valid[0]} + {1'b0, valid[1]} + {1'b0, valid[2]};
-            assign held      = {1'b0, stored} + {2'b0, granted} + {2'b0, arriving};
-            assign span      = 3'd4 - {1'b0, fetch_index[1:0]};
-            assign take      = (fetch_left < {4'd0, span}) ? fetch_left[2:0] : span;
-            assign next_head = (head == 2'd2) ? 2'd0 : head + 2'd1;
-
-            // Words land in ring order behind the head. Three slots let the first
-            // word of the next pass arrive while the last two of this one drain.
-            assign ring = {1'b0, head} + {1'b0, stored};
-            assign tail = (ring >= 3'd3) ? ring[1:0] - 2'd3 : ring[1:0];
-            assign fill = arriving ? (3'd1 << tail) : 3'd0;
+            assign held = {1'b0, valid0} + {1'b0, valid1} + {1'b0, granted} + {1'b0, arriving};
+            assign span = 3'd4 - {1'b0, fetch_index[1:0]};
+            assign take = (fetch_left < {4'd0, span}) ? fetch_left[2:0] : span;
 
             // A word is requested only while a slot is sure to be free when it lands.
-            assign snap_rd_req[a]      = (fetch_left != 7'd0) & (held <= 3'd2);
+            assign snap_rd_req[a]      = (fetch_left != 7'd0) & (held <= 2'd1);
             assign snap_addr[9*a +: 9] = {channel, fetch_index[6:2]};
             assign accept[a]           = offer[a] & (fetch_left == 7'd0);
-            assign head_word           = words[64*head +: 64];
-            assign head_ptr            = ptrs[2*head +: 2];
-            assign avail[a]            = valid[head];
-            assign stream[16*a +: 16]  = head_word[16*head_ptr +: 16];
+            assign avail[a]            = head ? valid1 : valid0;
+            assign stream[16*a +: 16]  = head ? slot1[16*ptr1 +: 16] : slot0[16*ptr0 +: 16];
+
+            assign tail  = avail[a] ? ~head : head;
+            assign fill0 = arriving & ~tail;
+            assign fill1 = arriving & tail;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -566,10 +568,13 @@ module lane_seq #(
                     arriving       <= 1'b0;
                     granted_range  <= 4'd0;
                     arriving_range <= 4'd0;
-                    ptrs           <= 6'd0;
-                    lasts          <= 6'd0;
-                    valid          <= 3'd0;
-                    head           <= 2'd0;
+                    ptr0           <= 2'd0;
+                    ptr1           <= 2'd0;
+                    end0           <= 2'd0;
+                    end1           <= 2'd0;
+                    valid0         <= 1'b0;
+                    valid1         <= 1'b0;
+                    head           <= 1'b0;
                 end else begin
 
                     // fetch
@@ -586,45 +591,57 @@ module lane_seq #(
                         fetch_left  <= fetch_left - {4'd0, take};
                     end
 
-                    // Consume from the head slot and land in the tail slot. Each
-                    // slot is written under its own compare, as for the delays.
-                    if (pop[a] & (head_ptr == lasts[2*head +: 2])) begin
-                        head <= next_head;
-                    end
-                    for (slot_index = 0; slot_index < 3; slot_index = slot_index + 1) begin
-                        if (pop[a] & (head == slot_index[1:0])) begin
-                            ptrs[2*slot_index +: 2] <= head_ptr + 2'd1;
-                            if (head_ptr == lasts[2*slot_index +: 2]) begin
-                                valid[slot_index] <= 1'b0;
+                    // consume from the head slot
+                    if (pop[a]) begin
+                        if (head) begin
+                            ptr1 <= ptr1 + 2'd1;
+                            if (ptr1 == end1) begin
+                                valid1 <= 1'b0;
+                                head   <= 1'b0;
+                            end
+                        end else begin
+                            ptr0 <= ptr0 + 2'd1;
+                            if (ptr0 == end0) begin
+                                valid0 <= 1'b0;
+                                head   <= 1'b1;
                             end
                         end
-                        if (arriving & (tail == slot_index[1:0])) begin
-                            ptrs[2*slot_index +: 2]  <= arriving_range[3:2];
-                            lasts[2*slot_index +: 2] <= arriving_range[1:0];
-                            valid[slot_index]        <= 1'b1;
-                        end
+                    end
+
+                    // land in the free slot
+                    if (fill0) begin
+                        ptr0   <= arriving_range[3:2];
+                        end0   <= arriving_range[1:0];
+                        valid0 <= 1'b1;
+                    end
+                    if (fill1) begin
+                        ptr1   <= arriving_range[3:2];
+                        end1   <= arriving_range[1:0];
+                        valid1 <= 1'b1;
                     end
                 end
             end
 
-            for (k = 0; k < 3; k = k + 1) begin : g_slot
+            camden_clock_gate u_slot0_gate (
+                .clk     (clk),
+                .enable  (fill0),
+                .scan_en (scan_en),
+                .gclk    (slot0_clk)
+            );
 
-                wire        slot_clk;
-                reg  [63:0] word;
+            camden_clock_gate u_slot1_gate (
+                .clk     (clk),
+                .enable  (fill1),
+                .scan_en (scan_en),
+                .gclk    (slot1_clk)
+            );
 
-                camden_clock_gate u_slot_gate (
-                    .clk     (clk),
-                    .enable  (fill[k]),
-                    .scan_en (scan_en),
-                    .gclk    (slot_clk)
-                );
+            always @(posedge slot0_clk) begin
+                slot0 <= snap_data[64*a +: 64];
+            end
 
-                always @(posedge slot_clk) begin
-                    word <= snap_data[64*a +: 64];
-                end
-
-                assign words[64*k +: 64] = word;
-
+            always @(posedge slot1_clk) begin
+                slot1 <= snap_data[64*a +: 64];
             end
 
         end
@@ -639,6 +656,7 @@ module lane_seq #(
     wire        low_need;
     wire        high_need;
     wire        advance_align;
+    wire        advance_timing;
     wire        last_symbol;
     wire        symbol_load;
     wire        freeze_load;
@@ -656,6 +674,9 @@ module lane_seq #(
                           & (~low_need | avail[low_antenna])
                           & (~high_need | avail[high_antenna]);
 
+    // Fine timing takes one sample of every antenna per step, as the power pass does.
+    assign advance_timing = (state == S_TIMING) & (step_count != TIMING_STEPS) & (&avail);
+
     assign last_symbol    = (symbol == 4'd15) & ({1'b0, pass} + 4'd1 >= {1'b0, passes});
     assign symbol_load    = (&avail) & ((state == S_LOAD) | ((state == S_UPDATE) & (phase == 3'd6) & ~last_symbol));
     assign freeze_load    = (state == S_UPDATE) & (phase == 3'd6) & last_symbol;
@@ -664,6 +685,7 @@ module lane_seq #(
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_pop
             assign pop[a] = advance_power
+                          | advance_timing
                           | symbol_load
                           | (advance_align & reference_need & (reference == a))
                           | (advance_align & low_need & (low_antenna == a))
@@ -694,7 +716,7 @@ module lane_seq #(
                 S_POWER: begin
                     if (advance_power) begin
                         step_count <= step_count + 7'd1;
-                        if (step_count == 7'd64) begin
+                        if (step_count == 7'd63) begin
                             state <= S_REFERENCE;
                         end
                     end
@@ -712,9 +734,9 @@ module lane_seq #(
                         step_count <= step_count + 7'd1;
                         if (step_count == LAST_STEP) begin
                             step_count <= 7'd0;
-                            if ({1'b0, low_lag} + {1'b0, LANE_LAG} >= {1'b0, LAG_PAIRS}) begin
+                            if ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33) begin
                                 low_group <= low_group + 2'd1;
-                                low_lag   <= low_lag + LANE_LAG - LAG_PAIRS;
+                                low_lag   <= low_lag + LANE_LAG - 6'd33;
                             end else begin
                                 low_lag   <= low_lag + LANE_LAG;
                             end
@@ -726,6 +748,15 @@ module lane_seq #(
                 end
                 S_DELAYS: begin
                     if (delays_ready) begin
+                        state      <= S_TIMING;
+                        step_count <= 7'd0;
+                    end
+                end
+                S_TIMING: begin
+                    if (advance_timing) begin
+                        step_count <= step_count + 7'd1;
+                    end
+                    if (timing_ready) begin
                         state  <= S_LOAD;
                         symbol <= 4'd0;
                         pass   <= 3'd0;
@@ -781,12 +812,17 @@ module lane_seq #(
             power_end_d2  <= 1'b0;
             power_end_d3  <= 1'b0;
             power_end_d4  <= 1'b0;
+            timing_end_d1 <= 1'b0;
+            timing_end_d2 <= 1'b0;
+            timing_end_d3 <= 1'b0;
         end else begin
-            step_valid_d1 <= (advance_power & ~step_count[6]) | (advance_align & reference_need);
-            step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == FILL_STEPS));
-            step_align_d1 <= advance_align & reference_need;
+            // In fine timing the training lanes take offset 0 and the alignment lanes offset 1.
+            step_valid_d1 <= advance_power | (advance_align & reference_need) | (advance_timing & (step_count[1:0] == 2'd0));
+            step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == FILL_STEPS)) | (advance_timing & (step_count[5:2] == 4'd0));
+            step_align_d1 <= (advance_align & reference_need) | (advance_timing & (step_count[1:0] == 2'd1));
+            timing_end_d1 <= advance_timing & (step_count == TIMING_STEPS - 7'd1);
             pass_end_d1   <= advance_align & (step_count == LAST_STEP);
-            power_end_d1  <= advance_power & (step_count == 7'd64);
+            power_end_d1  <= advance_power & (step_count == 7'd63);
             step_valid_d2 <= step_valid_d1;
             step_first_d2 <= step_first_d1;
             step_align_d2 <= step_align_d1;
@@ -795,47 +831,8 @@ module lane_seq #(
             power_end_d2  <= power_end_d1;
             power_end_d3  <= power_end_d2;
             power_end_d4  <= power_end_d3;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Fine timing steps
-    // ------------------------------------------------------------------------
-
-    wire [6:0] power_early_step;
-    wire [6:0] power_late_step;
-    wire [6:0] align_step;
-    wire       power_early;
-    wire       power_late;
-    wire       align_timing;
-
-    // Symbol k of the training lies at instant M - 60 + 4k. In the power pass,
-    // whose window ends at M for the reference, lanes 0-3 take it at step
-    // 3 + 4k and lanes 4-7 the next instant one step later. In alignment the
-    // reference instant of step s is M - 70 + s, so every lane takes it at
-    // step 10 + 4k with its own lag.
-    assign power_early_step = step_count - 7'd3;
-    assign power_late_step  = step_count - 7'd4;
-    assign align_step       = step_count - 7'd10;
-    assign power_early      = advance_power & (power_early_step[1:0] == 2'd0) & (power_early_step[6:2] < 5'd16);
-    assign power_late       = advance_power & (power_late_step[1:0] == 2'd0) & (power_late_step[6:2] < 5'd16);
-    assign align_timing     = advance_align & reference_need & (align_step[1:0] == 2'd0) & (align_step[6:2] < 5'd16);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            timing_low_d1   <= 1'b0;
-            timing_high_d1  <= 1'b0;
-            timing_first_d1 <= 1'b0;
-            timing_index_d1 <= 3'd0;
-        end else begin
-            timing_low_d1   <= power_early | align_timing;
-            timing_high_d1  <= power_late | align_timing;
-            timing_first_d1 <= (power_early & (power_early_step[6:2] == 5'd0))
-                             | (power_late & (power_late_step[6:2] == 5'd0))
-                             | (align_timing & (align_step[6:2] == 5'd0));
-            timing_index_d1 <= training_index(power_early ? power_early_step[5:2] :
-                                              power_late  ? power_late_step[5:2] :
-                                                            align_step[5:2]);
+            timing_end_d2 <= timing_end_d1;
+            timing_end_d3 <= timing_end_d2;
         end
     end
 
@@ -849,15 +846,15 @@ module lane_seq #(
     assign inject_lane    = low_count - 4'd1;
 
     // The final rounding reuses the lanes: sample (1, 0) and base 8 give w + 8.
-    assign direct_load    = advance_power | symbol_load | freeze_load;
+    assign direct_load    = advance_power | advance_timing | symbol_load | freeze_load;
     assign direct_unit    = freeze_load;
 
     assign error_load     = (state == S_UPDATE) & (phase == 3'd4);
     assign operand_load   = advance_align | direct_load | error_load;
-    assign operand_source = advance_align ? SOURCE_REF :
-                            advance_power ? SOURCE_SAMPLE :
-                            error_load    ? SOURCE_ERROR :
-                                            SOURCE_WEIGHT;
+    assign operand_source = advance_align                  ? SOURCE_REF :
+                            advance_power                  ? SOURCE_SAMPLE :
+                            (error_load | advance_timing)  ? SOURCE_ERROR :
+                                                             SOURCE_WEIGHT;
 
     assign weight_clear   = (state == S_DELAYS) & delays_ready;
     assign weight_update  = (state == S_UPDATE) & (phase == 3'd6);
@@ -891,17 +888,9 @@ module lane_seq #(
         .acc_first         (acc_first),
         .acc_round         (acc_round),
         .acc_mult          (acc_mult),
-        .timing_low        (timing_low_d1),
-        .timing_high       (timing_high_d1),
-        .timing_first      (timing_first_d1),
-        .timing_index      (timing_index_d1),
         .read_lane         (read_lane),
         .read_re           (read_re),
         .read_im           (read_im),
-        .read_early_re     (read_early_re),
-        .read_early_im     (read_early_im),
-        .read_late_re      (read_late_re),
-        .read_late_im      (read_late_im),
         .train_re          (train_re),
         .train_im          (train_im)
     );
@@ -912,11 +901,6 @@ module lane_seq #(
 
     wire [22:0] flipped_re;
     wire [22:0] flipped_im;
-    wire [18:0] flipped_early_re;
-    wire [18:0] flipped_early_im;
-    wire [18:0] flipped_late_re;
-    wire [18:0] flipped_late_im;
-    wire [19:0] group_late;
     wire        better;
     wire        take_peak;
     wire [3:0]  read_last;
@@ -927,28 +911,21 @@ module lane_seq #(
     assign flipped_re = read_re[22:0] ^ {23{read_re[23]}};
     assign flipped_im = read_im[22:0] ^ {23{read_im[23]}};
 
-    assign flipped_early_re = read_early_re ^ {19{read_early_re[18]}};
-    assign flipped_early_im = read_early_im ^ {19{read_early_im[18]}};
-    assign flipped_late_re  = read_late_re ^ {19{read_late_re[18]}};
-    assign flipped_late_im  = read_late_im ^ {19{read_late_im[18]}};
+    assign read_last = read_power ? 4'd3 : read_timing ? 4'd7 : LAST_LANE;
+    assign pick_last = pick_power ? 4'd3 : pick_timing ? 4'd7 : LAST_LANE;
 
-    assign read_last = read_power ? 4'd3 : LAST_LANE;
-    assign pick_last = pick_power ? 4'd3 : LAST_LANE;
-
-    // Lag +17 is read for fine timing alone and takes no part in the peak search.
     assign better    = (metric > best);
-    assign take_peak = tag_valid & ~tag_extra & (tag_first | (tag_power & ~found) | better);
-
-    // offset 1 of a group: the lag after its peak, or lag +17 itself
-    assign group_late = took_last ? early_metric : best_late;
+    assign take_peak = tag_valid & (tag_first | (tag_power & ~found) | better);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_active     <= 1'b0;
             read_power      <= 1'b0;
+            read_timing     <= 1'b0;
             read_lane       <= 4'd0;
             pick_active     <= 1'b0;
             pick_power      <= 1'b0;
+            pick_timing     <= 1'b0;
             pick_lane       <= 4'd0;
             pair_group      <= 2'd0;
             pair_lag        <= 6'd0;
@@ -957,7 +934,8 @@ module lane_seq #(
             tag_first       <= 1'b0;
             tag_last        <= 1'b0;
             tag_power       <= 1'b0;
-            tag_extra       <= 1'b0;
+            tag_timing      <= 1'b0;
+            tag_late        <= 1'b0;
             tag_end         <= 1'b0;
             tag_lag         <= 6'd0;
             tag_antenna     <= 2'd0;
@@ -966,15 +944,16 @@ module lane_seq #(
             delays          <= 24'd0;
             reference_ready <= 1'b0;
             delays_ready    <= 1'b0;
-            took_last       <= 1'b0;
             timing_diff     <= 23'd0;
+            timing_ready    <= 1'b0;
         end else begin
 
             // The lanes are read during the next pass's fill. The first accumulate
             // of that pass comes no earlier than the cycle after the last read.
-            if (pass_end_d3 | power_end_d3) begin
+            if (pass_end_d3 | power_end_d3 | timing_end_d3) begin
                 read_active <= 1'b1;
                 read_power  <= power_end_d3;
+                read_timing <= timing_end_d3;
                 read_lane   <= 4'd0;
             end else if (read_active) begin
                 read_lane <= read_lane + 4'd1;
@@ -986,13 +965,15 @@ module lane_seq #(
             // read port stage
             pick_active <= read_active;
             pick_power  <= read_power;
+            pick_timing <= read_timing;
             pick_lane   <= read_lane;
 
             // metric stage tags
             tag_active  <= pick_active;
             tag_power   <= pick_power;
-            tag_valid   <= pick_power ? mask[pick_lane[1:0]] : (pair_group != 2'd3);
-            tag_extra   <= ~pick_power & (pair_lag == LAG_PAIRS - 6'd1);
+            tag_timing  <= pick_timing;
+            tag_late    <= pick_lane[2];
+            tag_valid   <= pick_power ? mask[pick_lane[1:0]] : ~pick_timing & (pair_group != 2'd3);
             tag_first   <= ~pick_power & (pair_lag == 6'd0);
             tag_last    <= ~pick_power & (pair_lag == 6'd32);
             tag_lag     <= pair_lag - 6'd16;
@@ -1004,7 +985,7 @@ module lane_seq #(
                 pair_lag   <= 6'd0;
             end else if (pick_active & (pair_group != 2'd3)) begin
                 pair_lag <= pair_lag + 6'd1;
-                if (pair_lag == LAG_PAIRS - 6'd1) begin
+                if (pair_lag == 6'd32) begin
                     pair_lag   <= 6'd0;
                     pair_group <= pair_group + 2'd1;
                 end
@@ -1031,21 +1012,18 @@ module lane_seq #(
             end
 
             reference_ready <= tag_active & tag_end & tag_power;
-            // The last group's lag +17 is the last pair that the readout needs.
-            delays_ready    <= tag_active & tag_valid & tag_extra & (state == S_DELAYS);
+            delays_ready    <= tag_active & tag_end & ~tag_power & (state == S_DELAYS);
 
-            // Offset 1 less offset 0, summed over the four antennas. The
-            // reference's pair comes from its power lanes, every other
-            // antenna's from the lags d and d + 1 of its group.
-            if (tag_active & tag_power & take_peak) begin
-                timing_diff <= {3'd0, late_metric} - {3'd0, early_metric};
-            end else if (tag_active & tag_valid & tag_extra) begin
-                timing_diff <= timing_diff + {3'd0, group_late} - {3'd0, best_early};
+            // offset 1 less offset 0, summed over the four antennas
+            if (delays_ready) begin
+                timing_diff <= 23'd0;
+            end else if (tag_active & tag_timing & tag_late) begin
+                timing_diff <= timing_diff + metric;
+            end else if (tag_active & tag_timing) begin
+                timing_diff <= timing_diff - metric;
             end
 
-            if (tag_active & tag_valid & ~tag_power & ~tag_extra) begin
-                took_last <= take_peak;
-            end
+            timing_ready <= tag_active & tag_end & tag_timing;
         end
     end
 
@@ -1054,22 +1032,11 @@ module lane_seq #(
 
     always @(posedge array_clk) begin
         if (pick_active) begin
-            metric       <= flipped_re + flipped_im + {22'd0, read_re[23]} + {22'd0, read_im[23]};
-            early_metric <= {1'b0, flipped_early_re} + {1'b0, flipped_early_im}
-                          + {19'd0, read_early_re[18]} + {19'd0, read_early_im[18]};
-            late_metric  <= {1'b0, flipped_late_re} + {1'b0, flipped_late_im}
-                          + {19'd0, read_late_re[18]} + {19'd0, read_late_im[18]};
+            metric <= flipped_re + flipped_im + {22'd0, read_re[23]} + {22'd0, read_im[23]};
         end
         if (tag_active & take_peak) begin
             best     <= metric;
             best_lag <= tag_lag;
-        end
-        if (tag_active & tag_valid & ~tag_power & ~tag_extra) begin
-            if (take_peak) begin
-                best_early <= early_metric;
-            end else if (took_last) begin
-                best_late  <= early_metric;
-            end
         end
     end
 
@@ -1094,7 +1061,7 @@ module lane_seq #(
         if (reference_ready) begin
             anchor      <= burst_e + {2'd0, offsets[6*reference +: 6]} - 8'd3;
             shift_total <= {2'd0, step} + power_shift;
-        end else if (delays_ready & timing_late) begin
+        end else if (timing_ready & timing_late) begin
             anchor      <= anchor + 8'd1;
         end
     end
@@ -1109,6 +1076,7 @@ module lane_seq #(
     wire [25:0]        total_im;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [15:0]        desired;
+    wire [15:0]        timing_point;
     wire [14:0]        error_re;
     wire [14:0]        error_im;
     wire signed [30:0] wide_re;
@@ -1155,9 +1123,16 @@ module lane_seq #(
     assign step_re   = (scaled_re[30:15] == {16{scaled_re[30]}}) ? scaled_re[15:0] : {scaled_re[30], {15{~scaled_re[30]}}};
     assign step_im   = (scaled_im[30:15] == {16{scaled_im[30]}}) ? scaled_im[15:0] : {scaled_im[30], {15{~scaled_im[30]}}};
 
-    // registered at the source, so the lanes see a plain broadcast
+    assign timing_point = training_point(training_index(step_count[5:2]));
+
+    // Registered at the source, so the lanes see a plain broadcast. Fine
+    // timing sends the training point of each step on it instead.
     always @(posedge array_clk) begin
-        error <= {step_re, step_im};
+        if (state == S_TIMING) begin
+            error <= {{8{timing_point[15]}}, timing_point[15:8], {8{timing_point[7]}}, timing_point[7:0]};
+        end else begin
+            error <= {step_re, step_im};
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -21,12 +21,7 @@
     `SAME(u_array.g_lane[index].kind.u_lane.product_iq) \
     `SAME(u_array.g_lane[index].kind.u_lane.product_qi) \
     `SAME(u_array.g_lane[index].kind.u_lane.acc_re) \
-    `SAME(u_array.g_lane[index].kind.u_lane.acc_im) \
-    `SAME(u_array.g_lane[index].kind.u_lane.timing_enable_q) \
-    `SAME(u_array.g_lane[index].kind.u_lane.timing_first_q) \
-    `SAME(u_array.g_lane[index].kind.u_lane.timing_index_q) \
-    `SAME(u_array.g_lane[index].kind.u_lane.timing_re) \
-    `SAME(u_array.g_lane[index].kind.u_lane.timing_im)
+    `SAME(u_array.g_lane[index].kind.u_lane.acc_im)
 
 `define SAME_TRAIN_LANE(index) \
     `SAME_LANE(index, g_train) \
@@ -248,10 +243,6 @@ module lane_gate_tb;
             `SAME(u_array.unit_q)
             `SAME(u_array.read_re)
             `SAME(u_array.read_im)
-            `SAME(u_array.read_early_re)
-            `SAME(u_array.read_early_im)
-            `SAME(u_array.read_late_re)
-            `SAME(u_array.read_late_im)
             `SAME_TRAIN_LANE(0)
             `SAME_TRAIN_LANE(1)
             `SAME_TRAIN_LANE(2)
@@ -261,12 +252,8 @@ module lane_gate_tb;
             `SAME_ALIGN_LANE(6)
             `SAME_ALIGN_LANE(7)
             `SAME(metric)
-            `SAME(early_metric)
-            `SAME(late_metric)
             `SAME(best)
             `SAME(best_lag)
-            `SAME(best_early)
-            `SAME(best_late)
             `SAME(anchor)
             `SAME(shift_total)
             `SAME(sum_re)
