@@ -48,12 +48,6 @@ report_worst_slack -min -digits 3
 # synchronizer pins 1,220 um from their tree buffer saw 208 ps at the slow
 # corner and 166 ps at the typical one (run 23), because the wire sets it. Pins
 # farther than 800 um from their net's driver therefore get a leaf as well.
-#
-# A leaf hung below its net added a stage, and the two core pins so taken
-# were the latest of the tree by 0.1 ns, which set the register spread (run
-# 23e: 4.084 ns against 3.973 for the next). Where the net's driver is a
-# buffer, the group's pins therefore move to the buffer's input net and the
-# new leaf takes the place of that buffer for them.
 set far_slew  0.22
 set far_wire  [dbu 800.0]
 set far_reach [dbu 150.0]
@@ -74,13 +68,6 @@ foreach pin [all_registers -clock_pins] {
 }
 set index 0
 dict for {net_name iterms} $far_nets {
-    set feed_net [[lindex $iterms 0] getNet]
-    foreach driver [$feed_net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            set feed_net [[[$driver getInst] findITerm A] getNet]
-        }
-    }
     set groups {}
     foreach iterm $iterms {
         lassign [[$iterm getInst] getLocation] x y
@@ -106,14 +93,10 @@ dict for {net_name iterms} $far_nets {
         }
         set x [microns [expr {$sum_x / [llength $members]}]]
         set y [microns [expr {$sum_y / [llength $members]}]]
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $feed_net
-        }
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [$feed_net getName] -location [list $x $y] \
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list $x $y] \
             -load_pins [lmap iterm $members {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
             -buffer_name eco_clock_leaf_$index -net_name eco_clock_leaf_${index}_clock
-        puts "clock leaf eco_clock_leaf_$index on [$feed_net getName] takes [llength $members] pins of $net_name"
+        puts "clock leaf eco_clock_leaf_$index on $net_name takes [llength $members] pins"
         incr index
     }
 }

@@ -23,7 +23,7 @@ proc report_clock_slacks {file_name} {
     set lines {}
     lappend lines [format "%-10s %-6s %-6s %10s %12s %10s" clock corner check wns_ns tns_ns failing]
     foreach clock [lsort [lmap item [all_clocks] {get_property $item full_name}]] {
-        foreach {corner side check} {slow max setup kit max setup fast min hold} {
+        foreach {corner side check} {slow max setup fast min hold} {
             lassign [clock_slack $clock $corner $side] wns tns count
             set wns_text [expr {$wns eq "none" ? "none" : [format %.3f $wns]}]
             lappend lines [format "%-10s %-6s %-6s %10s %12.3f %10d" $clock $corner $check $wns_text $tns $count]

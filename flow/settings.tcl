@@ -218,27 +218,15 @@ proc stage_db {name} {
 # hold path of run 12), so every stage reads that copy too. The platform's
 # SRAM views differ from the kit's only in a capacitance limit written as a
 # string, which the resizer reads as zero.
-#
-# The hand-off views are timed with the kit's own revision, in which the
-# snapshot queue's gate enables missed setup by up to 0.15 ns where the
-# platform's copy met it (runs 20 and 23). A third corner, kit, reads the
-# kit's slow Liberty with the slow corner's wires, so that every repair
-# works against both revisions. The kit's file warns of arcs that its mux4
-# lacks, so the checks that search their logs for warnings leave it out.
-proc read_timing_libraries {{with_kit 1}} {
+proc read_timing_libraries {} {
     global kit_dir platform_dir
     set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
-    set corners [list \
-        slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_3p0V_125C slow_1p08V_125C \
-        fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_3p6V_m40C fast_1p32V_m55C]
-    if {$with_kit} {
-        lappend corners kit $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-            slow_1p08V_3p0V_125C slow_1p08V_125C
-    }
-    set ::kit_corner $with_kit
-    define_corners {*}[lmap {corner cell_lib pads sram} $corners {set corner}]
-    foreach {corner cell_lib pads sram} $corners {
-        read_liberty -corner $corner $cell_lib
+    define_corners slow fast
+    foreach {corner cells pads sram} {
+        slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+        fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+    } {
+        read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cells.lib
         read_liberty -corner $corner $kit_dir/sg13g2_io/lib/sg13g2_io_$pads.lib
         foreach macro $srams {
             read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${macro}_$sram.lib
@@ -586,7 +574,7 @@ proc read_parasitic_settings {} {
     close $channel
     foreach line $lines {
         if {![regexp {^(set_layer_rc|set_wire_rc) (.*)$} $line -> command arguments]} continue
-        foreach {corner scale} [parasitic_corners] {
+        foreach {corner scale} $wire_capacitance_scale {
             set scaled $arguments
             if {[regexp -- {-capacitance (\S+)} $arguments -> capacitance]} {
                 set scaled [string map [list "-capacitance $capacitance" \
@@ -616,14 +604,6 @@ proc read_corner_spefs {nominal} {
     foreach {corner scale} $wire_capacitance_scale {
         read_spef -corner $corner [file rootname $nominal].$corner.spef
     }
-    if {$::kit_corner} { read_spef -corner kit [file rootname $nominal].slow.spef }
-}
-
-# the timing corners with their wire capacitance, kit taking the slow wires
-proc parasitic_corners {} {
-    global wire_capacitance_scale
-    if {!$::kit_corner} { return $wire_capacitance_scale }
-    return [list {*}$wire_capacitance_scale kit [dict get $wire_capacitance_scale slow]]
 }
 
 proc block {} {

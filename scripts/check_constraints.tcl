@@ -8,7 +8,7 @@ set mode $::env(MODE)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [stage_db 8_place]}]
 
 read_db $database
-read_timing_libraries 0
+read_timing_libraries
 read_sdc constraints/$mode.sdc
 
 # Every endpoint constrained, every register clocked, no loop or unset input.
