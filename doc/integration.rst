@@ -512,9 +512,13 @@ Clock-pin slew (sign-off command)           124.07 ps at the typical corner in r
 Clock-pin slew at the slow corner           201.6 ps at a link port register and 262.8 ps at an SRAM clock pin on
                                             run 23e's views (run 23: 208.9 and 263.2 ps, release 1.2: 180.8 and 182.6 ps)
 Port skew margins                           ``clk_link`` 0.376 ns against 0.744, ``tck`` 0.952 ns against 1.5
-Setup with the kit's Liberty                The views timed with the kit's revision 0.1.4 miss setup at the slow corner
-                                            at a snapshot queue gate enable, by 0.151 ns at worst, where the platform's
-                                            revision 0.1.3 that the sign-off reads gives the same path +0.094 ns
+Setup with the kit's Liberty                Run 23's views timed with the kit's revision 0.1.4 miss setup at the slow
+                                            corner at a snapshot queue gate enable, by 0.151 ns at worst (release 1.2:
+                                            0.106 ns), where the platform's revision 0.1.3 that the sign-off reads gives
+                                            the same path +0.094 ns
+Burst latency at PASSES 4                   Over the 1,500 cycles from snapshot closing: the ``staggered`` case at
+                                            PASSES 4 froze its first burst 1,563 cycles after take-up; 1,459 cycles
+                                            at most at 3 passes
 ==========================================  ==============================================================================
 
 Setup is met at +0.094 ns and hold at +0.048 ns in run 23, over every mode

@@ -169,6 +169,17 @@ signal layers, MBIST on the final netlist with status 001 in 5,570 cycles,
 views read back, IR report with no hot spot) except ``make clock-spread``,
 whose 0.456 ns misses the aim of 0.3 ns as before (``signoff/pending``).
 
+``make views`` on run 23 times the views with the kit's Liberty (revision
+0.1.4), and its slow-corner read-back printed::
+
+    note  slow func setup worst slack -0.151 ns at
+          u_core/u_snap_ctl/g_channel[14].u_hole_gate/u_gate/GATE
+
+Release 1.2's views missed by up to 0.106 ns with that revision
+(``20_rebuild.rst``, section 5), so run 23 is 0.045 ns worse there. The
+platform's revision 0.1.3, which the flow and the sign-off read, gives the
+same path +0.094 ns.
+
 5. Not done
 ===========
 

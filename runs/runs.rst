@@ -41,6 +41,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 22   7e34247  12_route       +0.277    0.0       -0.198     not run   not run  ..      23_fixes.rst
 23   5dbe51e  sign-off       +0.094    0.0       +0.048     0         clean    68,112  23_fixes.rst
 23e  cc02d23  sign-off       +0.094    0.0       +0.047     0         clean    68,112  23_fixes.rst
+24   6cb49ae  5_pdn          not run   not run   not run    not run   not run  ..      24_fine_timing_area.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -149,3 +150,8 @@ checkout. Its sign-off failed the clock-pin slew at two pins, and run 23e
 took its routed database through the ECO stages of commit cc02d23 and
 signed off OPEN on the routing tool row alone (figures in
 ``signoff.csv``).
+
+Run 24 built commit 6cb49ae, whose fine timing is folded into the power and
+alignment passes, from a clean checkout. Global placement stopped before it
+placed a cell, because the lanes had grown past the fences that the fixed
+outline holds, and the RTL returned to commit cb5634b.

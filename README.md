@@ -49,6 +49,14 @@ in for. The design is therefore not signed off. Run 23e's setup, hold,
 power and IR figures equal run 23's within 0.001 ns and 0.01 mW, so the
 figures below are run 23's unless they name run 23e.
 
+The fine timing pass leaves bursts over the 1,500-cycle latency of the
+requirements at PASSES 4: the `staggered` case at PASSES 4 stops at its
+first burst, frozen 1,563 cycles after take-up (`runs/24_fine_timing_area.rst`).
+Run 24 laid out a design that folds fine timing into the power and
+alignment passes (commit 6cb49ae); it measured 1,479 cycles at PASSES 4 on
+the bench, but its lanes did not fit the fixed outline and global
+placement stopped, so main's RTL is run 23's again (open items).
+
 The timing ECO of run 21 on release 1.2's chip is no longer built. Its
 scripts stay in `eco/` with `signoff/camden_eco.toml`, and they run at
 commit 5674dd7 (`make timing-eco`, `runs/21_eco.rst`).
@@ -99,7 +107,7 @@ commit.
 | Hold, every corner | 0 ns or better | met in every mode, worst +0.048 ns (shift, fast) | run 23 sign-off |
 | Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist | run 23 sign-off |
 | Test clock | 20 MHz | setup and hold met; port skew 0.952 ns (bar 1.5) | run 23 sign-off |
-| Burst latency at 8 lanes | at most 1,500 cycles | 1,459 cycles (`bench_train_cycles`) | `make test` |
+| Burst latency at 8 lanes | at most 1,500 cycles, PASSES 1 to 4 | 1,459 cycles at 3 passes (`bench_train_cycles`); missed at PASSES 4, 1,563 cycles at the first burst | `make test`; `runs/24_fine_timing_area.rst` |
 | Power-virus run | under 50,000 cycles | 49,866 cycles | `make test` |
 | Power | virus window and real-time traffic | 80.85 mW over the virus window; in real-time traffic 59.34 mW while 16 bursts train and 25.93 mW while they combine | run 23 sign-off, `make power-typical` on run 23 |
 | Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 68,112 cells after synthesis; size check passes | run 23 sign-off |
@@ -238,6 +246,13 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
+- At PASSES 4 a burst takes longer than the 1,500 cycles from its snapshot
+  closing that the requirements allow at 8 lanes: the `staggered` case
+  written at PASSES 4 stops at its first burst, frozen 1,563 cycles after
+  take-up (bench of commit 896af1a on commit f5c01c8). Release 1.2 took up
+  to 1,491 cycles there; the fine timing pass adds about 80. The design
+  that folds fine timing into the other passes grew the chip by 129,222 um2
+  and could not be placed in the fixed outline (`runs/24_fine_timing_area.rst`).
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
   runs 14 to 23). That is a fault of the command for a padded chip;
@@ -261,7 +276,9 @@ fail on a SPEF with one net renamed.
   flow and the sign-off read the platform's copy (0.1.3). With the kit's
   revision, release 1.2's views missed setup by up to 0.106 ns at the
   enables of the snapshot queue's clock gates (`runs/20_rebuild.rst`,
-  section 5). Run 23's views were not timed for that.
+  section 5), and run 23's views miss by 0.151 ns at
+  `g_channel[14].u_hole_gate` (`make views` on run 23,
+  `runs/23_fixes.rst`, section 4).
 - `make sram-power` on run 23 stopped with an error of the timer
   ("stoll") after reading its 1,096 MB dump, and the cause was not read, so
   the sign-off prices the SRAMs with release 1.2's figures. The fine timing
