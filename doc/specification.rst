@@ -550,34 +550,46 @@ the antennas, and its alignment may then use samples older than the window.
 training within 1,500 core cycles of its snapshot closing. The cycles are
 spent as follows.
 
-=====================================================  ======
-Step                                                   Cycles
-=====================================================  ======
-Power of the four antennas, 64 samples on lanes 0-3      70
-Alignment, 13 passes of 64 samples plus fill             910
-Delays from the peaks, weights cleared                    40
-Fine timing, 62 samples on lanes 0-7 plus readout         81
-NLMS, 3 passes of 16 symbols at 7 cycles                 336
-Weights written to ``weight_bank``                         20
-Total                                                  1,457
-=====================================================  ======
+==============================================================  ======
+Step                                                            Cycles
+==============================================================  ======
+Power of the four antennas, 32 steps of two samples, lanes 0-7     42
+Reference from the powers                                           8
+Alignment, 13 passes of 64 samples plus fill                      890
+Delays from the peaks, weights cleared                             10
+Fine timing, 16 steps of one word, lanes 0-7, plus readout         50
+First NLMS samples                                                  6
+NLMS, 3 passes of 16 symbols at 7 cycles                          336
+Weights written to ``weight_bank``                                  4
+Total                                                           1,346
+==============================================================  ======
 
-The measured time from take-up to frozen weights is 1,450 to 1,460 cycles at
-8 lanes and 3 passes, and the ``staggered`` run measures 1,459.
+Each further pass adds 112 cycles, so PASSES 4 takes at most about 1,458
+cycles and PASSES 5 about 1,570, over the budget. The bench runs at 3
+passes measure at most 1,343 cycles from take-up to frozen weights, and the
+``staggered`` run, at PASSES 4, measures 1,451.
 
-The 99 antenna and lag pairs are dealt to the lanes in order of antenna and
-lag, 8 to a pass, with the reference sample broadcast and each antenna's
-samples shifted along the lanes. A pass can span two antennas. Fine timing
-loads every lane from its own antenna's stream, offset 0 on lanes 0-3 and
-offset 1 on lanes 4-7. At 7 lanes alignment alone takes 15 passes, which
-brings the total to about 1,600 cycles, and fine timing needs eight lanes, so
-``LANES`` is never set below 8.
+The power pass takes two samples of each antenna a step, the first on lanes
+0-3 and the second on lanes 4-7, and each antenna's power is the sum of its
+two lanes. The 99 antenna and lag pairs are dealt to the lanes in order of
+antenna and lag, 8 to a pass, with the reference sample broadcast and each
+antenna's samples shifted along the lanes. A pass within one antenna moves
+its chain by two samples a step while it fills, so it fills in 4 steps and
+takes 67. A pass that spans two antennas fills each segment from its own
+stream and takes 69 or 70. The lanes are read two a cycle, so the next pass
+can start after four reads. Fine timing takes one word of each antenna a
+step, offset 0 on lanes 0-3 and offset 1 on lanes 4-7. Each snapshot stream
+holds three words. At 7
+lanes alignment alone takes 15 passes, which brings the total to about
+1,500 cycles at 3 passes, and the power pass and fine timing need eight
+lanes, so ``LANES`` is never set below 8.
 
 **Delay lines.** The oldest sample that combining needs is A+dmin >= E-19. At
 the real-time rate with all 16 channels bursting together at 3 passes, the
-last burst is frozen about 23,400 core cycles after the end of E+32, which is
-within E+41, so its oldest sample is at most 60 instants old and every symbol
-is kept. The margin is about 2,500 core cycles, and at 5 or more passes the
+last burst is frozen about 21,500 core cycles after the end of E+32, which is
+within E+40, so its oldest sample is at most 60 instants old and every symbol
+is kept. The margin to the end of E+41 is about 4,400 core cycles at 3
+passes, about 2,600 at 4 and about 800 at 5, and at 6 or more passes the
 last of them can lose their first symbols even at the real-time rate. At the
 full link rate, bursts that wait in the take-up queue lose their first symbols
 by the rule of section 5.7.

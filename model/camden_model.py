@@ -36,7 +36,10 @@ WINDOW_BEFORE = SLOTS - CLOSE_LIMIT - 1
 MAX_LAG = 16
 LAGS = tuple(range(-MAX_LAG, MAX_LAG + 1))
 DELAY_AGE = 60
-TRAIN_CYCLES = 1457
+
+# take-up to frozen weights at 8 lanes, before and within the NLMS passes
+TRAIN_FIXED = 1010
+PASS_CYCLES = 112
 
 REG_CONTROL = 0x01
 REG_THRESHOLD = 0x02
@@ -281,7 +284,11 @@ class Burst:
                 for s2, s1, s0 in self.soft or []]
 
 
-def open_windows(detections, samples, config, starts, train_cycles=TRAIN_CYCLES):
+def train_time(config):
+    return TRAIN_FIXED + PASS_CYCLES * config.passes_value
+
+
+def open_windows(detections, samples, config, starts, train_cycles=None):
     # A channel carries one burst at a time and is idle again once that burst
     # ends, so the end of each burst is needed before the next detection on
     # its channel can be placed. It depends on the take-up queue, and the
@@ -456,12 +463,14 @@ def combine(samples, burst, config):
 # ==============================================================================
 
 
-def schedule(bursts, config, instants, start_cycle=0, train_cycles=TRAIN_CYCLES, starts=None):
+def schedule(bursts, config, instants, start_cycle=0, train_cycles=None, starts=None):
     # Cycle-level timing is not part of the bit-exact definition, so the lost
     # symbol counts, burst ends and dropped instants here are estimates from
     # the nominal training time.
     if starts is None:
         starts = [start_cycle + n * CYCLES_PER_INSTANT for n in range(instants)]
+    if train_cycles is None:
+        train_cycles = train_time(config)
 
     def start_of(instant):
         if instant < len(starts):

@@ -392,7 +392,7 @@ def case_problems(case, plans, bursts, owner, config, instants, errors, starts):
         if waits:
             found.append(f"channels {waits} wait for the lane array")
     if not case["overload"]:
-        for cycles in (model.TRAIN_CYCLES, 1500):
+        for cycles in (model.train_time(config), 1500):
             model.schedule(bursts, config, instants, train_cycles=cycles, starts=starts)
             lost = [burst.channel for burst in bursts if burst.lost or burst.queued]
             if lost:
@@ -677,7 +677,8 @@ def workload_plans(rng):
 
 
 # Bursts 8 instants apart come 1,632 core cycles apart at the link rate, more
-# than the budget of 1,500 cycles, so each finds the lane array idle.
+# than the budget of 1,500 cycles, so each finds the lane array idle. The run
+# trains at PASSES 4, the longest setting that the budget covers.
 def staggered_plans(rng):
     plans = []
     for channel in range(model.CHANNELS):
@@ -688,10 +689,14 @@ def staggered_plans(rng):
     return plans
 
 
+# Channel 11 places the second and third antennas after the reference at
+# lags -12 and -14, which passes 4 and 8 read from the next antenna's stream
+# on their upper lanes.
 def edges_plans(rng):
     layouts = [(3, (0, -16, 16, 0), (90.0, 60.0, 70.0, 50.0)),
                (8, (16, 0, 0, -16), (55.0, 45.0, 95.0, 65.0)),
-               (13, (-16, 16, 0, 0), (70.0, 60.0, 50.0, 100.0))]
+               (13, (-16, 16, 0, 0), (70.0, 60.0, 50.0, 100.0)),
+               (11, (3, 0, -12, -14), (60.0, 95.0, 70.0, 55.0))]
     plans = []
     for index, (channel, delays, gains) in enumerate(layouts):
         plans.append(Plan(channel, 117 + 7 * index, gains, delays))
@@ -767,8 +772,8 @@ CASES = {
     "workload": dict(seed=1101, plans=workload_plans, noise=3.0, instants=210,
                      config=model.Config(burst_len=24), clean=True, overload=True, idle=False),
     "staggered": dict(seed=1202, plans=staggered_plans, noise=3.0, instants=None,
-                      config=model.Config(burst_len=8), clean=True, overload=False, idle=True),
-    "edges": dict(seed=1303, plans=edges_plans, noise=3.0, instants=None,
+                      config=model.Config(burst_len=8, passes=4), clean=True, overload=False, idle=True),
+    "edges": dict(seed=1313, plans=edges_plans, noise=3.0, instants=None,
                   config=model.Config(burst_len=8), clean=True, overload=False, idle=False),
     "cochannel": dict(seed=1404, plans=cochannel_plans, noise=3.0, instants=None,
                       config=model.Config(burst_len=24), clean=False, overload=False, idle=False),

@@ -201,22 +201,26 @@ module lane #(
         end else begin : g_align
 
             reg         direct_load_q;
+            reg         direct_square_q;
             reg  [15:0] held_reference;
 
             always @(posedge clk) begin
-                direct_load_q <= direct_load;
+                direct_load_q   <= direct_load;
+                direct_square_q <= (operand_source == SOURCE_SAMPLE);
             end
 
             // ----------------------------------------------------------------
             // Sample and reference registers
             // ----------------------------------------------------------------
 
-            // Fine timing loads the lane from its own antenna's stream, and
-            // the training point comes on the low bytes of the error broadcast.
+            // The power pass and fine timing load the lane from its own
+            // antenna's stream. The power pass squares the sample, and fine
+            // timing takes the training point from the low bytes of the error
+            // broadcast.
             always @(posedge clk) begin
                 if (direct_load_q) begin
                     sample         <= direct;
-                    held_reference <= {error[23:16], error[7:0]};
+                    held_reference <= direct_square_q ? direct : {error[23:16], error[7:0]};
                 end else if (shift_q) begin
                     sample         <= inject_q ? feed : chain_in;
                     held_reference <= reference;

@@ -12,6 +12,8 @@ module lane_array #(
     input  wire        shift,
     input  wire [3:0]  inject_lane,
     input  wire [63:0] stream,
+    input  wire [63:0] second,
+    input  wire        split,
     input  wire [1:0]  low_antenna,
     input  wire [1:0]  high_antenna,
     input  wire [1:0]  reference_antenna,
@@ -33,14 +35,19 @@ module lane_array #(
     input  wire        acc_mult,
 
     // results
+    input  wire        read_pair,
     input  wire [3:0]  read_lane,
     output reg  [23:0] read_re,
     output reg  [23:0] read_im,
+    output reg  [23:0] read_re2,
+    output reg  [23:0] read_im2,
     output wire [95:0] train_re,
     output wire [95:0] train_im
 );
 
     reg  [63:0]          stream_q;
+    reg  [63:0]          second_q;
+    reg                  split_q;
     reg  [1:0]           low_q;
     reg  [1:0]           high_q;
     reg  [1:0]           reference_q;
@@ -63,6 +70,8 @@ module lane_array #(
     // register themselves, so the whole array runs one cycle behind lane_seq.
     always @(posedge clk) begin
         stream_q    <= stream;
+        second_q    <= second;
+        split_q     <= split;
         low_q       <= low_antenna;
         high_q      <= high_antenna;
         reference_q <= reference_antenna;
@@ -81,13 +90,17 @@ module lane_array #(
     generate
         for (j = 0; j < LANES; j = j + 1) begin : g_lane
 
-            // each lane takes its neighbour above, the top lane the upper feed
+            // Each lane takes its neighbour above, the top lane the upper feed.
+            // While a pass within one antenna fills, the chain moves by two
+            // samples a step, the top two lanes taking both samples of the step.
             wire [15:0] chain_in;
 
             if (j == LANES - 1) begin : g_top
-                assign chain_in = feed_high;
+                assign chain_in = split_q ? second_q[16*low_q +: 16] : feed_high;
+            end else if (j == LANES - 2) begin : g_below_top
+                assign chain_in = split_q ? feed_low : samples[16*j+16 +: 16];
             end else begin : g_inner
-                assign chain_in = samples[16*j+16 +: 16];
+                assign chain_in = split_q ? samples[16*j+32 +: 16] : samples[16*j+16 +: 16];
             end
 
             if (j < 4) begin : g_train
@@ -127,11 +140,11 @@ module lane_array #(
                     .chain_in       (chain_in),
                     .feed           (feed_low),
                     .direct_load    (direct_load),
-                    .direct         (stream_q[16*(j%4) +: 16]),
+                    .direct         (second_q[16*(j%4) +: 16]),
                     .sample         (samples[16*j +: 16]),
                     .reference      (reference),
                     .operand_load   (1'b0),
-                    .operand_source (2'd0),
+                    .operand_source (operand_source),
                     .error          (error),
                     .acc_enable     (acc_align),
                     .acc_first      (acc_first),
@@ -150,10 +163,19 @@ module lane_array #(
     // Results
     // ------------------------------------------------------------------------
 
-    // registered read port, the metric is formed on the next cycle
+    // Two registered read ports, an even lane and the odd lane above it; the
+    // metrics are formed on the next cycle. A power read of lane a gives the
+    // even half of antenna a on the real side and the odd half, from lane
+    // a + 4, on the imaginary side, whose own part is 0.
+    wire [3:0] read_odd;
+
+    assign read_odd = read_lane | 4'd1;
+
     always @(posedge clk) begin
-        read_re <= lane_re[24*read_lane +: 24];
-        read_im <= lane_im[24*read_lane +: 24];
+        read_re  <= lane_re[24*read_lane +: 24];
+        read_im  <= read_pair ? lane_re[24*read_lane[1:0]+96 +: 24] : lane_im[24*read_lane +: 24];
+        read_re2 <= lane_re[24*read_odd +: 24];
+        read_im2 <= read_pair ? lane_re[24*read_odd[1:0]+96 +: 24] : lane_im[24*read_odd +: 24];
     end
 
     assign train_re = lane_re[95:0];

@@ -61,16 +61,15 @@ module lane_seq #(
     output wire        ev_frozen_queued
 );
 
-    localparam integer PASS_END  = LANES + 62;
     localparam integer FILL_END  = LANES - 1;
 
-    localparam [6:0] LAST_STEP    = PASS_END[6:0];
-    localparam [6:0] FILL_STEPS   = FILL_END[6:0];
-    localparam [6:0] LANE_STEPS   = LANES[6:0];
+    localparam       SPLIT        = (LANES == 8);
     localparam [5:0] LANE_LAG     = LANES[5:0];
     localparam [3:0] LANE_COUNT   = LANES[3:0];
     localparam [3:0] LAST_LANE    = FILL_END[3:0];
-    localparam [6:0] TIMING_STEPS = 7'd62;
+    localparam [6:0] POWER_STEPS  = 7'd32;
+    localparam [6:0] TIMING_SPAN  = 7'd62;
+    localparam [6:0] TIMING_STEPS = 7'd16;
 
     localparam S_IDLE       = 4'd0;
     localparam S_POWER      = 4'd1;
@@ -145,6 +144,13 @@ module lane_seq #(
     wire [31:0]  offer_start;
     wire [27:0]  offer_len;
     wire [63:0]  stream;
+    wire [63:0]  second;
+    wire [7:0]   timing_phase;
+    wire         word_step;
+    wire         pair_step;
+    wire         timing_last;
+    wire [3:0]   pair_fill;
+    wire         split_fill;
     wire [255:0] snap_data;
     wire [35:0]  snap_addr;
 
@@ -161,7 +167,6 @@ module lane_seq #(
     reg          power_end_d1;
     reg          power_end_d2;
     reg          power_end_d3;
-    reg          power_end_d4;
     reg          timing_end_d1;
     reg          timing_end_d2;
     reg          timing_end_d3;
@@ -179,6 +184,11 @@ module lane_seq #(
     reg  [5:0]   pair_lag;
     reg          tag_active;
     reg          tag_valid;
+    reg          tag_valid_b;
+    reg          tag_first_b;
+    reg          tag_last_b;
+    reg  [5:0]   tag_lag_b;
+    reg  [1:0]   tag_antenna_b;
     reg          tag_first;
     reg          tag_last;
     reg          tag_power;
@@ -188,6 +198,7 @@ module lane_seq #(
     reg  [5:0]   tag_lag;
     reg  [1:0]   tag_antenna;
     reg  [22:0]  metric;
+    reg  [22:0]  metric_b;
     reg  [22:0]  best;
     reg  [5:0]   best_lag;
     reg          found;
@@ -222,6 +233,8 @@ module lane_seq #(
     wire         acc_mult;
     wire [23:0]  read_re;
     wire [23:0]  read_im;
+    wire [23:0]  read_re2;
+    wire [23:0]  read_im2;
     wire [95:0]  train_re;
     wire [95:0]  train_im;
 
@@ -367,6 +380,25 @@ module lane_seq #(
     assign fetch_high_antenna = group_antenna(fetch_group + 2'd1, reference);
     assign fetch_last_pass    = (fetch_group == 2'd2) & ({1'b0, fetch_lag} + {1'b0, LANE_LAG} >= 7'd33);
 
+    // A pass within one antenna shifts its chain by two samples a step while
+    // it fills, so it fills in 4 steps. A pass over two antennas fills each
+    // segment from its own stream. The fill never goes below 4 steps, the
+    // readout of lanes 0-3 of the last pass.
+    wire        split;
+    wire [3:0]  low_fill;
+    wire [3:0]  high_fill;
+    wire [6:0]  pass_fill;
+    wire [6:0]  pass_last;
+
+    assign split     = SPLIT & (low_count == LANE_COUNT);
+    assign low_fill  = low_count - 4'd1;
+    assign high_fill = (high_count == 4'd0) ? 4'd0 : high_count - 4'd1;
+    assign pass_fill = split                                        ? 7'd3 :
+                       ((low_fill >= high_fill) & (low_fill > 4'd3)) ? {3'd0, low_fill} :
+                       (high_fill > 4'd3)                           ? {3'd0, high_fill} :
+                                                                      7'd3;
+    assign pass_last = pass_fill + 7'd63;
+
     // ------------------------------------------------------------------------
     // Fetch schedule
     // ------------------------------------------------------------------------
@@ -391,6 +423,7 @@ module lane_seq #(
     assign fetch_last_symbol = (fetch_symbol == 4'd15) & ({1'b0, fetch_pass} + 4'd1 >= {1'b0, passes});
 
     genvar a;
+    genvar k;
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_offer
 
@@ -416,12 +449,15 @@ module lane_seq #(
             assign reach          = anchor + delay_wide - burst_e;
             assign timing_over[a] = ~reach[7] & (reach[6:0] > 7'd31);
 
+            // phase of M - 60 + d_a in its word, where fine timing starts
+            assign timing_phase[2*a +: 2] = anchor[1:0] + delays[6*a +: 2];
+
             assign offer_start[8*a +: 8] = (fetch_state == F_POWER) ? window_end - 8'd63 :
                                            (fetch_state == F_ALIGN) ? align_start :
                                                                       anchor - 8'd60 + {2'd0, fetch_symbol, 2'd0} + delay_wide;
             assign offer_len[7*a +: 7]   = (fetch_state == F_POWER)  ? 7'd64 :
                                            (fetch_state == F_ALIGN)  ? align_len :
-                                           (fetch_state == F_TIMING) ? TIMING_STEPS :
+                                           (fetch_state == F_TIMING) ? TIMING_SPAN :
                                                                        7'd1;
         end
     endgenerate
@@ -527,38 +563,79 @@ module lane_seq #(
             reg         arriving;
             reg  [3:0]  granted_range;
             reg  [3:0]  arriving_range;
-            reg  [63:0] slot0;
-            reg  [63:0] slot1;
-            reg  [1:0]  ptr0;
-            reg  [1:0]  ptr1;
-            reg  [1:0]  end0;
-            reg  [1:0]  end1;
-            reg         valid0;
-            reg         valid1;
-            reg         head;
-            wire [1:0]  held;
+            reg  [5:0]  ptrs;
+            reg  [5:0]  lasts;
+            reg  [2:0]  valid;
+            reg  [1:0]  head;
+            wire [191:0] words;
+            wire [63:0] head_word;
+            wire [15:0] next_first;
+            wire        pairs;
+            wire [1:0]  head_ptr;
+            wire [1:0]  phase;
+            wire [1:0]  read_phase;
+            wire [1:0]  second_phase;
+            wire        need_next;
+            wire        free_head;
+            wire        free_next;
+            wire [1:0]  after_next;
+            wire [1:0]  next_ptr;
+            wire [1:0]  head_last;
+            wire [2:0]  pair_end;
+            wire [1:0]  stored;
+            wire [2:0]  held;
+            wire [2:0]  ring;
+            wire [1:0]  tail;
+            wire [1:0]  next_head;
             wire [2:0]  span;
             wire [2:0]  take;
-            wire        tail;
-            wire        fill0;
-            wire        fill1;
-            wire        slot0_clk;
-            wire        slot1_clk;
+            wire [2:0]  fill;
+            integer     slot_index;
 
-            assign held = {1'b0, valid0} + {1'b0, valid1} + {1'b0, granted} + {1'b0, arriving};
-            assign span = 3'd4 - {1'b0, fetch_index[1:0]};
-            assign take = (fetch_left < {4'd0, span}) ? fetch_left[2:0] : span;
+            assign stored    = {1'b0, valid[0]} + {1'b0, valid[1]} + {1'b0, valid[2]};
+            assign held      = {1'b0, stored} + {2'b0, granted} + {2'b0, arriving};
+            assign span      = 3'd4 - {1'b0, fetch_index[1:0]};
+            assign take      = (fetch_left < {4'd0, span}) ? fetch_left[2:0] : span;
+            assign next_head = (head == 2'd2) ? 2'd0 : head + 2'd1;
+            assign after_next = (head == 2'd0) ? 2'd2 : head - 2'd1;
+
+            // Words land in ring order behind the head. Three slots let the first
+            // word of the next pass arrive while the last two of this one drain.
+            assign ring = {1'b0, head} + {1'b0, stored};
+            assign tail = (ring >= 3'd3) ? ring[1:0] - 2'd3 : ring[1:0];
+            assign fill = arriving ? (3'd1 << tail) : 3'd0;
 
             // A word is requested only while a slot is sure to be free when it lands.
-            assign snap_rd_req[a]      = (fetch_left != 7'd0) & (held <= 2'd1);
+            assign snap_rd_req[a]      = (fetch_left != 7'd0) & (held <= 3'd2);
             assign snap_addr[9*a +: 9] = {channel, fetch_index[6:2]};
             assign accept[a]           = offer[a] & (fetch_left == 7'd0);
-            assign avail[a]            = head ? valid1 : valid0;
-            assign stream[16*a +: 16]  = head ? slot1[16*ptr1 +: 16] : slot0[16*ptr0 +: 16];
+            assign head_word           = words[64*head +: 64];
+            assign next_first          = words[64*next_head +: 16];
+            assign head_ptr            = ptrs[2*head +: 2];
+            assign next_ptr            = ptrs[2*next_head +: 2];
+            assign head_last           = lasts[2*head +: 2];
+            assign pair_end            = {1'b0, head_ptr} + 3'd1;
 
-            assign tail  = avail[a] ? ~head : head;
-            assign fill0 = arriving & ~tail;
-            assign fill1 = arriving & tail;
+            // Fine timing takes a whole word a step: offset 0 at the timing phase
+            // of the antenna and offset 1 beside it, in the next word for phase 3.
+            // The power pass and the fill of a pass within one antenna take two
+            // samples a step, the second in the next word after the end of one.
+            assign phase               = timing_phase[2*a +: 2];
+            assign pairs               = pair_step | pair_fill[a];
+            assign read_phase          = word_step ? phase : head_ptr;
+            assign second_phase        = read_phase + 2'd1;
+            assign need_next           = (word_step & (phase == 2'd3)) | (pairs & (head_ptr == head_last));
+            assign avail[a]            = valid[head] & (~need_next | valid[next_head]);
+            assign stream[16*a +: 16]  = head_word[16*read_phase +: 16];
+            assign second[16*a +: 16]  = (read_phase == 2'd3) ? next_first : head_word[16*second_phase +: 16];
+
+            // A word step frees the head word, and the last one for phase 3 the
+            // word after it as well. A pair that ends the head word frees it, and
+            // the next word too when the pair takes its only sample.
+            assign free_head           = pop[a] & (word_step | (head_ptr == head_last)
+                                                   | (pairs & (pair_end == {1'b0, head_last})));
+            assign free_next           = pop[a] & ((word_step & (phase == 2'd3) & timing_last)
+                                                   | (pairs & (head_ptr == head_last) & (next_ptr == lasts[2*next_head +: 2])));
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -568,13 +645,10 @@ module lane_seq #(
                     arriving       <= 1'b0;
                     granted_range  <= 4'd0;
                     arriving_range <= 4'd0;
-                    ptr0           <= 2'd0;
-                    ptr1           <= 2'd0;
-                    end0           <= 2'd0;
-                    end1           <= 2'd0;
-                    valid0         <= 1'b0;
-                    valid1         <= 1'b0;
-                    head           <= 1'b0;
+                    ptrs           <= 6'd0;
+                    lasts          <= 6'd0;
+                    valid          <= 3'd0;
+                    head           <= 2'd0;
                 end else begin
 
                     // fetch
@@ -591,57 +665,51 @@ module lane_seq #(
                         fetch_left  <= fetch_left - {4'd0, take};
                     end
 
-                    // consume from the head slot
-                    if (pop[a]) begin
-                        if (head) begin
-                            ptr1 <= ptr1 + 2'd1;
-                            if (ptr1 == end1) begin
-                                valid1 <= 1'b0;
-                                head   <= 1'b0;
-                            end
-                        end else begin
-                            ptr0 <= ptr0 + 2'd1;
-                            if (ptr0 == end0) begin
-                                valid0 <= 1'b0;
-                                head   <= 1'b1;
+                    // Consume from the head slot and land in the tail slot. Each
+                    // slot is written under its own compare, as for the delays.
+                    if (free_head) begin
+                        head <= free_next ? after_next : next_head;
+                    end
+                    for (slot_index = 0; slot_index < 3; slot_index = slot_index + 1) begin
+                        if (pop[a] & (head == slot_index[1:0])) begin
+                            ptrs[2*slot_index +: 2] <= head_ptr + (pairs ? 2'd2 : 2'd1);
+                            if (free_head) begin
+                                valid[slot_index] <= 1'b0;
                             end
                         end
-                    end
-
-                    // land in the free slot
-                    if (fill0) begin
-                        ptr0   <= arriving_range[3:2];
-                        end0   <= arriving_range[1:0];
-                        valid0 <= 1'b1;
-                    end
-                    if (fill1) begin
-                        ptr1   <= arriving_range[3:2];
-                        end1   <= arriving_range[1:0];
-                        valid1 <= 1'b1;
+                        if (free_next & (next_head == slot_index[1:0])) begin
+                            valid[slot_index] <= 1'b0;
+                        end
+                        if (pop[a] & pairs & (head_ptr == head_last) & (next_head == slot_index[1:0])) begin
+                            ptrs[2*slot_index +: 2] <= next_ptr + 2'd1;
+                        end
+                        if (arriving & (tail == slot_index[1:0])) begin
+                            ptrs[2*slot_index +: 2]  <= arriving_range[3:2];
+                            lasts[2*slot_index +: 2] <= arriving_range[1:0];
+                            valid[slot_index]        <= 1'b1;
+                        end
                     end
                 end
             end
 
-            camden_clock_gate u_slot0_gate (
-                .clk     (clk),
-                .enable  (fill0),
-                .scan_en (scan_en),
-                .gclk    (slot0_clk)
-            );
+            for (k = 0; k < 3; k = k + 1) begin : g_slot
 
-            camden_clock_gate u_slot1_gate (
-                .clk     (clk),
-                .enable  (fill1),
-                .scan_en (scan_en),
-                .gclk    (slot1_clk)
-            );
+                wire        slot_clk;
+                reg  [63:0] word;
 
-            always @(posedge slot0_clk) begin
-                slot0 <= snap_data[64*a +: 64];
-            end
+                camden_clock_gate u_slot_gate (
+                    .clk     (clk),
+                    .enable  (fill[k]),
+                    .scan_en (scan_en),
+                    .gclk    (slot_clk)
+                );
 
-            always @(posedge slot1_clk) begin
-                slot1 <= snap_data[64*a +: 64];
+                always @(posedge slot_clk) begin
+                    word <= snap_data[64*a +: 64];
+                end
+
+                assign words[64*k +: 64] = word;
+
             end
 
         end
@@ -666,16 +734,27 @@ module lane_seq #(
 
     // A feed is popped only once its samples reach a lane that keeps them, so a
     // segment of n lanes takes 63 + n samples and the reference takes 64.
-    assign reference_need = (step_count >= FILL_STEPS);
-    assign low_need       = (step_count >= LANE_STEPS - {3'd0, low_count});
-    assign high_need      = (high_count != 4'd0) & (step_count >= {3'd0, low_count});
+    assign reference_need = (step_count >= pass_fill);
+    assign low_need       = split | (step_count + {3'd0, low_count} > pass_fill);
+    assign high_need      = ~split & (high_count != 4'd0) & (step_count + {3'd0, high_count} > pass_fill);
+    // The fill of a pass within one antenna takes two samples a step.
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_pair_fill
+            assign pair_fill[a] = (state == S_ALIGN) & split_fill & (low_antenna == a);
+        end
+    endgenerate
+
     assign advance_align  = (state == S_ALIGN)
                           & (~reference_need | avail[reference])
                           & (~low_need | avail[low_antenna])
                           & (~high_need | avail[high_antenna]);
 
-    // Fine timing takes one sample of every antenna per step, as the power pass does.
+    // Fine timing takes one word of every antenna per step, both offsets of one
+    // training point. The power pass takes two samples of every antenna per step.
     assign advance_timing = (state == S_TIMING) & (step_count != TIMING_STEPS) & (&avail);
+    assign timing_last    = (step_count == TIMING_STEPS - 7'd1);
+    assign word_step      = (state == S_TIMING);
+    assign pair_step      = (state == S_POWER);
 
     assign last_symbol    = (symbol == 4'd15) & ({1'b0, pass} + 4'd1 >= {1'b0, passes});
     assign symbol_load    = (&avail) & ((state == S_LOAD) | ((state == S_UPDATE) & (phase == 3'd6) & ~last_symbol));
@@ -716,7 +795,7 @@ module lane_seq #(
                 S_POWER: begin
                     if (advance_power) begin
                         step_count <= step_count + 7'd1;
-                        if (step_count == 7'd63) begin
+                        if (step_count == POWER_STEPS - 7'd1) begin
                             state <= S_REFERENCE;
                         end
                     end
@@ -732,7 +811,7 @@ module lane_seq #(
                 S_ALIGN: begin
                     if (advance_align) begin
                         step_count <= step_count + 7'd1;
-                        if (step_count == LAST_STEP) begin
+                        if (step_count == pass_last) begin
                             step_count <= 7'd0;
                             if ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33) begin
                                 low_group <= low_group + 2'd1;
@@ -811,18 +890,18 @@ module lane_seq #(
             power_end_d1  <= 1'b0;
             power_end_d2  <= 1'b0;
             power_end_d3  <= 1'b0;
-            power_end_d4  <= 1'b0;
             timing_end_d1 <= 1'b0;
             timing_end_d2 <= 1'b0;
             timing_end_d3 <= 1'b0;
         end else begin
-            // In fine timing the training lanes take offset 0 and the alignment lanes offset 1.
-            step_valid_d1 <= advance_power | (advance_align & reference_need) | (advance_timing & (step_count[1:0] == 2'd0));
-            step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == FILL_STEPS)) | (advance_timing & (step_count[5:2] == 4'd0));
-            step_align_d1 <= (advance_align & reference_need) | (advance_timing & (step_count[1:0] == 2'd1));
-            timing_end_d1 <= advance_timing & (step_count == TIMING_STEPS - 7'd1);
-            pass_end_d1   <= advance_align & (step_count == LAST_STEP);
-            power_end_d1  <= advance_power & (step_count == 7'd63);
+            // In the power pass and fine timing lanes 0-3 take the first sample of a
+            // step and lanes 4-7 the second.
+            step_valid_d1 <= advance_power | (advance_align & reference_need) | advance_timing;
+            step_first_d1 <= (advance_power & (step_count == 7'd0)) | (advance_align & (step_count == pass_fill)) | (advance_timing & (step_count == 7'd0));
+            step_align_d1 <= advance_power | (advance_align & reference_need) | advance_timing;
+            timing_end_d1 <= advance_timing & timing_last;
+            pass_end_d1   <= advance_align & (step_count == pass_last);
+            power_end_d1  <= advance_power & (step_count == POWER_STEPS - 7'd1);
             step_valid_d2 <= step_valid_d1;
             step_first_d2 <= step_first_d1;
             step_align_d2 <= step_align_d1;
@@ -830,7 +909,6 @@ module lane_seq #(
             pass_end_d3   <= pass_end_d2;
             power_end_d2  <= power_end_d1;
             power_end_d3  <= power_end_d2;
-            power_end_d4  <= power_end_d3;
             timing_end_d2 <= timing_end_d1;
             timing_end_d3 <= timing_end_d2;
         end
@@ -843,7 +921,8 @@ module lane_seq #(
     // Every control below is decoded one cycle ahead of the lane stage that
     // uses it, because the array registers its inputs.
     assign shift          = advance_align;
-    assign inject_lane    = low_count - 4'd1;
+    assign split_fill     = split & (step_count <= 7'd3);
+    assign inject_lane    = split_fill ? 4'd15 : low_count - 4'd1;
 
     // The final rounding reuses the lanes: sample (1, 0) and base 8 give w + 8.
     assign direct_load    = advance_power | advance_timing | symbol_load | freeze_load;
@@ -873,6 +952,8 @@ module lane_seq #(
         .shift             (shift),
         .inject_lane       (inject_lane),
         .stream            (stream),
+        .second            (second),
+        .split             (split_fill),
         .low_antenna       (low_antenna),
         .high_antenna      (high_antenna),
         .reference_antenna (reference),
@@ -888,9 +969,12 @@ module lane_seq #(
         .acc_first         (acc_first),
         .acc_round         (acc_round),
         .acc_mult          (acc_mult),
+        .read_pair         (read_power),
         .read_lane         (read_lane),
         .read_re           (read_re),
         .read_im           (read_im),
+        .read_re2          (read_re2),
+        .read_im2          (read_im2),
         .train_re          (train_re),
         .train_im          (train_im)
     );
@@ -901,21 +985,43 @@ module lane_seq #(
 
     wire [22:0] flipped_re;
     wire [22:0] flipped_im;
-    wire        better;
-    wire        take_peak;
+    wire [22:0] flipped_re2;
+    wire [22:0] flipped_im2;
+    wire        take_a;
+    wire        take_b;
+    wire        found_a;
+    wire [22:0] best_a;
+    wire [5:0]  best_lag_a;
+    wire [1:0]  group_b;
+    wire [5:0]  lag_b;
     wire [3:0]  read_last;
     wire [3:0]  pick_last;
     integer     antenna;
 
     // |Re| + |Im| as one sum, the two negations become carry-ins
-    assign flipped_re = read_re[22:0] ^ {23{read_re[23]}};
-    assign flipped_im = read_im[22:0] ^ {23{read_im[23]}};
+    assign flipped_re  = read_re[22:0] ^ {23{read_re[23]}};
+    assign flipped_im  = read_im[22:0] ^ {23{read_im[23]}};
+    assign flipped_re2 = read_re2[22:0] ^ {23{read_re2[23]}};
+    assign flipped_im2 = read_im2[22:0] ^ {23{read_im2[23]}};
 
-    assign read_last = read_power ? 4'd3 : read_timing ? 4'd7 : LAST_LANE;
-    assign pick_last = pick_power ? 4'd3 : pick_timing ? 4'd7 : LAST_LANE;
+    // Two lanes are read a cycle, an even lane on port a and the odd lane above
+    // it on port b. read_lane counts the even lane.
+    assign read_last = read_power ? 4'd2 : read_timing ? 4'd6 : LAST_LANE - 4'd1;
+    assign pick_last = pick_power ? 4'd2 : pick_timing ? 4'd6 : LAST_LANE - 4'd1;
 
-    assign better    = (metric > best);
-    assign take_peak = tag_valid & (tag_first | (tag_power & ~found) | better);
+    // the antenna and lag pair of port b, the one after port a's
+    assign group_b = (pair_group == 2'd3) ? 2'd3 : (pair_lag == 6'd32) ? pair_group + 2'd1 : pair_group;
+    assign lag_b   = (pair_lag == 6'd32) ? 6'd0 : pair_lag + 6'd1;
+
+    // Port a is compared first, so a tie keeps the lower lag or antenna. Port b
+    // is compared with both candidates for the best at once, to keep the two
+    // compares side by side.
+    assign take_a     = tag_valid & (tag_first | (tag_power & ~found) | (metric > best));
+    assign found_a    = found | (tag_power & take_a);
+    assign best_a     = take_a ? metric : best;
+    assign best_lag_a = take_a ? tag_lag : best_lag;
+    assign take_b     = tag_valid_b & (tag_first_b | (tag_power & ~found_a)
+                                       | (take_a ? (metric_b > metric) : (metric_b > best)));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -933,12 +1039,17 @@ module lane_seq #(
             tag_valid       <= 1'b0;
             tag_first       <= 1'b0;
             tag_last        <= 1'b0;
+            tag_valid_b     <= 1'b0;
+            tag_first_b     <= 1'b0;
+            tag_last_b      <= 1'b0;
             tag_power       <= 1'b0;
             tag_timing      <= 1'b0;
             tag_late        <= 1'b0;
             tag_end         <= 1'b0;
             tag_lag         <= 6'd0;
+            tag_lag_b       <= 6'd0;
             tag_antenna     <= 2'd0;
+            tag_antenna_b   <= 2'd0;
             found           <= 1'b0;
             reference       <= 2'd0;
             delays          <= 24'd0;
@@ -948,15 +1059,15 @@ module lane_seq #(
             timing_ready    <= 1'b0;
         end else begin
 
-            // The lanes are read during the next pass's fill. The first accumulate
-            // of that pass comes no earlier than the cycle after the last read.
+            // The lanes are read two a cycle during the next pass's fill, whose
+            // first accumulate comes no earlier than the cycle after the last read.
             if (pass_end_d3 | power_end_d3 | timing_end_d3) begin
                 read_active <= 1'b1;
                 read_power  <= power_end_d3;
                 read_timing <= timing_end_d3;
                 read_lane   <= 4'd0;
             end else if (read_active) begin
-                read_lane <= read_lane + 4'd1;
+                read_lane <= read_lane + 4'd2;
                 if (read_lane == read_last) begin
                     read_active <= 1'b0;
                 end
@@ -969,44 +1080,51 @@ module lane_seq #(
             pick_lane   <= read_lane;
 
             // metric stage tags
-            tag_active  <= pick_active;
-            tag_power   <= pick_power;
-            tag_timing  <= pick_timing;
-            tag_late    <= pick_lane[2];
-            tag_valid   <= pick_power ? mask[pick_lane[1:0]] : ~pick_timing & (pair_group != 2'd3);
-            tag_first   <= ~pick_power & (pair_lag == 6'd0);
-            tag_last    <= ~pick_power & (pair_lag == 6'd32);
-            tag_lag     <= pair_lag - 6'd16;
-            tag_antenna <= pick_power ? pick_lane[1:0] : group_antenna(pair_group, reference);
-            tag_end     <= pick_active & (pick_lane == pick_last);
+            tag_active    <= pick_active;
+            tag_power     <= pick_power;
+            tag_timing    <= pick_timing;
+            tag_late      <= pick_lane[2];
+            tag_valid     <= pick_power ? mask[pick_lane[1:0]] : ~pick_timing & (pair_group != 2'd3);
+            tag_valid_b   <= pick_power ? mask[pick_lane[1:0] | 2'd1] : ~pick_timing & (group_b != 2'd3);
+            tag_first     <= ~pick_power & (pair_lag == 6'd0);
+            tag_first_b   <= ~pick_power & (lag_b == 6'd0);
+            tag_last      <= ~pick_power & (pair_lag == 6'd32);
+            tag_last_b    <= ~pick_power & (lag_b == 6'd32);
+            tag_lag       <= pair_lag - 6'd16;
+            tag_lag_b     <= lag_b - 6'd16;
+            tag_antenna   <= pick_power ? pick_lane[1:0] : group_antenna(pair_group, reference);
+            tag_antenna_b <= pick_power ? pick_lane[1:0] | 2'd1 : group_antenna(group_b, reference);
+            tag_end       <= pick_active & (pick_lane == pick_last);
 
             if (state == S_REFERENCE) begin
                 pair_group <= 2'd0;
                 pair_lag   <= 6'd0;
-            end else if (pick_active & (pair_group != 2'd3)) begin
-                pair_lag <= pair_lag + 6'd1;
-                if (pair_lag == 6'd32) begin
-                    pair_lag   <= 6'd0;
-                    pair_group <= pair_group + 2'd1;
-                end
+            end else if (pick_active & (group_b != 2'd3)) begin
+                pair_lag   <= (lag_b == 6'd32) ? 6'd0 : lag_b + 6'd1;
+                pair_group <= (lag_b == 6'd32) ? group_b + 2'd1 : group_b;
+            end else if (pick_active) begin
+                pair_group <= 2'd3;
             end
 
             // compare stage
             if (job_take) begin
                 found <= 1'b0;
-            end else if (tag_active & take_peak & tag_power) begin
+            end else if (tag_active & tag_power & (take_a | take_b)) begin
                 found     <= 1'b1;
-                reference <= tag_antenna;
+                reference <= take_b ? tag_antenna_b : tag_antenna;
             end
 
             if (reference_ready) begin
                 delays <= 24'd0;
-            end else if (tag_active & tag_valid & tag_last) begin
+            end else if (tag_active) begin
                 // Each field is written under its own compare. Yosys turns a write at
                 // 6*tag_antenna into a negative-offset select, which Verilator reads as 0.
                 for (antenna = 0; antenna < 4; antenna = antenna + 1) begin
-                    if (tag_antenna == antenna[1:0]) begin
-                        delays[6*antenna +: 6] <= take_peak ? tag_lag : best_lag;
+                    if (tag_valid & tag_last & (tag_antenna == antenna[1:0])) begin
+                        delays[6*antenna +: 6] <= take_a ? tag_lag : best_lag;
+                    end
+                    if (tag_valid_b & tag_last_b & (tag_antenna_b == antenna[1:0])) begin
+                        delays[6*antenna +: 6] <= take_b ? tag_lag_b : best_lag_a;
                     end
                 end
             end
@@ -1014,13 +1132,16 @@ module lane_seq #(
             reference_ready <= tag_active & tag_end & tag_power;
             delays_ready    <= tag_active & tag_end & ~tag_power & (state == S_DELAYS);
 
-            // offset 1 less offset 0, summed over the four antennas
-            if (delays_ready) begin
+            // Offset 1 less offset 0, summed over the four antennas. The register
+            // first holds 64 Pb, the sum of the four powers, for the step shift.
+            if (delays_ready | power_end_d1) begin
                 timing_diff <= 23'd0;
+            end else if (tag_active & tag_power) begin
+                timing_diff <= timing_diff + metric + metric_b;
             end else if (tag_active & tag_timing & tag_late) begin
-                timing_diff <= timing_diff + metric;
+                timing_diff <= timing_diff + metric + metric_b;
             end else if (tag_active & tag_timing) begin
-                timing_diff <= timing_diff - metric;
+                timing_diff <= timing_diff - metric - metric_b;
             end
 
             timing_ready <= tag_active & tag_end & tag_timing;
@@ -1032,11 +1153,12 @@ module lane_seq #(
 
     always @(posedge array_clk) begin
         if (pick_active) begin
-            metric <= flipped_re + flipped_im + {22'd0, read_re[23]} + {22'd0, read_im[23]};
+            metric   <= flipped_re + flipped_im + {22'd0, read_re[23]} + {22'd0, read_im[23]};
+            metric_b <= flipped_re2 + flipped_im2 + {22'd0, read_re2[23]} + {22'd0, read_im2[23]};
         end
-        if (tag_active & take_peak) begin
-            best     <= metric;
-            best_lag <= tag_lag;
+        if (tag_active) begin
+            best     <= take_b ? metric_b : best_a;
+            best_lag <= take_b ? tag_lag_b : best_lag_a;
         end
     end
 
@@ -1050,8 +1172,8 @@ module lane_seq #(
     // floor(log2(Pb)) with Pb = sum >> 6, 0 for Pb = 0
     always @(*) begin
         power_shift = 5'd0;
-        for (bit_index = 7; bit_index < 24; bit_index = bit_index + 1) begin
-            if (sum_re[bit_index-6]) begin
+        for (bit_index = 7; bit_index < 23; bit_index = bit_index + 1) begin
+            if (timing_diff[bit_index]) begin
                 power_shift = bit_index[4:0] - 5'd6;
             end
         end
@@ -1089,8 +1211,7 @@ module lane_seq #(
     wire               sum_round;
 
     assign sum_round = (state == S_UPDATE);
-    // the power sums are taken on the first power read, kept off read_lane
-    assign sum_load  = power_end_d4 | ((state == S_UPDATE) & (phase == 3'd3));
+    assign sum_load  = (state == S_UPDATE) & (phase == 3'd3);
 
     assign total_re  = {{2{train_re[23]}}, train_re[23:0]}
                      + {{2{train_re[47]}}, train_re[47:24]}
@@ -1123,7 +1244,7 @@ module lane_seq #(
     assign step_re   = (scaled_re[30:15] == {16{scaled_re[30]}}) ? scaled_re[15:0] : {scaled_re[30], {15{~scaled_re[30]}}};
     assign step_im   = (scaled_im[30:15] == {16{scaled_im[30]}}) ? scaled_im[15:0] : {scaled_im[30], {15{~scaled_im[30]}}};
 
-    assign timing_point = training_point(training_index(step_count[5:2]));
+    assign timing_point = training_point(training_index(step_count[3:0]));
 
     // Registered at the source, so the lanes see a plain broadcast. Fine
     // timing sends the training point of each step on it instead.

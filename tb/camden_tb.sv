@@ -1521,6 +1521,14 @@ module camden_tb;
         check_equal("frozen events", frozen_total, case_bursts);
         check_credit_settled("end of run");
 
+        // The latency run trains at PASSES 4, the longest setting under the budget.
+        if (staggered) begin
+            check_register(REG_PASSES, 16'd4, "latency run");
+            read_register(REG_TRAIN_MAX, value, unknown);
+            if (unknown || int'(value) > TRAIN_LIMIT)
+                fail($sformatf("TRAIN_MAX reads %0d, over %0d cycles", value, TRAIN_LIMIT));
+        end
+
         $display("%s: %0d soft-bit packets, %0d bursts overrun, %0d symbols lost, longest training %0d cycles",
                  name, soft_log.size(), figure_bursts_overrun, figure_symbols_lost, figure_train_max);
         if (name == "workload") begin

@@ -39,6 +39,7 @@
 `define SAME_ALIGN_LANE(index) \
     `SAME_LANE(index, g_align) \
     `SAME(u_array.g_lane[index].g_align.u_lane.g_align.direct_load_q) \
+    `SAME(u_array.g_lane[index].g_align.u_lane.g_align.direct_square_q) \
     `SAME(u_array.g_lane[index].g_align.u_lane.g_align.held_reference)
 
 module lane_gate_tb;
@@ -237,12 +238,16 @@ module lane_gate_tb;
     task same_registers;
         begin
             `SAME(u_array.stream_q)
+            `SAME(u_array.second_q)
+            `SAME(u_array.split_q)
             `SAME(u_array.low_q)
             `SAME(u_array.high_q)
             `SAME(u_array.reference_q)
             `SAME(u_array.unit_q)
             `SAME(u_array.read_re)
             `SAME(u_array.read_im)
+            `SAME(u_array.read_re2)
+            `SAME(u_array.read_im2)
             `SAME_TRAIN_LANE(0)
             `SAME_TRAIN_LANE(1)
             `SAME_TRAIN_LANE(2)
@@ -252,6 +257,7 @@ module lane_gate_tb;
             `SAME_ALIGN_LANE(6)
             `SAME_ALIGN_LANE(7)
             `SAME(metric)
+            `SAME(metric_b)
             `SAME(best)
             `SAME(best_lag)
             `SAME(anchor)
