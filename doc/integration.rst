@@ -516,9 +516,9 @@ Setup with the kit's Liberty                Run 23's views timed with the kit's 
                                             corner at a snapshot queue gate enable, by 0.151 ns at worst (release 1.2:
                                             0.106 ns), where the platform's revision 0.1.3 that the sign-off reads gives
                                             the same path +0.094 ns
-Burst latency at PASSES 4                   Over the 1,500 cycles from snapshot closing: the ``staggered`` case at
-                                            PASSES 4 froze its first burst 1,563 cycles after take-up; 1,459 cycles
-                                            at most at 3 passes
+Burst latency at PASSES 4                   Over the 1,500 cycles from snapshot closing in run 23's RTL (1,563 cycles
+                                            at the first burst of the ``staggered`` case); the mended RTL, not yet laid
+                                            out, measures 1,451 cycles at PASSES 4 and 1,343 at 3 passes
 ==========================================  ==============================================================================
 
 Setup is met at +0.094 ns and hold at +0.048 ns in run 23, over every mode

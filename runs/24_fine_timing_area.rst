@@ -93,7 +93,18 @@ timing repair::
     Error: 12_eco.tcl, 119 EST-0104
 
 so the far-pin change never ran to an end. Commit f5c01c8 returns the flow
-to commit cb5634b.
+to commit cb5634b. A second trial inserted each leaf on its own net as
+before and then moved the leaf's input to the buffer's input net with the
+timer's ``disconnect_pin`` and ``connect_pin``. It ran through 13_finish on
+the same copy, but the spread stayed where it was::
+
+    clock      corner   sinks   mean_ns    min_ns    max_ns spread_ns
+    clk_core   slow      8756     3.785     3.628     4.084     0.457
+
+The latest pins stay at 4.084 ns. The wire of more than 800 um to them now
+runs ahead of the new leaf, so the unchanged figure points to the wire and
+not to the extra stage, but their paths were not read. The change was not
+committed.
 
 5. What the next RTL has to meet
 ================================

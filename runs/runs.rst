@@ -42,6 +42,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 23   5dbe51e  sign-off       +0.094    0.0       +0.048     0         clean    68,112  23_fixes.rst
 23e  cc02d23  sign-off       +0.094    0.0       +0.047     0         clean    68,112  23_fixes.rst
 24   6cb49ae  5_pdn          not run   not run   not run    not run   not run  ..      24_fine_timing_area.rst
+25   f70005d  8_place        -1.489    -30.0     -0.204     not run   not run  ..      25_latency.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03
@@ -155,3 +156,7 @@ Run 24 built commit 6cb49ae, whose fine timing is folded into the power and
 alignment passes, from a clean checkout. Global placement stopped before it
 placed a cell, because the lanes had grown past the fences that the fixed
 outline holds, and the RTL returned to commit cb5634b.
+
+Run 25 placed commit f70005d, whose shorter steps bring the burst latency
+at PASSES 4 under 1,500 cycles, to check its utilization (0.549) and its
+timing before repair. It was not routed.

@@ -49,13 +49,17 @@ in for. The design is therefore not signed off. Run 23e's setup, hold,
 power and IR figures equal run 23's within 0.001 ns and 0.01 mW, so the
 figures below are run 23's unless they name run 23e.
 
-The fine timing pass leaves bursts over the 1,500-cycle latency of the
-requirements at PASSES 4: the `staggered` case at PASSES 4 stops at its
-first burst, frozen 1,563 cycles after take-up (`runs/24_fine_timing_area.rst`).
-Run 24 laid out a design that folds fine timing into the power and
-alignment passes (commit 6cb49ae); it measured 1,479 cycles at PASSES 4 on
-the bench, but its lanes did not fit the fixed outline and global
-placement stopped, so main's RTL is run 23's again (open items).
+Run 23's RTL misses the 1,500-cycle burst latency of the requirements at
+PASSES 4, where the `staggered` case froze its first burst 1,563 cycles
+after take-up. Main's RTL (commit f70005d) mends it with shorter power,
+alignment fill, readout and fine timing steps (specification, section 7),
+and the `staggered` run, now at PASSES 4, measures 1,451 cycles. That RTL
+is placed in run 25 (`runs/25_latency.rst`, 54.9% of the core) but has not
+been routed or signed off, so run 23e, built from the RTL before the mend,
+is still the last chip, and the layout figures below are of that RTL. Run
+24, a design that folded fine timing into the other passes, stopped at
+global placement because its lanes did not fit the fixed outline
+(`runs/24_fine_timing_area.rst`).
 
 The timing ECO of run 21 on release 1.2's chip is no longer built. Its
 scripts stay in `eco/` with `signoff/camden_eco.toml`, and they run at
@@ -92,7 +96,8 @@ The table compares run 23 with release 1.2.
 gate at the root of the lane array came in at commit 89d3734 (release 1.2,
 design review findings 16 to 20), and the snapshot, fine timing and link
 restart mends at commits e22ce93 and 7e34247 (design review findings 21
-to 24). Other fixes are in the flow, the constraints and the bench. The
+to 24), and the shorter steps that bring the burst latency at PASSES 4 under
+1,500 cycles at commit f70005d. Other fixes are in the flow, the constraints and the bench. The
 outline that 53% utilization gives at freeze is a core of 2,062 um and a
 die of 2,802 um, both square (specification, section 8), and
 `flow/settings.tcl` holds it fixed.
@@ -107,11 +112,11 @@ commit.
 | Hold, every corner | 0 ns or better | met in every mode, worst +0.048 ns (shift, fast) | run 23 sign-off |
 | Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist | run 23 sign-off |
 | Test clock | 20 MHz | setup and hold met; port skew 0.952 ns (bar 1.5) | run 23 sign-off |
-| Burst latency at 8 lanes | at most 1,500 cycles, PASSES 1 to 4 | 1,459 cycles at 3 passes (`bench_train_cycles`); missed at PASSES 4, 1,563 cycles at the first burst | `make test`; `runs/24_fine_timing_area.rst` |
-| Power-virus run | under 50,000 cycles | 49,866 cycles | `make test` |
+| Burst latency at 8 lanes | at most 1,500 cycles, PASSES 1 to 4 | 1,451 cycles at PASSES 4 (`bench_train_cycles`, `staggered` run), at most 1,343 at 3 passes; run 23's RTL: 1,563 at PASSES 4 | `make test`; `runs/25_latency.rst` |
+| Power-virus run | under 50,000 cycles | 47,847 cycles | `make test` |
 | Power | virus window and real-time traffic | 80.85 mW over the virus window; in real-time traffic 59.34 mW while 16 bursts train and 25.93 mW while they combine | run 23 sign-off, `make power-typical` on run 23 |
 | Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 68,112 cells after synthesis; size check passes | run 23 sign-off |
-| Core utilization | 53% | 53.4% placed | `make check-floorplan`, run 23 |
+| Core utilization | 53% | 54.9% placed at main's RTL (run 23: 53.4%) | `make check-floorplan`, run 25 |
 | Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2), 72 pads by side as planned | run 23 sign-off |
 | Scan | full scan, 16 chains | 16 chains of 585 to 586 flops (9,365) from rx_data to tx_data port registers, flushed on the final netlist in 1,300 shift cycles; 107 flops off the chains, all TAP registers or synchronizer first stages | `make scan-shift-final`, `make check-floorplan-final`, run 23 |
 | Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 23 |
@@ -121,8 +126,8 @@ commit.
 | Clock-pin slew | 150 ps at the typical corner (sign-off) | 124.07 ps (run 23: 166.27 ps at 2 of 9,504 pins) | run 23e sign-off |
 | MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 23 |
 | Four-state start | no control output unknown after reset | all known | `make four-state`, run 23 |
-| Coverage | 90% lines and branches | 98.7% lines, 96.4% branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `make test` |
+| Coverage | 90% lines and branches | 98.7% lines, 96.5% branches | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `make test` |
 
 ## Releases
 
@@ -246,13 +251,15 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
-- At PASSES 4 a burst takes longer than the 1,500 cycles from its snapshot
-  closing that the requirements allow at 8 lanes: the `staggered` case
-  written at PASSES 4 stops at its first burst, frozen 1,563 cycles after
-  take-up (bench of commit 896af1a on commit f5c01c8). Release 1.2 took up
-  to 1,491 cycles there; the fine timing pass adds about 80. The design
-  that folds fine timing into the other passes grew the chip by 129,222 um2
-  and could not be placed in the fixed outline (`runs/24_fine_timing_area.rst`).
+- Main's RTL, which meets the burst latency at PASSES 4, has been placed
+  (run 25) but not routed, signed off or measured for the clock spread and
+  the kit's Liberty. It fills 54.9% of the core at placement, close to the
+  floorplan check's bar of 55%, so a layout whose placement adds more
+  buffers can fail that check. Its setup after `make repair` misses by
+  0.716 ns at 18 stream registers of `lane_seq`, on a path from the pass
+  geometry through the alignment advance to the stream pops, which must be
+  shortened before it is laid out (`runs/25_latency.rst`, section 3). The
+  latency margin at PASSES 4 is 49 cycles on the bench.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
   runs 14 to 23). That is a fault of the command for a padded chip;
@@ -287,12 +294,17 @@ fail on a SPEF with one net renamed.
 - The `resets` run restarts the link with no burst in progress, so the loss
   of packets written in the two core cycles between the pin and the core
   side (specification, section 6) is stated but not simulated.
-- Two mutants of the all draw survive and change no output: `read_timing`
-  without a reset, which every readout reloads before use, and weight bank
-  5's gate enabled without `wb_valid`, which rewrites the word it holds.
-  Four of the control draw survive: one in an MBIST collar, one in the
-  MBIST controller, a snapshot mark gate's enable and the lane array
-  gate's drain count, which `make lane-gate` checks.
+- Three mutants of the all draw survive: `read_timing` without a reset,
+  which every readout reloads before use, weight bank 5's gate enabled
+  without `wb_valid`, which rewrites the word it holds, and a flipped bit
+  in the index constant of the lane array's upper feed. The last makes the
+  index of a spanning pass's upper lanes out of range, which Verilator, the
+  bench's simulator, masks back to the right sample, so no bench run can
+  see it; the `edges` run puts antennas at the lags that those lanes read.
+  Five of the control draw survive: one in an MBIST collar, one in the
+  MBIST controller's element decode, a snapshot mark gate's enable, a
+  detector queue gate's enable and the lane array gate's drain count, which
+  `make lane-gate` checks.
 
 ## Own checks
 
