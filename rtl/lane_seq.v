@@ -206,7 +206,7 @@ module lane_seq #(
     reg          delays_ready;
 
     // fine timing
-    reg  [22:0]  timing_diff;
+    reg  [23:0]  timing_diff;
     reg          timing_ready;
     wire [3:0]   timing_over;
     wire         timing_late;
@@ -1055,7 +1055,7 @@ module lane_seq #(
             delays          <= 24'd0;
             reference_ready <= 1'b0;
             delays_ready    <= 1'b0;
-            timing_diff     <= 23'd0;
+            timing_diff     <= 24'd0;
             timing_ready    <= 1'b0;
         end else begin
 
@@ -1135,7 +1135,7 @@ module lane_seq #(
             // Offset 1 less offset 0, summed over the four antennas. The register
             // first holds 64 Pb, the sum of the four powers, for the step shift.
             if (delays_ready | power_end_d1) begin
-                timing_diff <= 23'd0;
+                timing_diff <= 24'd0;
             end else if (tag_active & tag_power) begin
                 timing_diff <= timing_diff + metric + metric_b;
             end else if (tag_active & tag_timing & tag_late) begin
@@ -1149,7 +1149,7 @@ module lane_seq #(
     end
 
     // a tie keeps M
-    assign timing_late = ~timing_diff[22] & (timing_diff != 23'd0) & ~(|timing_over);
+    assign timing_late = ~timing_diff[23] & (timing_diff != 24'd0) & ~(|timing_over);
 
     always @(posedge array_clk) begin
         if (pick_active) begin
@@ -1172,7 +1172,7 @@ module lane_seq #(
     // floor(log2(Pb)) with Pb = sum >> 6, 0 for Pb = 0
     always @(*) begin
         power_shift = 5'd0;
-        for (bit_index = 7; bit_index < 23; bit_index = bit_index + 1) begin
+        for (bit_index = 7; bit_index < 24; bit_index = bit_index + 1) begin
             if (timing_diff[bit_index]) begin
                 power_shift = bit_index[4:0] - 5'd6;
             end
