@@ -146,10 +146,10 @@ module lane_seq #(
     wire [63:0]  stream;
     wire [63:0]  second;
     wire [7:0]   timing_phase;
-    wire         word_step;
-    wire         pair_step;
+    reg          word_step;
+    reg  [3:0]   stream_pairs;
+    reg  [3:0]   stream_wraps;
     wire         timing_last;
-    wire [3:0]   pair_fill;
     wire         split_fill;
     wire [255:0] snap_data;
     wire [35:0]  snap_addr;
@@ -357,8 +357,8 @@ module lane_seq #(
     // Pass geometry
     // ------------------------------------------------------------------------
 
-    wire [3:0]  low_count;
-    wire [3:0]  high_count;
+    reg  [3:0]  low_count;
+    reg  [3:0]  high_count;
     wire [1:0]  low_antenna;
     wire [1:0]  high_antenna;
     wire        last_pass;
@@ -368,8 +368,6 @@ module lane_seq #(
     wire [1:0]  fetch_high_antenna;
     wire        fetch_last_pass;
 
-    assign low_count          = low_lanes(low_lag);
-    assign high_count         = (low_group == 2'd2) ? 4'd0 : LANE_COUNT - low_count;
     assign low_antenna        = group_antenna(low_group, reference);
     assign high_antenna       = group_antenna(low_group + 2'd1, reference);
     assign last_pass          = (low_group == 2'd2) & ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33);
@@ -383,21 +381,33 @@ module lane_seq #(
     // A pass within one antenna shifts its chain by two samples a step while
     // it fills, so it fills in 4 steps. A pass over two antennas fills each
     // segment from its own stream. The fill never goes below 4 steps, the
-    // readout of lanes 0-3 of the last pass.
-    wire        split;
+    // time to read the lanes of the last pass. The geometry of a pass is
+    // registered when it is chosen, to keep it off the stream pops.
+    reg         split;
+    reg  [6:0]  pass_fill;
+    reg  [6:0]  pass_last;
+    wire        lag_wraps;
+    wire [5:0]  next_lag;
+    wire [1:0]  next_group;
+    wire [3:0]  next_low;
+    wire [3:0]  next_high;
+    wire        next_split;
     wire [3:0]  low_fill;
     wire [3:0]  high_fill;
-    wire [6:0]  pass_fill;
-    wire [6:0]  pass_last;
+    wire [6:0]  next_fill;
 
-    assign split     = SPLIT & (low_count == LANE_COUNT);
-    assign low_fill  = low_count - 4'd1;
-    assign high_fill = (high_count == 4'd0) ? 4'd0 : high_count - 4'd1;
-    assign pass_fill = split                                        ? 7'd3 :
-                       ((low_fill >= high_fill) & (low_fill > 4'd3)) ? {3'd0, low_fill} :
-                       (high_fill > 4'd3)                           ? {3'd0, high_fill} :
-                                                                      7'd3;
-    assign pass_last = pass_fill + 7'd63;
+    assign lag_wraps  = ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33);
+    assign next_lag   = (state != S_ALIGN) ? 6'd0 : lag_wraps ? low_lag + LANE_LAG - 6'd33 : low_lag + LANE_LAG;
+    assign next_group = (state != S_ALIGN) ? 2'd0 : lag_wraps ? low_group + 2'd1 : low_group;
+    assign next_low   = low_lanes(next_lag);
+    assign next_high  = (next_group == 2'd2) ? 4'd0 : LANE_COUNT - next_low;
+    assign next_split = SPLIT & (next_low == LANE_COUNT);
+    assign low_fill   = next_low - 4'd1;
+    assign high_fill  = (next_high == 4'd0) ? 4'd0 : next_high - 4'd1;
+    assign next_fill  = next_split                                   ? 7'd3 :
+                        ((low_fill >= high_fill) & (low_fill > 4'd3)) ? {3'd0, low_fill} :
+                        (high_fill > 4'd3)                           ? {3'd0, high_fill} :
+                                                                       7'd3;
 
     // ------------------------------------------------------------------------
     // Fetch schedule
@@ -621,10 +631,10 @@ module lane_seq #(
             // The power pass and the fill of a pass within one antenna take two
             // samples a step, the second in the next word after the end of one.
             assign phase               = timing_phase[2*a +: 2];
-            assign pairs               = pair_step | pair_fill[a];
+            assign pairs               = stream_pairs[a];
             assign read_phase          = word_step ? phase : head_ptr;
             assign second_phase        = read_phase + 2'd1;
-            assign need_next           = (word_step & (phase == 2'd3)) | (pairs & (head_ptr == head_last));
+            assign need_next           = stream_wraps[a] | (pairs & (head_ptr == head_last));
             assign avail[a]            = valid[head] & (~need_next | valid[next_head]);
             assign stream[16*a +: 16]  = head_word[16*read_phase +: 16];
             assign second[16*a +: 16]  = (read_phase == 2'd3) ? next_first : head_word[16*second_phase +: 16];
@@ -634,7 +644,7 @@ module lane_seq #(
             // the next word too when the pair takes its only sample.
             assign free_head           = pop[a] & (word_step | (head_ptr == head_last)
                                                    | (pairs & (pair_end == {1'b0, head_last})));
-            assign free_next           = pop[a] & ((word_step & (phase == 2'd3) & timing_last)
+            assign free_next           = pop[a] & ((stream_wraps[a] & timing_last)
                                                    | (pairs & (head_ptr == head_last) & (next_ptr == lasts[2*next_head +: 2])));
 
             always @(posedge clk or negedge rst_n) begin
@@ -737,13 +747,6 @@ module lane_seq #(
     assign reference_need = (step_count >= pass_fill);
     assign low_need       = split | (step_count + {3'd0, low_count} > pass_fill);
     assign high_need      = ~split & (high_count != 4'd0) & (step_count + {3'd0, high_count} > pass_fill);
-    // The fill of a pass within one antenna takes two samples a step.
-    generate
-        for (a = 0; a < 4; a = a + 1) begin : g_pair_fill
-            assign pair_fill[a] = (state == S_ALIGN) & split_fill & (low_antenna == a);
-        end
-    endgenerate
-
     assign advance_align  = (state == S_ALIGN)
                           & (~reference_need | avail[reference])
                           & (~low_need | avail[low_antenna])
@@ -753,8 +756,6 @@ module lane_seq #(
     // training point. The power pass takes two samples of every antenna per step.
     assign advance_timing = (state == S_TIMING) & (step_count != TIMING_STEPS) & (&avail);
     assign timing_last    = (step_count == TIMING_STEPS - 7'd1);
-    assign word_step      = (state == S_TIMING);
-    assign pair_step      = (state == S_POWER);
 
     assign last_symbol    = (symbol == 4'd15) & ({1'b0, pass} + 4'd1 >= {1'b0, passes});
     assign symbol_load    = (&avail) & ((state == S_LOAD) | ((state == S_UPDATE) & (phase == 3'd6) & ~last_symbol));
@@ -778,6 +779,14 @@ module lane_seq #(
             step_count <= 7'd0;
             low_group  <= 2'd0;
             low_lag    <= 6'd0;
+            low_count  <= 4'd0;
+            high_count <= 4'd0;
+            split      <= 1'b0;
+            pass_fill  <= 7'd0;
+            pass_last  <= 7'd0;
+            word_step    <= 1'b0;
+            stream_pairs <= 4'd0;
+            stream_wraps <= 4'd0;
             phase      <= 3'd0;
             symbol     <= 4'd0;
             pass       <= 3'd0;
@@ -788,15 +797,17 @@ module lane_seq #(
             case (state)
                 S_IDLE: begin
                     if (job_take) begin
-                        state      <= S_POWER;
-                        step_count <= 7'd0;
+                        state        <= S_POWER;
+                        step_count   <= 7'd0;
+                        stream_pairs <= 4'b1111;
                     end
                 end
                 S_POWER: begin
                     if (advance_power) begin
                         step_count <= step_count + 7'd1;
                         if (step_count == POWER_STEPS - 7'd1) begin
-                            state <= S_REFERENCE;
+                            state        <= S_REFERENCE;
+                            stream_pairs <= 4'd0;
                         end
                     end
                 end
@@ -806,19 +817,30 @@ module lane_seq #(
                         step_count <= 7'd0;
                         low_group  <= 2'd0;
                         low_lag    <= 6'd0;
+                        low_count  <= next_low;
+                        high_count <= next_high;
+                        split      <= next_split;
+                        pass_fill  <= next_fill;
+                        pass_last  <= next_fill + 7'd63;
+                        stream_pairs <= next_split ? 4'd1 << group_antenna(next_group, reference) : 4'd0;
                     end
                 end
                 S_ALIGN: begin
                     if (advance_align) begin
                         step_count <= step_count + 7'd1;
+                        if (step_count == 7'd3) begin
+                            stream_pairs <= 4'd0;
+                        end
                         if (step_count == pass_last) begin
                             step_count <= 7'd0;
-                            if ({1'b0, low_lag} + {1'b0, LANE_LAG} >= 7'd33) begin
-                                low_group <= low_group + 2'd1;
-                                low_lag   <= low_lag + LANE_LAG - 6'd33;
-                            end else begin
-                                low_lag   <= low_lag + LANE_LAG;
-                            end
+                            low_group  <= next_group;
+                            low_lag    <= next_lag;
+                            low_count  <= next_low;
+                            high_count <= next_high;
+                            split      <= next_split;
+                            pass_fill  <= next_fill;
+                            pass_last  <= next_fill + 7'd63;
+                            stream_pairs <= (next_split & ~last_pass) ? 4'd1 << group_antenna(next_group, reference) : 4'd0;
                             if (last_pass) begin
                                 state <= S_DELAYS;
                             end
@@ -829,6 +851,9 @@ module lane_seq #(
                     if (delays_ready) begin
                         state      <= S_TIMING;
                         step_count <= 7'd0;
+                        word_step  <= 1'b1;
+                        stream_wraps <= {timing_phase[7:6] == 2'd3, timing_phase[5:4] == 2'd3,
+                                         timing_phase[3:2] == 2'd3, timing_phase[1:0] == 2'd3};
                     end
                 end
                 S_TIMING: begin
@@ -836,9 +861,11 @@ module lane_seq #(
                         step_count <= step_count + 7'd1;
                     end
                     if (timing_ready) begin
-                        state  <= S_LOAD;
-                        symbol <= 4'd0;
-                        pass   <= 3'd0;
+                        state        <= S_LOAD;
+                        symbol       <= 4'd0;
+                        pass         <= 3'd0;
+                        word_step    <= 1'b0;
+                        stream_wraps <= 4'd0;
                     end
                 end
                 S_LOAD: begin
