@@ -296,7 +296,9 @@ whose own detector found the sequence can be the reference, and the window
 of the reference places alignment and training. Write ``M = m_r``.
 
 The burst power is ``Pb = (P_0 + P_1 + P_2 + P_3) >> 6`` and
-``pshift = floor(log2(Pb))``, or 0 when Pb = 0.
+``pshift = floor(log2(Pb))``, or 0 when Pb = 0. The sum needs 24 bits,
+because four windows of (-128, -128) give 2^23, with Pb = 2^17 and
+pshift = 17.
 
 5.5 Alignment and fine timing
 -----------------------------

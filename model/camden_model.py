@@ -91,6 +91,7 @@ class Config:
     step: int = 1
     passes: int = 3
     burst_len: int = 32
+    changes: tuple = ()
 
     def write(self, address, value):
         value &= 0xFFFF
@@ -109,6 +110,16 @@ class Config:
         return [(REG_BURST_LEN, self.burst_len), (REG_PASSES, self.passes),
                 (REG_STEP, self.step), (REG_THRESHOLD, self.threshold),
                 (REG_CONTROL, self.control)]
+
+    # A change (instant, address, value) is written ahead of the sample
+    # packets of its instant. Training and combining use the settings written
+    # before the first sample packet, so only the detector's registers may
+    # change later.
+    def check_changes(self):
+        for instant, address, value in self.changes:
+            if address not in (REG_THRESHOLD, REG_CONTROL):
+                raise ValueError(f"write of 0x{value:04X} to register 0x{address:02X} at instant "
+                                 f"{instant}: only THRESHOLD and CONTROL may change in a stream")
 
     @property
     def enable(self):
@@ -172,9 +183,13 @@ def detect_stream(stream, antenna, channel, config, trace=None):
     prev = [0] * 4
     history = [[0] * 15 for _ in range(4)]
     active = count = best = pos = 0
-    threshold = config.threshold_value
+    live = dataclasses.replace(config, changes=())
+    changes = sorted(config.changes)
 
     for t, (i, q) in enumerate(stream):
+        while changes and changes[0][0] <= t:
+            _, address, value = changes.pop(0)
+            live.write(address, value)
         p = t & 3
         theta = phase(i, q)
         d = ((theta - prev[p] + 16) % 256) >> 5
@@ -196,7 +211,7 @@ def detect_stream(stream, antenna, channel, config, trace=None):
         if not active:
             if count > 0:
                 count -= 1
-            elif score >= threshold and config.enable:
+            elif score >= live.threshold_value and live.enable:
                 active, count, best, pos = 1, 0, score, 0
         else:
             c = count + 1
@@ -539,7 +554,10 @@ def parse_link(words):
             if last:
                 state = "header"
         elif state == "write":
-            config.write(address, data)
+            if leading is None:
+                config.write(address, data)
+            else:
+                config.changes += ((len(samples), address, data),)
             state = "header" if last else "drop"
         elif last:
             state = "header"
@@ -551,7 +569,11 @@ def sample_words(samples, config):
     for address, value in config.writes():
         words.append((1, 0, 0x4000 | address))
         words.append((1, 1, value & 0xFFFF))
-    for instant in samples:
+    for t, instant in enumerate(samples):
+        for at, address, value in config.changes:
+            if at == t:
+                words.append((1, 0, 0x4000 | address))
+                words.append((1, 1, value & 0xFFFF))
         for antenna in range(ANTENNAS):
             words.append((1, 0, antenna << 12))
             for channel in range(CHANNELS):
@@ -598,6 +620,7 @@ def read_stim(path):
 
 
 def run(samples, config, start_cycle=0, traces=None, starts=None):
+    config.check_changes()
     if starts is None:
         starts = [start_cycle + n * CYCLES_PER_INSTANT for n in range(len(samples))]
     detections = detect(samples, config, traces)

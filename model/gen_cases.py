@@ -308,6 +308,63 @@ def tie_burst(rng, plan, samples, config):
     return [model.GRAY[k] for k in data]
 
 
+# The full-scale segment follows the corner bursts. Its burst holds
+# (-128, -128) from 64 instants before the anchor to 7 after it, so that all
+# four power windows hold it alone and the powers add up to 2^23. The eight
+# lead symbols keep every score under 2 until the anchor, where the run of
+# zero changes meets both zeros of SYNC.
+FULL_SCALE = (-128, -128)
+FULL_SCALE_LEAD = (0, 3, 5, 1, 2, 3, 1, 0)
+FULL_SCALE_ANCHOR = 96
+FULL_SCALE_ARM = 68
+FULL_SCALE_RESTORE = 102
+FULL_SCALE_INSTANTS = 144
+FULL_SCALE_POWER = 64 * (FULL_SCALE[0] ** 2 + FULL_SCALE[1] ** 2)
+PSK_RADIUS = 100
+
+
+def psk_point(index):
+    point = PSK_RADIUS * np.exp(1j * np.pi / 4 * index)
+    return int(np.rint(point.real)), int(np.rint(point.imag))
+
+
+# THRESHOLD 2 is written only once no detector history reaches back before
+# the second lead symbol. Earlier it would fire on the noise and idle zeros
+# ahead of the segment and on the first lead windows, which score 5 or more.
+# It returns to its former value in the hold-off after the anchor, before
+# the random data can score 2. The 16 bursts share one anchor, so their
+# instants come at the real-time rate from the first take-up and every
+# training ends before E+46 as in service. The bursts carry no bits, so
+# their truth is the model's own decision.
+def full_scale_tail(rng, samples, bursts, config):
+    first = max(burst.end_instant for burst in bursts) + MARGIN
+    anchor = first + FULL_SCALE_ANCHOR
+    length = first + FULL_SCALE_INSTANTS
+    idle = [[(0, 0)] * model.CHANNELS for _ in range(model.ANTENNAS)]
+    samples = samples + [[list(row) for row in idle] for _ in range(length - len(samples))]
+
+    plans = []
+    for channel in range(model.CHANNELS):
+        data = rng.integers(0, 8, FULL_SCALE_INSTANTS // SPS)
+        for t in range(first, length):
+            n = (t - first) // SPS
+            if n < len(FULL_SCALE_LEAD):
+                point = psk_point(FULL_SCALE_LEAD[n])
+            elif t < anchor + 2 * SPS:
+                point = FULL_SCALE
+            else:
+                point = psk_point(int(data[n]))
+            for a in range(model.ANTENNAS):
+                samples[t][a][channel] = point
+        plans.append(Plan(channel, anchor, (100.0,) * model.ANTENNAS, (0,) * model.ANTENNAS,
+                          craft="full_scale", sent=0))
+
+    changes = ((first + FULL_SCALE_ARM, model.REG_THRESHOLD, 2),
+               (first + FULL_SCALE_RESTORE, model.REG_THRESHOLD, config.threshold))
+    config = dataclasses.replace(config, changes=config.changes + changes)
+    return samples, plans, config, (anchor + model.READY_AFTER, length - 1)
+
+
 CRAFTS = {"phase_edges": phase_edge_burst, "lag_tie": tie_burst, "lane_tie": tie_burst}
 
 
@@ -425,6 +482,20 @@ def margin_problems(bursts, detections, starts):
             if len(outcomes) > 1:
                 found.append(f"channel {burst.channel} E {burst.e} is stale or not by a few instants "
                              f"of the freeze at N {last.freeze_instant}")
+    return found
+
+
+# A write can take effect while the last samples of the instant before it
+# wait in the detector's queue, so the detections must stand with the write
+# moved by one instant either way.
+def change_problems(samples, config, detections):
+    found = []
+    for index, (instant, address, value) in enumerate(config.changes):
+        for moved in (instant - 1, instant + 1):
+            changes = list(config.changes)
+            changes[index] = (moved, address, value)
+            if model.detect(samples, dataclasses.replace(config, changes=tuple(changes))) != detections:
+                found.append(f"detections differ with the write to 0x{address:02X} at instant {moved}")
     return found
 
 
@@ -594,11 +665,11 @@ def faulted_soft(samples, burst, config, fault):
     return soft_with_delays(samples, burst, short, delays, anchor)
 
 
-def craft_problems(plans, samples, bursts, config):
+def craft_problems(plans, samples, bursts, owner, config):
     found = []
-    burst_of = {burst.channel: burst for burst in bursts}
-    for plan in plans:
-        burst = burst_of.get(plan.channel)
+    burst_of = {index: burst for burst, index in zip(bursts, owner)}
+    for index, plan in enumerate(plans):
+        burst = burst_of.get(index)
         if plan.craft is None:
             continue
         if burst is None:
@@ -608,7 +679,8 @@ def craft_problems(plans, samples, bursts, config):
             if burst.mask != 15 or any(score != 16 for score in burst.scores.values()):
                 found.append(f"channel {plan.channel} mask {burst.mask:04b} scores {burst.scores}")
             model.phase, exact = (lambda i, q: cordic(i, q, EDGE_ERROR)[0]), model.phase
-            missed = [det for det in model.detect(samples, config) if det.channel == plan.channel]
+            missed = [det for det in model.detect(samples, config) if det.channel == plan.channel
+                      and abs(det.peak - plan.anchor) <= model.MARK_LIMIT]
             model.phase = exact
             if missed:
                 found.append(f"channel {plan.channel} still detected with a phase error")
@@ -617,6 +689,17 @@ def craft_problems(plans, samples, bursts, config):
                 found.append(f"channel {plan.channel} reference {burst.reference}, not antenna 0")
             elif faulted_soft(samples, burst, config, FAULTS[plan.craft]) == burst.soft:
                 found.append(f"channel {plan.channel} soft bits stand with {FAULTS[plan.craft]['text']}")
+        elif plan.craft == "full_scale":
+            if burst.mask != 15 or burst.e != plan.anchor or burst.powers != [FULL_SCALE_POWER] * 4:
+                found.append(f"channel {plan.channel} mask {burst.mask:04b} E {burst.e} "
+                             f"powers {burst.powers}")
+                continue
+
+            # A power sum of 23 bits wraps to zero, so pshift reads 0.
+            wrapped = (sum(burst.powers) % (1 << 23)) >> 6
+            twin = dataclasses.replace(burst, pshift=wrapped.bit_length() - 1 if wrapped else 0)
+            if soft_with_delays(samples, twin, config, burst.delays, burst.m) == burst.soft:
+                found.append(f"channel {plan.channel} soft bits stand with a 23-bit power sum")
     return found
 
 
@@ -778,7 +861,8 @@ CASES = {
     "cochannel": dict(seed=1404, plans=cochannel_plans, noise=3.0, instants=None,
                       config=model.Config(burst_len=24), clean=False, overload=False, idle=False),
     "corners": dict(seed=1505, plans=corners_plans, noise=3.0, instants=None,
-                    config=model.Config(burst_len=8), clean=False, overload=False, idle=False),
+                    config=model.Config(burst_len=8), clean=False, overload=False, idle=False,
+                    tail=full_scale_tail),
     "rebursts": dict(seed=1606, plans=rebursts_plans, noise=2.0, instants=None, horizon=300,
                      config=model.Config(burst_len=8), clean=True, overload=True, idle=False,
                      marked=True, pace=(170, 180), lead=((2, 5, 7, 10, 14), 90.0)),
@@ -833,6 +917,13 @@ def build(name, case):
         length = need + 2
         samples = samples[:length]
 
+    if "tail" in case:
+        samples, more, config, pace = case["tail"](rng, samples, bursts, config)
+        for plan in more:
+            truth[len(plans)] = []
+            plans.append(plan)
+        length = len(samples)
+
     # rerun from the link words to check the writer and the parser
     words = model.sample_words(samples, config)
     parsed, parsed_config, _ = model.parse_link(words)
@@ -842,13 +933,15 @@ def build(name, case):
     found = window_problems(bursts, plans, config, length)
     if found:
         raise SystemExit(f"{name}: " + "; ".join(found))
-    return plans, parsed, truth, bursts, detections, traces, words, starts
+    return plans, parsed, truth, bursts, detections, traces, words, starts, config, pace
 
 
 def debug_lines(name, config, samples, words, detections, bursts, traces, report):
     lines = [f"run {name}",
              f"config BURST_LEN {config.burst_len} PASSES {config.passes} STEP {config.step} "
              f"THRESHOLD {config.threshold} CONTROL {config.control}",
+             *[f"write 0x{value:04X} to 0x{address:02X} ahead of instant {instant}"
+               for instant, address, value in config.changes],
              f"{len(words)} link words, {len(samples)} instants, "
              f"{len(words) * model.CYCLES_PER_WORD} core cycles",
              "t counts instants from 0 at the first sample packet after reset (N = t mod 256)",
@@ -875,9 +968,8 @@ def main():
     failed = False
 
     for name, case in CASES.items():
-        config = case["config"]
+        plans, samples, truth, bursts, detections, traces, words, starts, config, pace = build(name, case)
         burst_len = config.burst_len_value
-        plans, samples, truth, bursts, detections, traces, words, starts = build(name, case)
         owner = owners(bursts, plans)
 
         # Symbols after a transmission carry no bits, so their truth is the
@@ -908,19 +1000,19 @@ def main():
 
         streams = sum(bin(burst.mask).count("1") for burst in bursts)
         found = case_problems(case, plans, bursts, owner, config, len(samples), errors, starts)
-        found += craft_problems(plans, samples, bursts, config)
+        found += craft_problems(plans, samples, bursts, owner, config)
         found += margin_problems(bursts, detections, starts)
         if case.get("marked"):
             found += training_problems(bursts, detections, samples, config, starts)
         found += release_problems(plans, samples, bursts, owner, config, starts)
         found += foreign_drop_problems(plans, bursts, owner)
+        found += change_problems(samples, config, detections)
         if any(plan.phase for plan in plans):
             lines, problems = timing_lines(plans, samples, bursts, owner, truth, config)
             report += lines
             found += problems
         allowed = case.get("allowed", max(errors) + ERROR_MARGIN)
-        write_case(name, words, config, bursts, owner, truth, allowed, case.get("marked", False),
-                   case.get("pace"))
+        write_case(name, words, config, bursts, owner, truth, allowed, case.get("marked", False), pace)
         lines = debug_lines(name, config, samples, words, detections, bursts, traces, report)
         (DEBUG_DIR / f"{name}.debug.txt").write_text("\n".join(lines) + "\n")
 

@@ -1122,6 +1122,11 @@ module camden_tb;
         return errors;
     endfunction
 
+    function automatic string soft_text(input logic [14:0] soft_bits);
+        return $sformatf("%04h (%0d %0d %0d)", soft_bits, $signed(soft_bits[14:10]),
+                         $signed(soft_bits[9:5]), $signed(soft_bits[4:0]));
+    endfunction
+
     task automatic analyse_case(input bit allow_loss, input bit staggered);
         int channel;
         int j;
@@ -1200,8 +1205,8 @@ module camden_tb;
                     if (line < 0)
                         fail($sformatf("soft bits for channel %0d symbol %0d, which has no expected burst", channel, j));
                     else
-                        fail($sformatf("channel %0d symbol %0d soft bits %04h, expected %04h",
-                                       channel, j, packet[14:0], expect_memory[line][14:0]));
+                        fail($sformatf("channel %0d symbol %0d soft bits %s, expected %s", channel, j,
+                                       soft_text(packet[14:0]), soft_text(expect_memory[line][14:0])));
                     continue;
                 end
                 next_burst[channel] = burst + 1;
@@ -1218,8 +1223,8 @@ module camden_tb;
             end
             line = burst_line[burst][j];
             if (expect_memory[line][14:0] != packet[14:0])
-                fail($sformatf("channel %0d symbol %0d soft bits %04h, expected %04h",
-                               channel, j, packet[14:0], expect_memory[line][14:0]));
+                fail($sformatf("channel %0d symbol %0d soft bits %s, expected %s", channel, j,
+                               soft_text(packet[14:0]), soft_text(expect_memory[line][14:0])));
             burst_received[burst]++;
             burst_errors[burst] += hard_errors(packet[14:0], truth_memory[line][2:0]);
         end
