@@ -52,20 +52,31 @@ set far_slew  0.22
 set far_wire  [dbu 800.0]
 set far_reach [dbu 150.0]
 set far_nets [dict create]
+set slow_nets [dict create]
+set slow_drivers [dict create]
 foreach pin [all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set wire 0
+    set driver_inst NULL
     foreach driver [[$iterm getNet] getITerms] {
         if {![$driver isOutputSignal]} continue
         lassign [[$iterm getInst] getLocation] x y
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set wire [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set driver_inst [$driver getInst]
     }
     if {$slew <= $far_slew && $wire <= $far_wire} continue
+    if {$wire <= $far_wire && $driver_inst ne "NULL"
+        && [[$driver_inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        dict set slow_drivers [[$iterm getNet] getName] $driver_inst
+        dict lappend slow_nets [[$iterm getNet] getName] $iterm
+        continue
+    }
     dict lappend far_nets [[$iterm getNet] getName] $iterm
 }
+
 set index 0
 dict for {net_name iterms} $far_nets {
     set groups {}
@@ -112,6 +123,19 @@ buffer_slew_drivers eco
 
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+
+# A leaf added a stage to pins that were slow only because a small buffer
+# drove them, and two such pins behind a padding buffer became the latest of
+# the tree by 0.1 ns (run 23). Such a driver is made a buf_8 instead. The
+# timer refuses every later edit once a cell under the extracted parasitics
+# has changed (EST-0104), so the swap comes after the repairs.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {net_name driver_inst} $slow_drivers {
+    set old_master [[$driver_inst getMaster] getName]
+    $driver_inst swapMaster $leaf_master
+    puts "clock driver [$driver_inst getName] on $net_name from $old_master to sg13g2_buf_8, [llength [dict get $slow_nets $net_name]] pins"
+}
+
 route_eco_changes $before 12_eco
 
 write_db [stage_db 12_eco]
