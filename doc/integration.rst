@@ -14,31 +14,23 @@ them on ``clk_core`` at 120.96 MHz and returns soft bits over the same
 link. A JTAG TAP on ``tck`` sets scan test and runs the memory BIST. The
 ports, packets and registers are given in the interface specification.
 
-The measured figures are those of run 23 unless a table or sentence names
-another source. Run 23 built the chip in one pass from a clean clone with the
-flow of commit 5dbe51e, whose RTL has not changed since, at 12 threads, and
-``make gds`` took 106 minutes. Its RTL mends four faults of release 1.2.
-Snapshot samples are kept while a channel trains, and stale bursts are
-reported (overrun event bit 15). Every burst is fine-timed to M or M+1. The
-core side of a link restart asserts on a ``clk_core`` edge through a
-two-stage synchronizer. The burst detector's 16 stage1 pipeline registers
-are scanned and hold-checked. The figures come from run 23's sign-off run
-and the project's own checks on it, and the power in real-time traffic from
-``make power-typical`` on run 23's final netlist.
+The measured figures are those of run 26 unless a table or sentence names
+another source. Run 26 built main's RTL (commit d6e1f97) with main's flow
+(commit d43aa4c), its placement at 8 threads and the later stages at 12.
+Beside the mends of run 23 (snapshot samples kept while a channel trains,
+stale bursts reported, fine timing of every burst to M or M+1, a link
+restart asserted on a ``clk_core`` edge, the detector's stage1 registers
+scanned), its RTL keeps every burst within 1,500 cycles at PASSES 4 and
+sums the burst power over 24 bits. The figures come from run 26's sign-off
+run and the project's own checks on it. A figure that run 26 did not
+measure is given as run 23's or release 1.2's (run 19e) and is named as
+such.
 
-The chip on main is run 23e, run 23's routed database taken through the ECO
-stages of commit cc02d23, which add one clock leaf for two link FIFO
-synchronizer pins. Its sign-off ended in SIGNOFF OPEN on the routing tool
-row alone. Its setup, hold, power and IR figures equal run 23's within
-0.001 ns and 0.01 mW, and its clock-pin slew is 124.07 ps at the typical
-corner, where run 23 had 166.27 ps.
+Run 26 is not a release. Release 1.2 (commit 8f86175, run 19e) remains the
+current release. Releases 1.2, 1.1 (run 18) and 1.0 (run 16) are compared
+in section 5. Run 26 is not signed off, and the open items are listed in
+section 8.
 
-Run 23e is not a release. Release 1.2 (commit 8f86175, run 19e) remains the
-current release. Run 19e took the routed database of run 19, a clean build
-of commit 272a260, through the ECO stages of commit c6104df. A figure that
-run 23 did not measure is given as release 1.2's (run 19e) and is named as
-such. Releases 1.2, 1.1 (run 18) and 1.0 (run 16) are compared in section
-5. Run 23 is not signed off, and the open items are listed in section 8.
 
 1. Pads
 =======
@@ -236,10 +228,12 @@ is assumed. Every signal between domains passes a two-stage synchronizer,
 or a link FIFO whose Gray-coded pointers do. In test mode both clock muxes
 select ``tck``, and ``clk_core`` and ``clk_link`` must then be held low.
 
-On run 23 the ``clk_core`` tree reaches its 8,756 registers between 3.596
-and 4.052 ns after the pin at the slow corner, by the flow's own
-extraction, a spread of 0.456 ns (0.192 ns at the fast corner), and the
-eight SRAM clock pins 0.17 to 0.33 ns ahead of the register mean. The lane
+On run 26 the ``clk_core`` tree reaches its 9,203 registers between 3.709
+and 4.538 ns after the pin at the slow corner, by the flow's own
+extraction, a spread of 0.829 ns (0.327 ns at the fast corner), and the
+eight SRAM clock pins between 0.29 ns ahead of and 0.07 ns behind the
+register mean. The latest registers are those of the snapshot channels'
+``peak_clk`` trees (section 8). The lane
 array's clock stops while the lanes have no job (design specification,
 section 6), which no port or register outside the array can see.
 
@@ -487,44 +481,43 @@ The host runs MBIST as follows.
 8. Open items
 =============
 
-Run 23's sign-off ended in SIGNOFF FAIL on the clock-pin slew, and run
-23e, which gives a leaf to clock pins farther than 800 um from their driver
-(commit cc02d23), ended in SIGNOFF OPEN with the top-layer item of the
-routing check as the only item open, as release 1.2 (run 19e) did. The open
-items and the known weaknesses of run 23 and run 23e are listed below.
+Run 26's sign-off ended in SIGNOFF FAIL on one DRC rule (M2Fil.h, less than 25% of Metal2 with
+fill in one 800 um window at (2000, 1200) um), with the routing row that
+the command gets wrong for a padded chip also open. The open items and the known
+weaknesses of run 26 are listed below.
 
 ==========================================  ==============================================================================
-Item                                        State in run 23
+Item                                        State in run 26
 ==========================================  ==============================================================================
 Routing top layer (sign-off command)        The check counts the 48 bond-pad ports on TopMetal2 as wiring above Metal5;
                                             every routed signal wire and via is on Metal1 to Metal5 (``make check-layers``)
 Scan test patterns                          None generated; the chains are flushed on the final netlist
-``clk_core`` register spread                0.456 ns at the slow corner in the flow's report and on the views
-                                            (release 1.2: 0.411 ns, release 1.1: 0.718 ns), against an aim of 0.3 ns
-Clock nets across an SRAM                   17 in the flow's report, which does not count those with a register across
-                                            (release 1.2: 21, 9 of them with a register across, release 1.1: 46 and 28)
-Setup and hold against releases             +0.094 ns and +0.048 ns, against +0.160 ns and +0.036 ns in release 1.2
-                                            and +0.215 ns and +0.041 ns in release 1.1
-Power over the virus window                 80.85 mW against release 1.2's 80.13 mW and release 1.1's 77.86 mW
-                                            (79.37 mW at its SRAM price)
-Clock-pin slew (sign-off command)           124.07 ps at the typical corner in run 23e, met; run 23 had 166.27 ps at
-                                            2 of 9,504 clock pins, both link FIFO synchronizer pins (release 1.2: 123.73 ps)
-Clock-pin slew at the slow corner           201.6 ps at a link port register and 262.8 ps at an SRAM clock pin on
-                                            run 23e's views (run 23: 208.9 and 263.2 ps, release 1.2: 180.8 and 182.6 ps)
-Port skew margins                           ``clk_link`` 0.376 ns against 0.744, ``tck`` 0.952 ns against 1.5
-Setup with the kit's Liberty                Run 23's views timed with the kit's revision 0.1.4 miss setup at the slow
-                                            corner at a snapshot queue gate enable, by 0.151 ns at worst (release 1.2:
-                                            0.106 ns), where the platform's revision 0.1.3 that the sign-off reads gives
-                                            the same path +0.094 ns
-Burst latency at PASSES 4                   Over the 1,500 cycles from snapshot closing in run 23's RTL (1,563 cycles
-                                            at the first burst of the ``staggered`` case); the mended RTL, not yet laid
-                                            out, measures 1,451 cycles at PASSES 4 and 1,343 at 3 passes
+``clk_core`` register spread                0.827 ns at the slow corner on the views (0.829 ns in the flow's report),
+                                            against an aim of 0.3 ns and release 1.2's 0.415 ns on its views (run 23:
+                                            0.457 ns); the latest registers are the snapshot channels' ``peak_clk``
+                                            registers, far from their leaf buffers
+Clock nets across an SRAM                   30 in the flow's report, which does not count those with a register across
+                                            (run 23: 17, release 1.2: 21)
+Setup and hold against releases             +0.389 ns and +0.040 ns, against +0.094 ns and +0.048 ns in run 23
+                                            and +0.160 ns and +0.036 ns in release 1.2
+Power over the virus window                 84.99 mW against run 23's 80.85 mW and release 1.2's 80.13 mW, priced
+                                            with release 1.2's SRAM figures
+Clock-pin slew (sign-off command)           147.77 ps at the typical corner at a snapshot ``peak`` register, met (bar 150
+                                            ps; run 23e: 124.07 ps, release 1.2: 123.73 ps)
+Clock-pin slew at the slow corner           247.2 ps at a snapshot ``peak`` register and 379.0 ps at an SRAM clock pin
+                                            on the views (run 23e: 201.6 and 262.8 ps, release 1.2: 180.8 and 182.6 ps)
+Port skew margins                           ``clk_link`` 0.497 ns against 0.744, ``tck`` 1.207 ns against 1.5 (run 23:
+                                            0.376 and 0.952 ns)
+Setup with the kit's Liberty                The views timed with the kit's revision 0.1.4 meet setup at the slow corner
+                                            by +0.125 ns (run 23: -0.151 ns, release 1.2: -0.106 ns)
+Utilization                                 0.550 at placement, at the floorplan check's bar, with 2,074 um2 to spare
 ==========================================  ==============================================================================
 
-Setup is met at +0.094 ns and hold at +0.048 ns in run 23, over every mode
+Setup is met at +0.389 ns and hold at +0.040 ns in run 26, over every mode
 and corner with the Liberty that the sign-off reads, so ``clk_core`` meets
 120.96 MHz at the slow corner there. The sign-off's slew and capacitance,
-antenna, DRC with fill and density, LVS and IR checks pass. Its clock check
-failed on the clock-pin slew alone, which run 23e's clock check passes. The register spread of ``clk_core``
-and the clock nets across an SRAM are within what the sign-off's timing and
-clock checks accept.
+antenna, clock, LVS and IR checks pass, and its DRC passes every rule but
+M2Fil.h. The register spread of ``clk_core`` and the clock nets across an
+SRAM are within what the sign-off's timing and clock checks accept. The
+port, scan and power tables of sections 2 and 5 that name run 23 have not
+been measured again on run 26.

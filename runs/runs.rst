@@ -43,6 +43,7 @@ Run  Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      C
 23e  cc02d23  sign-off       +0.094    0.0       +0.047     0         clean    68,112  23_fixes.rst
 24   6cb49ae  5_pdn          not run   not run   not run    not run   not run  ..      24_fine_timing_area.rst
 25   f70005d  8_place        -1.489    -30.0     -0.204     not run   not run  ..      25_latency.rst
+26   d43aa4c  sign-off       +0.389    0.0       +0.040     0         M2Fil.h  71,837  26_layout.rst
 ===  =======  =============  ========  ========  =========  ========  =======  ======  =======================
 
 Run 02 carried the weight-bank, combiner, parser and lane fixes, and run 03

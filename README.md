@@ -9,9 +9,9 @@ returns three soft bits per symbol per channel. The chip is one flat level,
 `camden`, with a 72-pad ring, eight kit SRAMs, full scan, memory BIST and a
 JTAG TAP.
 
-![Routed chip, run 23](runs/23_layout.png)
+![Routed chip, run 26](runs/26_layout.png)
 
-The picture is the routed chip of run 23: pads in grey, SRAMs
+The picture is the routed chip of run 26: pads in grey, SRAMs
 in yellow, cells in blue and flops in red, with the TopMetal grid over
 them. The eight lanes stand in one row across the middle of the lane
 channel.
@@ -19,9 +19,9 @@ channel.
 ## Status
 
 **Release 1.2 (commit 8f86175) is the current release**, and its chip is
-run 19e (`runs/19_release.rst`, `runs/20_rebuild.rst`). Main carries four
-mends to release 1.2 and a new layout of them, which is not a release
-(`runs/23_fixes.rst`):
+run 19e (`runs/19_release.rst`, `runs/20_rebuild.rst`). Main carries these
+changes to release 1.2, laid out together in run 26, which is not a release
+(`runs/23_fixes.rst`, `runs/25_latency.rst`, `runs/26_layout.rst`):
 
 - a closed or training channel keeps writing its snapshot up to E+45, and
   a later burst whose window reaches a dropped instant is reported as stale
@@ -29,105 +29,87 @@ mends to release 1.2 and a new layout of them, which is not a release
 - a fine timing pass moves each burst's anchor to the nearer of M and M+1,
   so clean bursts are sampled at the sample nearest the symbol centre
   (section 5.5);
+- shorter power, alignment fill, readout and fine timing steps keep the
+  burst latency within 1,500 cycles at PASSES 4 (section 7);
+- the four antenna powers are summed over 24 bits, so a burst at full scale
+  gets pshift 17 (section 5.4);
 - the core side of a link restart asserts on a `clk_core` edge (section 6);
 - the burst detector's 16 `stage1_*` pipeline registers are scanned and
   held to hold checks, and the scan check fails on any other flop left off
   the chains.
 
-Run 23 built commit 5dbe51e from a clean checkout in one pass at 12 threads.
-Its sign-off ended in SIGNOFF FAIL on the clock-pin slew alone (166.27 ps
-at two link FIFO synchronizer pins against 150 ps at the typical corner),
-beside the routing tool row. The routed-chip ECO now gives a leaf to clock
-pins more than 800 um from their driver (commit cc02d23), and run 23e took
-run 23's routed database through the ECO stages of that commit, which
-added one clock leaf. Run 23e is main's chip. `make signoff`'s sign-off
-command on it (`--record`, figures in `runs/signoff.csv`) ended in SIGNOFF
-OPEN: every check passed (clock-pin slew 124.07 ps) but the routing row
-that the command gets wrong for a padded chip, which `signoff/pending`
-lists with a reason that starts with 'tool:' and `make check-layers` stands
-in for. The design is therefore not signed off. Run 23e's setup, hold,
-power and IR figures equal run 23's within 0.001 ns and 0.01 mW, so the
-figures below are run 23's unless they name run 23e.
+Run 26 built main's RTL (commit d6e1f97, unchanged since) with main's flow
+(commit d43aa4c), its stages up to `9_repair_timing` at 8 threads and the
+rest at 12. Its sign-off (`make signoff-run`, `--record`, figures in `runs/signoff.csv`) ended in SIGNOFF FAIL: every check passed but DRC, where one 800 um window at (2000, 1200) um has less Metal2 with fill than the 25% of rule M2Fil.h, and the routing row that the command gets wrong for a padded chip. The fill is not yet mended, so run 26 is not signed off. The sign-off ran the bench of commit d6e1f97,
+before the full-scale burst joined the `corners` case (commit 820199a),
+which `make test` runs on the RTL.
 
-Run 23's RTL misses the 1,500-cycle burst latency of the requirements at
-PASSES 4, where the `staggered` case froze its first burst 1,563 cycles
-after take-up. Main's RTL (commit f70005d) mends it with shorter power,
-alignment fill, readout and fine timing steps (specification, section 7),
-and the `staggered` run, now at PASSES 4, measures 1,451 cycles. That RTL
-is placed in run 25 (`runs/25_latency.rst`, 54.9% of the core) but has not
-been routed or signed off, so run 23e, built from the RTL before the mend,
-is still the last chip, and the layout figures below are of that RTL. Run
-24, a design that folded fine timing into the other passes, stopped at
-global placement because its lanes did not fit the fixed outline
-(`runs/24_fine_timing_area.rst`).
+The `clk_core` registers spread over 0.827 ns at the slow corner on run 26's views, against the aim
+of 0.3 ns and release 1.2's 0.415 ns, because each snapshot channel's
+`peak_clk` registers lie far from their two leaf buffers and the routed-chip
+ECO hangs them on leaves of their own (`runs/26_layout.rst`, section 3).
+The views timed with the kit's Liberty (revision 0.1.4) meet setup with
++0.125 ns at the slow corner, where release 1.2's missed by 0.106 ns.
 
 The timing ECO of run 21 on release 1.2's chip is no longer built. Its
 scripts stay in `eco/` with `signoff/camden_eco.toml`, and they run at
 commit 5674dd7 (`make timing-eco`, `runs/21_eco.rst`).
 
-On run 23 the command passed function (bench, coverage and mutants),
-equivalence, crossings, gate-level simulation (the MBIST run through the TAP
-included), setup and hold in every mode at every corner, port skew, slew
-and capacitance, antennas, DRC with fill and density, LVS, the power grid
-and IR drop over the power-virus window. It failed the clock-pin slew at
-two pins, which run 23e passes, and the routing row is the command's fault
-for a padded chip (open items). Every own check passed on run 23, the IR hot-spot report
-included, except `make clock-spread`, which holds the `clk_core` spread to
-its aim of 0.3 ns and reads 0.456 ns.
+The table compares run 26 with release 1.2 and run 23, the layout before
+the latency mend.
 
-The table compares run 23 with release 1.2.
-
-| Figure | Release 1.2 (run 19e) | Run 23 |
-|---|---|---|
-| Setup, func and mbist, slow | +0.160 ns | +0.094 ns |
-| Hold, worst, fast | +0.036 ns (func) | +0.048 ns (shift) |
-| Clock-pin slew, typical (bar 150 ps) | 123.73 ps | 166.27 ps at 2 pins (run 23e: 124.07 ps) |
-| Port skew, worst (bar 1.5 ns) | 1.296 ns | 0.952 ns |
-| `clk_core` spread, slow, flow's report | 0.411 ns | 0.456 ns |
-| Power over the virus window | 80.13 mW | 80.85 mW |
-| IR drop, VDD and VSS | 0.40% and 0.34% | 0.42% and 0.34% |
-| Burst latency, take-up to freeze | 1,379 cycles | 1,459 cycles |
-| Chip, real-time training and combining | 56.75 and 25.38 mW | 59.34 and 25.93 mW |
-| Clock network, real-time training and combining | 15.23 and 11.32 mW | 15.76 and 11.60 mW |
-| Cells after synthesis | 66,421 | 68,112 |
-| Flops off the scan chains | 123 | 107 |
+| Figure | Release 1.2 (run 19e) | Run 23 | Run 26 |
+|---|---|---|---|
+| Setup, func and mbist, slow | +0.160 ns | +0.094 ns | +0.389 ns |
+| Hold, worst, fast | +0.036 ns (func) | +0.048 ns (shift) | +0.040 ns (func) |
+| Setup on the views with the kit's Liberty, slow | -0.106 ns | -0.151 ns | +0.125 ns |
+| Clock-pin slew, typical (bar 150 ps) | 123.73 ps | 166.27 ps at 2 pins | 147.77 ps |
+| Port skew, worst (bar 1.5 ns) | 1.296 ns | 0.952 ns | 1.207 ns |
+| `clk_core` spread, slow, on the views | 0.415 ns | 0.457 ns (run 23e) | 0.827 ns |
+| Power over the virus window | 80.13 mW | 80.85 mW | 84.99 mW |
+| IR drop, VDD and VSS | 0.40% and 0.34% | 0.42% and 0.34% | 0.42% and 0.35% |
+| Burst latency, take-up to freeze, PASSES 4 | 1,491 cycles | 1,563 cycles | 1,451 cycles |
+| Cells after synthesis | 66,421 | 68,112 | 71,837 |
+| Flops off the scan chains | 123 | 107 | 107 |
 
 **RTL freeze.** The RTL was frozen at commit 5154cd2. Since then, a clock
 gate at the root of the lane array came in at commit 89d3734 (release 1.2,
 design review findings 16 to 20), and the snapshot, fine timing and link
 restart mends at commits e22ce93 and 7e34247 (design review findings 21
 to 24), and the shorter steps that bring the burst latency at PASSES 4 under
-1,500 cycles at commit f70005d. Other fixes are in the flow, the constraints and the bench. The
+1,500 cycles at commit f70005d, the 24-bit power sum at commit de20944
+and the registered pass geometry and stream modes at commit d6e1f97. Other
+fixes are in the flow, the constraints and the bench. The
 outline that 53% utilization gives at freeze is a core of 2,062 um and a
 die of 2,802 um, both square (specification, section 8), and
 `flow/settings.tcl` holds it fixed.
 
 The table gives the specification's targets against the measured results
-of run 23 (flow of commit 5dbe51e) and of `make test` at the README's
-commit.
+of run 26 (RTL of commit d6e1f97, flow of commit d43aa4c) and of `make
+test` at the README's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.094 ns in func and mbist | run 23 sign-off |
-| Hold, every corner | 0 ns or better | met in every mode, worst +0.048 ns (shift, fast) | run 23 sign-off |
-| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist | run 23 sign-off |
-| Test clock | 20 MHz | setup and hold met; port skew 0.952 ns (bar 1.5) | run 23 sign-off |
-| Burst latency at 8 lanes | at most 1,500 cycles, PASSES 1 to 4 | 1,451 cycles at PASSES 4 (`bench_train_cycles`, `staggered` run), at most 1,343 at 3 passes; run 23's RTL: 1,563 at PASSES 4 | `make test`; `runs/25_latency.rst` |
-| Power-virus run | under 50,000 cycles | 47,847 cycles | `make test` |
-| Power | virus window and real-time traffic | 80.85 mW over the virus window; in real-time traffic 59.34 mW while 16 bursts train and 25.93 mW while they combine | run 23 sign-off, `make power-typical` on run 23 |
-| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 68,112 cells after synthesis; size check passes | run 23 sign-off |
-| Core utilization | 53% | 54.9% placed at main's RTL (run 23: 53.4%) | `make check-floorplan`, run 25 |
-| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2), 72 pads by side as planned | run 23 sign-off |
-| Scan | full scan, 16 chains | 16 chains of 585 to 586 flops (9,365) from rx_data to tx_data port registers, flushed on the final netlist in 1,300 shift cycles; 107 flops off the chains, all TAP registers or synchronizer first stages | `make scan-shift-final`, `make check-floorplan-final`, run 23 |
-| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 | `make check-layers`, run 23 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines | `make check-floorplan-final`, run 23 |
-| Static IR drop | 2% at 1.25 times the virus power | 0.42% VDD, 0.34% VSS over the virus window (0.52% and 0.43% at 1.25 times); no hot spot | run 23 sign-off, `make ir-report` |
-| DRC and LVS | clean, no waiver | both pass, fill and density included | run 23 sign-off |
-| Clock-pin slew | 150 ps at the typical corner (sign-off) | 124.07 ps (run 23: 166.27 ps at 2 of 9,504 pins) | run 23e sign-off |
-| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 23 |
-| Four-state start | no control output unknown after reset | all known | `make four-state`, run 23 |
-| Coverage | 90% lines and branches | 98.7% lines, 96.5% branches | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `make test` |
+| Core clock, setup at slow corner | 120.96 MHz, 8.267 ns | met, +0.389 ns in func and mbist | run 26 sign-off |
+| Hold, every corner | 0 ns or better | met in every mode, worst +0.040 ns (func, fast) | run 26 sign-off |
+| Link clock, ports at 16.1 ns | 40.32 MHz | met in func and mbist; port skew 0.497 ns (bar 0.744) | run 26 sign-off |
+| Test clock | 20 MHz | setup and hold met; port skew 1.207 ns (bar 1.5) | run 26 sign-off |
+| Burst latency at 8 lanes | at most 1,500 cycles, PASSES 1 to 4 | 1,451 cycles at PASSES 4 (`bench_train_cycles`, `staggered` run), at most 1,343 at 3 passes | `make test`, run 26 sign-off |
+| Power-virus run | under 50,000 cycles | 47,847 cycles | `make test`, run 26 sign-off |
+| Power | virus window and real-time traffic | 84.99 mW over the virus window; in real-time traffic run 23 gave 59.34 mW while 16 bursts train and 25.93 mW while they combine (not run on run 26) | run 26 sign-off, `make power-typical` on run 23 |
+| Size | about 33,400 cells planned, locked limit 66,000, size check up to 1.5 times that (99,000) | 71,837 cells after synthesis; size check passes | run 26 sign-off |
+| Core utilization | 53% | 55.0% placed (bar 55%, 2,074 um2 to spare) | `make check-floorplan`, run 26 |
+| Die | square, 72 pads, seal ring and fill | 2,802 um square (7,851,204 um2), 72 pads by side as planned | run 26 sign-off |
+| Scan | full scan, 16 chains | 16 chains of 613 to 614 flops (9,812) from rx_data to tx_data port registers, flushed on the final netlist in 1,356 shift cycles; 107 flops off the chains, all TAP registers or synchronizer first stages | `make scan-shift-final`, `make check-floorplan-final`, run 26 |
+| Layers | signals on Metal1 to Metal5 | every routed signal wire and via on Metal1 to Metal5 (1,977,611) | `make check-layers`, run 26 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no fault in 149 lines | `make check-floorplan-final`, run 26 |
+| Static IR drop | 2% at 1.25 times the virus power | 0.42% VDD, 0.35% VSS over the virus window (0.53% and 0.43% at 1.25 times); no hot spot | run 26 sign-off, `make ir-report` |
+| DRC and LVS | clean, no waiver | LVS passes; DRC fails rule M2Fil.h (Metal2 with fill under 25%) in one 800 um window at (2000, 1200) um, every other rule passes | run 26 sign-off |
+| Clock-pin slew | 150 ps at the typical corner (sign-off) | 147.77 ps | run 26 sign-off |
+| MBIST on the final netlist | pass on every SRAM | all eight pass through the TAP within 5,570 core cycles, status 001 | `make mbist-final`, run 26 |
+| Four-state start | no control output unknown after reset | all known | `make four-state`, run 26 |
+| Coverage | 90% lines and branches | 98.7% lines, 96.4% branches | `make test` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make test` |
 
 ## Releases
 
@@ -251,46 +233,43 @@ fail on a SPEF with one net renamed.
 
 ## Open items
 
-- Main's RTL, which meets the burst latency at PASSES 4, has been placed
-  (run 25) but not routed, signed off or measured for the clock spread and
-  the kit's Liberty. It fills 54.9% of the core at placement, close to the
-  floorplan check's bar of 55%, so a layout whose placement adds more
-  buffers can fail that check. Its setup after `make repair` misses by
-  0.716 ns at 18 stream registers of `lane_seq`, on a path from the pass
-  geometry through the alignment advance to the stream pops, which must be
-  shortened before it is laid out (`runs/25_latency.rst`, section 3). The
-  latency margin at PASSES 4 is 49 cycles on the bench.
+- Run 26's DRC fails rule M2Fil.h: one 800 um window at (2000, 1200) um
+  holds less than 25% of Metal2 with its fill. Every
+  other rule passes, fill and density included. The fill step
+  (`flow/14_gds.py`) has not been changed for it, and the item is a row of
+  `signoff/pending`.
+- The `clk_core` registers spread over 0.827 ns at the slow corner on run
+  26's views (`make clock-spread`), against the aim of 0.3 ns and release
+  1.2's 0.415 ns, so the listed miss is worse than the figure given for it.
+  The latest registers are the `stale_burst` and `peak` registers of each
+  snapshot channel's `peak_clk` gated tree, which lie more than 800 um from
+  their leaf buffers and get a further leaf in the routed-chip ECO
+  (`runs/26_layout.rst`, section 3). Sign-off timing passes with the
+  spread. `make clock-spread` fails on it, so `make signoff` does, and it
+  is the second row of `signoff/pending`.
 - The routing check counts the 48 bond-pad ports on TopMetal2 as signal
   wiring above Metal5, also with version 1.6d of the command (run again on
-  runs 14 to 23). That is a fault of the command for a padded chip;
+  runs 14 to 26). That is a fault of the command for a padded chip;
   `make check-layers` stands in for it, and it is the first row of
   `signoff/pending`. The release bars of every release fail on it alone.
+- Run 26's placement fills 55.0% of the core, at the floorplan check's bar
+  of 55% with 2,074 um2 to spare, so a placement with more buffers, at
+  another thread count or after a later change, can fail that check. Its
+  stages up to `9_repair_timing` ran at 8 threads and the rest at 12, and a
+  rebuild at one thread count gives another database. The latency margin
+  at PASSES 4 is 49 cycles on the bench.
 - No scan test patterns have been generated. The chains are flushed on the
   final netlist (`make scan-shift-final`).
-- The core clock's registers spread over 0.456 ns at the slow corner in the
-  flow's report of run 23 (release 1.2: 0.411 ns, release 1.1: 0.718 ns),
-  against the aim of 0.3 ns. Four changes to the tree missed the aim
-  (three in `runs/17_clock_power.rst`, section 4, and the balancing of
-  `runs/19_release.rst`, section 2), and a fifth on release 1.2's routed
-  database read 0.369 ns (`runs/20_rebuild.rst`, section 6). Sign-off
-  timing passes with the spread. `make clock-spread` fails on it, so `make
-  signoff` does, and it is the second row of `signoff/pending`.
-- Setup is met with +0.094 ns at the slow corner, below release 1.2's
-  +0.160 ns. Run 23's worst paths were not read one by one.
-- The flow's report counts 17 clock nets of run 23 with a load across an
-  SRAM box from the driver (release 1.2: 21).
-- The views are timed with the kit's Liberty (revision 0.1.4), while the
-  flow and the sign-off read the platform's copy (0.1.3). With the kit's
-  revision, release 1.2's views missed setup by up to 0.106 ns at the
-  enables of the snapshot queue's clock gates (`runs/20_rebuild.rst`,
-  section 5), and run 23's views miss by 0.151 ns at
-  `g_channel[14].u_hole_gate` (`make views` on run 23,
-  `runs/23_fixes.rst`, section 4).
+- Run 26's sign-off ran the bench of commit d6e1f97. The full-scale burst
+  of the `corners` case (commit 820199a) has run on the RTL (`make test`)
+  but not on the final netlist.
+- The flow's and the sign-off's Liberty is the platform's copy (revision
+  0.1.3). The views read the kit's revision 0.1.4, with which run 26 meets
+  setup by +0.125 ns at the slow corner.
 - `make sram-power` on run 23 stopped with an error of the timer
   ("stoll") after reading its 1,096 MB dump, and the cause was not read, so
-  the sign-off prices the SRAMs with release 1.2's figures. The fine timing
-  pass runs the lanes 81 cycles longer per burst, which real-time training
-  shows (59.34 mW against 56.75 mW).
+  the sign-off prices the SRAMs with release 1.2's figures. It was not run
+  on run 26, nor was `make power-typical`.
 - The `resets` run restarts the link with no burst in progress, so the loss
   of packets written in the two core cycles between the pin and the core
   side (specification, section 6) is stated but not simulated.
@@ -301,10 +280,9 @@ fail on a SPEF with one net renamed.
   index of a spanning pass's upper lanes out of range, which Verilator, the
   bench's simulator, masks back to the right sample, so no bench run can
   see it; the `edges` run puts antennas at the lags that those lanes read.
-  Five of the control draw survive: one in an MBIST collar, one in the
-  MBIST controller's element decode, a snapshot mark gate's enable, a
-  detector queue gate's enable and the lane array gate's drain count, which
-  `make lane-gate` checks.
+  Three of the control draw survive: one in an MBIST collar (`access_q`),
+  one in the MBIST controller's element decode and the lane array gate's
+  drain count, which `make lane-gate` checks.
 
 ## Own checks
 
