@@ -40,16 +40,22 @@ changes to release 1.2, laid out together in run 26, which is not a release
 
 Run 26 built main's RTL (commit d6e1f97, unchanged since) with main's flow
 (commit d43aa4c), its stages up to `9_repair_timing` at 8 threads and the
-rest at 12. Its sign-off (`make signoff-run`, `--record`, figures in `runs/signoff.csv`) ended in SIGNOFF FAIL: every check passed but DRC, where one 800 um window at (2000, 1200) um has less Metal2 with fill than the 25% of rule M2Fil.h, and the routing row that the command gets wrong for a padded chip. The fill is not yet mended, so run 26 is not signed off. The sign-off ran the bench of commit d6e1f97,
-before the full-scale burst joined the `corners` case (commit 820199a),
-which `make test` runs on the RTL.
+rest at 12. Its sign-off (`make signoff-run`, `--record`, figures in
+`runs/signoff.csv`) ended in SIGNOFF FAIL: every check passed but DRC,
+where one 800 um window at (2000, 1200) um has less Metal2 with fill than
+the 25% of rule M2Fil.h, and the routing row that the command gets wrong
+for a padded chip. The fill is not yet mended, so run 26 is not signed off.
+The sign-off ran the bench of commit d6e1f97, before the full-scale burst
+joined the `corners` case (commit 820199a), which `make test` runs on the
+RTL.
 
-The `clk_core` registers spread over 0.827 ns at the slow corner on run 26's views, against the aim
-of 0.3 ns and release 1.2's 0.415 ns, because each snapshot channel's
-`peak_clk` registers lie far from their two leaf buffers and the routed-chip
-ECO hangs them on leaves of their own (`runs/26_layout.rst`, section 3).
-The views timed with the kit's Liberty (revision 0.1.4) meet setup with
-+0.125 ns at the slow corner, where release 1.2's missed by 0.106 ns.
+The `clk_core` registers spread over 0.827 ns at the slow corner on run
+26's views, against the aim of 0.3 ns and release 1.2's 0.415 ns, because
+each snapshot channel's `peak_clk` registers lie far from their two leaf
+buffers and the routed-chip ECO hangs them on leaves of their own
+(`runs/26_layout.rst`, section 3). The views timed with the kit's Liberty
+(revision 0.1.4) meet setup with +0.125 ns at the slow corner, where
+release 1.2's missed by 0.106 ns.
 
 The timing ECO of run 21 on release 1.2's chip is no longer built. Its
 scripts stay in `eco/` with `signoff/camden_eco.toml`, and they run at
